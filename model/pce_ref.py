@@ -460,9 +460,12 @@ def case_crossing(pool):
     first_winner.expect_seq(SEQ_FROM_CROSSED, -1).expect_answer(True)
 
     # A peer prepare to the stripe of a local prepare still held back by the link takes the lock
-    held = case.distinct_stripes(1, avoid=stripes)[0]
+    held, following = case.distinct_stripes(2, avoid=stripes)
     case.add_local(held, 2)
     case.add_peer(held, 2).expect_seq(SEQ_LAMPORT, 0).expect_answer(True)
+
+    # An update of another stripe takes the withdrawn prepare's place and is sent with its own deltas
+    case.add_local(following, 3)
     return case
 
 

@@ -3037,17 +3037,24 @@ module pce_tb;
 
     // Hold the local prepare back with lnk_up low while a peer prepare to its stripe arrives and takes the lock
     lnk_up = 1'b0;
-    write_local(local_count - 1);
-    `PCE_WAIT(lu_state[local_count - 1] == L_QUEUED, 1000, "local update held back by lnk_up")
+    write_local(local_count - 2);
+    `PCE_WAIT(lu_state[local_count - 2] == L_QUEUED, 1000, "local update held back by lnk_up")
     tick(40);
     pp_hold_notice[peer_count - 1] = 1'b1;
     release_peer(peer_count - 1);
     `PCE_WAIT(pp_state[peer_count - 1] == P_SENT, 1000, "peer prepare to the stripe of the held local update")
     tick(40);
+
+    // Queue an update of another stripe, which is sent first with its own delta flits
+    write_local(local_count - 1);
+    `PCE_WAIT(lu_state[local_count - 1] == L_QUEUED, 1000, "local update of another stripe queued")
+    tick(40);
     lnk_up = 1'b1;
     `PCE_WAIT(pp_state[peer_count - 1] == P_ACKED, 200, "ACK of the peer prepare that took the lock")
+    `PCE_WAIT(lu_sends[local_count - 1] != 0 && lu_state[local_count - 1] != L_SENDING, 200,
+              "prepare of the update of another stripe")
     tick(200);
-    if (lu_sends[local_count - 1] != 0) begin
+    if (lu_sends[local_count - 2] != 0) begin
       fail("local update sent while an acknowledged peer transaction holds its stripe");
     end
     pp_hold_notice[peer_count - 1] = 1'b0;
