@@ -459,8 +459,14 @@ def case_crossing(pool):
     first_winner = case.add_peer(stripes[11], 2)
     first_winner.expect_seq(SEQ_FROM_CROSSED, -1).expect_answer(True)
 
+    # One-beat local and peer updates to one stripe, the peer's header swept across the local send
+    swept = case.distinct_stripes(24, avoid=stripes)
+    for stripe in swept:
+        case.add_local(stripe, 1)
+        case.add_peer(stripe, 1).expect_seq(SEQ_LAMPORT, 0)
+
     # A peer prepare to the stripe of a local prepare still held back by the link takes the lock
-    held, following = case.distinct_stripes(2, avoid=stripes)
+    held, following = case.distinct_stripes(2, avoid=stripes + swept)
     case.add_local(held, 2)
     case.add_peer(held, 2).expect_seq(SEQ_LAMPORT, 0).expect_answer(True)
 
