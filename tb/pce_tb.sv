@@ -204,6 +204,7 @@ module pce_tb;
   logic lu_hold_done [MAX_UPDATES];
   logic [31:0] lu_old_seq [MAX_UPDATES];
   longint lu_notice_cycle [MAX_UPDATES];
+  int lu_notice_flit [MAX_UPDATES];
   int arrival [$];
   int local_owner [128];
   int bench_owner [256];
@@ -228,6 +229,7 @@ module pce_tb;
   int pp_early [MAX_UPDATES];
   logic [51:0] pp_early_field [MAX_UPDATES];
   logic pp_force [MAX_UPDATES];
+  logic pp_notice_busy [MAX_UPDATES];
   logic pp_measure [MAX_UPDATES];
   logic pp_hold_notice [MAX_UPDATES];
   logic pp_replay_ok [MAX_UPDATES];
@@ -366,6 +368,7 @@ module pce_tb;
 
   // Counter scoreboard
   int count_prepares;
+  int engine_flits;
   int count_acks_received;
   int count_nacks_received;
   int count_acks_sent;
@@ -670,6 +673,7 @@ module pce_tb;
       lu_hold_done[i] = 1'b0;
       lu_old_seq[i] = '0;
       lu_notice_cycle[i] = -1;
+      lu_notice_flit[i] = 0;
       pp_state[i] = P_NEW;
       pp_seq[i] = '0;
       pp_seq_set[i] = 1'b0;
@@ -688,6 +692,7 @@ module pce_tb;
       pp_early[i] = 0;
       pp_early_field[i] = '0;
       pp_force[i] = 1'b0;
+      pp_notice_busy[i] = 1'b0;
       pp_measure[i] = 1'b0;
       pp_hold_notice[i] = 1'b0;
       pp_replay_ok[i] = 1'b0;
@@ -791,6 +796,7 @@ module pce_tb;
     ack_order.delete();
     early_nack = 1'b0;
     count_prepares = 0;
+    engine_flits = 0;
     count_acks_received = 0;
     count_nacks_received = 0;
     count_acks_sent = 0;
@@ -895,6 +901,20 @@ module pce_tb;
       end
     end
     return replay_holds(u);
+  endfunction
+
+  // The engine loads its next prepare ahead of the header, so an older update may also be passed when a peer
+  // transaction held its stripe at some time after the younger one arrived
+  function automatic logic peer_held_since(input int u, input longint since);
+    if (u < 0) begin
+      return 1'b0;
+    end
+    for (int p = 0; p < peer_count; p++) begin
+      if (pp_notice_cycle[p] >= since && line_stripe(peer_line(p)) == line_stripe(local_line(u))) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   // Sequence numbers the engine may give a new local update
@@ -1012,6 +1032,18 @@ module pce_tb;
     return pp_state[p] == P_DONE && pp_notice_cycle[p] >= 0 && cycle - pp_notice_cycle[p] < 3;
   endfunction
 
+  // The engine holds a stripe until three more flits have left after its notice, so a peer prepare that
+  // arrives in that time may be refused as busy
+  function automatic logic notice_holds(input int p);
+    for (int u = 0; u < local_count; u++) begin
+      if (lu_state[u] == L_NOTICED && engine_flits - lu_notice_flit[u] < 3 &&
+          line_stripe(local_line(u)) == line_stripe(peer_line(p))) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic logic local_outstanding(input int u);
     return lu_state[u] == L_SENDING || lu_state[u] == L_RECEIVED || lu_state[u] == L_ACKED;
   endfunction
@@ -1042,6 +1074,7 @@ module pce_tb;
     end
     lu_state[u] = L_NOTICED;
     lu_notice_cycle[u] = cycle - 1;
+    lu_notice_flit[u] = engine_flits;
     bench_owner[record] = -1;
     lu_bench_record[u] = -1;
     bench_ring_free(u, 1'b0);
@@ -1138,7 +1171,8 @@ module pce_tb;
     if (!pp_expect_model[p] && !pp_expect_bench[p]) begin
       pp_expect[p] = crossing_expectation(p);
     end
-    if (!answer_matches(pp_expect[p], field)) begin
+    if (!answer_matches(pp_expect[p], field) && !(pp_notice_busy[p] && !pp_expect_model[p] &&
+                                                 answer_matches(8'h80 | int'(REASON_BUSY), field))) begin
       fail($sformatf("peer prepare %0d (send %0d): expected %s, engine answered %s", p, pp_sends[p],
                      expect_text(pp_expect[p]), answer_text(field)));
     end
@@ -1390,7 +1424,7 @@ module pce_tb;
         rx_total = 2 * beats;
         return;
       end
-      if (u != oldest && !lu_relaxed[u] && !peer_holds(oldest)) begin
+      if (u != oldest && !lu_relaxed[u] && !peer_holds(oldest) && !peer_held_since(oldest, lu_arrive[u])) begin
         fail($sformatf("local update %0d sent ahead of older update %0d", u, oldest));
       end
       if (crc_resend_u >= 0 && cycle > crc_resend_after) begin
@@ -1717,6 +1751,7 @@ module pce_tb;
     case (item.kind)
       ITEM_HEADER: begin
         pp_header_cycle[p] = cycle;
+        pp_notice_busy[p] = notice_holds(p);
         if (!engine_wait_resync) begin
           log_peer_seq(item.flit[187:156]);
         end
@@ -2131,6 +2166,7 @@ module pce_tb;
       fail("flit sent without a transmit credit");
     end
     tx_credit_used++;
+    engine_flits++;
     credit_due.push_back(cycle + credit_delay);
     if (failover_cycle >= 0 && cycle > failover_cycle + 150) begin
       fail("flit sent in solo mode");
