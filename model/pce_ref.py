@@ -393,6 +393,13 @@ def case_latency(pool):
     update = case.add_peer(stripes[4], 128)
     last_peer += 1
     update.expect_seq(SEQ_FROM_RESYNC, last_peer).expect_answer(True)
+
+    # One-beat local updates whose commit notices fall due around the answers to one-beat peer prepares
+    for stripe in case.distinct_stripes(32, avoid=stripes + [0xFFFFFFFF]):
+        if len(case.local) < 17:
+            case.add_local(stripe, 1)
+        else:
+            case.add_peer(stripe, 1).expect_seq(SEQ_LAMPORT, 0).expect_answer(True)
     return case
 
 

@@ -2927,6 +2927,7 @@ module pce_tb;
 
   // Run latency: peer prepares alone, in the middle of a local prepare, and two to one stripe
   task automatic run_latency();
+    longint target;
     answer_delay_max = 2;
     credit_budget = 96;
     credit_delay = 2;
@@ -2975,6 +2976,22 @@ module pce_tb;
       fail($sformatf("only %0d answer latencies measured", latency_count));
     end
     $display("FIGURE prepare_ack_cycles %0d", latency_max);
+
+    // Sweep a local update's pu_done across the answer to a peer prepare, with a notice threshold of one
+    // The notice then falls due in the answer's cycle at one of the offsets; both must leave.
+    ring_write(REG_LINK, 32'h301, 32'h301);
+    ring_wait(12);
+    for (int k = 0; k < 16 + runtime_zero; k++) begin
+      done_hold = 1'b1;
+      write_local(1 + k);
+      `PCE_WAIT(lu_drain[1 + k] == 2, 1000, $sformatf("local update %0d drained", 1 + k))
+      target = cycle + 20;
+      pp_send_at[6 + k] = target;
+      release_peer(6 + k);
+      `PCE_WAIT(cycle >= target + k, 100, "pu_done release")
+      done_hold = 1'b0;
+      wait_quiet(1000, $sformatf("notice released %0d cycles after the peer prepare", k));
+    end
     check_counters("latency");
   endtask
 
