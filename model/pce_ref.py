@@ -410,6 +410,10 @@ def case_both_ways(pool):
         case.add_local(stripe, 128)
     for stripe in stripes[16:]:
         case.add_peer(stripe, 128).expect_seq(SEQ_LAMPORT, 0).expect_answer(True)
+
+    # Four 4 KB updates that fill local staging, then a one-beat update that must wait for space
+    for index, stripe in enumerate(case.distinct_stripes(5, avoid=stripes)):
+        case.add_local(stripe, 128 if index < 4 else 1)
     return case
 
 

@@ -3006,7 +3006,7 @@ module pce_tb;
     credit_budget = 64;
     credit_delay = 4;
     bring_up(32'h308);
-    for (int u = 0; u < local_count; u++) begin
+    for (int u = 0; u < 16 + runtime_zero; u++) begin
       write_local(u);
     end
     for (int p = 0; p < peer_count; p++) begin
@@ -3023,6 +3023,23 @@ module pce_tb;
     end
     $display("FIGURE update_4k_both_ways_cycles %0.1f", mean_interval(first_sends));
     $display("FIGURE update_4k_both_ways_peer_cycles %0.1f", mean_interval(peer_headers));
+
+    // Fill local staging with four unanswered 4 KB updates, then offer a one-beat update
+    // Its flits must not take the place of the first update's, which drains after the answers.
+    for (int u = 16; u < 20; u++) begin
+      lu_hold_answer[u] = 1'b1;
+      write_local(u);
+    end
+    write_local(20);
+    `PCE_WAIT(lu_state[19] == L_RECEIVED, 3000, "four 4 KB prepares sent and unanswered")
+    tick(200);
+    if (lu_sends[20] != 0) begin
+      fail("one-beat update sent while the 1,024 flits of local staging hold unanswered updates");
+    end
+    for (int u = 16; u < 20; u++) begin
+      lu_hold_answer[u] = 1'b0;
+    end
+    wait_quiet(4000, "updates after local staging was full");
     check_counters("both ways");
   endtask
 
