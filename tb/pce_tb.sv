@@ -3108,7 +3108,8 @@ module pce_tb;
 
     // Sweep a peer prepare's header across the send decision of a local update to the same stripe
     // Either the local update is still unsent and waits for the peer's notice, or the two cross. The notice
-    // is held until both are decided.
+    // is held until both are decided, because the table loses a notice that arrives while the local update's
+    // insert is between its REC and RES stages, and the update then waits for the next notice.
     for (int k = 0; k < 24 + runtime_zero; k++) begin
       target = cycle + 60;
       west_hold_until = target;
