@@ -1,4 +1,4 @@
-# Flow through global placement
+# Flow from synthesis to GDS and the hand-off views
 
 FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 8
@@ -25,6 +25,11 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.hash flow/load.tcl flow/floorplan.tc
 FLOW_PLACE_INPUTS = $(FLOW_BUILD)/floorplan.hash flow/load.tcl flow/place.tcl flow/stitch.tcl flow/timing.tcl \
 	constraints/pce_func.sdc constraints/pce_shift.sdc
 
+FLOW_CTS_INPUTS = $(FLOW_BUILD)/place.hash flow/load.tcl flow/cts.tcl flow/shift_hold.tcl \
+	constraints/pce_func.sdc constraints/pce_shift.sdc
+FLOW_ROUTE_INPUTS = $(FLOW_BUILD)/cts.hash flow/load.tcl flow/route.tcl constraints/pce_func.sdc
+FLOW_FINISH_INPUTS = $(FLOW_BUILD)/route.hash flow/load.tcl flow/finish.tcl flow/views.tcl constraints/pce_func.sdc
+
 # Run a stage when the hash of its inputs and commands differs from the last run's
 # $(1) stage name, $(2) inputs, $(3) commands
 define flow_stage
@@ -39,7 +44,7 @@ define flow_stage
 	test -f $(FLOW_BUILD)/$(1).hash
 endef
 
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place cts route finish
 
 synth:
 	$(call flow_stage,synth,$(FLOW_SYNTH_INPUTS), \
@@ -57,6 +62,27 @@ place: floorplan
 	  $(call flow_openroad,place,place) && \
 	  $(call flow_openroad,timing,timing_func,FLOW_MODE=func) && \
 	  $(call flow_openroad,timing,timing_shift,FLOW_MODE=shift))
+
+# Clock tree, then hold repair of the shift paths, both corners
+cts: place
+	$(call flow_stage,cts,$(FLOW_CTS_INPUTS), \
+	  $(call flow_openroad,cts,cts,FLOW_CORNERS=both) && \
+	  $(call flow_openroad,shift_hold,shift_hold,FLOW_CORNERS=both))
+
+# Global and detailed routing
+route: cts
+	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS), \
+	  $(call flow_openroad,route,route,FLOW_CORNERS=both))
+
+# Fill, GDS and hand-off views
+# The flow's own GDS step streams the DEF from its results folder, where its layer setup finds the LEF files.
+# Each Liberty view is written in a session of its own corner.
+finish: route
+	$(call flow_stage,finish,$(FLOW_FINISH_INPUTS), \
+	  $(call flow_openroad,finish,finish,FLOW_CORNERS=both FLOW_GDS_DEF=$(FLOW_RESULTS)/6_final.def) && \
+	  $(FLOW_ORFS) do-gds && cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds && \
+	  $(call flow_openroad,views,views_slow,FLOW_CORNERS=slow) && \
+	  $(call flow_openroad,views,views_fast,FLOW_CORNERS=fast))
 
 # Floorplan and scan check
 # The bad case must fail first, with the check's own verdict, before the placed design is checked.

@@ -5,9 +5,29 @@ source $::env(FLOW_VARS)
 set_thread_count $::env(FLOW_THREADS)
 
 # Read the Liberty views
+# Stages before the clock tree read the slow corner alone. From the tree on, FLOW_CORNERS names the corners to
+# load: both (SS and FF), or slow or fast alone for a view or report of one corner. The SRAMs have only their
+# typical view, which serves every corner.
 source $::env(PLATFORM_TCL)
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "none"}]
+if {$corners eq "none"} {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+} else {
+  set corner_libs [dict create slow $::env(WC_NLDM_LIB_FILES) fast $::env(BC_NLDM_LIB_FILES)]
+  set corner_names [expr {$corners eq "both" ? {slow fast} : [list $corners]}]
+  foreach corner $corner_names {
+    if {![dict exists $corner_libs $corner]} {
+      error "unknown corner $corner in FLOW_CORNERS"
+    }
+  }
+  define_corners {*}$corner_names
+  foreach corner $corner_names {
+    foreach lib [concat [dict get $corner_libs $corner] $::env(ADDITIONAL_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
+  }
 }
 
 # Read the layout views

@@ -1,0 +1,297 @@
+# Clock tree and post-tree repair
+
+source flow/load.tcl
+read_db $build/placed.odb
+read_constraints constraints/pce_func.sdc
+source $::env(SET_RC_TCL)
+foreach pattern $::env(DONT_USE_CELLS) {
+  set_dont_use [get_lib_cells -quiet */$pattern]
+}
+
+# Estimate clock wires on M5
+# The platform's clock estimate of 51 ohm/um is the thin layers'. The tree's upper levels run on M5 to M7.
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off the tree
+# The tree builder would give the 18 SRAMs a branch of their own, balanced apart from the flops. Each SRAM
+# clock pin is tapped after the tree instead, one level above its neighbouring flops.
+set block [ord::get_db_block]
+set sram_pins {}
+foreach inst [find_macros] {
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName]/clk is on no net"
+  }
+  lappend sram_pins $iterm
+  $iterm disconnect
+}
+puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
+
+# Split the clock gates by location
+# A gate that clocks hundreds of flops across the field would need a tree of its own below it, which makes its
+# flops 150 to 200 ps later than the ungated ones. Each gate is cloned instead, one clone for each group of at
+# most 24 neighbouring flops, so that every clone stands where a leaf buffer would and the tree balances them
+# with the other leaves. Every clone takes the original's enable, test enable and clock, and each gate is an
+# ICGx3, strong enough to drive its group with no buffer below it.
+proc split_by_location {iterms limit span} {
+  set xs {}
+  set ys {}
+  set keyed {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    lappend keyed [list $x $y $iterm]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $limit && $width + $height <= $span} {
+    return [list $iterms]
+  }
+  set index [expr {$width >= $height ? 0 : 1}]
+  set sorted {}
+  foreach entry [lsort -integer -index $index $keyed] {
+    lappend sorted [lindex $entry 2]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_by_location [lrange $sorted $half end] $limit $span]]
+}
+
+proc group_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+set gate_limit 24
+set gate_span [to_dbu 30.0]
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+set gates_before 0
+set gates_added 0
+foreach inst [$block getInsts] {
+  if {![string match "ICG*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates_before
+  $inst swapMaster $gate_master
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set groups [split_by_location $sinks $gate_limit $gate_span]
+  lassign [group_centre [lindex $groups 0]] x y
+  $inst setLocation $x $y
+  set number 0
+  foreach group [lrange $groups 1 end] {
+    incr number
+    set name "[$inst getName]_split_$number"
+    set clone [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block "[$gated_net getName]_split_$number"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    lassign [group_centre $group] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr gates_added
+  }
+}
+puts "Clock gates: $gates_before, clones added: $gates_added"
+global_connect
+detailed_placement
+
+# Build the tree
+# SLVT buffers keep the insertion delay of about 26,000 flops under 350 ps at the slow corner. The tree is built
+# on the two clock ports' nets alone: the gates are its sinks, and their groups need no tree of their own.
+# Without -no_insertion_delay the builder would delay every ungated flop to match the gates' own delay.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list $clock_buffers -clk_nets {clk ring_clk} \
+  -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+
+# Lift each clock gate one level
+# The builder clusters a gate with the flops around it under a leaf buffer, so gated flops would come one gate
+# delay (about 35 ps) after their ungated neighbours. Each gate's clock pin moves to its leaf buffer's input
+# net instead, where it stands in for that buffer. A leaf buffer left with no load is removed.
+set lifted 0
+foreach inst [$block getInsts] {
+  if {![string match "ICG*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_term [$inst findITerm CLK]
+  set leaf_net [$clock_term getNet]
+  set leaf_driver [$leaf_net getFirstOutput]
+  if {$leaf_driver eq "NULL" || ![string match "BUF*" [[[$leaf_driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set leaf [$leaf_driver getInst]
+  set upper [[$leaf findITerm A] getNet]
+  $clock_term disconnect
+  $clock_term connect $upper
+  incr lifted
+  set loads 0
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+  }
+}
+puts "Clock gates lifted one level: $lifted"
+
+# Tap each SRAM clock pin one level above its neighbouring flops
+# A leaf buffer drives flop clock pins and hangs below the clk port through buffers alone, never behind a clock
+# gate. An SRAM clock pin loads 25 fF, as much as two leaf buffers' nets, so each SRAM gets a buffer of its own
+# at its pin. That buffer joins the net above the nearest leaf buffer's driver, and so stands in for the
+# driver: the SRAM is clocked one buffer earlier than the flops around it.
+proc is_clock_buffer {inst} {
+  return [string match "BUF*" [[$inst getMaster] getName]]
+}
+
+proc reaches_port_through_buffers {net port_name} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port_name} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc drives_flops {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match "SDF*" [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![is_clock_buffer $inst]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set input [[$inst findITerm A] getNet]
+  if {$output eq "NULL" || $input eq "NULL" || ![drives_flops $output]} {
+    continue
+  }
+  if {[reaches_port_through_buffers $input clk]} {
+    lappend leaves [list $inst $input]
+  }
+}
+puts "Leaf buffers under clk without a gate: [llength $leaves]"
+if {[llength $leaves] == 0} {
+  error "no leaf buffer of clk found for the SRAM clock pins"
+}
+
+set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set number 0
+foreach iterm $sram_pins {
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf inst input
+    lassign [$inst getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $input
+      set best_distance $distance
+    }
+  }
+  set driver [[$best getFirstOutput] getInst]
+  set upper [[$driver findITerm A] getNet]
+  incr number
+  set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_$number"]
+  set net [odb::dbNet_create $block "sram_clock_$number"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $upper
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set macro_box [[$iterm getInst] getBBox]
+  if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+    $buffer setLocation [expr {[$macro_box xMin] - [to_dbu 3.0]}] $y
+  } else {
+    $buffer setLocation [expr {[$macro_box xMax] + [to_dbu 1.0]}] $y
+  }
+  $buffer setPlacementStatus PLACED
+  puts "[[$iterm getInst] getName]/clk: buffer on [$upper getName], beside [$driver getName]"
+}
+global_connect
+
+# Legalize the tree buffers
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+write_db $build/tree.odb
+if {[info exists ::env(FLOW_TREE_ONLY)]} {
+  exit
+}
+
+# Time with the tree
+# The SDC is read again with the tree built, so that clocks propagate and port budgets follow the mean register
+# arrival at each corner.
+set ::clock_tree_built 1
+read_constraints constraints/pce_func.sdc
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1 -include_internal_latency
+
+# Repair setup, then hold at both corners
+# The functional SDC holds scan_en at 0 here. Shift paths get their hold repair in a session of their own.
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 2000
+repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+check_supplies
+
+# Report
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  puts "Corner $corner after the tree"
+  report_wns -corner $corner -digits 1
+  report_tns -corner $corner -digits 1
+  report_worst_slack -min -corner $corner -digits 1
+}
+set hold_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+  if {[string match "hold*" [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + [to_um [[$inst getMaster] getWidth]] * [to_um [[$inst getMaster] getHeight]]}]
+  }
+}
+puts "Hold buffers: $hold_count, [format %.1f $hold_area] um2"
+
+write_db $build/cts.odb

@@ -1,0 +1,49 @@
+# Global and detailed routing
+
+source flow/load.tcl
+read_db $build/held.odb
+file mkdir $build/reports
+set ::clock_tree_built 1
+read_constraints constraints/pce_func.sdc
+source $::env(SET_RC_TCL)
+foreach pattern $::env(DONT_USE_CELLS) {
+  set_dont_use [get_lib_cells -quiet */$pattern]
+}
+
+# Route signals on M2 to M7
+# M8 and M9 carry only the supply straps. Clock nets stay on M4 and above, where the wires are wider.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Route globally and stop on any overflow
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# Repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 2000
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+check_placement -verbose
+check_supplies
+
+# Report at global route
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  puts "Corner $corner at global route"
+  report_wns -corner $corner -digits 1
+  report_tns -corner $corner -digits 1
+  report_worst_slack -min -corner $corner -digits 1
+}
+write_db $build/global_route.odb
+write_guides $build/route.guide
+
+# Route in detail
+detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/logs/maze.log \
+  -droute_end_iter 64 -verbose 1
+check_antennas -report_file $build/reports/antennas.rpt
+
+write_db $build/routed.odb
