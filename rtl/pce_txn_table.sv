@@ -271,6 +271,7 @@ module pce_txn_table (
   logic [31:0]  head_crc;
 
   // Pipeline stages
+  op_t          s_decode;
   op_t          s1;
   op_t          s2;
   op_t          s3;
@@ -550,11 +551,19 @@ module pce_txn_table (
   logic         rx_is_prepare;
   logic         rx_is_crc;
   logic         rx_is_resync;
+  logic         answer_port;
   logic         rx_answer_now;
+  logic [7:0]   answer_local_rec;
+  logic         answer_ack;
+  logic [1:0]   answer_reason;
+  logic [7:0]   answer_peer_rec;
   logic [6:0]   rx_answer_rec;
   logic         rx_answer_sent;
   logic         rx_answer_good;
+  logic         notice_port;
   logic         rx_notice_any;
+  logic [1:0]   notice_valid;
+  logic [7:0]   notice_rec [2];
   logic [127:0] rx_notice_hit;
   logic         rx_notice_error;
   logic [2:0]   notice_pair;
@@ -565,6 +574,7 @@ module pce_txn_table (
   logic         rx_gate;
   logic [15:0]  notice_line [3];
   logic         crc_now;
+  logic         crc_ok;
   logic         crc_act;
   logic         slot_ready;
   logic         bulk_now;
@@ -584,10 +594,35 @@ module pce_txn_table (
   // also keeps the acknowledgment queue at one write a cycle.
   // Only COMMIT holds a message for its notice pairs, so the answer, notice
   // and CRC takes below leave that logic out
-  assign rx_answer_now  = ((rx_valid & rx_gate & (rx_kind == RX_ANSWER)) | issue_prep) & rx_ans_valid
-                        & ~solo & ~mode_solo;
-  assign rx_answer_rec  = rx_ans_local_rec[6:0];
-  assign rx_answer_sent = (local_state[rx_answer_rec] == L_SENT) & ~rx_ans_local_rec[7];
+  assign answer_port = ((rx_valid & rx_gate & (rx_kind == RX_ANSWER)) | issue_prep) & rx_ans_valid
+                     & ~solo & ~mode_solo;
+
+  // Apply answers, notices and CRC results at DEC, a cycle after the take
+  // The lookup address is registered, so a taken prepare reads the lookup a
+  // cycle after its issue. Its message's effects on the record states wait
+  // for the same cycle, which keeps them in step with the pipeline.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rx_answer_now <= 1'b0;
+      rx_notice_any <= 1'b0;
+      crc_now <= 1'b0;
+    end else begin
+      rx_answer_now <= answer_port;
+      rx_notice_any <= notice_port;
+      crc_now <= rx_valid & rx_gate & rx_is_crc;
+    end
+    answer_local_rec <= rx_ans_local_rec;
+    answer_ack <= rx_ans_ack;
+    answer_reason <= rx_ans_reason;
+    answer_peer_rec <= rx_ans_peer_rec;
+    notice_valid <= pair_valid;
+    notice_rec[0] <= pair_rec[0];
+    notice_rec[1] <= pair_rec[1];
+    crc_ok <= rx_crc_ok;
+  end
+
+  assign rx_answer_rec  = answer_local_rec[6:0];
+  assign rx_answer_sent = (local_state[rx_answer_rec] == L_SENT) & ~answer_local_rec[7];
   assign rx_answer_good = rx_answer_now & rx_answer_sent;
 
   // Take received commit notices two a cycle
@@ -625,19 +660,19 @@ module pce_txn_table (
   always_comb begin
     rx_notice_hit = '0;
     for (int n = 0; n < 2; n++) begin
-      if (pair_valid[n] && pair_rec[n][7]) begin
-        rx_notice_hit[pair_rec[n][6:0]] = 1'b1;
+      if (notice_valid[n] && notice_rec[n][7]) begin
+        rx_notice_hit[notice_rec[n][6:0]] = 1'b1;
       end
     end
   end
 
-  assign rx_notice_any = ((rx_valid & rx_gate & (rx_kind == RX_COMMIT)) | issue_prep) & (|pair_valid);
+  assign notice_port = ((rx_valid & rx_gate & (rx_kind == RX_COMMIT)) | issue_prep) & (|pair_valid);
   assign rx_notice_error = rx_notice_any & ((|(rx_notice_hit & ~peer_is_confirmed))
-                         | (pair_valid[0] & ~pair_rec[0][7]) | (pair_valid[1] & ~pair_rec[1][7]));
+                         | (notice_valid[0] & ~notice_rec[0][7]) | (notice_valid[1] & ~notice_rec[1][7]));
 
   // Free the noticed records' ways when the notice reaches RES
-  // A notice decoded in cycle d frees its way for every operation issued
-  // after d: the record turns clean at the end of d + 3, before the next
+  // A notice applied at DEC in cycle d frees its way for every operation at
+  // DEC after d: the record turns clean at the end of d + 3, before the next
   // operation's REC stage samples it.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -645,15 +680,14 @@ module pce_txn_table (
         notice_line[k] <= '0;
       end
     end else begin
-      notice_line[0] <= rx_notice_any ? {pair_valid[1] & pair_rec[1][7], pair_rec[1][6:0],
-                                         pair_valid[0] & pair_rec[0][7], pair_rec[0][6:0]} : 16'd0;
+      notice_line[0] <= rx_notice_any ? {notice_valid[1] & notice_rec[1][7], notice_rec[1][6:0],
+                                         notice_valid[0] & notice_rec[0][7], notice_rec[0][6:0]} : 16'd0;
       notice_line[1] <= notice_line[0];
       notice_line[2] <= notice_line[1];
     end
   end
 
   // Delta CRC result of the latest prepare
-  assign crc_now = rx_valid & rx_gate & rx_is_crc;
   assign crc_act = crc_now & cur_pending & (cur_pending_id == prep_id);
 
   // A prepare needs its slot's record cleaned first
@@ -700,8 +734,10 @@ module pce_txn_table (
 
   // Count the writers that stay in flight next cycle
   always_comb begin
-    lookup_writers = 3'(writes_lookup(s0)) + 3'(writes_lookup(s1)) + 3'(writes_lookup(s2)) + 3'(writes_lookup(s3));
-    record_writers = 3'(writes_record(s0)) + 3'(writes_record(s1)) + 3'(writes_record(s2)) + 3'(writes_record(s3));
+    lookup_writers = 3'(writes_lookup(s0)) + 3'(writes_lookup(s_decode)) + 3'(writes_lookup(s1))
+                   + 3'(writes_lookup(s2)) + 3'(writes_lookup(s3));
+    record_writers = 3'(writes_record(s0)) + 3'(writes_record(s_decode)) + 3'(writes_record(s1))
+                   + 3'(writes_record(s2)) + 3'(writes_record(s3));
   end
 
   // Keep room in both write queues for every operation in flight
@@ -718,7 +754,9 @@ module pce_txn_table (
     end
   end
 
-  assign pipe_empty = (s1.kind == OP_NONE) & (s2.kind == OP_NONE) & (s3.kind == OP_NONE) & (s4.kind == OP_NONE)
+  // Message effects still to apply count as work in the pipeline
+  assign pipe_empty = (s_decode.kind == OP_NONE) & ~rx_answer_now & ~rx_notice_any & ~crc_now
+                    & (s1.kind == OP_NONE) & (s2.kind == OP_NONE) & (s3.kind == OP_NONE) & (s4.kind == OP_NONE)
                     & (apply_kind == OP_NONE);
   assign table_open = sweep_done & ~sweep_active & ~resync_pending & ~failover_pending & ~walk_active;
   assign send_allowed = ~solo & ~mode_solo & ~mode_fatal & ~mode_conflict & ~mode_resync_wait;
@@ -810,12 +848,14 @@ module pce_txn_table (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      s_decode <= '0;
       s1 <= '0;
       s2 <= '0;
       s3 <= '0;
       s4 <= '0;
     end else begin
-      s1 <= s0;
+      s_decode <= s0;
+      s1 <= s_decode;
       s1.woke <= 1'b0;
       s2 <= s1;
       s2.woke <= s1.woke | event_wake | event_free;
@@ -830,15 +870,15 @@ module pce_txn_table (
       // Attach a delta CRC result to the latest prepare in flight
       if (crc_now && s1.kind == OP_PREP && s1.prep_id == prep_id) begin
         s2.crc_known <= 1'b1;
-        s2.crc_ok <= rx_crc_ok;
+        s2.crc_ok <= crc_ok;
       end
       if (crc_now && s2.kind == OP_PREP && s2.prep_id == prep_id) begin
         s3.crc_known <= 1'b1;
-        s3.crc_ok <= rx_crc_ok;
+        s3.crc_ok <= crc_ok;
       end
       if (crc_now && s3.kind == OP_PREP && s3.prep_id == prep_id) begin
         s4.crc_known <= 1'b1;
-        s4.crc_ok <= rx_crc_ok;
+        s4.crc_ok <= crc_ok;
       end
     end
   end
@@ -1152,7 +1192,7 @@ module pce_txn_table (
   logic         res_crc_ok;
 
   assign res_crc_known = s4.crc_known | (crc_now & (s4.prep_id == prep_id));
-  assign res_crc_ok = s4.crc_known ? s4.crc_ok : rx_crc_ok;
+  assign res_crc_ok = s4.crc_known ? s4.crc_ok : crc_ok;
 
   pce_resolver u_resolver (
     .refuse_all        (mode_fatal | mode_conflict),
@@ -1357,17 +1397,17 @@ module pce_txn_table (
 
   logic          lookup_drain;
   lookup_write_t clean_write;
-  logic          lookup_read0;
+  logic          lookup_read;
 
-  assign lookup_read0 = (s0.kind != OP_NONE);
-  assign lookup_drain = ~sweep_active & ~lookup_read0 & (lookup_count != 3'd0);
+  assign lookup_read = (s_decode.kind != OP_NONE);
+  assign lookup_drain = ~sweep_active & ~lookup_read & (lookup_count != 3'd0);
   // Clean only while the queue keeps room for every write in flight
   // A record whose entry an insert has just replaced is not cleaned
   // The issue stage counts as a writer, so that the check waits for no
   // issue decision
   assign lookup_enqueue_clean = clean_pick_valid & loc_hit[LOC_CLEAN] & ~writes_lookup(s4)
-                              & ((4'(lookup_count) + 4'(writes_lookup(s1)) + 4'(writes_lookup(s2))
-                                  + 4'(writes_lookup(s3)) + 4'd1) <= 4'd3)
+                              & ((4'(lookup_count) + 4'(writes_lookup(s_decode)) + 4'(writes_lookup(s1))
+                                  + 4'(writes_lookup(s2)) + 4'(writes_lookup(s3)) + 4'd1) <= 4'd3)
                               & ~(forward_c.en & (forward_c.rec == clean_pick))
                               & ~(forward_older_c.en & (forward_older_c.rec == clean_pick));
 
@@ -1402,17 +1442,18 @@ module pce_txn_table (
   end
 
   // Drive the lookup macros: sweep, read, or one queued write
+  // Every input comes from flops, since the read is made at DEC.
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       lookup_ce[w] = 1'b0;
       lookup_we[w] = 1'b0;
-      lookup_addr[w] = s0.set;
+      lookup_addr[w] = s_decode.set;
       lookup_wdata[w] = '0;
       if (sweep_active) begin
         lookup_ce[w] = 1'b1;
         lookup_we[w] = 1'b1;
         lookup_addr[w] = sweep_count;
-      end else if (lookup_read0) begin
+      end else if (lookup_read) begin
         lookup_ce[w] = 1'b1;
       end else if (lookup_drain && lookup_queue[0].way == 2'(w)) begin
         lookup_ce[w] = 1'b1;
@@ -1467,8 +1508,8 @@ module pce_txn_table (
     // Take the peer's record from every ACK
     // A conforming peer acknowledges only a sent record, so the state check
     // is left out of this write enable to keep it short.
-    if (rx_answer_now && rx_ans_ack && !rx_ans_local_rec[7]) begin
-      local_peer_rec[rx_answer_rec] <= rx_ans_peer_rec[6:0];
+    if (rx_answer_now && answer_ack && !answer_local_rec[7]) begin
+      local_peer_rec[rx_answer_rec] <= answer_peer_rec[6:0];
     end
     if (pp_valid && pp_ready) begin
       local_mirror_slot[pp_rec[6:0]] <= mirror_alloc[6:0];
@@ -1518,16 +1559,16 @@ module pce_txn_table (
     // Decode every event from the registered state
     // At most one of these applies to a record in any cycle, apart from
     // a wake that follows a decision or an answer.
-    answer = rx_answer_now && !rx_ans_local_rec[7] && rx_answer_rec == i && old == L_SENT;
+    answer = rx_answer_now && !answer_local_rec[7] && rx_answer_rec == i && old == L_SENT;
     leave = pp_valid && pp_ready && pp_rec[6:0] == i;
     done = dn_local && dn_rec[6:0] == i && old == L_DRAIN;
     noticed = ns_hit[i] && old == L_DONE;
     cleaned = lookup_enqueue_clean && clean_pick == {1'b0, i};
     decided = (forward_a.en && forward_a.rec == {1'b0, i}) || (forward_b.en && forward_b.rec == {1'b0, i});
     decided_state = (forward_b.en && forward_b.rec == {1'b0, i}) ? forward_b.state : forward_a.state;
-    if (rx_ans_ack) begin
+    if (answer_ack) begin
       answer_state = L_ACKED;
-    end else if (rx_ans_reason == REASON_CRC && !retry_limit_hit) begin
+    end else if (answer_reason == REASON_CRC && !retry_limit_hit) begin
       answer_state = L_READY;
     end else begin
       answer_state = L_WAIT;
@@ -1641,7 +1682,7 @@ module pce_txn_table (
       // Mirror releases: refused prepares and notices sent
       for (int i = 0; i < 128; i++) begin
         logic release_set;
-        release_set = (rx_answer_now && !rx_ans_local_rec[7] && !rx_ans_ack && rx_answer_rec == 7'(i)
+        release_set = (rx_answer_now && !answer_local_rec[7] && !answer_ack && rx_answer_rec == 7'(i)
                        && local_state[i] == L_SENT)
                     || (ns_hit[i] && local_state[i] == L_DONE);
         if (bulk_resync || bulk_failover) begin
@@ -1685,7 +1726,7 @@ module pce_txn_table (
     // Select the next state
     state = old;
     if (checked) begin
-      state = rx_crc_ok ? P_CONFIRMED : P_CLEAN;
+      state = crc_ok ? P_CONFIRMED : P_CLEAN;
     end else if (decided) begin
       state = forward_a.state[2:0];
     end else if (allocated) begin
@@ -1759,8 +1800,8 @@ module pce_txn_table (
   logic [50:0] crc_answer;
 
   assign crc_answer_en = crc_act;
-  assign crc_answer = {rx_crc_ok, rx_crc_ok ? 2'd0 : REASON_CRC, cur_seq, cur_sender,
-                       rx_crc_ok ? {1'b1, cur_slot} : 8'd0};
+  assign crc_answer = {crc_ok, crc_ok ? 2'd0 : REASON_CRC, cur_seq, cur_sender,
+                       crc_ok ? {1'b1, cur_slot} : 8'd0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1776,13 +1817,14 @@ module pce_txn_table (
         answer_read <= answer_read + 3'd1;
         count = count - 4'd1;
       end
-      // Decode both write slots from the pointer alone
-      // The resolver's enable then selects between two decoded slots, so it
-      // does not pass through an adder and a compare.
+      // Write the free slots, decoded from the pointer alone
+      // A CRC answer takes the first free slot and the RES answer the one
+      // after it. Both slots are written whatever the decision, since an
+      // unused one stays beyond the count, so the resolver only counts.
       for (int k = 0; k < 8; k++) begin
-        if (crc_answer_en && (out_answer_en ? (answer_write + 3'd1 == 3'(k)) : (answer_write == 3'(k)))) begin
-          answer_queue[k] <= crc_answer;
-        end else if (out_answer_en && answer_write == 3'(k)) begin
+        if (answer_write == 3'(k) && answer_count != 4'd8) begin
+          answer_queue[k] <= crc_answer_en ? crc_answer : out_answer;
+        end else if (crc_answer_en && answer_write + 3'd1 == 3'(k) && answer_count < 4'd7) begin
           answer_queue[k] <= out_answer;
         end
       end
@@ -2011,7 +2053,7 @@ module pce_txn_table (
 
   always_comb begin
     ack_push = 1'b0;
-    if (rx_answer_good && rx_ans_ack) begin
+    if (rx_answer_good && answer_ack) begin
       ack_push = 1'b1;
     end else if (ack_from_forward) begin
       ack_push = 1'b1;
@@ -2374,7 +2416,7 @@ module pce_txn_table (
       // Take the issue stage's prepare from the receive port, which is s0
       // exactly when issue_prep is set, so the compare skips the s0 select
       pp_hold <= (issue_prep && stripe_set(rx_stripe) == pp_lock_set && rx_stripe[31:8] == pp_lock_tag)
-               | same_stripe_prepare(s1, pp_lock_set, pp_lock_tag)
+               | same_stripe_prepare(s_decode, pp_lock_set, pp_lock_tag) | same_stripe_prepare(s1, pp_lock_set, pp_lock_tag)
                | same_stripe_prepare(s2, pp_lock_set, pp_lock_tag) | same_stripe_prepare(s3, pp_lock_set, pp_lock_tag);
     end
   end
@@ -2437,6 +2479,9 @@ module pce_txn_table (
   end
 
   // Engine mode: sweep, bulk actions, errors
+  // The error's three sources are registered apart, so the resolver's
+  // decision does not meet the other two in front of the status flop.
+  logic [2:0] protocol_error_source;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -2449,6 +2494,7 @@ module pce_txn_table (
       crc_nack_count <= 4'd0;
       retry_exceeded <= 1'b0;
       protocol_error <= 1'b0;
+      protocol_error_source <= 3'd0;
     end else begin
       if (sweep_start && !sweep_active) begin
         sweep_active <= 1'b1;
@@ -2477,9 +2523,9 @@ module pce_txn_table (
       // Count delta CRC refusals in a row
       retry_exceeded <= 1'b0;
       if (rx_answer_good) begin
-        if (rx_ans_ack) begin
+        if (answer_ack) begin
           crc_nack_count <= 4'd0;
-        end else if (rx_ans_reason == REASON_CRC) begin
+        end else if (answer_reason == REASON_CRC) begin
           if (retry_limit_hit) begin
             retry_exceeded <= 1'b1;
           end else begin
@@ -2488,9 +2534,9 @@ module pce_txn_table (
         end
       end
 
-      protocol_error <= (s4.kind == OP_PREP && res_protocol_error)
-                      || (rx_answer_now && !rx_answer_sent)
-                      || rx_notice_error;
+      protocol_error_source <= {s4.kind == OP_PREP && res_protocol_error, rx_answer_now && !rx_answer_sent,
+                                rx_notice_error};
+      protocol_error <= |protocol_error_source;
     end
   end
 
