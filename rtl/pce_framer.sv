@@ -210,6 +210,11 @@ module pce_framer
   logic       commit_due;
   logic       commit_idle;
   logic       with_answer;
+  logic       pick_answer;
+  logic       pick_resync;
+  logic       pick_commit;
+  logic       pick_header;
+  logic       pick_delta;
   logic       send_answer;
   logic       send_resync;
   logic       send_commit;
@@ -237,28 +242,37 @@ module pce_framer
 
   assign resync_first = rs_valid & rs_answer;
 
+  // Pick the next flit ahead of the link check
+  // The flit body follows the pick alone, and the credit and link state only
+  // decide whether it is sent, so they stay out of the body's selects.
   always_comb begin
-    send_answer = 1'b0;
-    send_resync = 1'b0;
-    send_commit = 1'b0;
-    send_header = 1'b0;
-    send_delta = 1'b0;
-    if (can_send && resync_first) begin
-      send_resync = 1'b1;
-    end else if (can_send && !resync_hold) begin
+    pick_answer = 1'b0;
+    pick_resync = 1'b0;
+    pick_commit = 1'b0;
+    pick_header = 1'b0;
+    pick_delta = 1'b0;
+    if (resync_first) begin
+      pick_resync = 1'b1;
+    end else if (!resync_hold) begin
       if (ans_valid && !with_answer) begin
-        send_answer = 1'b1;
+        pick_answer = 1'b1;
       end else if (rs_valid) begin
-        send_resync = 1'b1;
+        pick_resync = 1'b1;
       end else if (commit_due || commit_idle) begin
-        send_commit = 1'b1;
+        pick_commit = 1'b1;
       end else if (header_ready) begin
-        send_header = 1'b1;
+        pick_header = 1'b1;
       end else if (delta_ready) begin
-        send_delta = 1'b1;
+        pick_delta = 1'b1;
       end
     end
   end
+
+  assign send_answer = can_send & pick_answer;
+  assign send_resync = can_send & pick_resync;
+  assign send_commit = can_send & pick_commit;
+  assign send_header = can_send & pick_header;
+  assign send_delta = can_send & pick_delta;
 
   assign send = send_answer | send_resync | send_commit | send_header | send_delta;
   assign header_go = send_header;
@@ -268,16 +282,19 @@ module pce_framer
   assign tx_flit_ready = send_delta | discard_pop;
 
   // Take notices into the flit, two in a header and four in a commit flit
+  logic [3:0] notice_field;
   logic [3:0] notice_take;
 
   always_comb begin
-    notice_take = 4'h0;
+    notice_field = 4'h0;
     for (int k = 0; k < 4; k++) begin
       if (6'(k) < notice_count) begin
-        notice_take[k] = send_commit | (send_header & (k < 2));
+        notice_field[k] = pick_commit | (pick_header & (k < 2));
       end
     end
   end
+
+  assign notice_take = can_send ? notice_field : 4'h0;
 
   assign notice_pop = 3'(notice_take[0]) + 3'(notice_take[1]) + 3'(notice_take[2]) + 3'(notice_take[3]);
 
@@ -325,22 +342,22 @@ module pce_framer
 
   always_comb begin
     body = 256'h0;
-    if (send_delta) begin
+    if (pick_delta) begin
       body = tx_flit;
-    end else if (send_answer) begin
+    end else if (pick_answer) begin
       body[KIND_HI:KIND_LO] = KIND_ANSWER;
       body[ANS_VALID:ANS_ANSWERER_LO] = answer_field;
-    end else if (send_resync) begin
+    end else if (pick_resync) begin
       body[KIND_HI:KIND_LO] = KIND_RESYNC;
       body[RESYNC_ANSWER] = rs_answer;
       body[RESYNC_NODE_HI:RESYNC_NODE_LO] = node_id;
       body[RESYNC_SEQ_HI:RESYNC_SEQ_LO] = last_seq;
       body[RESYNC_NUMBER_HI:RESYNC_NUMBER_LO] = rs_number;
-    end else if (send_commit) begin
+    end else if (pick_commit) begin
       body[KIND_HI:KIND_LO] = KIND_COMMIT;
       for (int k = 0; k < 4; k++) begin
-        body[COMMIT_VALID_LO + k] = notice_take[k];
-        body[COMMIT_NOTICE_TOP - 8*k -: 8] = notice_take[k] ? notice_head[k][15:8] : 8'd0;
+        body[COMMIT_VALID_LO + k] = notice_field[k];
+        body[COMMIT_NOTICE_TOP - 8*k -: 8] = notice_field[k] ? notice_head[k][15:8] : 8'd0;
       end
     end else begin
       body[KIND_HI:KIND_LO] = KIND_PREPARE;
@@ -351,10 +368,10 @@ module pce_framer
       body[HDR_COEF_HI:HDR_COEF_LO] = pp_coef;
       body[HDR_RECORD_HI:HDR_RECORD_LO] = pp_rec;
       body[HDR_DCRC_HI:HDR_DCRC_LO] = pp_dcrc;
-      body[HDR_NOTICE0_VALID] = notice_take[0];
-      body[HDR_NOTICE0_HI:HDR_NOTICE0_LO] = notice_take[0] ? notice_head[0][15:8] : 8'd0;
-      body[HDR_NOTICE1_VALID] = notice_take[1];
-      body[HDR_NOTICE1_HI:HDR_NOTICE1_LO] = notice_take[1] ? notice_head[1][15:8] : 8'd0;
+      body[HDR_NOTICE0_VALID] = notice_field[0];
+      body[HDR_NOTICE0_HI:HDR_NOTICE0_LO] = notice_field[0] ? notice_head[0][15:8] : 8'd0;
+      body[HDR_NOTICE1_VALID] = notice_field[1];
+      body[HDR_NOTICE1_HI:HDR_NOTICE1_LO] = notice_field[1] ? notice_head[1][15:8] : 8'd0;
       if (with_answer) begin
         body[ANS_VALID:ANS_ANSWERER_LO] = answer_field;
       end
@@ -383,8 +400,8 @@ module pce_framer
   );
 
   always_ff @(posedge stage_clock) begin
-    stage_ctrl <= send_answer | send_resync | send_commit;
-    stage_crc <= ~send_delta;
+    stage_ctrl <= pick_answer | pick_resync | pick_commit;
+    stage_crc <= ~pick_delta;
     stage_flit <= body;
   end
 
