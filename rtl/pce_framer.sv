@@ -274,7 +274,11 @@ module pce_framer
   assign send_header = can_send & pick_header;
   assign send_delta = can_send & pick_delta;
 
-  assign send = send_answer | send_resync | send_commit | send_header | send_delta;
+  // Send whenever any flit is ready
+  // An answer that rides in a header still has a ready header, so the sum
+  // needs none of the priority chain.
+  assign send = can_send & (resync_first | (~resync_hold & (ans_valid | rs_valid | commit_due | commit_idle
+                                                           | header_ready | delta_ready)));
   assign header_go = send_header;
   assign ans_ready = send_answer | (send_header & with_answer);
   assign pp_ready = send_header;

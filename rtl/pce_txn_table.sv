@@ -2380,8 +2380,10 @@ module pce_txn_table (
       pp_fits <= 1'b0;
       pp_allowed <= 1'b0;
     end else begin
-      if (out_pp_load) begin
-        pp_full <= 1'b1;
+      // Load the fields whenever the register is empty
+      // A send reaches RES only while the register is empty, so the
+      // decision only sets pp_full and stays out of the field enables.
+      if (!pp_full) begin
         pp_lock_set <= s4.set;
         pp_lock_tag <= s4.tag;
         pp_rec <= s4.rec;
@@ -2391,6 +2393,9 @@ module pce_txn_table (
         pp_beats_m1 <= record_lo[48:42];
         pp_coef <= record_lo[56:49];
         pp_dcrc <= record_hi[31:0];
+      end
+      if (out_pp_load) begin
+        pp_full <= 1'b1;
       end
       if ((pp_valid && pp_ready) || bulk_now || out_pp_withdraw) begin
         pp_full <= 1'b0;
