@@ -97,31 +97,42 @@ east input register.
      - RX
      - Header in the input register
    * - 1
-     - DEC
-     - Decode, set hash, read addresses to the four lookup macros
+     - ISS
+     - Message decoded, set hash, operation issued
    * - 2
+     - DEC
+     - Lookup address from the issue register to the four lookup macros;
+       the message's commit notices, answer and delta CRC result act on the
+       record states
+   * - 3
      - LK
      - Lookup read, registered next to the macros
-   * - 3
+   * - 4
      - HIT
      - Tag compare against the four ways and the pending writes, record
        address of the hit or of a new record
-   * - 4
+   * - 5
      - REC
      - Record read, registered
-   * - 5
+   * - 6
      - RES
      - Sequence compare and lock update in the state array, forwarded to the
        next operation
-   * - 6
+   * - 7
      - HDR
      - ACK or NACK header built
-   * - 7
+   * - 8
      - SEL
      - Transmit select, answers first
-   * - 8
+   * - 9
      - TX
      - Answer in the east output register, on ``lnk_tx_*``
+
+The lookup address comes from a register, because the issue decision and a
+wire across the table do not fit in one cycle in front of the macros' address
+pins. Every effect of a taken message waits for DEC with it, so the notices,
+the answer and the CRC result meet the operations in the pipeline in the same
+order as the prepare that carries them.
 
 The lookup and record macros are single-port, so their write-backs wait in a
 queue. To avoid two operations choosing the same way, HIT compares the set and
@@ -131,14 +142,15 @@ taken. RES forwards its state change to the operation behind it, so two
 prepares to one stripe in consecutive cycles are decided in order.
 
 The delta CRC of a prepare is known two cycles after its last flit is in the
-input register. For the shortest prepare (a header and two delta flits in
-cycles 0 to 2) that is cycle 4, before RES, so the answer is decided at once.
-For a longer prepare RES holds the lock as pending and the CRC result enters
-the pipeline later as a second operation at the state array. Either way the
-answer is on ``lnk_tx_*`` 7 cycles after the last flit was on ``lnk_rx_*``, and
-9 cycles after the header for the shortest prepare. The limit is 11 cycles,
-counted as stated in :doc:`interface` (Transactions), which leaves 4 cycles for
-an operation that is ahead in the pipeline.
+input register and acts at DEC a cycle later. For the shortest prepare (a
+header and two delta flits in cycles 0 to 2) that is cycle 5, before RES, so
+the answer is decided at once. For a longer prepare RES holds the lock as
+pending and the CRC result enters the pipeline later as a second operation at
+the state array. Either way the answer is on ``lnk_tx_*`` 8 cycles after the
+last flit was on ``lnk_rx_*``, and 10 cycles after the header for the shortest
+prepare. The limit is 11 cycles, counted as stated in :doc:`interface`
+(Transactions), which leaves 3 cycles for an operation that is ahead in the
+pipeline.
 
 Memories
 --------
@@ -232,7 +244,7 @@ tag give back the whole stripe.
      - Spare, written 0
 
 Owner, state and lock bits of all 256 records live in a flop array beside the
-table. A commit notice releases the stripe lock in its decode cycle, and the
+table. A commit notice releases the stripe lock at DEC, and the
 resolver reads the current state without waiting for the record macro's port.
 The notice's record and lookup way return to the free pool only at RES, where
 it queues the write-back that invalidates the entry.
@@ -749,7 +761,7 @@ one-way stream is in arrival order. It stays about 525 + 2L cycles. At one flit 
 spans about 780 + 2L cycles from its first write to its last drain read.
 
 A peer allocation is held from its header until its commit notice arrives.
-That is 256 cycles to receive, 7 to answer, L to the sender, 257 to drain, the
+That is 256 cycles to receive, 8 to answer, L to the sender, 257 to drain, the
 parity path's delay d to ``pu_done``, up to 257 waiting for the next header,
 and L back, about 780 + 2L + d cycles. Peer staging holds 4 updates of 128
 beats, which covers 4 x 257 = 1,028 cycles, so 2L + d must stay below about
