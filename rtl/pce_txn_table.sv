@@ -382,6 +382,7 @@ module pce_txn_table (
   logic         lookup_enqueue_clean;
   logic [23:0]  entry3_own_tag;
   logic         retry_limit_hit;
+  logic         local_room;
 
   // Prepare, drain and notice output registers
   logic         pp_full;
@@ -794,8 +795,7 @@ module pce_txn_table (
                       & send_allowed & ~send_inflight & ~pp_full & send_cand_valid & loc_hit[LOC_SEND]
                       & send_cand_ready;
   assign issue_insert = ~rx_prepare_waiting & ~issue_drain_local & ~issue_drain_peer & ~issue_send & table_open
-                      & issue_room & head_valid & ~head_wait & ~head_inflight
-                      & ((local_alloc - local_head) < 8'd128);
+                      & issue_room & head_valid & ~head_wait & ~head_inflight & local_room;
 
   // Form the operation
   always_comb begin
@@ -1960,6 +1960,21 @@ module pce_txn_table (
   // Local ring, drain pointer and candidates
 
   logic [127:0] send_inflight_mask;
+  logic [7:0]   local_used;
+
+  // Check the room for one more local record a cycle ahead
+  // The check keeps the subtraction out of the issue decision. An insert in
+  // flight may take a record before the check is used, so it then asks for
+  // two free records.
+  assign local_used = local_alloc - local_head;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      local_room <= 1'b0;
+    end else begin
+      local_room <= (local_used < 8'd127) | ((local_used == 8'd127) & ~head_inflight);
+    end
+  end
 
   assign send_inflight_mask = send_inflight ? (128'd1 << send_inflight_rec) : 128'd0;
 
