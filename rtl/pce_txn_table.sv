@@ -786,57 +786,80 @@ module pce_txn_table (
   // A prepare waiting at the receive port blocks them even when it is not
   // taken, so that rx_ready does not sit in front of the local issue logic.
   assign rx_prepare_waiting = rx_valid & rx_is_prepare;
-  assign issue_drain_local = ~rx_prepare_waiting & table_open & issue_room & ~drain_inflight & ~dq_valid
-                           & drain_head_valid & loc_hit[LOC_DRAIN];
-  assign issue_drain_peer  = ~rx_prepare_waiting & table_open & issue_room & ~drain_inflight & ~dq_valid
-                           & ~(drain_head_valid & loc_hit[LOC_DRAIN]) & replay_cand_valid & loc_hit[LOC_REPLAY]
-                           & replay_cand_ready;
-  assign issue_send   = ~rx_prepare_waiting & ~issue_drain_local & ~issue_drain_peer & table_open & issue_room
-                      & send_allowed & ~send_inflight & ~pp_full & send_cand_valid & loc_hit[LOC_SEND]
-                      & send_cand_ready;
-  assign issue_insert = ~rx_prepare_waiting & ~issue_drain_local & ~issue_drain_peer & ~issue_send & table_open
-                      & issue_room & head_valid & ~head_wait & ~head_inflight & local_room;
+
+  // Rank the local candidates from registered state alone
+  logic ready_drain_local;
+  logic ready_drain_peer;
+  logic ready_send;
+  logic ready_insert;
+  logic local_go;
+
+  assign ready_drain_local = ~drain_inflight & ~dq_valid & drain_head_valid & loc_hit[LOC_DRAIN];
+  assign ready_drain_peer = ~drain_inflight & ~dq_valid & replay_cand_valid & loc_hit[LOC_REPLAY] & replay_cand_ready;
+  assign ready_send = send_allowed & ~send_inflight & ~pp_full & send_cand_valid & loc_hit[LOC_SEND] & send_cand_ready;
+  assign ready_insert = head_valid & ~head_wait & ~head_inflight & local_room;
+  assign local_go = ~rx_prepare_waiting & table_open & issue_room;
+
+  assign issue_drain_local = local_go & ready_drain_local;
+  assign issue_drain_peer = local_go & ~ready_drain_local & ready_drain_peer;
+  assign issue_send = local_go & ~ready_drain_local & ~ready_drain_peer & ready_send;
+  assign issue_insert = local_go & ~ready_drain_local & ~ready_drain_peer & ~ready_send & ready_insert;
 
   // Form the operation
+  // The fields follow the waiting prepare or the first ready local candidate,
+  // and only the kind waits for the issue checks, so that the wide select
+  // stays short. An operation of kind none carries fields that nothing reads.
+  op_t prep_op;
+  op_t local_op;
+
   always_comb begin
-    s0 = '0;
+    prep_op = '0;
+    prep_op.rec      = {1'b1, slot_alloc[6:0]};
+    prep_op.has_slot = ~rx_peer_nospace;
+    prep_op.set      = stripe_set(rx_stripe);
+    prep_op.tag      = rx_stripe[31:8];
+    prep_op.seq      = rx_seq;
+    prep_op.node     = rx_node;
+    prep_op.beats_m1 = rx_beats_m1;
+    prep_op.coef     = rx_coef;
+    prep_op.aux      = rx_sender_rec;
+    prep_op.start    = rx_peer_start;
+    prep_op.prep_id  = prep_id + 2'd1;
+
+    local_op = '0;
+    if (ready_drain_local) begin
+      local_op.rec      = {1'b0, drain_head};
+      local_op.set      = loc_set[LOC_DRAIN];
+      local_op.own_way  = loc_way[LOC_DRAIN];
+    end else if (ready_drain_peer) begin
+      local_op.rec      = {1'b1, replay_cand};
+      local_op.set      = loc_set[LOC_REPLAY];
+      local_op.own_way  = loc_way[LOC_REPLAY];
+    end else if (ready_send) begin
+      local_op.rec      = {1'b0, send_cand};
+      local_op.set      = loc_set[LOC_SEND];
+      local_op.own_way  = loc_way[LOC_SEND];
+    end else begin
+      local_op.rec      = {1'b0, local_alloc[6:0]};
+      local_op.set      = stripe_set(head_stripe);
+      local_op.tag      = head_stripe[31:8];
+      local_op.beats_m1 = head_beats_m1;
+      local_op.coef     = head_coef;
+      local_op.aux      = head_tag;
+      local_op.start    = head_start;
+    end
+
+    s0 = rx_prepare_waiting ? prep_op : local_op;
     if (issue_prep) begin
-      s0.kind     = OP_PREP;
-      s0.rec      = {1'b1, slot_alloc[6:0]};
-      s0.has_slot = ~rx_peer_nospace;
-      s0.set      = stripe_set(rx_stripe);
-      s0.tag      = rx_stripe[31:8];
-      s0.seq      = rx_seq;
-      s0.node     = rx_node;
-      s0.beats_m1 = rx_beats_m1;
-      s0.coef     = rx_coef;
-      s0.aux      = rx_sender_rec;
-      s0.start    = rx_peer_start;
-      s0.prep_id  = prep_id + 2'd1;
-    end else if (issue_drain_local) begin
-      s0.kind     = OP_DRAIN;
-      s0.rec      = {1'b0, drain_head};
-      s0.set      = loc_set[LOC_DRAIN];
-      s0.own_way  = loc_way[LOC_DRAIN];
-    end else if (issue_drain_peer) begin
-      s0.kind     = OP_DRAIN;
-      s0.rec      = {1'b1, replay_cand};
-      s0.set      = loc_set[LOC_REPLAY];
-      s0.own_way  = loc_way[LOC_REPLAY];
+      s0.kind = OP_PREP;
+    end else if (issue_drain_local || issue_drain_peer) begin
+      s0.kind = OP_DRAIN;
     end else if (issue_send) begin
-      s0.kind     = OP_SEND;
-      s0.rec      = {1'b0, send_cand};
-      s0.set      = loc_set[LOC_SEND];
-      s0.own_way  = loc_way[LOC_SEND];
+      s0.kind = OP_SEND;
     end else if (issue_insert) begin
-      s0.kind     = OP_INSERT;
-      s0.rec      = {1'b0, local_alloc[6:0]};
-      s0.set      = stripe_set(head_stripe);
-      s0.tag      = head_stripe[31:8];
-      s0.beats_m1 = head_beats_m1;
-      s0.coef     = head_coef;
-      s0.aux      = head_tag;
-      s0.start    = head_start;
+      s0.kind = OP_INSERT;
+    end else begin
+      s0.kind = OP_NONE;
     end
   end
 
