@@ -1658,12 +1658,19 @@ module pce_txn_table (
 
   // Read the new-number flag of the next RES operation
   // RES reads the flag from a register loaded a cycle ahead, so that the
-  // 128-way select does not precede the counter update.
+  // 128-way select does not precede the counter update. The select reads the
+  // registered flags and applies only the assignment made now, because a bulk
+  // RESYNC waits for an empty pipeline and so never meets an operation at REC.
+  logic new_seq_cleared;
+
+  assign new_seq_cleared = ((apply_seq_assign && apply_kind == OP_SEND) || apply_insert_done)
+                         && apply_rec == {1'b0, s3.rec[6:0]};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       new_seq4 <= 1'b0;
     end else begin
-      new_seq4 <= local_new_seq_next[s3.rec[6:0]];
+      new_seq4 <= local_new_seq[s3.rec[6:0]] & ~new_seq_cleared;
     end
   end
 
