@@ -19,11 +19,12 @@ Run   Record                          Stage        WNS (ps)  TNS (ns)   Hold (ps
 007   `007-functional-checks.rst`_    RTL          n/a       n/a        n/a          n/a       n/a   n/a
 008   `008-queue-cuts.rst`_           placement    -95.4     -10.2      -9.7         not run   n/a   41,481
 009   `009-answer-queue-cuts.rst`_    placement    -167.4    -48.4      -9.7         not run   n/a   n/a
+010   `010-registered-lookup.rst`_    placement    -8.9      -0.04      -9.7         not run   n/a   41,344
 ===== =============================== ============ ========= ========== ============ ========= ===== =============
 
 Area is cells and macros. Runs 001 and 004 give the synthesized Liberty
-area, runs 002, 003, 005, 006 and 008 the placed cell area (no taps) plus 19,758 um2 of
-macros.
+area, runs 002, 003, 005, 006, 008 and 010 the placed cell area (no taps)
+plus 19,758 um2 of macros.
 
 .. _001-first-synthesis.rst: 001-first-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
@@ -34,3 +35,4 @@ macros.
 .. _007-functional-checks.rst: 007-functional-checks.rst
 .. _008-queue-cuts.rst: 008-queue-cuts.rst
 .. _009-answer-queue-cuts.rst: 009-answer-queue-cuts.rst
+.. _010-registered-lookup.rst: 010-registered-lookup.rst
