@@ -101,8 +101,8 @@ east input register.
      - Message decoded, set hash, operation issued
    * - 2
      - DEC
-     - Lookup address from the issue register to the four lookup macros;
-       the message's commit notices, answer and delta CRC result act on the
+     - Lookup address from the issue register to the four lookup macros.
+       The message's commit notices, answer and delta CRC result act on the
        record states
    * - 3
      - LK

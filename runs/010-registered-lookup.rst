@@ -82,9 +82,9 @@ lock,design,bench,coverage,mutants`` on 9c5196d gave::
 Lines are 99.4% and branches 97.9% covered. The general draw of the mutants
 catches 26 of 30 (86.7%, bar 85%) and the control draw 17 of 20 (85%, bar
 70%), so the mutants check fails only on its pending row, which no longer
-applies. The draws changed with the code. Among the control survivors is the
-new term of ``pipe_empty`` that waits for a message's delayed effects, since
-no bench run sends a message in the cycle before a RESYNC or failover bulk
-pass. The clock tree, hold repair, routing and the fast corner were not
+applies. The draws changed with the code. One control survivor is the new
+term of ``pipe_empty`` that waits for a message's delayed effects, which the
+bench does not tell apart, so a message taken in the cycle before a RESYNC or
+failover bulk pass is not checked. The clock tree, hold repair, routing and the fast corner were not
 run, and ``check_floorplan`` and ``signoff --early`` were not run on this
 placement.
