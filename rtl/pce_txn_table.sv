@@ -1351,7 +1351,7 @@ module pce_txn_table (
           if (solo || mode_solo) begin
             out_state_a.state = L_ACKED;
           end else if (peer_hit4) begin
-            out_state_a.state = L_WAIT;
+            out_state_a.state = res_woke ? L_READY : L_WAIT;
           end else begin
             out_state_a.state = L_READY;
           end

@@ -3107,20 +3107,18 @@ module pce_tb;
     wait_quiet(3000, "case M7");
 
     // Sweep a peer prepare's header across the send decision of a local update to the same stripe
-    // Either the local update is still unsent and waits for the peer's notice, or the two cross. The notice
-    // is held until both are decided, because the table loses a notice that arrives while the local update's
-    // insert is between its REC and RES stages, and the update then waits for the next notice.
+    // Either the local update is still unsent and waits for the peer's notice, or the two cross. The peer's
+    // notice goes out as soon as it can, so at some offset it arrives while the local update's insert is
+    // between its REC and RES stages, and the update must still be woken by it.
     for (int k = 0; k < 24 + runtime_zero; k++) begin
       target = cycle + 60;
       west_hold_until = target;
       pp_send_at[14 + k] = target + k - 8;
       pp_force[14 + k] = 1'b1;
-      pp_hold_notice[14 + k] = 1'b1;
       write_local(11 + k);
       release_peer(14 + k);
       `PCE_WAIT(cycle > target + 40 && pp_state[14 + k] != P_READY && pp_state[14 + k] != P_SENDING &&
                 pp_state[14 + k] != P_SENT, 400, $sformatf("answer to the peer header at offset %0d", k - 8))
-      pp_hold_notice[14 + k] = 1'b0;
       wait_quiet(3000, $sformatf("peer header %0d cycles after the local update's last beat", k - 8));
     end
     west_hold_until = 0;
