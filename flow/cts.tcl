@@ -275,15 +275,11 @@ repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 
 detailed_placement
 check_placement -verbose
 check_supplies
+write_db $build/cts.odb
 
 # Report
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  puts "Corner $corner after the tree"
-  report_wns -corner $corner -digits 1
-  report_tns -corner $corner -digits 1
-  report_worst_slack -min -corner $corner -digits 1
-}
+report_corner_slack "After the tree"
 set hold_area 0.0
 set hold_count 0
 foreach inst [$block getInsts] {
@@ -293,5 +289,3 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Hold buffers: $hold_count, [format %.1f $hold_area] um2"
-
-write_db $build/cts.odb

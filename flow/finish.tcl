@@ -36,12 +36,7 @@ write_spef $build/final.spef
 
 # Report routed timing at both corners
 read_spef $build/final.spef
-foreach corner {slow fast} {
-  puts "Corner $corner, routed and extracted"
-  report_wns -corner $corner -digits 1
-  report_tns -corner $corner -digits 1
-  report_worst_slack -min -corner $corner -digits 1
-}
+report_corner_slack "Routed and extracted"
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 -corner slow \
   > $build/reports/final_setup.txt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 -corner fast \

@@ -93,3 +93,14 @@ proc check_supplies {} {
     }
   }
 }
+
+# Report worst setup and hold slack at each loaded corner, and total negative slack
+proc report_corner_slack {label} {
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    puts "$label, corner $name"
+    report_worst_slack -max -corner $name -digits 1
+    report_worst_slack -min -corner $name -digits 1
+  }
+  report_tns -digits 1
+}

@@ -32,12 +32,7 @@ check_supplies
 
 # Report at global route
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  puts "Corner $corner at global route"
-  report_wns -corner $corner -digits 1
-  report_tns -corner $corner -digits 1
-  report_worst_slack -min -corner $corner -digits 1
-}
+report_corner_slack "At global route"
 write_db $build/global_route.odb
 write_guides $build/route.guide
 
