@@ -94,13 +94,13 @@ proc check_supplies {} {
   }
 }
 
-# Report worst setup and hold slack at each loaded corner, and total negative slack
+# Report worst setup and hold slack at each loaded corner, by path group
 proc report_corner_slack {label} {
-  foreach corner [sta::corners] {
-    set name [$corner name]
-    puts "$label, corner $name"
-    report_worst_slack -max -corner $name -digits 1
-    report_worst_slack -min -corner $name -digits 1
+  foreach corner [sta::scenes] {
+    puts "$label, corner $corner, setup"
+    report_checks -path_delay max -corner $corner -format slack_only -digits 1
+    puts "$label, corner $corner, hold"
+    report_checks -path_delay min -corner $corner -format slack_only -digits 1
   }
   report_tns -digits 1
 }

@@ -14,11 +14,11 @@ foreach pattern $::env(DONT_USE_CELLS) {
 # only the shift mode times them. The functional paths were repaired before and are checked again after.
 read_constraints constraints/pce_shift.sdc
 estimate_parasitics -placement
-report_worst_slack -min -corner fast -digits 1
+report_checks -path_delay min -corner fast -format slack_only -digits 1
 repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 check_supplies
 estimate_parasitics -placement
-report_worst_slack -min -corner fast -digits 1
+report_checks -path_delay min -corner fast -format slack_only -digits 1
 write_db $build/held.odb
