@@ -124,44 +124,7 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list $clock_buffers -clk_nets {clk ring_clk} \
   -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 
-# Lift each clock gate one level
-# The builder clusters a gate with the flops around it under a leaf buffer, so gated flops would come one gate
-# delay (about 35 ps) after their ungated neighbours. Each gate's clock pin moves to its leaf buffer's input
-# net instead, where it stands in for that buffer. A leaf buffer left with no load is removed.
-set lifted 0
-foreach inst [$block getInsts] {
-  if {![string match "ICG*" [[$inst getMaster] getName]]} {
-    continue
-  }
-  set clock_term [$inst findITerm CLK]
-  set leaf_net [$clock_term getNet]
-  set leaf_driver [$leaf_net getFirstOutput]
-  if {$leaf_driver eq "NULL" || ![string match "BUF*" [[[$leaf_driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set leaf [$leaf_driver getInst]
-  set upper [[$leaf findITerm A] getNet]
-  $clock_term disconnect
-  $clock_term connect $upper
-  incr lifted
-  set loads 0
-  foreach iterm [$leaf_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  if {$loads == 0} {
-    odb::dbInst_destroy $leaf
-    odb::dbNet_destroy $leaf_net
-  }
-}
-puts "Clock gates lifted one level: $lifted"
-
-# Tap each SRAM clock pin one level above its neighbouring flops
-# A leaf buffer drives flop clock pins and hangs below the clk port through buffers alone, never behind a clock
-# gate. An SRAM clock pin loads 25 fF, as much as two leaf buffers' nets, so each SRAM gets a buffer of its own
-# at its pin. That buffer joins the net above the nearest leaf buffer's driver, and so stands in for the
-# driver: the SRAM is clocked one buffer earlier than the flops around it.
+# Clock tree queries
 proc is_clock_buffer {inst} {
   return [string match "BUF*" [[$inst getMaster] getName]]
 }
@@ -194,6 +157,48 @@ proc drives_flops {net} {
   return 0
 }
 
+# Lift each clock gate one level
+# The builder clusters a gate with the flops around it under a leaf buffer, so gated flops would come one gate
+# delay (about 35 ps) after their ungated neighbours. Each such gate's clock pin moves to its leaf buffer's
+# input net instead, where it stands in for that buffer. A gate that the builder already hung at the leaf
+# buffers' level, on a net with no flops, stays. A leaf buffer left with no load is removed.
+set lifted 0
+foreach inst [$block getInsts] {
+  if {![string match "ICG*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_term [$inst findITerm CLK]
+  set leaf_net [$clock_term getNet]
+  set leaf_driver [$leaf_net getFirstOutput]
+  if {$leaf_driver eq "NULL" || ![string match "BUF*" [[[$leaf_driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set leaf [$leaf_driver getInst]
+  if {![drives_flops $leaf_net]} {
+    continue
+  }
+  set upper [[$leaf findITerm A] getNet]
+  $clock_term disconnect
+  $clock_term connect $upper
+  incr lifted
+  set loads 0
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+  }
+}
+puts "Clock gates lifted one level: $lifted"
+
+# Tap each SRAM clock pin one level above its neighbouring flops
+# A leaf buffer drives flop clock pins and hangs below the clk port through buffers alone, never behind a clock
+# gate. An SRAM clock pin loads 25 fF, as much as two leaf buffers' nets, so each SRAM gets a buffer of its own
+# at its pin. That buffer joins the net above the nearest leaf buffer's driver, and so stands in for the
+# driver: the SRAM is clocked one buffer earlier than the flops around it.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![is_clock_buffer $inst]} {
