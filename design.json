@@ -72,7 +72,7 @@
       "+test=resets",
       "+test=resets +seed=2",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=2"
+      "+test=mixed +seed=54"
     ]
   },
   "spec": "doc/specification.rst",
