@@ -131,6 +131,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
     }
     odb::dbNet_destroy $tied_net
+  } else {
+    # Rename a kept tie net, whose port name would otherwise join it to the port in a written netlist
+    $tied_net rename "scan_tie_$chain"
   }
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $previous
