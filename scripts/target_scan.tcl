@@ -139,6 +139,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       if {[string match *first_stage* $last_name]} {
         finding "chain $chain ends on synchronizer first stage $last_name"
       }
+      if {$latched} {
+        finding "chain $chain ends on lockup latch $last_name"
+      }
       break
     }
 

@@ -57,7 +57,7 @@ scan-sim:
 	@if scripts/scan_sim.sh build/targets-scan-sim/broken.v > build/targets-scan-sim/broken.log 2>&1; then \
 	  cat build/targets-scan-sim/broken.log; echo "scan-sim: the bad case passed"; exit 1; fi
 	@grep "^scan_sim: chain .* FAIL\|^TARGET" build/targets-scan-sim/broken.log
-	@grep -qE "^TARGET scan-sim FAIL [0-9]+ findings" build/targets-scan-sim/broken.log || \
+	@grep -qE "^TARGET scan-sim FAIL [0-9]+ failed check" build/targets-scan-sim/broken.log || \
 	  { echo "scan-sim: the bad case did not run"; exit 1; }
 	@echo "scan-sim: $(TARGETS_NETLIST)"
 	@scripts/scan_sim.sh $(TARGETS_NETLIST)
