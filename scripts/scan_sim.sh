@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
 # Scan shift simulation in Icarus
-# Usage: scripts/scan_sim.sh NETLIST [seconds]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 netlist="${1:-}"
@@ -18,7 +17,7 @@ fail() {
 # Check the inputs and tools
 command -v iverilog >/dev/null || fail "iverilog is missing"
 command -v vvp >/dev/null || fail "vvp is missing"
-[ -n "$netlist" ] && [ -f "$netlist" ] || fail "no netlist ${netlist:-given}"
+[ -n "$netlist" ] && [ -f "$netlist" ] || fail "no netlist ${netlist:-given, usage: scripts/scan_sim.sh NETLIST [seconds]}"
 [ -n "${FLOW_HOME:-}" ] && [ -d "$cells" ] || fail "no cell models, FLOW_HOME is not set"
 mkdir -p "$out/cells"
 
@@ -58,9 +57,9 @@ fi
 
 # Shift and require the testbench's own verdict
 echo "scan_sim: simulating, at most $limit s"
-status=0
-timeout "$limit" vvp -n "$out/scan.vvp" "+cycles=$cycles" "+scan_flops=$scan_flops" > "$out/scan.log" 2>&1 || status=$?
-grep '^scan_sim:' "$out/scan.log" | grep -v ': cycle '
+timeout "$limit" stdbuf -oL vvp -n "$out/scan.vvp" "+cycles=$cycles" "+scan_flops=$scan_flops" 2>&1 \
+  | tee "$out/scan.log" | grep --line-buffered '^scan_sim:'
+status=${PIPESTATUS[0]}
 [ $status -ne 124 ] || fail "time-out after $limit s, see $out/scan.log"
 verdict=$(grep '^TARGET scan-sim ' "$out/scan.log" | tail -n 1)
 [ -n "$verdict" ] || fail "no verdict (exit $status), see $out/scan.log"

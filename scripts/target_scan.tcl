@@ -235,6 +235,6 @@ if {$longest == 0 || ($longest - $shortest) > 0.1 * $longest} {
 set summary [format "%d chains of %d to %d flops (within 10%% required), %s of %s scan flops and %d lockup latch%s on them, %d synchronizer first stages off them" \
   $chain_count $shortest $longest [thousands [expr {[dict size $chained] - $latch_count}]] [thousands $scan_flops] $latch_count [expr {$latch_count == 1 ? "" : "es"}] $first_stages]
 if {[llength $findings]} {
-  verdict 0 "[llength $findings] findings; $summary"
+  verdict 0 "[llength $findings] findings, $summary"
 }
 verdict 1 $summary

@@ -1,6 +1,4 @@
 # Target checks
-# Usage: TARGET=name TARGET_DB=odb [TARGET_NETLIST=v] [TARGET_STAGE=placed] openroad -exit -no_init scripts/targets.tcl
-# An error anywhere in scripts/target_NAME.tcl becomes that target's FAIL verdict.
 
 set target_name [expr {[info exists ::env(TARGET)] ? $::env(TARGET) : "none"}]
 
@@ -54,6 +52,7 @@ proc thousands {count} {
 }
 
 # Run the target's own script
+# An error anywhere in it, a missing file or an unknown cell among them, becomes the target's FAIL verdict.
 if {[catch {
   if {![regexp {^(outline|hold|slvt|scan|cells)$} $target_name]} {
     error "unknown target, TARGET must be outline, hold, slvt, scan or cells"

@@ -135,7 +135,7 @@ module scan_shift_tb;
       #5;
       clk = 1'b0;
       ring_clk = 1'b0;
-      if (t % 1000 == 0) begin
+      if (t % 500 == 0) begin
         $display("scan_sim: cycle %0d", t);
       end
     end
@@ -180,7 +180,11 @@ module scan_shift_tb;
                CHAINS, shortest, longest, cycles, total, scan_flops);
       $finish;
     end
-    $display("TARGET scan-sim FAIL %0d failed %s, see the lines above", failures, failures == 1 ? "check" : "checks");
+    if (failures == 1) begin
+      $display("TARGET scan-sim FAIL 1 failed check, see the line above");
+    end else begin
+      $display("TARGET scan-sim FAIL %0d failed checks, see the lines above", failures);
+    end
     $fatal(1, "scan shift failed");
   end
 

@@ -1,5 +1,4 @@
 # Scan shift simulation bad case
-# Usage: awk -f scan_sim_bad.awk NETLIST NETLIST; gives the 1000th scan flop the 2000th one's SI net.
 
 # Start counting at each scan flop
 /^ *SDFH[A-Za-z0-9]*_ASAP7_75t_S?L / {
@@ -7,6 +6,7 @@
 }
 
 # Note the 2000th flop's SI net on the first pass
+# The netlist is read twice, because the 1000th flop comes first.
 FNR == NR {
   if (flop == 2000 && match($0, /\.SI\([^)]*\)/)) {
     source = substr($0, RSTART, RLENGTH)
