@@ -123,9 +123,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set last_name "scan_in\[$chain\]"
   while 1 {
     set loads [scan_loads $net]
-    if {[llength $loads] != 1} {
+    if {[llength $loads] == 0} {
+      finding "chain $chain stops after $length flops at $last_name"
+      break
+    }
+    if {[llength $loads] > 1} {
       set names [lmap load $loads {expr {[string match *dbBTerm* [lindex $load 0]] ? [[lindex $load 0] getName] : [[[lindex $load 0] getInst] getName]}}]
-      finding "chain $chain reaches [llength $loads] scan elements after $length flops, behind $last_name: [lrange $names 0 3]"
+      finding "chain $chain forks after $length flops at $last_name into [llength $loads] scan elements [lrange $names 0 3]"
       break
     }
     lassign [lindex $loads 0] load inverted
@@ -232,7 +236,7 @@ set longest [tcl::mathfunc::max {*}$lengths]
 if {$longest == 0 || ($longest - $shortest) > 0.1 * $longest} {
   finding "chain lengths $shortest to $longest differ by more than 10%"
 }
-set summary [format "%d chains of %d to %d flops (within 10%% required), %s of %s scan flops and %d lockup latch%s on them, %d synchronizer first stages off them" \
+set summary [format "%d chains of %d to %d flops (within 10%% required), %s of %s scan flops and %d lockup latch%s on them, %d synchronizer first stages checked" \
   $chain_count $shortest $longest [thousands [expr {[dict size $chained] - $latch_count}]] [thousands $scan_flops] $latch_count [expr {$latch_count == 1 ? "" : "es"}] $first_stages]
 if {[llength $findings]} {
   verdict 0 "[llength $findings] findings, $summary"

@@ -16,4 +16,16 @@ $moved disconnect
 $moved connect $net
 puts "Moved [[lindex $flops 999] getName]/SI to [$net getName]"
 
+# Feed the 3000th scan flop from a synchronizer's first stage
+foreach inst [$block getInsts] {
+  if {[string match *first_stage* [$inst getName]]} {
+    set moved [[lindex $flops 2999] findITerm SI]
+    set net [[$inst findITerm QN] getNet]
+    $moved disconnect
+    $moved connect $net
+    puts "Moved [[lindex $flops 2999] getName]/SI to [$inst getName]/QN"
+    break
+  }
+}
+
 write_db $::env(TARGET_BAD)
