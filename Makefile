@@ -14,6 +14,7 @@ test:
 
 include flow/flow.mk
 include model/model.mk
+include scripts/targets.mk
 
 # Check constraints and taps on the placed database
 early: place
@@ -66,4 +67,4 @@ signoff: finish
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff-* $(BUILD)/xcheck $(BUILD)/model
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/signoff-* $(BUILD)/xcheck $(BUILD)/model $(BUILD)/targets-*
