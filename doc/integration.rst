@@ -127,28 +127,47 @@ the chip's share of the budget. The macros alone draw 74 mW.
 Hand-off views
 --------------
 
+``make finish`` builds every view below from a checkout, through synthesis,
+placement, clock tree, routing and fill, and ``make clock-report`` adds the
+clock latency report. Paths are relative to the build folder ``build/flow``.
+
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Use
    * - GDS
-     - Layout for the chip's merge
+     - ``final.gds``
+     - Layout for the chip's merge (the SRAMs are empty cells, to be merged
+       from their own layouts)
    * - LEF abstract
+     - ``pce.lef``
      - Outline, pins and obstructions for placement and routing
    * - Liberty
-     - Port timing model for chip-level timing
+     - ``pce_slow.lib``, ``pce_fast.lib``
+     - Port timing model of each corner, written without input drivers, so
+       that your own drivers count once
    * - Netlist
-     - Gate-level netlist for chip-level simulation and LVS
+     - ``final.v``
+     - Gate-level netlist, without fill and tap cells, for chip-level
+       simulation
    * - SPEF
-     - Extracted parasitics for flat chip-level timing
+     - ``final.spef``
+     - Extracted parasitics for flat chip-level timing (one rule set serves
+       both corners)
    * - SDC
+     - ``constraints/pce_func.sdc``, ``constraints/pce_shift.sdc``
      - The block's constraints by mode (``func``, ``shift``)
    * - Pin order
+     - ``pin_order.csv``
      - The pin order that the pin placement script writes
    * - Clock latency report
-     - ``clk`` and ``ring_clk`` latency by pin group, slow and fast corners
+     - ``clock_latency.txt``
+     - ``clk`` and ``ring_clk`` latency by pin group (flops, SRAMs, port
+       registers), slow and fast corners, from the routed layout with
+       extracted parasitics and without OCV derates
 
-The Makefile builds every view from a checkout. Every figure in the hand-off
+Every figure in the hand-off
 comes from a run recorded in ``runs/``, and you should take the figures from
 the run named there rather than from this page.

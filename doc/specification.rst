@@ -887,14 +887,26 @@ and the skew limit at flops is 80 ps. The uncertainty is 30 ps for setup and
 
 The SRAM clock pins are taken off the tree before clock tree synthesis and
 tapped afterwards one level above their neighbouring flops, so that they are
-clocked about 25 ps early at the fast corner. That pays part of the macros'
-55 ps hold time and gives the read path the same time back. The rest is paid
-by about 2,000 small hold buffers on macro inputs (about 115 um2), well below
-the hold-buffer limit of 10% of standard-cell area (about 700 um2 at the
-estimate).
+clocked early. That pays part of the macros' 55 ps hold time and gives the
+read path the same time back. An SRAM clock pin loads 25 fF, as much as two
+leaf nets, so each SRAM gets a buffer of its own beside its pin, on the net
+above the nearest leaf buffer's driver. The rest of the hold time is paid by
+hold buffers on macro inputs, below the hold-buffer limit of 10% of
+standard-cell area.
 
-Cells are LVT first (flops, clock buffers, most logic), with SLVT only on
-critical paths and at most 25% of cells.
+The 44 clock gates of the RTL each clock up to 567 flops spread across the
+field. Built as they stand, each gate would need a tree of its own, and the
+gated flops would come 150 to 200 ps after the ungated ones. The tree stage
+therefore clones each gate, one clone for each group of at most 24
+neighbouring flops within 30 um, and every clone is an ICGx3 that drives its
+group without a buffer. The tree is built on the two clock ports' nets, with
+the gates as its sinks. A gate that the builder clusters under a leaf buffer
+that also clocks flops moves up to that buffer's input net, where it stands
+in for a leaf buffer. The tree uses SLVT buffers. Run record
+``runs/011-clock-tree.rst`` compares the structures that were tried.
+
+Cells are LVT first (flops and most logic), with SLVT in the clock tree and on
+critical paths, at most 25% of cells.
 
 Power grid
 ----------
