@@ -55,13 +55,19 @@ clock-report: finish clock-report-bad
 	  || status=1; \
 	exit $$status
 
+# Supply feed points at the bump sites, from the power grid; signoff/pce.power.toml must equal the file built
+.PHONY: power-sources
+power-sources: floorplan
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_VARS=$(FLOW_VARS) FLOW_THREADS=$(FLOW_THREADS) openroad -exit -no_init \
+	  -log $(FLOW_BUILD)/logs/power_sources.log scripts/power_sources.tcl
+
 # Own target scripts, beside the sign-off command
 .PHONY: own-targets
 own-targets: targets scan-sim clock-report xcheck-bad xcheck
 
 # Full sign-off: the flow through GDS, the command on the routed design, then the own target scripts
 # Every part runs even when an earlier one fails, and the target fails if any did.
-signoff: finish
+signoff: finish power-sources
 	@status=0; $(SIGNOFF) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory -k own-targets || status=1; \
 	exit $$status

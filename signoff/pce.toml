@@ -1,7 +1,10 @@
 # Hairstreak-PCE sign-off configuration, following the implementation
 
-include = "signoff/pce.limits.toml"
+include = ["signoff/pce.limits.toml", "signoff/pce.power.toml"]
 design = "design.json"
+
+# the design is three times its planned size, so every tool gets three times its time
+patience = 3
 
 [files]
 synth = "build/flow/synth.v"
@@ -64,3 +67,8 @@ reason = "a domain's reset level, through a two-flop synchronizer in the other d
 scheme = "synchroniser"
 from = ["rst_n", "ring_rst_n"]
 reason = "asynchronous reset pins, each through its own two-flop synchronizer"
+
+# supply feed points at the bump sites, generated from the power grid by scripts/power_sources.tcl
+[[rebuilt]]
+committed = "signoff/pce.power.toml"
+built = "build/flow/pce.power.toml"
