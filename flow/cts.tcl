@@ -119,10 +119,12 @@ detailed_placement
 # Build the tree
 # SLVT buffers keep the insertion delay of about 26,000 flops under 350 ps at the slow corner. The tree is built
 # on the two clock ports' nets alone: the gates are its sinks, and their groups need no tree of their own.
-# Without -no_insertion_delay the builder would delay every ungated flop to match the gates' own delay.
+# Without -no_insertion_delay the builder would delay every ungated flop to match the gates' own delay. Its
+# branch points may fall on macros (legalization moves the buffers beside them), since with obstructions
+# honoured the west band's flops, behind the staging macros, hung 100 um from their nearest branch.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list $clock_buffers -clk_nets {clk ring_clk} \
-  -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+  -sink_clustering_enable -repair_clock_nets -no_insertion_delay -no_obstruction_aware
 
 # Clock tree queries
 proc is_clock_buffer {inst} {
@@ -160,8 +162,9 @@ proc drives_flops {net} {
 # Lift each clock gate one level
 # The builder clusters a gate with the flops around it under a leaf buffer, so gated flops would come one gate
 # delay (about 35 ps) after their ungated neighbours. Each such gate's clock pin moves to its leaf buffer's
-# input net instead, where it stands in for that buffer. A gate that the builder already hung at the leaf
-# buffers' level, on a net with no flops, stays. A leaf buffer left with no load is removed.
+# input net instead, where it stands in for that buffer. A gate on a net with no flops stays: the builder
+# hung it at the leaf buffers' level, or under a leaf of gates alone, where lifting its many gates would load
+# the level above. A leaf buffer left with no load is removed.
 set lifted 0
 foreach inst [$block getInsts] {
   if {![string match "ICG*" [[$inst getMaster] getName]]} {
