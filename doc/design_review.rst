@@ -58,8 +58,9 @@ models found on the plan as reviewed. The runs are those of the testbench, the M
        the record macro, so the answer took 13 cycles or was a wrong NACK
        (busy).
      - High
-     - State, owner and lock bits are in a flop array that a notice updates in
-       its decode cycle.
+     - State, owner and lock bits are in a flop array that a notice updates at
+       DEC, the cycle after the table takes the message, with the prepare that
+       carries it.
      - latency (two members of one stripe back to back)
    * - 7
      - With full load both ways every update also carries one answer flit,
