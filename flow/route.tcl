@@ -20,10 +20,12 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
 
 # Repair on global-route parasitics
+# Hold was repaired after the tree at both corners. Hold repair here reroutes the dirty nets after every
+# buffer it adds, which took over 20 minutes without an end on the input ports' paths that the tree stage
+# had already failed to mend, so only design rules and setup are repaired, with a bounded number of moves.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 2000
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 30
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 2000
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
