@@ -104,6 +104,10 @@ check-floorplan: place
 # Layout picture of the placed design
 FLOW_IMAGE ?= $(FLOW_BUILD)/placed.png
 
-.PHONY: layout-image
+.PHONY: layout-image routed-image
 layout-image: place
 	FLOW_DEF=$(FLOW_BUILD)/placed.def FLOW_IMAGE=$(FLOW_IMAGE) klayout -zz -r flow/image.py
+
+# Layout picture of the routed and filled design
+routed-image: finish
+	FLOW_DEF=$(FLOW_BUILD)/final.def FLOW_IMAGE=$(FLOW_BUILD)/final.png klayout -zz -r flow/image.py
