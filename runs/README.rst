@@ -20,7 +20,15 @@ Run   Record                          Stage        WNS (ps)  TNS (ns)   Hold (ps
 008   `008-queue-cuts.rst`_           placement    -95.4     -10.2      -9.7         not run   n/a   41,481
 009   `009-answer-queue-cuts.rst`_    placement    -167.4    -48.4      -9.7         not run   n/a   n/a
 010   `010-registered-lookup.rst`_    placement    -8.9      -0.04      -9.7         not run   n/a   41,344
+011   `011-clock-tree.rst`_           clock tree   n/a       n/a        n/a          n/a       n/a   n/a
+012   `012-first-tree-and-route.rst`_ global route -107.6    -12.0      -85.7        0         n/a   n/a
+013   `013-bench-checks.rst`_         RTL          n/a       n/a        n/a          n/a       n/a   n/a
+014   `014-full-flow-first-try.rst`_  global route 10.0      0          -147.0       0         n/a   n/a
 ===== =============================== ============ ========= ========== ============ ========= ===== =============
+
+From run 012 on, WNS, TNS and hold are those after the clock tree stage's
+repair, at SS with propagated clocks and wires estimated from the placement;
+overflow is the global router's.
 
 Area is cells and macros. Runs 001 and 004 give the synthesized Liberty
 area, runs 002, 003, 005, 006, 008 and 010 the placed cell area (no taps)
@@ -36,3 +44,7 @@ plus 19,758 um2 of macros.
 .. _008-queue-cuts.rst: 008-queue-cuts.rst
 .. _009-answer-queue-cuts.rst: 009-answer-queue-cuts.rst
 .. _010-registered-lookup.rst: 010-registered-lookup.rst
+.. _011-clock-tree.rst: 011-clock-tree.rst
+.. _012-first-tree-and-route.rst: 012-first-tree-and-route.rst
+.. _013-bench-checks.rst: 013-bench-checks.rst
+.. _014-full-flow-first-try.rst: 014-full-flow-first-try.rst
