@@ -28,7 +28,8 @@ FLOW_PLACE_INPUTS = $(FLOW_BUILD)/floorplan.hash flow/load.tcl flow/place.tcl fl
 FLOW_CTS_INPUTS = $(FLOW_BUILD)/place.hash flow/load.tcl flow/cts.tcl flow/shift_hold.tcl \
 	constraints/pce_func.sdc constraints/pce_shift.sdc
 FLOW_ROUTE_INPUTS = $(FLOW_BUILD)/cts.hash flow/load.tcl flow/route.tcl constraints/pce_func.sdc
-FLOW_FINISH_INPUTS = $(FLOW_BUILD)/route.hash flow/load.tcl flow/finish.tcl flow/views.tcl constraints/pce_func.sdc
+FLOW_FINISH_INPUTS = $(FLOW_BUILD)/route.hash flow/load.tcl flow/eco.tcl flow/finish.tcl flow/views.tcl \
+	constraints/pce_func.sdc
 
 # Run a stage when the hash of its inputs and commands differs from the last run's
 # $(1) stage name, $(2) inputs, $(3) commands
@@ -74,11 +75,12 @@ route: cts
 	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS), \
 	  $(call flow_openroad,route,route,FLOW_CORNERS=both))
 
-# Fill, GDS and hand-off views
+# Clean-up of the routed database, fill, GDS and hand-off views
 # The flow's own GDS step streams the DEF from its results folder, where its layer setup finds the LEF files.
 # Each Liberty view is written in a session of its own corner.
 finish: route
 	$(call flow_stage,finish,$(FLOW_FINISH_INPUTS), \
+	  $(call flow_openroad,eco,eco) && \
 	  $(call flow_openroad,finish,finish,FLOW_CORNERS=both FLOW_GDS_DEF=$(FLOW_RESULTS)/6_final.def) && \
 	  $(FLOW_ORFS) do-gds && cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds && \
 	  $(call flow_openroad,views,views_slow,FLOW_CORNERS=slow) && \
