@@ -12,5 +12,5 @@ set corner $::env(FLOW_CORNERS)
 set_drive 0 [all_inputs]
 
 # Write the view
-write_timing_model -corner $corner -library_name pce_$corner $build/pce_$corner.lib
+write_timing_model -scene $corner -library_name pce_$corner $build/pce_$corner.lib
 puts "Liberty view of corner $corner: $build/pce_$corner.lib"

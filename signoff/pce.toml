@@ -43,6 +43,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a low-transparent lockup latch holds the last ring_clk flop's bit for the first clk flop of the chain"
 
+# inputs that the interface defines but the engine need not read
+[[allow]]
+what = "unread_input"
+names = ["wr_first", "wr_beats[7]"]
+reason = "the engine takes the length as wr_beats - 1 modulo 128 plus one, so bit 7 never changes it, and counts beats, so wr_first is ignored (interface, write port)"
+
 # handshake request and acknowledge
 [[crossing]]
 scheme = "synchroniser"
