@@ -522,7 +522,9 @@ Both resets are asynchronous at the pins and enter through two-stage
 synchronizers. ``rst_n`` must stay low for at least 50 ns (5 ``ring_clk``
 cycles), so that the ring side sees it and drops a transfer in flight before
 the core samples again. ``ring_rst_n`` must stay low for at least 20 ns
-(2 ``ring_clk`` cycles).
+(2 ``ring_clk`` cycles). From power-up the outputs are undefined until the
+reset has acted: within 4 ``clk`` cycles of ``rst_n`` falling, after the two
+synchronizer stages and the output registers.
 
 .. list-table::
    :header-rows: 1

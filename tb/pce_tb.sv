@@ -324,6 +324,7 @@ module pce_tb;
   logic auto_resync_answer;
   logic core_reset_active;
   int core_reset_cycles;
+  logic reset_acted = 1'b0;
   logic [7:0] resync_answer_node;
   longint failover_cycle;
   logic fatal_expected;
@@ -2533,8 +2534,15 @@ module pce_tb;
     s_pu_tag = pu_tag;
     if (!finished) begin
       reset_checks(s_wr_ready, s_lnk_ready, s_pu_valid, s_tx_valid, s_rx_credit);
+
+      // Judge sent flits once the first core reset has acted
+      // From power-up the flops hold any value until the reset has passed the two synchronizer stages and the
+      // output registers, within four clk cycles of rst_n falling, so a flit shown before then is not counted.
+      if (core_reset_active && core_reset_cycles > 3) begin
+        reset_acted = 1'b1;
+      end
       link_credits(s_lnk_ready, s_rx_credit);
-      link_transmit(s_tx_valid, s_tx_ctrl, s_tx_flit, s_lnk_ready);
+      link_transmit(s_tx_valid && reset_acted, s_tx_ctrl, s_tx_flit, s_lnk_ready);
       north_cycle(s_pu_valid, s_pu_data, s_pu_tag);
       west_cycle(s_wr_ready);
       peer_cycle();
