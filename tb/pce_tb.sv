@@ -2100,6 +2100,10 @@ module pce_tb;
 
   // Credits in both directions
   function automatic void link_credits(input logic ready, input logic credit);
+    if (!reset_acted) begin
+      lnk_ready_last = ready;
+      return;
+    end
     if (ready && !lnk_ready_last) begin
       note("lnk_ready rose");
       if (ready_edge_check && core_release_cycle >= 0 && cycle - core_release_cycle > 270) begin
@@ -2535,9 +2539,10 @@ module pce_tb;
     if (!finished) begin
       reset_checks(s_wr_ready, s_lnk_ready, s_pu_valid, s_tx_valid, s_rx_credit);
 
-      // Judge sent flits once the first core reset has acted
+      // Judge the link outputs once the first core reset has acted
       // From power-up the flops hold any value until the reset has passed the two synchronizer stages and the
-      // output registers, within four clk cycles of rst_n falling, so a flit shown before then is not counted.
+      // output registers, within four clk cycles of rst_n falling, so a flit, credit or lnk_ready edge shown
+      // before then is not counted.
       if (core_reset_active && core_reset_cycles > 3) begin
         reset_acted = 1'b1;
       end
