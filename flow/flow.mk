@@ -112,4 +112,4 @@ layout-image: place
 
 # Layout picture of the routed and filled design
 routed-image: finish
-	FLOW_DEF=$(FLOW_BUILD)/final.def FLOW_IMAGE=$(FLOW_BUILD)/final.png klayout -zz -r flow/image.py
+	FLOW_DEF=$(FLOW_BUILD)/final.def FLOW_IMAGE=$(FLOW_BUILD)/final.png FLOW_IMAGE_LAYERS="M7 M9" klayout -zz -r flow/image.py

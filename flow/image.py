@@ -15,13 +15,16 @@ view = pya.LayoutView()
 view.load_layout(os.environ["FLOW_DEF"], options, True)
 view.max_hier()
 
-# Show outlines, M4 macro pins and the M9 straps
+# Show outlines and the chosen metal layers
+# By default M4 (the macro pins) and M9 (the supply straps); a routed picture names sparser layers, since its M4
+# wires would cover everything.
+shown = os.environ.get("FLOW_IMAGE_LAYERS", "M4 M9").split()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 for layer in view.each_layer():
     name = layer.source
-    layer.visible = ("M4" in name or "M9" in name or "OUTLINE" in name.upper() or "BOUND" in name.upper())
+    layer.visible = (any(metal in name for metal in shown) or "OUTLINE" in name.upper() or "BOUND" in name.upper())
 view.zoom_fit()
 view.save_image(os.environ["FLOW_IMAGE"], 480, 700)
 print("Wrote", os.environ["FLOW_IMAGE"])
