@@ -24,11 +24,15 @@ Run   Record                          Stage        WNS (ps)  TNS (ns)   Hold (ps
 012   `012-first-tree-and-route.rst`_ global route -107.6    -12.0      -85.7        0         n/a   n/a
 013   `013-bench-checks.rst`_         RTL          n/a       n/a        n/a          n/a       n/a   n/a
 014   `014-full-flow-first-try.rst`_  global route 10.0      0          -147.0       0         n/a   n/a
+015   `015-full-flow.rst`_            GDS          -48.2     -1.84      -101.6       0         0     43,903
 ===== =============================== ============ ========= ========== ============ ========= ===== =============
 
 From run 012 on, WNS, TNS and hold are those after the clock tree stage's
 repair, at SS with propagated clocks and wires estimated from the placement;
-overflow is the global router's.
+overflow is the global router's. Run 015 gives the routed and extracted
+setup figures at SS, the sign-off command's worst hold (SS), the DRC
+markers after the clean-up stage (sign-off ``drc`` passed), and the
+standard-cell area of the final database (no fill or taps) plus the macros.
 
 Area is cells and macros. Runs 001 and 004 give the synthesized Liberty
 area, runs 002, 003, 005, 006, 008 and 010 the placed cell area (no taps)
@@ -48,3 +52,4 @@ plus 19,758 um2 of macros.
 .. _012-first-tree-and-route.rst: 012-first-tree-and-route.rst
 .. _013-bench-checks.rst: 013-bench-checks.rst
 .. _014-full-flow-first-try.rst: 014-full-flow-first-try.rst
+.. _015-full-flow.rst: 015-full-flow.rst
