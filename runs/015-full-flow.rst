@@ -159,6 +159,13 @@ that no longer apply shown as ``nothing fails under the pending row``::
    OPEN  slack        fail setup/func/SS: -0.0482 ns, u_staging.pr_head[0] to u_commit.pu_data[173]; 165 endpoints
                       fail hold/func/SS: -0.10157 ns, wr_new[158] to u_ingress.port_new[158]; 608 endpoints
                       fail hold/func/FF: -0.079642 ns, wr_new[141] to u_ingress.port_new[141]; 931 endpoints
+   FAIL  macros       nothing fails but the stale pending row
+   PASS  exceptions, constrained, sdc
+   OPEN  clocks       fail port_skew/func/SS/clk: 0.051837 ns (at most 0.05), u_ingress.port_old[150]$_DFF_P_/CLK at 0.3661, mean 0.3142; 71 of 1449 port registers over
+
+The run was still in its routing check, tile by tile, two hours after it
+started, when this record was written; IR drop, record and goals had not
+run. The timing audits of each mode took about 25 minutes a corner at SS.
 
 The gate-level runs failed because the bench judged the link outputs in the
 first cycles from power-up, before the core reset had acted: from random
@@ -180,3 +187,12 @@ The ``rtl`` check matches registers by name. Synthesis left 673 flops of the
 final netlist with generated names (``_262770_`` and so on), and 10,727 RTL
 registers found no partner, so the next states that read them could not be
 compared; 597 differ and 190 are undecided.
+
+CI
+--
+
+``.ci/run`` from a fresh clone of 5ad4e7e with an empty HOME passed in about
+30 minutes: ``make test`` (lock not applicable outside the project's home,
+design, bench, coverage and mutants pass), then placement, ``signoff
+--early`` (PARTIAL, every check passing), the floorplan check after its bad
+case, and the four-state reset check after its bad case.

@@ -67,8 +67,9 @@ Closed:
   netlist, SPEF, LEF and a Liberty view of each corner.
 - In the sign-off run of run 015: equivalence of the synthesized and final
   netlists, crossings, placement, macros, power grid with the feed points at
-  the bump sites, power, antennas, DRC and LVS pass, each with nothing left
-  under its old pending row.
+  the bump sites, power, antennas, DRC, LVS, corners, parasitics, sdc,
+  constrained and exceptions pass, each with nothing left under its old
+  pending row, and the clock tree's items but one.
 - Own targets on the routed design: outline, hold-buffer area (5.2%), SLVT
   share (5.6%), 16 balanced scan chains, the scan shift simulation of every
   chain, the four-state reset check, and insertion and skew at FF.
@@ -92,9 +93,16 @@ Open (each with its figure in `signoff/pending`):
 - Size: 170,998 cells against the planned 50,000. The table's flop arrays,
   the deframer's 16-entry receive buffer and the staging read queues hold
   most of the 26,466 flops.
+- Port register skew at SS: 51.8 ps against 50 ps (71 of 1,449 port
+  registers, the write port's, clocked late by their gate clones).
 - Sign-off checks that had not finished when these figures were written:
-  clocks, sdc, constrained, exceptions, routing, IR drop, record and goals
-  (see `signoff/pending`).
+  routing (the router's own result was 2 markers, removed by the clean-up
+  stage), IR drop, record and goals (see `signoff/pending`).
+- `make signoff` has not run from a clean checkout in one piece: its stages
+  ran in worktrees, with synthesis to placement reused from run 014 by stage
+  hash, and the command and the own target scripts ran on the result. The
+  whole flow takes about four hours on 14 threads and needs more memory
+  than this machine's 48 GB without swap in detailed routing.
 
 ## RTL freeze
 
