@@ -144,9 +144,10 @@ views were written, each in a session of its own corner.
 Sign-off
 --------
 
-``signoff run signoff/pce.toml --record`` ran on this layout from a worktree
-of ff1c315 (the bench of that commit). Its results, with the old pending rows
-that no longer apply shown as ``nothing fails under the pending row``::
+``signoff run signoff/pce.toml --record`` ran on this layout from the
+worktree of c60f268 that built it (with its bench), starting at 05:18. Its
+results, with the old pending rows that no longer apply shown as ``nothing
+fails under the pending row``::
 
    PASS  lock, rebuilt, size, bench, design, coverage, mutants
    FAIL  antenna, crossings, equiv, placement, drc, grid, power, lvs,
