@@ -164,9 +164,11 @@ fails under the pending row``::
    PASS  exceptions, constrained, sdc
    OPEN  clocks       fail port_skew/func/SS/clk: 0.051837 ns (at most 0.05), u_ingress.port_old[150]$_DFF_P_/CLK at 0.3661, mean 0.3142; 71 of 1449 port registers over
 
+   OPEN  ir           fail drop/VDD: 6.4724 % (at most 3), 45.3 mV at clkbuf_8_25__f_clk (70.47, 45.63)
+                      fail drop/VSS: 3.1047 % (at most 3), 21.7 mV at sram_clock_buffer_8 (122.958, 88.02)
+
 The run was still in its routing check, tile by tile, two hours after it
-started, when this record was written; IR drop, record and goals had not
-run. The timing audits of each mode took about 25 minutes a corner at SS.
+started, when this record was written; record and goals had not run. The timing audits of each mode took about 25 minutes a corner at SS.
 
 The gate-level runs failed because the bench judged the link outputs in the
 first cycles from power-up, before the core reset had acted: from random

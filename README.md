@@ -45,6 +45,8 @@ sign-off command extracts again.
 | Macros | 18 | 18 | run 015 |
 | Scan | 16 chains within 10% | 16 chains of 1,654 to 1,655 flops; every chain shifts in `make scan-sim` | run 015 |
 | Routing | no overflow, no DRC marker, M1 to M7 signal | no overflow; 2 markers after detailed routing, both on one-pin SRAM output nets, removed before fill | run 015 |
+| Static IR drop | 3% per rail | VDD 6.47%, VSS 3.10% (sign-off, bump-site feed points) | run 015 |
+| DRC and LVS | no class of error beyond a stock block's | pass | run 015, sign-off |
 | Sign-off, full run on run 015 | SIGNOFF PASS | not signed off; misses below | run 015 |
 
 ## What is closed and what is open
@@ -95,9 +97,11 @@ Open (each with its figure in `signoff/pending`):
   most of the 26,466 flops.
 - Port register skew at SS: 51.8 ps against 50 ps (71 of 1,449 port
   registers, the write port's, clocked late by their gate clones).
+- Static IR drop from the bump-site feed points: VDD 6.47% and VSS 3.10%
+  against 3% per rail; the worst points lie over the staging field.
 - Sign-off checks that had not finished when these figures were written:
   routing (the router's own result was 2 markers, removed by the clean-up
-  stage), IR drop, record and goals (see `signoff/pending`).
+  stage), record and goals (see `signoff/pending`).
 - `make signoff` has not run from a clean checkout in one piece: its stages
   ran in worktrees, with synthesis to placement reused from run 014 by stage
   hash, and the command and the own target scripts ran on the result. The
