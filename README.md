@@ -13,11 +13,12 @@ OpenROAD-flow-scripts synthesis followed by the project's own Tcl stages.
 ![Routed layout, run 015: the staging SRAM pairs and the table's SRAM column](runs/015-routed.png)
 
 The block is **not signed off**. The flow runs from RTL to GDS and the
-hand-off views, and the full sign-off has run on the routed design of run 015
-(see below). Routed timing misses 1.0 GHz at SS by 48 ps of setup and by up to
-81 ps of hold on the write port's input registers, the clock tree misses its
-insertion and skew limits at SS, and the design is 3.4 times its planned cell
-count.
+hand-off views, and the full sign-off run on the routed design of run 015
+gave the results below, except its routing check, which had not finished
+when they were written. Routed timing misses 1.0 GHz at SS by 48 ps of setup
+and by up to 102 ps of hold on the write port's input registers, the clock
+tree misses its insertion and skew limits at SS, the static IR drop is twice
+its limit on VDD, and the design is 3.4 times its planned cell count.
 
 ## Targets and results
 
@@ -34,8 +35,8 @@ sign-off command extracts again.
 | Peer prepare to ACK or NACK | at most 11 cycles | 9 | run 013, bench run `latency` |
 | Both directions at full load | stated | 258.4 local, 257.9 peer | run 013, bench run `both_ways` |
 | Placed setup at SS (trial goal) | WNS no worse than -50 ps | -27.1 ps, TNS -2.55 ns (ideal clocks) | run 014 |
-| Routed setup at SS, 1.0 GHz, func | slack at least 0 | -48.2 ps, TNS -1.84 ns | run 015, flow extraction |
-| Routed hold at SS and FF | slack at least 0 | -80.7 ps at SS, -61.2 ps at FF, on the `wr_old`/`wr_new` input registers | run 015, flow extraction |
+| Routed setup at SS, 1.0 GHz, func | slack at least 0 | -48.2 ps, 165 endpoints, TNS -1.84 ns (sign-off and the flow agree) | run 015, sign-off |
+| Routed hold at SS and FF | slack at least 0 | -101.6 ps at SS (608 endpoints), -79.6 ps at FF (931), on the `wr_old`/`wr_new` input registers; the flow's own extraction gave -80.7 and -61.2 ps | run 015, sign-off |
 | Clock insertion delay | at most 350 ps | 380.5 ps at SS, 263.8 ps at FF | run 015, `make clock-report` |
 | Skew at flops | at most 80 ps | 94.6 ps at SS, 70.4 ps at FF | run 015, `make clock-report` |
 | Hold buffers | under 10% of cell area | 5.2% (17,216 buffers, 1,255 um2) | run 015, `make targets` |
@@ -83,8 +84,8 @@ Open (each with its figure in `signoff/pending`):
 - Hold at every corner on the write port's input registers (`wr_new`,
   `wr_old`, up to -101.6 ps at SS in sign-off): they are clocked up to 90 ps
   after the mean register arrival, and the tree stage's hold repair gives up
-  on them after one 10 ps buffer each (run 015 shows that repeated passes
-  mend them step by step).
+  on them with one 10 ps buffer on the worst (run 015 shows that repeated
+  passes mend them step by step).
 - Clock insertion (380.5 ps) and skew (94.6 ps) at SS.
 - Electrical: the scan enable pins of the cloned clock gates are not
   buffered (6.2 ns slew), since the resizer skips the scan enable that the
@@ -105,8 +106,9 @@ Open (each with its figure in `signoff/pending`):
 - `make signoff` has not run from a clean checkout in one piece: its stages
   ran in worktrees, with synthesis to placement reused from run 014 by stage
   hash, and the command and the own target scripts ran on the result. The
-  whole flow takes about four hours on 14 threads and needs more memory
-  than this machine's 48 GB without swap in detailed routing.
+  flow takes about three and a half hours on 14 threads, and the sign-off
+  run over two more; detailed routing needed more memory than the machine's
+  48 GB, which a swap file outside the repository made up.
 
 ## RTL freeze
 
