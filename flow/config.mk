@@ -9,6 +9,7 @@ export PCE_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 # Sources, from the design description unless given on the command line
 export VERILOG_FILES ?= $(addprefix $(PCE_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PCE_ROOT)/design.json'))['files']))"))
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PCE_ROOT)/flow/synth.tcl
 export SDC_FILE = $(PCE_ROOT)/constraints/pce_func.sdc
 
 # Corner and cells

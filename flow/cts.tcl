@@ -165,6 +165,37 @@ proc drives_flops {net} {
 # input net instead, where it stands in for that buffer. A gate on a net with no flops stays: the builder
 # hung it at the leaf buffers' level, or under a leaf of gates alone, where lifting its many gates would load
 # the level above. A leaf buffer left with no load is removed.
+proc drives_few_gates_only {net limit} {
+  set gates 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![string match "ICG*" [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+      return 0
+    }
+    incr gates
+  }
+  return [expr {$gates > 0 && $gates <= $limit}]
+}
+
+# A leaf buffer of the builder's that drives a few gates and no flop puts its gates one buffer below the flops'
+# leaves too: in run 015 the ingress port gates stood so, under 276 such leaves of two or three gates, and
+# their port registers came up to 90 ps after the mean register arrival. Those gates are lifted as well, and
+# their leaf buffer goes; a leaf of more gates stays, since lifting them would load the level above.
+set gate_leaf_limit 4
+set gate_leaves {}
+foreach inst [$block getInsts] {
+  if {![is_clock_buffer $inst] || ![string match "clkbuf_leaf_*" [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL" && [drives_few_gates_only $output $gate_leaf_limit]} {
+    dict set gate_leaves [$output getName] 1
+  }
+}
+puts "Leaf buffers that drive only clock gates, at most $gate_leaf_limit: [dict size $gate_leaves]"
+
 set lifted 0
 foreach inst [$block getInsts] {
   if {![string match "ICG*" [[$inst getMaster] getName]]} {
@@ -177,7 +208,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set leaf [$leaf_driver getInst]
-  if {![drives_flops $leaf_net]} {
+  if {![drives_flops $leaf_net] && ![dict exists $gate_leaves [$leaf_net getName]]} {
     continue
   }
   set upper [[$leaf findITerm A] getNet]
@@ -275,11 +306,29 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1 -include_internal_latency
 
+# Repair design rules with the scan enable free
+# The functional SDC holds scan_en at 0, and the resizer leaves a constant net alone. The gate clones joined
+# the test enable nets after placement buffered them, so they are repaired here with scan_en free: in run 015,
+# held, 1,304 test enable pins of the clones were left at up to 6.8 ns of slew.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 # Repair setup, then hold at both corners
 # The functional SDC holds scan_en at 0 here. Shift paths get their hold repair in a session of their own.
-repair_design
+# One hold repair gives up (RSZ-0064) with paths still short, and a second one on the same database mended
+# more of them, so it runs again while each pass gains at least 1 ps on the worst hold slack, six passes at most.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 2000
-repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 30
+set hold_before [worst_slack -min]
+for {set pass 1} {$pass <= 6} {incr pass} {
+  repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 30
+  set hold_after [worst_slack -min]
+  puts [format "Hold repair pass %d: worst hold slack %.1f ps, before it %.1f ps" $pass $hold_after $hold_before]
+  if {$hold_after >= 15.0 || $hold_after - $hold_before < 1.0} {
+    break
+  }
+  set hold_before $hold_after
+}
 detailed_placement
 check_placement -verbose
 check_supplies

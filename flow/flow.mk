@@ -19,7 +19,7 @@ flow_openroad = $(3) FLOW_BUILD=$(FLOW_BUILD) FLOW_VARS=$(FLOW_VARS) FLOW_THREAD
 	openroad -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/$(2).log flow/$(1).tcl
 
 # Stage inputs, hashed by content
-FLOW_SYNTH_INPUTS = flow/config.mk constraints/pce_func.sdc $(FLOW_RTL_FILES)
+FLOW_SYNTH_INPUTS = flow/config.mk flow/synth.tcl constraints/pce_func.sdc $(FLOW_RTL_FILES)
 FLOW_FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.hash flow/load.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
 	flow/grid.tcl flow/scan.tcl
 FLOW_PLACE_INPUTS = $(FLOW_BUILD)/floorplan.hash flow/load.tcl flow/place.tcl flow/stitch.tcl flow/timing.tcl \

@@ -44,6 +44,11 @@ foreach inst [find_macros] {
 # ABC leaves about 13,000 buffers, which the timing-driven placer would otherwise take apart one pin at a time.
 remove_buffers
 
+# Buffer the ports
+# Each input and output port meets one buffer, so that the block's pins see one known load and drive, and no
+# port meets logic directly. In run 015, 13 ports were left with none.
+buffer_ports -inputs -outputs
+
 # Place the cells, timing driven
 global_placement -timing_driven -density 0.60
 

@@ -20,11 +20,14 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
 
 # Repair on global-route parasitics
+# Design rules are repaired with scan_en free, as after the tree, so that its nets are repaired too.
 # Hold was repaired after the tree at both corners. Hold repair here reroutes the dirty nets after every
 # buffer it adds, which took over 20 minutes without an end on the input ports' paths that the tree stage
 # had already failed to mend, so only design rules and setup are repaired, with a bounded number of moves.
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 2000
 global_route -start_incremental
 detailed_placement
