@@ -21,6 +21,8 @@ global_route -congestion_iterations 100 -congestion_report_file $build/reports/c
 
 # Repair on global-route parasitics
 # Design rules are repaired with scan_en free, as after the tree, so that its nets are repaired too.
+# Setup is repaired to a 50 ps margin: in run 015 the worst setup slack read +4.4 ps here at SS and -48.2 ps on
+# the extracted routed design, on the same north port and record macro paths.
 # Hold was repaired after the tree at both corners. Hold repair here reroutes the dirty nets after every
 # buffer it adds, which took over 20 minutes without an end on the input ports' paths that the tree stage
 # had already failed to mend, so only design rules and setup are repaired, with a bounded number of moves.
@@ -28,7 +30,7 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 2000
+repair_timing -setup -setup_margin 50 -repair_tns 100 -max_iterations 2000
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
