@@ -164,11 +164,15 @@ proc drives_flops {net} {
 # delay (about 35 ps) after their ungated neighbours. Each such gate's clock pin moves to its leaf buffer's
 # input net instead, where it stands in for that buffer. A gate on a net with no flops stays: the builder
 # hung it at the leaf buffers' level, or under a leaf of gates alone, where lifting its many gates would load
-# the level above. A leaf buffer left with no load is removed.
+# the level above. A leaf buffer left with no load but the builder's dummy loads is removed with them.
+proc is_dummy_load {inst} {
+  return [string match "clkload*" [$inst getName]]
+}
+
 proc drives_few_gates_only {net limit} {
   set gates 0
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+    if {![$iterm isInputSignal] || [is_dummy_load [$iterm getInst]]} {
       continue
     }
     if {![string match "ICG*" [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
@@ -182,7 +186,8 @@ proc drives_few_gates_only {net limit} {
 # A leaf buffer of the builder's that drives a few gates and no flop puts its gates one buffer below the flops'
 # leaves too: in run 015 the ingress port gates stood so, under 276 such leaves of two or three gates, and
 # their port registers came up to 90 ps after the mean register arrival. Those gates are lifted as well, and
-# their leaf buffer goes; a leaf of more gates stays, since lifting them would load the level above.
+# their leaf buffer goes, with the dummy loads (clkload*) that the builder hung on it for balance; a leaf of
+# more gates stays, since lifting them would load the level above.
 set gate_leaf_limit 4
 set gate_leaves {}
 foreach inst [$block getInsts] {
@@ -216,12 +221,21 @@ foreach inst [$block getInsts] {
   $clock_term connect $upper
   incr lifted
   set loads 0
+  set dummies {}
   foreach iterm [$leaf_net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[is_dummy_load [$iterm getInst]]} {
+      lappend dummies [$iterm getInst]
+    } else {
       incr loads
     }
   }
   if {$loads == 0} {
+    foreach dummy $dummies {
+      odb::dbInst_destroy $dummy
+    }
     odb::dbInst_destroy $leaf
     odb::dbNet_destroy $leaf_net
   }
