@@ -1,6 +1,23 @@
 # Synthesis: the flow's own script, with register names kept
-# The flow renames registers after the RTL's nets early in its script. Registers that later optimization builds
-# get generated names, which neither the register comparison with the RTL nor a reader can pair with the RTL.
+# The flow's script is sourced unchanged, with two of its passes wrapped.
+#
+# Memories become registers before the coarse passes. The RTL keeps small arrays (counters, queues, banks) as
+# unpacked arrays of words, which Yosys reads as memories. Left to the coarse passes, a memory whose words are
+# all written in one cycle is merged into one wide word, so that u_commit.counters[1][0] (word 1, bit 0 of the
+# RTL) came out as u_commit.counters[0][16], and the register comparison with the RTL could not pair such
+# registers. Mapped first, each word keeps its own name.
+set ::pce_memories_mapped 0
+proc synth {args} {
+  if {!$::pce_memories_mapped} {
+    set ::pce_memories_mapped 1
+    yosys proc
+    yosys memory_collect
+    yosys memory_map
+    yosys opt_clean
+  }
+  yosys synth {*}$args
+}
+
 # Before flip-flop mapping, nets are split into bits and every register is named again after the net that it
 # drives, as the flow's first renaming does.
 proc dfflibmap {args} {
