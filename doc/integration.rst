@@ -120,7 +120,11 @@ The block's supply pins are its M9 straps, for VDD and VSS. Signals use M1 to
 M7, and M8 and M9 carry only supply, so you may route over the block on M8 and
 above only with supply. The static IR drop of 3% per rail was judged from feed
 points on the M9 straps at your bump sites, on a 40 um grid for each rail.
-Place the bump connections on that grid. Your own drop above the feed points
+Place the bump connections on that grid: ``signoff/pce.power.toml`` lists
+the 48 feed points of each rail in um from the block's origin, each where an
+M9 strap of its rail crosses an M8 strap of the same rail: VSS at x = 6.16
+and y = 26.16, VDD at x = 11.16 and y = 21.16, and from there every 40 um in
+both directions. Your own drop above the feed points
 (bumps, redistribution and package) adds to the block's 3% and must come from
 the chip's share of the budget. The macros alone draw 74 mW.
 

@@ -902,7 +902,9 @@ neighbouring flops within 30 um, and every clone is an ICGx3 that drives its
 group without a buffer. The tree is built on the two clock ports' nets, with
 the gates as its sinks. A gate that the builder clusters under a leaf buffer
 that also clocks flops moves up to that buffer's input net, where it stands
-in for a leaf buffer. The tree uses SLVT buffers. Run record
+in for a leaf buffer. So do the gates of a leaf buffer that drives at most
+four gates and no flop; that buffer and the dummy loads that the builder hung
+on it for balance are removed. The tree uses SLVT buffers. Run record
 ``runs/011-clock-tree.rst`` compares the structures that were tried.
 
 Cells are LVT first (flops and most logic), with SLVT in the clock tree and on
@@ -924,7 +926,11 @@ the chip's bump sites, a 40 um grid for each rail, so the 3% covers everything
 from the bumps down. A drop judged from every strap would hide the part in the
 M9 and M8 straps between bumps. Each feed point over the field carries about
 4 mW (5.7 mA) from the macros alone, and the M5, M8 and M9 straps over the
-field are sized for it.
+field are sized for it. The M5 straps are 0.12 um wide and the M6 straps
+0.288 um, every 5.4 um for each rail; M7 straps of 0.544 um every 20 um carry
+the vias from M6 to M8; M8 and M9 straps are 1.8 um wide every 10 um for
+each rail, 18% of each layer, and each rail's feed points lie on every fourth
+of its M9 straps.
 
 Drops add across the hierarchy, so the chip level must keep its own share
 (bumps, redistribution and package) on top of this 3%. Within the block the
