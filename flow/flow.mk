@@ -27,7 +27,7 @@ FLOW_PLACE_INPUTS = $(FLOW_BUILD)/floorplan.hash flow/load.tcl flow/place.tcl fl
 
 FLOW_CTS_INPUTS = $(FLOW_BUILD)/place.hash flow/load.tcl flow/cts.tcl flow/shift_hold.tcl \
 	constraints/pce_func.sdc constraints/pce_shift.sdc
-FLOW_ROUTE_INPUTS = $(FLOW_BUILD)/cts.hash flow/load.tcl flow/route.tcl constraints/pce_func.sdc
+FLOW_ROUTE_INPUTS = $(FLOW_BUILD)/cts.hash flow/load.tcl flow/route.tcl flow/droute.tcl constraints/pce_func.sdc
 FLOW_FINISH_INPUTS = $(FLOW_BUILD)/route.hash flow/load.tcl flow/eco.tcl flow/finish.tcl flow/views.tcl \
 	constraints/pce_func.sdc
 
@@ -73,7 +73,8 @@ cts: place
 # Global and detailed routing
 route: cts
 	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS), \
-	  $(call flow_openroad,route,route,FLOW_CORNERS=both))
+	  $(call flow_openroad,route,route,FLOW_CORNERS=both) && \
+	  $(call flow_openroad,droute,droute))
 
 # Clean-up of the routed database, fill, GDS and hand-off views
 # The flow's own GDS step streams the DEF from its results folder, where its layer setup finds the LEF files.

@@ -1,4 +1,5 @@
-# Global and detailed routing
+# Global routing and repair on its parasitics
+# Detailed routing follows in a session of its own (flow/droute.tcl).
 
 source flow/load.tcl
 read_db $build/held.odb
@@ -43,9 +44,3 @@ report_corner_slack "At global route"
 write_db $build/global_route.odb
 write_guides $build/route.guide
 
-# Route in detail
-detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/logs/maze.log \
-  -droute_end_iter 64 -verbose 1
-check_antennas -report_file $build/reports/antennas.rpt
-
-write_db $build/routed.odb
