@@ -1,7 +1,7 @@
 # Detailed routing, in a session of its own
-# The global route stage's session holds both corners' timing data. Detailed routing in that session took up
-# to 47 GB in run 015, and with the sign-off command beside it the machine swapped; on its own it needs only
-# the database with its guides.
+# The global route stage's session holds both corners' timing data, 35 GB at 8 threads before detailed routing
+# began in run 016. Detailed routing reads only the database with its guides; on its own it still grew to
+# 47.6 GB in its first iteration at 8 threads (run 016), so it needs the whole machine or a swap file.
 
 source flow/load.tcl
 read_db $build/global_route.odb
