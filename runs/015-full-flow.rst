@@ -90,8 +90,9 @@ stub of a neighbouring record macro's unread output bit::
      srcs: inst:u_txn_table.u_record_lo.u_macro net:u_txn_table.u_record_hi.macro_rdata\[0\]
      bbox = (173.2080, 214.3200) - (173.2320, 214.3680) on Layer M4
 
-The clean-up stage ``flow/eco.tcl`` now removes every one-pin net on an SRAM
-output (19 of them) with its wires before fill.
+The clean-up stage ``flow/eco.tcl`` removes every one-pin net on an SRAM
+output (19 of them) with its wires before fill. The two markers' nets are
+read, so they stayed (sign-off ``routing``, below).
 
 Routed and extracted
 --------------------
@@ -186,10 +187,53 @@ driver for those four cycles, made run ``resets`` with seed 2 fail on the RTL
 kept, and the failure was not diagnosed: it may show a reset case of the
 design that the kept bench does not reach.
 
-The ``rtl`` check matches registers by name. Synthesis left 673 flops of the
-final netlist with generated names (``_262770_`` and so on), and 10,727 RTL
-registers found no partner, so the next states that read them could not be
-compared; 597 differ and 190 are undecided.
+The ``rtl`` check matches registers by name. Its first reading here named
+673 flops with generated names as the cause; the second full run below shows
+the cause more exactly: 45 flops have generated names (``_262770_`` and so
+on), and arrays that the RTL writes whole in one cycle were merged by
+synthesis into one wide word, so that ``u_commit.counters[1][0]`` of the RTL
+is ``u_commit.counters[0][16]`` in the netlist. 416 RTL registers and 257
+netlist registers have no partner, and 11,324 next states that read them
+differ or could not be paired (597 differ, 190 undecided).
+
+Second full sign-off
+--------------------
+
+``signoff run signoff/pce.toml -j 7 --record`` ran again on the same layout
+from a worktree of 9eeff47 (the bench fix and the current pending rows), and
+finished in 6,247 s::
+
+   SIGNOFF FAIL pce (not signed off): 23 passed; failed: record; open: rtl, routing, ir, slack, clocks, electrical
+   PASS  lock, rebuilt, size, bench, structure, design, coverage, equiv, gatesim, mutants, crossings, drc, lvs,
+         placement, parasitics, corners, exceptions, constrained, sdc, grid, power, macros, goals
+   OPEN  routing      fail rules/Metal_Spacing/M4: 2: inst:u_txn_table.u_lookup_way3.u_macro and
+                      u_txn_table.u_record_lo.macro_rdata[0] at 173.220 172.344 um, inst:u_txn_table.u_record_lo.u_macro
+                      and u_txn_table.u_record_hi.macro_rdata[0] at 173.220 214.344 um
+   OPEN  ir           fail drop/VDD: 6.4724 %, fail drop/VSS: 3.1047 % (as above)
+   OPEN  rtl, slack, clocks, electrical: as above
+   FAIL  record       nothing fails under the pending row pce:record: remove the row
+         note: 18 figures were written to runs/signoff.csv, not compared
+
+``runs/signoff.csv`` holds the figures of this run (setup -48.2 ps, hold
+-101.6 ps, 197.83 mW, 148,660 synthesized cells, 1,711,930 um of wire).
+
+The two routing markers are the router's own two (see Detailed route). They
+lie on read outputs (``rdata[0]`` of both record macros), whose nets the
+clean-up stage does not touch, so that stage removed neither. The tile-by-tile
+check reported other markers that changed with its tile size: in one box of
+25 x 60 um, ``drt::check_drc`` on the final database gave 31 markers with
+0.57 um cells, 2 with 1.87 um cells and none with 3.04 um cells, none of them
+in common, and the sign-off verdict kept only the two that every tile size
+found.
+
+The IR check's own maps (``ir/VDD.current.csv`` and ``ir/VSS.current.csv``)
+show why VDD drops twice as much as VSS: the currents summed over the M9
+resistors are 5.34 A on VDD and 2.01 A on VSS, while M8 carries 1.81 A on
+each. The feed points stood between M8 straps, 4 um from the nearest VSS
+strap but 6 um from the nearest VDD one, so the VDD current ran further along
+the thin M9 straps. The drop map falls from about 43 mV in the south to
+14 mV in the north on VDD (19 to 4 mV on VSS), following the staging field's
+power density.
 
 CI
 --
