@@ -59,7 +59,7 @@ set column_width [expr {2 * $bank_width + $channel}]
 set field_width [expr {2 * $column_width + 2 * $back_gap + $record_width}]
 set band_width [expr {($core_x1 - $core_x0 - $field_width) / 2}]
 set stack_height [expr {3 * $bank_height + 2 * $row_gap}]
-set table_height [expr {2 * $record_height + 4 * $lookup_height + 5 * $row_gap}]
+set table_height [expr {2 * $record_height + 4 * $lookup_height}]
 puts [format "Field %.2f um wide between bands of %.2f um; stack %.2f um in a core %.2f um tall" \
   $field_width $band_width $stack_height [expr {$core_y1 - $core_y0}]]
 if {$band_width < 10.0 || $core_y0 + $halo + max($stack_height, $table_height) + $halo > $core_y1} {
@@ -90,9 +90,7 @@ foreach bank $banks {
 
 # Place the transaction table
 # The table column stands against the field's east side, mirrored so that its pins face the east band.
-# Lookup ways fill it from the south, records above them, every macro's east edge in line, one halo apart.
-# Abutted, the router's access stubs to each record macro's lowest pin (rdata[0], at its south corner) broke
-# the M4 spacing to the obstruction of the macro below (the two routing markers of run 015).
+# Lookup ways fill it from the south, records above them, every macro's east edge in line.
 set table_east [snap_x [expr {$column_b + $column_width + $back_gap + $record_width}]]
 set y $rows_y0
 foreach {master pattern} {
@@ -103,7 +101,7 @@ foreach {master pattern} {
   set width [to_um [[$inst getMaster] getWidth]]
   set height [to_um [[$inst getMaster] getHeight]]
   put $inst [expr {$table_east - $width}] $y MY
-  set y [snap_y [expr {$y + $height + $row_gap}]]
+  set y [expr {$y + $height}]
 }
 
 # Check that every macro is placed
