@@ -25,6 +25,7 @@ Run   Record                          Stage        WNS (ps)  TNS (ns)   Hold (ps
 013   `013-bench-checks.rst`_         RTL          n/a       n/a        n/a          n/a       n/a   n/a
 014   `014-full-flow-first-try.rst`_  global route 10.0      0          -147.0       0         n/a   n/a
 015   `015-full-flow.rst`_            GDS          -48.2     -1.84      -101.6       0         0     43,903
+016   `016-lifted-gates-grid.rst`_    GDS          6.1       0          -22.3        0         2     n/a
 ===== =============================== ============ ========= ========== ============ ========= ===== =============
 
 From run 012 on, WNS, TNS and hold are those after the clock tree stage's
@@ -33,6 +34,8 @@ overflow is the global router's. Run 015 gives the routed and extracted
 setup figures at SS, the sign-off command's worst hold (SS), the DRC
 markers after the clean-up stage (sign-off ``drc`` passed), and the
 standard-cell area of the final database (no fill or taps) plus the macros.
+Run 016 gives the sign-off command's routed setup (SS) and worst hold (shift
+mode, FF) and the router's markers.
 
 Area is cells and macros. Runs 001 and 004 give the synthesized Liberty
 area, runs 002, 003, 005, 006, 008 and 010 the placed cell area (no taps)
@@ -53,3 +56,4 @@ plus 19,758 um2 of macros.
 .. _013-bench-checks.rst: 013-bench-checks.rst
 .. _014-full-flow-first-try.rst: 014-full-flow-first-try.rst
 .. _015-full-flow.rst: 015-full-flow.rst
+.. _016-lifted-gates-grid.rst: 016-lifted-gates-grid.rst
