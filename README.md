@@ -13,42 +13,44 @@ OpenROAD-flow-scripts synthesis followed by the project's own Tcl stages.
 ![Routed layout, run 015: the staging SRAM pairs and the table's SRAM column](runs/015-routed.png)
 
 The block is **not signed off**. The flow runs from RTL to GDS and the
-hand-off views, and the full sign-off run on the routed design of run 015
-gave the results below, except its routing check, which had not finished
-when they were written. Routed timing misses 1.0 GHz at SS by 48 ps of setup
-and by up to 102 ps of hold on the write port's input registers, the clock
-tree misses its insertion and skew limits at SS, the static IR drop is twice
-its limit on VDD, and the design is 3.4 times its planned cell count.
+hand-off views. The last full sign-off run (run 015, `runs/signoff.csv`)
+ended `SIGNOFF FAIL` with 23 checks passing and rtl, routing, ir, slack,
+clocks and electrical open. Run 016 changed the clock tree, hold repair,
+port buffers and the power grid; the sign-off command's slack, clocks,
+electrical and ir checks on its layout show routed setup met at SS, the
+clock tree's items and the IR drop closed, and hold at FF, some slew misses
+and three scan inputs still open. The design is 3.6 times its planned cell
+count.
 
 ## Targets and results
 
-Layout figures come from run 015: the RTL of commit `8259282` (frozen, see
-below) through the flow of commit `c60f268` and the views of `32c8b1d`.
-Functional figures come from `make test` and the sign-off runs at
-`b393dd1`. Timing rests on the typical-only SRAM views, so every timing figure
-is an estimate; flow timing uses the flow's own OpenRCX extraction, and the
-sign-off command extracts again.
+Layout figures come from run 016 (flow of commit `04a66a4`, RTL `8259282`)
+unless a row names run 015 (flow of `c60f268`). Functional figures come
+from the full sign-off run of run 015 (`runs/signoff.csv`). Timing rests on
+the typical-only SRAM views, so every timing figure is an estimate.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Cycles per 4 KB RAID-6 update, one way | at most 257 | 257.0 (257.4 from the first header) | run 013, bench run `workload` |
-| Peer prepare to ACK or NACK | at most 11 cycles | 9 | run 013, bench run `latency` |
-| Both directions at full load | stated | 258.4 local, 257.9 peer | run 013, bench run `both_ways` |
-| Placed setup at SS (trial goal) | WNS no worse than -50 ps | -27.1 ps, TNS -2.55 ns (ideal clocks) | run 014 |
-| Routed setup at SS, 1.0 GHz, func | slack at least 0 | -48.2 ps, 165 endpoints, TNS -1.84 ns (sign-off and the flow agree) | run 015, sign-off |
-| Routed hold at SS and FF | slack at least 0 | -101.6 ps at SS (608 endpoints), -79.6 ps at FF (931), on the `wr_old`/`wr_new` input registers; the flow's own extraction gave -80.7 and -61.2 ps | run 015, sign-off |
-| Clock insertion delay | at most 350 ps | 380.5 ps at SS, 263.8 ps at FF | run 015, `make clock-report` |
-| Skew at flops | at most 80 ps | 94.6 ps at SS, 70.4 ps at FF | run 015, `make clock-report` |
-| Hold buffers | under 10% of cell area | 5.2% (17,216 buffers, 1,255 um2) | run 015, `make targets` |
-| SLVT share | at most 25% of cells | 5.6% (9,509 of 170,998) | run 015, `make targets` |
-| Outline | 1.5 times as tall as wide, 54% start | core 219.73 x 329.67 um (1.500), 53.98% | run 015, `make targets` |
-| Cells as placed | about 50,000 (locked bar 100,000) | 170,998 standard cells (3.42 times) | run 015, `make targets` |
-| Macros | 18 | 18 | run 015 |
-| Scan | 16 chains within 10% | 16 chains of 1,654 to 1,655 flops; every chain shifts in `make scan-sim` | run 015 |
-| Routing | no overflow, no DRC marker, M1 to M7 signal | no overflow; 2 markers after detailed routing, both on one-pin SRAM output nets, removed before fill | run 015 |
-| Static IR drop | 3% per rail | VDD 6.47%, VSS 3.10% (sign-off, bump-site feed points) | run 015 |
-| DRC and LVS | no class of error beyond a stock block's | pass | run 015, sign-off |
-| Sign-off, full run on run 015 | SIGNOFF PASS | not signed off; misses below | run 015 |
+| Cycles per 4 KB RAID-6 update, one way | at most 257 | 257 (257.4 from the first header) | run 015 sign-off, `bench` |
+| Peer prepare to ACK or NACK | at most 11 cycles | 9 | run 015 sign-off, `bench` |
+| Both directions at full load | stated | 258.4 local, 257.9 peer | run 015 sign-off, `bench` |
+| Placed setup at SS (trial goal) | WNS no worse than -50 ps | -7.6 ps, TNS -9.2 ps (ideal clocks) | run 016 |
+| Routed setup at SS, 1.0 GHz | slack at least 0 | +6.1 ps | run 016, sign-off `slack` |
+| Routed hold, every corner and mode | slack at least 0 | -22.3 ps (shift, FF, 87 endpoints), -18.6 ps (func, FF, 84), -14.1 ps (SS, 1) | run 016, sign-off `slack` |
+| Port register skew | at most 50 ps | passes | run 016, sign-off `clocks` |
+| Clock insertion delay | at most 350 ps | 366.1 ps at SS, 260.1 ps at FF | run 016, `make clock-report` |
+| Skew at flops | at most 80 ps | 87.6 ps at SS, 69.0 ps at FF | run 016, `make clock-report` |
+| Hold buffers | under 10% of cell area | 6.9% (23,090 buffers) | run 016, `make targets` |
+| SLVT share | at most 25% of cells | 5.6% | run 016, `make targets` |
+| Outline | 1.5 times as tall as wide, 54% start | core 219.73 x 329.67 um, 54.00% | run 016, `make targets` |
+| Cells as placed | about 50,000 (locked bar 100,000) | 178,395 standard cells (3.57 times) | run 016, `make targets` |
+| Macros | 18 | 18 | run 016 |
+| Scan | 16 chains within 10% | 16 chains of 1,654 to 1,655 flops; every chain shifts in `make scan-sim` | run 016 |
+| Routing | no overflow, no marker | no overflow; 2 M4 markers at the record macros' rdata[0] pins | run 015 sign-off, run 016 router |
+| Static IR drop | 3% per rail | VDD 1.83%, VSS 1.62% | run 016, sign-off `ir` |
+| Slew | at most 320 ps | 116 pins over at SS (worst 378 ps) | run 016, sign-off `electrical` |
+| DRC and LVS | no class of error beyond a stock block's | pass | run 015 sign-off |
+| Full sign-off | SIGNOFF PASS | not signed off | run 015 |
 
 ## What is closed and what is open
 
@@ -56,59 +58,39 @@ Closed:
 
 - Specification, interface and review table (`doc/`), the Murphi models
   (`make model`, outside CI) and the Python reference model.
-- Full RTL and the self-checking testbench: all twelve bench runs pass on the
-  RTL, and every run passes on the synthesized and on the final netlist from
-  three random starts and from all ones (sign-off `gatesim`). Coverage 99.5%
-  of lines and 98.1% of branches; mutants 27 of 30 (bar 26) and 18 of 20
-  in control logic (bar 14). The bench found a lost wake in the table
-  (run 013), fixed in `8259282`.
-- Placed timing within the trial goal (-27.1 ps at SS, run 014).
-- The whole flow to GDS in `make finish`: clock gates split by location and
-  a tree over the two clock ports, SRAM clock pins tapped one level early,
-  hold repair at both corners and in shift mode, global routing with no
-  overflow, detailed routing, removal of one-pin SRAM output nets, fill, GDS,
-  netlist, SPEF, LEF and a Liberty view of each corner.
-- In the sign-off run of run 015: equivalence of the synthesized and final
-  netlists, crossings, placement, macros, power grid with the feed points at
-  the bump sites, power, antennas, DRC, LVS, corners, parasitics, sdc,
-  constrained and exceptions pass, each with nothing left under its old
-  pending row, and the clock tree's items but one.
-- Own targets on the routed design: outline, hold-buffer area (5.2%), SLVT
-  share (5.6%), 16 balanced scan chains, the scan shift simulation of every
-  chain, the four-state reset check, and insertion and skew at FF.
+- Full RTL and the self-checking testbench; in run 015's full sign-off the
+  bench, gatesim on both netlists, coverage (99.5% lines, 98.1% branches),
+  mutants, equiv, crossings, structure, drc, lvs, placement, macros, grid,
+  power, corners, parasitics, sdc, constrained, exceptions and goals pass.
+- Routed setup at SS (run 016), port register skew and the other clock
+  items of the sign-off command, and the static IR drop (run 016).
+- Own targets: outline, hold-buffer area, SLVT share, scan chains, scan
+  shift simulation, four-state reset check, insertion and skew at FF.
+- CI (`.ci/run`) passed from a fresh clone of `cb090ca` with an empty HOME.
 
 Open (each with its figure in `signoff/pending`):
 
-- Setup at SS: -48.2 ps on 165 endpoints (north port data register, record
-  macro address); the flow's own repair after routing is not written yet.
-- Hold at every corner on the write port's input registers (`wr_new`,
-  `wr_old`, up to -101.6 ps at SS in sign-off): they are clocked up to 90 ps
-  after the mean register arrival, and the tree stage's hold repair gives up
-  on them with one 10 ps buffer on the worst (run 015 shows that repeated
-  passes mend them step by step).
-- Clock insertion (380.5 ps) and skew (94.6 ps) at SS.
-- Electrical: the scan enable pins of the cloned clock gates are not
-  buffered (6.2 ns slew), since the resizer skips the scan enable that the
-  functional SDC holds constant; 13 input ports meet logic with no buffer.
-- `rtl`: synthesis leaves 673 flops with generated names, so the sign-off
-  command cannot pair 10,727 RTL registers with the netlist's; equivalence
-  of the synthesized and final netlists and every gate-level run pass.
-- Size: 170,998 cells against the planned 50,000. The table's flop arrays,
-  the deframer's 16-entry receive buffer and the staging read queues hold
-  most of the 26,466 flops.
-- Port register skew at SS: 51.8 ps against 50 ps (71 of 1,449 port
-  registers, the write port's, clocked late by their gate clones).
-- Static IR drop from the bump-site feed points: VDD 6.47% and VSS 3.10%
-  against 3% per rail; the worst points lie over the staging field.
-- Sign-off checks that had not finished when these figures were written:
-  routing (the router's own result was 2 markers, removed by the clean-up
-  stage), record and goals (see `signoff/pending`).
-- `make signoff` has not run from a clean checkout in one piece: its stages
-  ran in worktrees, with synthesis to placement reused from run 014 by stage
-  hash, and the command and the own target scripts ran on the result. The
-  flow takes about three and a half hours on 14 threads, and the sign-off
-  run over two more; detailed routing needed more memory than the machine's
-  48 GB, which a swap file outside the repository made up.
+- Hold at FF, mostly on scan inputs of neighbouring flops (-22.3 ps), and
+  one scan input at SS: no hold repair runs after routing yet.
+- Slew: 116 pins at SS up to 378 ps; `scan_in[0]`, `scan_in[3]` and
+  `scan_in[7]` meet logic with no buffer.
+- Clock insertion (366.1 ps) and skew (87.6 ps) at SS.
+- Routing: two M4 spacing markers between the table column's abutted
+  macros; a one-halo gap stopped the power grid (PDN-0179) and was reverted.
+- `rtl`: arrays written whole in one cycle were merged by synthesis into one
+  wide word, so their registers lost their RTL names. Commit `2f44cfa` maps
+  memories before the coarse passes, which gives every word its name in
+  synthesis; it has not yet gone through layout or the `rtl` check.
+- Size: 178,395 cells against the planned 50,000.
+- Run 016 had only the slack, clocks, electrical and ir checks of the
+  sign-off command; its full run, and `make signoff` in one piece from a
+  clean checkout, have not been done. Detailed routing takes about 90
+  minutes and 48 GB at 8 threads, and a full sign-off run about 105 minutes,
+  so the whole target runs for about five hours; a swap file outside the
+  repository made up the memory.
+- The README figures above do not yet cover the head commit's synthesis
+  change (`2f44cfa`), which changes the netlist; `make` at the head
+  rebuilds that netlist, not run 016's.
 
 ## RTL freeze
 
