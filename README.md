@@ -126,7 +126,7 @@ Verilator, Icarus Verilog and KLayout; `rumur` (Debian package) for
 `build/` is a link to a folder under `/var/cache` on a development machine;
 a fresh checkout creates it as a plain folder. Each stage is redone when the
 content of its inputs or its command changes (the thread count is part of the
-command). Detailed routing of this design needs about 47 GB of memory at 14
+command). Detailed routing of this design needs about 47 GB of memory at 8 or 14
 threads.
 
 The documents are in `doc/` (`specification.rst`, `interface.rst`,
