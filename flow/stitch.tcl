@@ -88,13 +88,38 @@ set ring_clk_flops {}
 foreach flop $ring_flops {
   dict set ring_clk_flops $flop 1
 }
+# Place a port buffer at its pin, inside the core; detailed placement legalizes it
+proc put_at_pin {inst bterm} {
+  set block [ord::get_db_block]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set report [open $build/scan_chains.csv w]
 puts $report "chain,length,lockup_latches,first,last"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [lindex $chains $chain]
-  set previous [$block findNet "scan_in\[$chain\]"]
+
+  # Buffer scan_in at its pin
+  # The RTL leaves scan_in unread, so the placement's buffer_ports gave it no buffer, and in run 016 three
+  # ports still met a scan flop directly after routing (sign-off's port_buffers). The chain therefore starts
+  # at a buffer placed at the pin, the only load on the port's net.
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set in_net [$in_port getNet]
+  if {[llength [$in_net getITerms]] != 0} {
+    error "scan_in\[$chain\] already has loads before stitching"
+  }
+  set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  set previous [odb::dbNet_create $block "scan_in_chain_$chain"]
+  [$in_buffer findITerm A] connect $in_net
+  [$in_buffer findITerm Y] connect $previous
+  put_at_pin $in_buffer $in_port
   set previous_ring 0
   set latches 0
   foreach flop $flops {
@@ -138,10 +163,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $out_net
-  set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
-  set core [$block getCoreArea]
-  $buffer setLocation [expr {max([$pin_box xMin], [$core xMin])}] [$core yMin]
-  $buffer setPlacementStatus PLACED
+  put_at_pin $buffer $out_port
   puts $report "$chain,[llength $flops],$latches,[[lindex $flops 0] getName],[[lindex $flops end] getName]"
 }
 close $report
