@@ -4,9 +4,7 @@ source flow/load.tcl
 read_db $build/placed.odb
 read_constraints constraints/pce_func.sdc
 source $::env(SET_RC_TCL)
-foreach pattern $::env(DONT_USE_CELLS) {
-  set_dont_use [get_lib_cells -quiet */$pattern]
-}
+apply_dont_use
 
 # Estimate clock wires on M5
 # The platform's clock estimate of 51 ohm/um is the thin layers'. The tree's upper levels run on M5 to M7.

@@ -59,6 +59,13 @@ proc find_macros {} {
   return $macros
 }
 
+# Keep the resizer and the tree builder off the cells that the flow bars
+proc apply_dont_use {} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    set_dont_use [get_lib_cells -quiet */$pattern]
+  }
+}
+
 # Read an SDC, failing on any name that matches nothing
 proc read_constraints {sdc} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}

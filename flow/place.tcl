@@ -9,9 +9,7 @@ source $::env(SET_RC_TCL)
 # The functional SDC holds scan_en at 0, and the resizer leaves a constant net alone. Freed here, its
 # thousands of loads get a buffer tree.
 unset_case_analysis [get_ports scan_en]
-foreach pattern $::env(DONT_USE_CELLS) {
-  set_dont_use [get_lib_cells -quiet */$pattern]
-}
+apply_dont_use
 
 # Check the macros
 # Every macro must be fixed inside the core in R0 or MY, on the manufacturing grid, and clear of the others.

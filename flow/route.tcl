@@ -7,9 +7,7 @@ file mkdir $build/reports
 set ::clock_tree_built 1
 read_constraints constraints/pce_func.sdc
 source $::env(SET_RC_TCL)
-foreach pattern $::env(DONT_USE_CELLS) {
-  set_dont_use [get_lib_cells -quiet */$pattern]
-}
+apply_dont_use
 
 # Route signals on M2 to M7
 # M8 and M9 carry only the supply straps. Clock nets stay on M4 and above, where the wires are wider.

@@ -5,9 +5,7 @@ read_db $build/cts.odb
 set ::clock_tree_built 1
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer M5
-foreach pattern $::env(DONT_USE_CELLS) {
-  set_dont_use [get_lib_cells -quiet */$pattern]
-}
+apply_dont_use
 
 # Repair hold in shift mode
 # Each chain runs from a scan flop's output straight to its neighbour's scan input, so these paths are short and
