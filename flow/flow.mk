@@ -87,6 +87,14 @@ finish: route
 	  $(call flow_openroad,views,views_slow,FLOW_CORNERS=slow) && \
 	  $(call flow_openroad,views,views_fast,FLOW_CORNERS=fast))
 
+# Repair on the routed layout's extracted parasitics, then detailed routing of the changed nets
+# Not yet part of the chain to GDS: on run 016's layout its repair and global routing ran, its detailed routing
+# did not run to the end (runs/017-clean-signoff.rst). It writes rerouted.odb beside routed.odb.
+.PHONY: hold-eco
+hold-eco: route
+	$(call flow_openroad,hold_eco,hold_eco,FLOW_CORNERS=both)
+	$(call flow_openroad,droute,droute_hold,FLOW_ROUTE_FROM=hold_eco FLOW_ROUTE_TO=rerouted)
+
 # Floorplan and scan check
 # The bad case must fail first, with the check's own verdict, before the placed design is checked.
 PLACED_ODB = $(FLOW_BUILD)/placed.odb

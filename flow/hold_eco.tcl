@@ -1,0 +1,112 @@
+# Repair on the routed layout's extracted parasitics
+# Run 016 met hold at both corners after the tree, on placement estimates, and missed it by up to 22.3 ps at FF
+# once routed: the routed clock wires moved leaf arrivals by up to about 30 ps, and the scan input (SI) paths
+# between neighbouring flops have little delay to spare. Raising the hold margin before routing would have put
+# buffers on over 13,000 such paths (hold slack below 45 ps at placement), so the repair runs here, on the few
+# that miss. Design rules (116 slew misses at SS in run 016) are repaired in the same round.
+# The new and changed nets are routed again in detailed routing's own session (flow/droute.tcl).
+
+source flow/load.tcl
+read_db $build/routed.odb
+file mkdir $build/reports
+set ::clock_tree_built 1
+read_constraints constraints/pce_func.sdc
+source $::env(SET_RC_TCL)
+apply_dont_use
+set block [ord::get_db_block]
+
+# Extract the routed layout
+# ASAP7 has one set of extraction rules, which serves both corners; each corner reads the file.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build/routed.spef
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $build/routed.spef
+}
+report_corner_slack "Routed, before the repair"
+
+# Start incremental global routing
+# The resizer then marks each net that it changes, and the end of the increment routes those again.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
+# Note each cell's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Repair design rules, with scan_en free as after the tree
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Repair hold in the functional mode, at both corners, keeping setup
+# This mode also times the scan inputs (SI) of the scan flops.
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+puts "Functional mode after hold repair"
+report_checks -path_delay min -format slack_only -digits 1
+
+# Repair hold on the paths between the clocks, as the shift mode times them
+# The shift mode differs from the functional one in the clocks (both 10 ns, in phase), scan_en at 1 and the
+# paths between clk and ring_clk, which it times for hold. With the functional mode's two hold exceptions between
+# the clocks taken off, both rising edges stand at 0 ns, as in shift mode, with the same 10 ps of uncertainty.
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# A lockup latch opens on the falling edge of ring_clk, at 5 ns, which falls between two edges of the 1 ns clk
+# here but on no edge of the 10 ns shift clocks, so paths through the latches are left out (run 016's layout read
+# -147.8 ps on one such path here and passes in shift mode).
+set_false_path -hold -through [get_pins -quiet scan_lockup_*/Q]
+puts "Paths between the clocks timed for hold"
+report_checks -path_delay min -format slack_only -digits 1
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+report_checks -path_delay min -format slack_only -digits 1
+
+# Legalize only the new and resized cells
+# Every other cell is locked in place, so that its routing stays valid.
+set changed {}
+set held_status [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set held_status $name PLACED
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach name [dict keys $held_status] {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+check_placement -verbose
+check_supplies
+
+# Take up the wires of every net on a new, resized or moved cell
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets to route again"
+
+# Route the changed nets globally
+global_route -end_incremental -congestion_report_file $build/reports/congestion_hold_eco.rpt
+write_db $build/hold_eco.odb
