@@ -3,7 +3,8 @@
 # once routed: the routed clock wires moved leaf arrivals by up to about 30 ps, and the scan input (SI) paths
 # between neighbouring flops have little delay to spare. Raising the hold margin before routing would have put
 # buffers on over 13,000 such paths (hold slack below 45 ps at placement), so the repair runs here, on the few
-# that miss. Design rules (116 slew misses at SS in run 016) are repaired in the same round.
+# that miss. Design rules (116 slew misses at SS in run 016) and setup (-30.5 ps at SS in run 017) are repaired in
+# the same round.
 # The new and changed nets are routed again in detailed routing's own session (flow/droute.tcl).
 
 source flow/load.tcl
@@ -41,6 +42,13 @@ foreach inst [$block getInsts] {
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# Repair setup on the extracted parasitics
+# Run 017's layout read -30.5 ps at SS here, after +22.5 ps at global route.
+report_checks -path_delay max -corner slow -group_path_count 3 -format end -digits 1
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 1000
+puts "Setup after repair"
+report_checks -path_delay max -corner slow -format slack_only -digits 1
 
 # Repair hold in the functional mode, at both corners, keeping setup
 # This mode also times the scan inputs (SI) of the scan flops.
