@@ -62,7 +62,8 @@ figures, because the port budgets above assume equal arrival on both sides.
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and may be asserted
 independently. ``rst_n`` must stay low for at least 50 ns and ``ring_rst_n`` for at least 20 ns. In scan shift both clocks
 run at 100 MHz from the tester with ``scan_en`` = 1, over 16 chains
-(``scan_in`` to ``scan_out``).
+(``scan_in`` to ``scan_out``). Each ``scan_in`` and ``scan_out`` pin meets one
+buffer beside the pin, as every other port does.
 
 A ring reset of this station drops the frames that pass it during the reset,
 so your ring master must time out and retry an access.
