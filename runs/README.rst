@@ -26,6 +26,7 @@ Run   Record                          Stage        WNS (ps)  TNS (ns)   Hold (ps
 014   `014-full-flow-first-try.rst`_  global route 10.0      0          -147.0       0         n/a   n/a
 015   `015-full-flow.rst`_            GDS          -48.2     -1.84      -101.6       0         0     43,903
 016   `016-lifted-gates-grid.rst`_    GDS          6.1       0          -22.3        0         2     n/a
+017   `017-clean-signoff.rst`_        GDS          -30.5     -0.20      -17.0        0         2     n/a
 ===== =============================== ============ ========= ========== ============ ========= ===== =============
 
 From run 012 on, WNS, TNS and hold are those after the clock tree stage's
@@ -36,6 +37,8 @@ markers after the clean-up stage (sign-off ``drc`` passed), and the
 standard-cell area of the final database (no fill or taps) plus the macros.
 Run 016 gives the sign-off command's routed setup (SS) and worst hold (shift
 mode, FF) and the router's markers.
+Run 017 gives the sign-off command's routed setup and TNS (SS), worst hold
+(FF) and the router's markers.
 
 Area is cells and macros. Runs 001 and 004 give the synthesized Liberty
 area, runs 002, 003, 005, 006, 008 and 010 the placed cell area (no taps)
@@ -57,3 +60,4 @@ plus 19,758 um2 of macros.
 .. _014-full-flow-first-try.rst: 014-full-flow-first-try.rst
 .. _015-full-flow.rst: 015-full-flow.rst
 .. _016-lifted-gates-grid.rst: 016-lifted-gates-grid.rst
+.. _017-clean-signoff.rst: 017-clean-signoff.rst

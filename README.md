@@ -12,45 +12,45 @@ OpenROAD-flow-scripts synthesis followed by the project's own Tcl stages.
 
 ![Routed layout, run 015: the staging SRAM pairs and the table's SRAM column](runs/015-routed.png)
 
-The block is **not signed off**. The flow runs from RTL to GDS and the
-hand-off views. The last full sign-off run (run 015, `runs/signoff.csv`)
-ended `SIGNOFF FAIL` with 23 checks passing and rtl, routing, ir, slack,
-clocks and electrical open. Run 016 changed the clock tree, hold repair,
-port buffers and the power grid; the sign-off command's slack, clocks,
-electrical and ir checks on its layout show routed setup met at SS, the
-clock tree's items and the IR drop closed, and hold at FF, some slew misses
-and three scan inputs still open. The design is 3.6 times its planned cell
-count.
+The block is **not signed off**. `make signoff` ran in one piece from a
+fresh clone of commit `3250872` (run 017, `runs/signoff.csv`): the flow from
+RTL to GDS and the hand-off views took 2 hours 48 minutes at 8 threads and
+the sign-off command 2 hours more. It ended `SIGNOFF FAIL`: clocks fails
+(one flop's clock slew at TT, 68.2 ps against 60 ps), and rtl, slack,
+electrical and routing are open; every other check passes. A repair on the
+routed layout (`make hold-eco`) mends setup, hold and slew on that layout on
+estimates, but its detailed routing has not yet run, so it is not in the
+chain to GDS. The design is 3.6 times its planned cell count.
 
 ## Targets and results
 
-Layout figures come from run 016 (flow of commit `04a66a4`, RTL `8259282`)
-unless a row names run 015 (flow of `c60f268`). Functional figures come
-from the full sign-off run of run 015 (`runs/signoff.csv`). Timing rests on
+Figures come from run 017 (`make signoff` from a clean checkout of
+`3250872`, RTL `8259282`) unless a row names another run. Timing rests on
 the typical-only SRAM views, so every timing figure is an estimate.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Cycles per 4 KB RAID-6 update, one way | at most 257 | 257 (257.4 from the first header) | run 015 sign-off, `bench` |
-| Peer prepare to ACK or NACK | at most 11 cycles | 9 | run 015 sign-off, `bench` |
-| Both directions at full load | stated | 258.4 local, 257.9 peer | run 015 sign-off, `bench` |
-| Placed setup at SS (trial goal) | WNS no worse than -50 ps | -7.6 ps, TNS -9.2 ps (ideal clocks) | run 016 |
-| Routed setup at SS, 1.0 GHz | slack at least 0 | +6.1 ps | run 016, sign-off `slack` |
-| Routed hold, every corner and mode | slack at least 0 | -22.3 ps (shift, FF, 87 endpoints), -18.6 ps (func, FF, 84), -14.1 ps (SS, 1) | run 016, sign-off `slack` |
-| Port register skew | at most 50 ps | passes | run 016, sign-off `clocks` |
+| Cycles per 4 KB RAID-6 update, one way | at most 257 | 257 | run 017 sign-off, `bench` |
+| Peer prepare to ACK or NACK | at most 11 cycles | 9 | run 017 sign-off, `bench` |
+| Both directions at full load | stated | 258.4 local, 257.9 peer | run 017 sign-off, `bench` |
+| Placed setup at SS (trial goal) | WNS no worse than -50 ps | -7.6 ps, TNS -9.2 ps (run 016); run 017's netlist: -49.2 ps on D pins, -177.0 ps on one scan input's wire | runs 016, 017 |
+| Routed setup at SS, 1.0 GHz | slack at least 0 | -30.5 ps, 14 endpoints (run 016: +6.1 ps) | run 017 sign-off, `slack` |
+| Routed hold, every corner and mode | slack at least 0 | -17.0 ps at FF (65 endpoints in func, 66 in shift), -1.6 ps at TT (5) | run 017 sign-off, `slack` |
+| Clock slew | at most 60 ps | 68.2 ps at TT on one flop clock pin | run 017 sign-off, `clocks` |
+| Port register skew | at most 50 ps | passes | run 017 sign-off, `clocks` |
 | Clock insertion delay | at most 350 ps | 366.1 ps at SS, 260.1 ps at FF | run 016, `make clock-report` |
 | Skew at flops | at most 80 ps | 87.6 ps at SS, 69.0 ps at FF | run 016, `make clock-report` |
 | Hold buffers | under 10% of cell area | 6.9% (23,090 buffers) | run 016, `make targets` |
 | SLVT share | at most 25% of cells | 5.6% | run 016, `make targets` |
 | Outline | 1.5 times as tall as wide, 54% start | core 219.73 x 329.67 um, 54.00% | run 016, `make targets` |
 | Cells as placed | about 50,000 (locked bar 100,000) | 178,395 standard cells (3.57 times) | run 016, `make targets` |
-| Macros | 18 | 18 | run 016 |
+| Macros | 18 | 18 | run 017 |
 | Scan | 16 chains within 10% | 16 chains of 1,654 to 1,655 flops; every chain shifts in `make scan-sim` | run 016 |
-| Routing | no overflow, no marker | no overflow; 2 M4 markers at the record macros' rdata[0] pins | run 015 sign-off, run 016 router |
-| Static IR drop | 3% per rail | VDD 1.83%, VSS 1.62% | run 016, sign-off `ir` |
-| Slew | at most 320 ps | 116 pins over at SS (worst 378 ps) | run 016, sign-off `electrical` |
-| DRC and LVS | no class of error beyond a stock block's | pass | run 015 sign-off |
-| Full sign-off | SIGNOFF PASS | not signed off | run 015 |
+| Routing | no overflow, no marker | no overflow; 2 M4 markers at the record macros' rdata[0] pins | run 017 router and sign-off |
+| Static IR drop | 3% per rail | passes | run 017 sign-off, `ir` |
+| Slew | at most 320 ps | 354 pins over at SS (worst 791 ps); every port meets a buffer | run 017 sign-off, `electrical` |
+| DRC and LVS | no class of error beyond a stock block's | pass | run 017 sign-off |
+| Full sign-off | SIGNOFF PASS | not signed off | run 017 |
 
 ## What is closed and what is open
 
@@ -58,39 +58,45 @@ Closed:
 
 - Specification, interface and review table (`doc/`), the Murphi models
   (`make model`, outside CI) and the Python reference model.
-- Full RTL and the self-checking testbench; in run 015's full sign-off the
-  bench, gatesim on both netlists, coverage (99.5% lines, 98.1% branches),
-  mutants, equiv, crossings, structure, drc, lvs, placement, macros, grid,
-  power, corners, parasitics, sdc, constrained, exceptions and goals pass.
-- Routed setup at SS (run 016), port register skew and the other clock
-  items of the sign-off command, and the static IR drop (run 016).
-- Own targets: outline, hold-buffer area, SLVT share, scan chains, scan
-  shift simulation, four-state reset check, insertion and skew at FF.
+- Full RTL and the self-checking testbench; in run 017's full sign-off the
+  bench, gatesim on both netlists, coverage, mutants, equiv, crossings,
+  structure, design, drc, lvs, placement, macros, grid, power, ir, corners,
+  parasitics, sdc, constrained and exceptions pass.
+- `make signoff` from a clean checkout, in one piece (run 017).
+- Port buffers: each `scan_in` now meets one buffer at its pin (run 017).
+- Own targets (run 016): outline, hold-buffer area, SLVT share, scan chains,
+  scan shift simulation, four-state reset check, insertion and skew at FF.
 - CI (`.ci/run`) passed from a fresh clone of `cb090ca` with an empty HOME.
 
 Open (each with its figure in `signoff/pending`):
 
-- Hold at FF, mostly on scan inputs of neighbouring flops (-22.3 ps), and
-  one scan input at SS: no hold repair runs after routing yet.
-- Slew: 116 pins at SS up to 378 ps; `scan_in[0]`, `scan_in[3]` and
-  `scan_in[7]` meet logic with no buffer.
-- Clock insertion (366.1 ps) and skew (87.6 ps) at SS.
+- Setup at SS (-30.5 ps) and hold at FF (-17.0 ps) and TT (-1.6 ps) after
+  routing. The netlist of the synthesis wrapper (`2f44cfa`) starts about
+  40 ps worse at placement than run 016's. `make hold-eco` repairs design
+  rules, setup and hold on the routed layout's extracted parasitics; on
+  run 017's layout it reached +5.2 ps setup and +5.0 ps hold on estimates
+  with 12 resized cells and 247 buffers, but the detailed routing of its
+  588 changed nets grows to the whole machine's memory, like the first
+  detailed routing, and has not run to its end beside other runs.
+- Slew: 354 pins at SS up to 791 ps (`make hold-eco` found 50 nets over
+  and buffered them, not yet routed).
+- Clock slew at TT on one flop (68.2 ps against 60 ps).
+- Clock insertion (366.1 ps) and skew (87.6 ps) at SS (run 016).
 - Routing: two M4 spacing markers between the table column's abutted
-  macros; a one-halo gap stopped the power grid (PDN-0179) and was reverted.
-- `rtl`: arrays written whole in one cycle were merged by synthesis into one
-  wide word, so their registers lost their RTL names. Commit `2f44cfa` maps
-  memories before the coarse passes, which gives every word its name in
-  synthesis; it has not yet gone through layout or the `rtl` check.
-- Size: 178,395 cells against the planned 50,000.
-- Run 016 had only the slack, clocks, electrical and ir checks of the
-  sign-off command; its full run, and `make signoff` in one piece from a
-  clean checkout, have not been done. Detailed routing takes about 90
-  minutes and 48 GB at 8 threads, and a full sign-off run about 105 minutes,
-  so the whole target runs for about five hours; a swap file outside the
-  repository made up the memory.
-- The README figures above do not yet cover the head commit's synthesis
-  change (`2f44cfa`), which changes the netlist; `make` at the head
-  rebuilds that netlist, not run 016's.
+  macros; every bit of both record macros is used, and a one-halo gap
+  stopped the power grid (PDN-0179).
+- `rtl`: 11,202 of 26,508 registers' next states differ or could not be
+  paired; 187 RTL and 69 netlist registers have no partner, mostly packed
+  arrays whose bits synthesis names in another order
+  (`u_framer.notice_bank`, `u_txn_table.peer_node`).
+- Size: 178,395 cells (run 016) against the planned 50,000.
+- `make signoff` needs about 48 GB of memory for detailed routing (a swap
+  file outside the repository made up the machine's 47 GB) and runs for
+  about five hours.
+- The head adds `make hold-eco` and a shared dont-use procedure after
+  `3250872`, and renames the detailed routing reports after the database
+  written (`routed_drc.rpt`); the chain that `make signoff` builds is
+  otherwise the same.
 
 ## RTL freeze
 
@@ -112,6 +118,7 @@ Verilator, Icarus Verilog and KLayout; `rumur` (Debian package) for
 | `make test` | The test command: `signoff run signoff/pce.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | Synthesis, floorplan, placement and placed timing in `build/flow/` |
 | `make finish` | The rest of the flow: clock tree, hold repair, routing, fill, GDS and the hand-off views (see `doc/integration.rst`) |
+| `make hold-eco` | Repair of design rules, setup and hold on the routed layout's extracted parasitics, then detailed routing of the changed nets into `rerouted.odb` (not yet in the chain to GDS; its routing has not run to its end) |
 | `make signoff` | Everything from a clean checkout, then `signoff run signoff/pce.toml` and the own target scripts below; it fails if any of them fails |
 | `make targets` | Outline, hold-buffer area, SLVT share, scan chains and cell count on `build/flow/final.odb`, each after its bad case fails |
 | `make scan-sim` | Shifts a pattern through all 16 chains of the final netlist in Icarus, after a netlist with a broken chain fails |
