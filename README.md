@@ -10,14 +10,14 @@ commits, and replays them if the peer fails. The block is one flat ASAP7
 design at 1.0 GHz with 18 SRAM macros, written in SystemVerilog and built with
 OpenROAD-flow-scripts synthesis followed by the project's own Tcl stages.
 
-![Routed layout, run 015: the staging SRAM pairs and the table's SRAM column](runs/015-routed.png)
+![Routed layout, run 017: the staging SRAM pairs and the table's SRAM column](runs/017-routed.png)
 
 The block is **not signed off**. `make signoff` ran in one piece from a
 fresh clone of commit `3250872` (run 017, `runs/signoff.csv`): the flow from
 RTL to GDS and the hand-off views took 2 hours 48 minutes at 8 threads and
 the sign-off command 2 hours more. It ended `SIGNOFF FAIL`: clocks fails
 (one flop's clock slew at TT, 68.2 ps against 60 ps), and rtl, slack,
-electrical and routing are open; every other check passes. A repair on the
+electrical and routing are open; 23 checks pass. A repair on the
 routed layout (`make hold-eco`) mends setup, hold and slew on that layout on
 estimates, but its detailed routing has not yet run, so it is not in the
 chain to GDS. The design is 3.6 times its planned cell count.
@@ -40,12 +40,12 @@ the typical-only SRAM views, so every timing figure is an estimate.
 | Port register skew | at most 50 ps | passes | run 017 sign-off, `clocks` |
 | Clock insertion delay | at most 350 ps | 366.1 ps at SS, 260.1 ps at FF | run 016, `make clock-report` |
 | Skew at flops | at most 80 ps | 87.6 ps at SS, 69.0 ps at FF | run 016, `make clock-report` |
-| Hold buffers | under 10% of cell area | 6.9% (23,090 buffers) | run 016, `make targets` |
-| SLVT share | at most 25% of cells | 5.6% | run 016, `make targets` |
-| Outline | 1.5 times as tall as wide, 54% start | core 219.73 x 329.67 um, 54.00% | run 016, `make targets` |
-| Cells as placed | about 50,000 (locked bar 100,000) | 178,395 standard cells (3.57 times) | run 016, `make targets` |
+| Hold buffers | under 10% of cell area | 6.9% (23,390 buffers, 1,705.1 of 24,541.9 um2) | run 017, `make targets` |
+| SLVT share | at most 25% of cells | 5.8% (10,381 of 180,282) | run 017, `make targets` |
+| Outline | 1.5 times as tall as wide, 54% start | core 219.78 x 329.67 um, 54.01% | run 017, `make targets` |
+| Cells as placed | about 50,000 (locked bar 100,000) | 180,282 standard cells (3.61 times) | run 017, `make targets` |
 | Macros | 18 | 18 | run 017 |
-| Scan | 16 chains within 10% | 16 chains of 1,654 to 1,655 flops; every chain shifts in `make scan-sim` | run 016 |
+| Scan | 16 chains within 10% | 16 chains of 1,651 to 1,652 flops; every chain shifts in `make scan-sim` | run 017 |
 | Routing | no overflow, no marker | no overflow; 2 M4 markers at the record macros' rdata[0] pins | run 017 router and sign-off |
 | Static IR drop | 3% per rail | passes | run 017 sign-off, `ir` |
 | Slew | at most 320 ps | 354 pins over at SS (worst 791 ps); every port meets a buffer | run 017 sign-off, `electrical` |
@@ -64,8 +64,8 @@ Closed:
   parasitics, sdc, constrained and exceptions pass.
 - `make signoff` from a clean checkout, in one piece (run 017).
 - Port buffers: each `scan_in` now meets one buffer at its pin (run 017).
-- Own targets (run 016): outline, hold-buffer area, SLVT share, scan chains,
-  scan shift simulation, four-state reset check, insertion and skew at FF.
+- Own targets (run 017, each after its bad case failed): outline,
+  hold-buffer area, SLVT share, scan chains, scan shift simulation.
 - CI (`.ci/run`) passed from a fresh clone of `cb090ca` with an empty HOME.
 
 Open (each with its figure in `signoff/pending`):
@@ -89,7 +89,7 @@ Open (each with its figure in `signoff/pending`):
   paired; 187 RTL and 69 netlist registers have no partner, mostly packed
   arrays whose bits synthesis names in another order
   (`u_framer.notice_bank`, `u_txn_table.peer_node`).
-- Size: 178,395 cells (run 016) against the planned 50,000.
+- Size: 180,282 cells (run 017) against the planned 50,000.
 - `make signoff` needs about 48 GB of memory for detailed routing (a swap
   file outside the repository made up the machine's 47 GB) and runs for
   about five hours.
@@ -103,8 +103,9 @@ Open (each with its figure in `signoff/pending`):
 RTL freeze is declared at commit `8259282`, the last commit that changed
 `rtl/`. From here on an RTL change needs a reason from a report, a review or
 a failing test, named in its commit message and in `runs/`. The frozen
-outline is the one that this RTL gives at 54% starting utilization: die
-224.046 x 333.990 um (74,829 um2), core 219.726 x 329.670 um (run 014).
+outline is the one that this RTL gives at 54% starting utilization with
+the synthesis of `2f44cfa`: die 224.100 x 333.990 um (74,847 um2), core
+219.780 x 329.670 um (run 017; run 014's netlist gave 224.046 x 333.990 um).
 
 ## Using it
 
