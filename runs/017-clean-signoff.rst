@@ -194,3 +194,23 @@ one clock pin over the 60 ps slew limit at TT is new against run 016. The
 hold at FF (-17.0 ps) equals what ``flow/hold_eco.tcl`` read with one SPEF
 read for each corner; the flow's own final report, with one read for both,
 read -13.7 ps.
+
+Own targets
+-----------
+
+After the sign-off command, in the same ``make signoff``, each after its bad
+case failed::
+
+   TARGET outline PASS core 219.78 x 329.67 um, height 1.500 times width (1.5 within 1%), starting utilization 54.01% (54% within 1 point)
+   TARGET hold PASS 6.9% (limit 10%), 23,390 hold buffers, 1705.1 of 24541.9 um2 of standard cells
+   TARGET slvt PASS 5.8% (limit 25%), 10,381 of 180,282 standard cells end in _SL
+   TARGET scan PASS 16 chains of 1651 to 1652 flops (within 10% required), 26,421 of 26,421 scan flops and 1 lockup latch on them
+   TARGET cells FAIL 180,282 standard cells (plan 50,000, 3.61 times, pass 33,500 to 75,000), 18 macros (18 planned)
+   TARGET scan-sim PASS 16 chains of 1651 to 1652 flops shift a 1977-cycle pattern, 26421 of 26421 scan flops
+   TARGET insertion_slow FAIL 370.6 ps (limit 350 ps, flops and SRAMs)
+   TARGET skew_slow FAIL 89.3 ps (limit 80 ps, flops of one clock)
+   TARGET insertion_fast PASS 266.0 ps (limit 350 ps, flops and SRAMs)
+   TARGET skew_fast PASS 73.9 ps (limit 80 ps, flops of one clock)
+
+The die is 224.100 x 333.990 um (74,847 um2), 0.054 um wider than run 014's
+outline, since the synthesis of 2f44cfa gives slightly more cell area.

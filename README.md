@@ -38,8 +38,8 @@ the typical-only SRAM views, so every timing figure is an estimate.
 | Routed hold, every corner and mode | slack at least 0 | -17.0 ps at FF (65 endpoints in func, 66 in shift), -1.6 ps at TT (5) | run 017 sign-off, `slack` |
 | Clock slew | at most 60 ps | 68.2 ps at TT on one flop clock pin | run 017 sign-off, `clocks` |
 | Port register skew | at most 50 ps | passes | run 017 sign-off, `clocks` |
-| Clock insertion delay | at most 350 ps | 366.1 ps at SS, 260.1 ps at FF | run 016, `make clock-report` |
-| Skew at flops | at most 80 ps | 87.6 ps at SS, 69.0 ps at FF | run 016, `make clock-report` |
+| Clock insertion delay | at most 350 ps | 370.6 ps at SS, 266.0 ps at FF | run 017, `make clock-report` |
+| Skew at flops | at most 80 ps | 89.3 ps at SS, 73.9 ps at FF | run 017, `make clock-report` |
 | Hold buffers | under 10% of cell area | 6.9% (23,390 buffers, 1,705.1 of 24,541.9 um2) | run 017, `make targets` |
 | SLVT share | at most 25% of cells | 5.8% (10,381 of 180,282) | run 017, `make targets` |
 | Outline | 1.5 times as tall as wide, 54% start | core 219.78 x 329.67 um, 54.01% | run 017, `make targets` |
@@ -65,7 +65,8 @@ Closed:
 - `make signoff` from a clean checkout, in one piece (run 017).
 - Port buffers: each `scan_in` now meets one buffer at its pin (run 017).
 - Own targets (run 017, each after its bad case failed): outline,
-  hold-buffer area, SLVT share, scan chains, scan shift simulation.
+  hold-buffer area, SLVT share, scan chains, scan shift simulation,
+  insertion and skew at FF.
 - CI (`.ci/run`) passed from a fresh clone of `cb090ca` with an empty HOME.
 
 Open (each with its figure in `signoff/pending`):
@@ -81,7 +82,7 @@ Open (each with its figure in `signoff/pending`):
 - Slew: 354 pins at SS up to 791 ps (`make hold-eco` found 50 nets over
   and buffered them, not yet routed).
 - Clock slew at TT on one flop (68.2 ps against 60 ps).
-- Clock insertion (366.1 ps) and skew (87.6 ps) at SS (run 016).
+- Clock insertion (370.6 ps) and skew (89.3 ps) at SS (run 017).
 - Routing: two M4 spacing markers between the table column's abutted
   macros; every bit of both record macros is used, and a one-halo gap
   stopped the power grid (PDN-0179).
