@@ -211,6 +211,11 @@ case failed::
    TARGET skew_slow FAIL 89.3 ps (limit 80 ps, flops of one clock)
    TARGET insertion_fast PASS 266.0 ps (limit 350 ps, flops and SRAMs)
    TARGET skew_fast PASS 73.9 ps (limit 80 ps, flops of one clock)
+   xcheck: FAIL, 2000 cycles with an unknown control output      (bad case, resets of 0 ns)
+   xcheck: PASS, no control output unknown in 2000 cycles after reset
+
+``make signoff`` ended at 21:10 UTC with exit status 2, as its sign-off
+failure and the failing targets require: 5 hours 25 minutes from the clone.
 
 The die is 224.100 x 333.990 um (74,847 um2), 0.054 um wider than run 014's
 outline, since the synthesis of 2f44cfa gives slightly more cell area.

@@ -15,7 +15,7 @@ OpenROAD-flow-scripts synthesis followed by the project's own Tcl stages.
 The block is **not signed off**. `make signoff` ran in one piece from a
 fresh clone of commit `3250872` (run 017, `runs/signoff.csv`): the flow from
 RTL to GDS and the hand-off views took 2 hours 48 minutes at 8 threads and
-the sign-off command 2 hours more. It ended `SIGNOFF FAIL`: clocks fails
+the sign-off command and the own target scripts 2 hours 37 minutes more. It ended `SIGNOFF FAIL`: clocks fails
 (one flop's clock slew at TT, 68.2 ps against 60 ps), and rtl, slack,
 electrical and routing are open; 23 checks pass. A repair on the
 routed layout (`make hold-eco`) mends setup, hold and slew on that layout on
@@ -66,7 +66,7 @@ Closed:
 - Port buffers: each `scan_in` now meets one buffer at its pin (run 017).
 - Own targets (run 017, each after its bad case failed): outline,
   hold-buffer area, SLVT share, scan chains, scan shift simulation,
-  insertion and skew at FF.
+  four-state reset check, insertion and skew at FF.
 - CI (`.ci/run`) passed from a fresh clone of `cb090ca` with an empty HOME.
 
 Open (each with its figure in `signoff/pending`):
