@@ -28,7 +28,9 @@ FLOW_PLACE_INPUTS = $(FLOW_BUILD)/floorplan.hash flow/load.tcl flow/place.tcl fl
 FLOW_CTS_INPUTS = $(FLOW_BUILD)/place.hash flow/load.tcl flow/cts.tcl flow/shift_hold.tcl \
 	constraints/pce_func.sdc constraints/pce_shift.sdc
 FLOW_ROUTE_INPUTS = $(FLOW_BUILD)/cts.hash flow/load.tcl flow/route.tcl flow/droute.tcl constraints/pce_func.sdc
-FLOW_FINISH_INPUTS = $(FLOW_BUILD)/route.hash flow/load.tcl flow/eco.tcl flow/finish.tcl flow/views.tcl \
+FLOW_HOLD_INPUTS = $(FLOW_BUILD)/route.hash flow/load.tcl flow/clock_slew.tcl flow/hold_eco.tcl flow/droute.tcl \
+	constraints/pce_func.sdc
+FLOW_FINISH_INPUTS = $(FLOW_BUILD)/hold.hash flow/load.tcl flow/eco.tcl flow/finish.tcl flow/views.tcl \
 	constraints/pce_func.sdc
 
 # Run a stage when the hash of its inputs and commands differs from the last run's
@@ -45,7 +47,7 @@ define flow_stage
 	test -f $(FLOW_BUILD)/$(1).hash
 endef
 
-.PHONY: synth floorplan place cts route finish
+.PHONY: synth floorplan place cts route hold finish
 
 synth:
 	$(call flow_stage,synth,$(FLOW_SYNTH_INPUTS), \
@@ -76,24 +78,26 @@ route: cts
 	  $(call flow_openroad,route,route,FLOW_CORNERS=both) && \
 	  $(call flow_openroad,droute,droute))
 
+# Repair on the routed layout's extracted parasitics, then detailed routing of the changed nets
+# The typical corner's session lists the clock drivers whose sinks' slew is near the clock slew limit, which
+# holds at the typical corner alone; the repair session at both corners upsizes them, repairs design rules,
+# setup and hold, and writes hold_eco.odb; detailed routing then writes rerouted.odb beside routed.odb.
+hold: route
+	$(call flow_stage,hold,$(FLOW_HOLD_INPUTS), \
+	  $(call flow_openroad,clock_slew,clock_slew,FLOW_CORNERS=typical) && \
+	  $(call flow_openroad,hold_eco,hold_eco,FLOW_CORNERS=both) && \
+	  $(call flow_openroad,droute,droute_hold,FLOW_ROUTE_FROM=hold_eco FLOW_ROUTE_TO=rerouted))
+
 # Clean-up of the routed database, fill, GDS and hand-off views
 # The flow's own GDS step streams the DEF from its results folder, where its layer setup finds the LEF files.
 # Each Liberty view is written in a session of its own corner.
-finish: route
+finish: hold
 	$(call flow_stage,finish,$(FLOW_FINISH_INPUTS), \
 	  $(call flow_openroad,eco,eco) && \
 	  $(call flow_openroad,finish,finish,FLOW_CORNERS=both FLOW_GDS_DEF=$(FLOW_RESULTS)/6_final.def) && \
 	  $(FLOW_ORFS) do-gds && cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds && \
 	  $(call flow_openroad,views,views_slow,FLOW_CORNERS=slow) && \
 	  $(call flow_openroad,views,views_fast,FLOW_CORNERS=fast))
-
-# Repair on the routed layout's extracted parasitics, then detailed routing of the changed nets
-# Not yet part of the chain to GDS: on run 016's layout its repair and global routing ran, its detailed routing
-# did not run to the end (runs/017-clean-signoff.rst). It writes rerouted.odb beside routed.odb.
-.PHONY: hold-eco
-hold-eco: route
-	$(call flow_openroad,hold_eco,hold_eco,FLOW_CORNERS=both)
-	$(call flow_openroad,droute,droute_hold,FLOW_ROUTE_FROM=hold_eco FLOW_ROUTE_TO=rerouted)
 
 # Floorplan and scan check
 # The bad case must fail first, with the check's own verdict, before the placed design is checked.

@@ -4,7 +4,8 @@
 # between neighbouring flops have little delay to spare. Raising the hold margin before routing would have put
 # buffers on over 13,000 such paths (hold slack below 45 ps at placement), so the repair runs here, on the few
 # that miss. Design rules (116 slew misses at SS in run 016) and setup (-30.5 ps at SS in run 017) are repaired in
-# the same round.
+# the same round, with the clock drivers whose sinks near the clock slew limit at the typical corner (one flop clock
+# pin was over it in run 017).
 # The new and changed nets are routed again in detailed routing's own session (flow/droute.tcl).
 
 source flow/load.tcl
@@ -16,11 +17,9 @@ source $::env(SET_RC_TCL)
 apply_dont_use
 set block [ord::get_db_block]
 
-# Extract the routed layout
-# ASAP7 has one set of extraction rules, which serves both corners; each corner reads the file.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/routed.spef
+# Read the routed layout's parasitics
+# The typical corner's session (flow/clock_slew.tcl) extracted them, with ASAP7's one set of extraction rules,
+# which serves every corner; each corner reads the file.
 foreach corner [sta::scenes] {
   read_spef -corner $corner $build/routed.spef
 }
@@ -38,9 +37,39 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Upsize the clock drivers that the typical corner's session listed
+# Each moves one step up its family: the buffers' BUFx2 to x24 (the tree's are SLVT x4, x6f, x8 and x12f), and
+# ICGx1 to x4 (the clock gates and their clones). A listed driver outside these families fails the session.
+set buffer_steps {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+set gate_steps {ICGx1 ICGx2 ICGx3 ICGx4}
+set upsized 0
+set listed [open $build/clock_slew_drivers.txt]
+foreach line [split [read $listed] "\n"] {
+  if {$line eq "" || [string match "#*" $line]} {
+    continue
+  }
+  lassign $line name master slew
+  if {![regexp {^(BUFx[0-9]+f?|ICGx[0-9]+)(_ASAP7_75t_[A-Z]+)$} $master -> size vt]} {
+    error "clock driver $name ($master) is neither a buffer nor a clock gate"
+  }
+  set steps [expr {[string match BUF* $size] ? $buffer_steps : $gate_steps}]
+  set step [lsearch -exact $steps $size]
+  if {$step < 0 || $step == [llength $steps] - 1} {
+    error "clock driver $name ($master) has no larger size"
+  }
+  set bigger [lindex $steps [expr {$step + 1}]]$vt
+  replace_cell [get_cells $name] [get_lib_cells */$bigger]
+  puts "Clock driver $name: $master to $bigger ($slew ps at the typical corner)"
+  incr upsized
+}
+close $listed
+puts "Clock drivers upsized: $upsized"
+
 # Repair design rules, with scan_en free as after the tree
+# A 10% slew margin allows for the change that rerouting brings: in run 017, repair on global-route parasitics
+# left 354 pins over the 320 ps limit at SS once routed and extracted.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup on the extracted parasitics

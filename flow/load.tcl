@@ -6,8 +6,8 @@ set_thread_count $::env(FLOW_THREADS)
 
 # Read the Liberty views
 # Stages before the clock tree read the slow corner alone. From the tree on, FLOW_CORNERS names the corners to
-# load: both (SS and FF), or slow or fast alone for a view or report of one corner. The SRAMs have only their
-# typical view, which serves every corner.
+# load: both (SS and FF), or slow, fast or typical alone for a view or report of one corner (the clock slew limit
+# holds at the typical corner). The SRAMs have only their typical view, which serves every corner.
 source $::env(PLATFORM_TCL)
 set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "none"}]
 if {$corners eq "none"} {
@@ -15,7 +15,8 @@ if {$corners eq "none"} {
     read_liberty $lib
   }
 } else {
-  set corner_libs [dict create slow $::env(WC_NLDM_LIB_FILES) fast $::env(BC_NLDM_LIB_FILES)]
+  set corner_libs [dict create slow $::env(WC_NLDM_LIB_FILES) fast $::env(BC_NLDM_LIB_FILES) \
+    typical $::env(TC_NLDM_LIB_FILES)]
   set corner_names [expr {$corners eq "both" ? {slow fast} : [list $corners]}]
   foreach corner $corner_names {
     if {![dict exists $corner_libs $corner]} {

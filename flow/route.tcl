@@ -25,9 +25,11 @@ global_route -congestion_iterations 100 -congestion_report_file $build/reports/c
 # Hold was repaired after the tree at both corners. Hold repair here reroutes the dirty nets after every
 # buffer it adds, which took over 20 minutes without an end on the input ports' paths that the tree stage
 # had already failed to mend, so only design rules and setup are repaired, with a bounded number of moves.
+# Design rules are repaired with a 20% slew margin: run 017 mended 80 slew misses here and still had 354 pins over
+# the 320 ps limit at SS once routed and extracted.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 50 -repair_tns 100 -max_iterations 2000
 global_route -start_incremental
