@@ -29,7 +29,7 @@ FLOW_CTS_INPUTS = $(FLOW_BUILD)/place.hash flow/load.tcl flow/cts.tcl flow/shift
 	constraints/pce_func.sdc constraints/pce_shift.sdc
 FLOW_ROUTE_INPUTS = $(FLOW_BUILD)/cts.hash flow/load.tcl flow/route.tcl flow/droute.tcl constraints/pce_func.sdc
 FLOW_HOLD_INPUTS = $(FLOW_BUILD)/route.hash flow/load.tcl flow/clock_slew.tcl flow/hold_eco.tcl flow/droute.tcl \
-	constraints/pce_func.sdc
+	flow/unroute_pins.tcl constraints/pce_func.sdc
 FLOW_FINISH_INPUTS = $(FLOW_BUILD)/hold.hash flow/load.tcl flow/eco.tcl flow/finish.tcl flow/views.tcl \
 	constraints/pce_func.sdc
 
@@ -81,12 +81,17 @@ route: cts
 # Repair on the routed layout's extracted parasitics, then detailed routing of the changed nets
 # The typical corner's session lists the clock drivers whose sinks' slew is near the clock slew limit, which
 # holds at the typical corner alone; the repair session at both corners upsizes them, repairs design rules,
-# setup and hold, and writes hold_eco.odb; detailed routing then writes rerouted.odb beside routed.odb.
+# setup and hold, and writes hold_eco.odb; detailed routing then writes rerouted.odb beside routed.odb. Where that
+# routing stops on a pin without an access point (DRT-1231), the nets of the pins it names lose their wires too
+# (flow/unroute_pins.tcl) and detailed routing runs once more.
 hold: route
 	$(call flow_stage,hold,$(FLOW_HOLD_INPUTS), \
 	  $(call flow_openroad,clock_slew,clock_slew,FLOW_CORNERS=typical) && \
 	  $(call flow_openroad,hold_eco,hold_eco,FLOW_CORNERS=both) && \
-	  $(call flow_openroad,droute,droute_hold,FLOW_ROUTE_FROM=hold_eco FLOW_ROUTE_TO=rerouted))
+	  { $(call flow_openroad,droute,droute_hold,FLOW_ROUTE_FROM=hold_eco FLOW_ROUTE_TO=rerouted) || \
+	    { grep -q "DRT-1231" $(FLOW_BUILD)/logs/droute_hold.log && \
+	      $(call flow_openroad,unroute_pins,unroute_pins,FLOW_PIN_LOG=$(FLOW_BUILD)/logs/droute_hold.log) && \
+	      $(call flow_openroad,droute,droute_hold_retry,FLOW_ROUTE_FROM=hold_eco_retry FLOW_ROUTE_TO=rerouted); }; })
 
 # Clean-up of the routed database, fill, GDS and hand-off views
 # The flow's own GDS step streams the DEF from its results folder, where its layer setup finds the LEF files.

@@ -1,0 +1,46 @@
+# Second try of the repair's detailed routing: take up the wires of the nets on pins without an access point
+# An ECO's detailed routing on a routed block can stop with DRT-1231 (a pin without an access point) on nets that
+# the repair did not touch, whose old wires block the pin. The nets of the pins that the first try names lose
+# their wires here, keep their global route guides, and are routed again with the rest.
+# FLOW_PIN_LOG is the first try's log.
+
+source flow/load.tcl
+read_db $build/hold_eco.odb
+set block [ord::get_db_block]
+
+set log [open $::env(FLOW_PIN_LOG)]
+set pins {}
+foreach line [split [read $log] "\n"] {
+  if {[regexp {DRT-1231\]\s+(?:Inst )?[Pp]in (\S+)} $line -> pin]} {
+    lappend pins $pin
+  } elseif {[string match "*DRT-1231*" $line]} {
+    error "unread DRT-1231 line: $line"
+  }
+}
+close $log
+if {[llength $pins] == 0} {
+  error "$::env(FLOW_PIN_LOG) names no pin without an access point"
+}
+
+set nets [dict create]
+foreach pin [lsort -unique $pins] {
+  set cut [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+  if {$cut < 0 || $inst eq "NULL"} {
+    error "no instance for pin $pin"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "pin $pin is not on a net"
+  }
+  set net [$iterm getNet]
+  dict set nets [$net getName] $net
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Pins without an access point: [llength [lsort -unique $pins]], nets taken up: [dict size $nets]"
+write_db $build/hold_eco_retry.odb
