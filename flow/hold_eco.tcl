@@ -39,16 +39,16 @@ foreach inst [$block getInsts] {
 
 # Upsize the clock drivers that the typical corner's session listed
 # Each moves one step up its family: the buffers' BUFx2 to x24 (the tree's are SLVT x4, x6f, x8 and x12f), and
-# ICGx1 to x4 (the clock gates and their clones). A listed driver outside these families fails the session.
+# ICGx1 to x5 (the clock gates and their clones). A listed driver outside these families fails the session.
 set buffer_steps {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
-set gate_steps {ICGx1 ICGx2 ICGx3 ICGx4}
+set gate_steps {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 set upsized 0
 set listed [open $build/clock_slew_drivers.txt]
 foreach line [split [read $listed] "\n"] {
   if {$line eq "" || [string match "#*" $line]} {
     continue
   }
-  lassign $line name master slew
+  lassign [split $line] name master slew
   if {![regexp {^(BUFx[0-9]+f?|ICGx[0-9]+)(_ASAP7_75t_[A-Z]+)$} $master -> size vt]} {
     error "clock driver $name ($master) is neither a buffer nor a clock gate"
   }
@@ -58,7 +58,7 @@ foreach line [split [read $listed] "\n"] {
     error "clock driver $name ($master) has no larger size"
   }
   set bigger [lindex $steps [expr {$step + 1}]]$vt
-  replace_cell [get_cells $name] [get_lib_cells */$bigger]
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$bigger] 0]
   puts "Clock driver $name: $master to $bigger ($slew ps at the typical corner)"
   incr upsized
 }
