@@ -44,7 +44,7 @@ foreach pin $pins {
     continue
   }
   incr over
-  set iterm [$block findITerm [get_full_name $pin]]
+  set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "clock pin [get_full_name $pin] is not in the database or on no net"
   }

@@ -37,33 +37,107 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Upsize the clock drivers that the typical corner's session listed
+# Upsize clock drivers, each by one step at most
 # Each moves one step up its family: the buffers' BUFx2 to x24 (the tree's are SLVT x4, x6f, x8 and x12f), and
-# ICGx1 to x5 (the clock gates and their clones). A listed driver outside these families fails the session.
+# ICGx1 to x5 (the clock gates and their clones). A driver outside these families, or at the top of its family,
+# is left and counted.
 set buffer_steps {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
 set gate_steps {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-set upsized 0
+set upsized [dict create]
+set largest_already 0
+proc upsize_clock_driver {name why} {
+  global buffer_steps gate_steps upsized largest_already block
+  if {[dict exists $upsized $name]} {
+    return
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no clock driver $name"
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUFx[0-9]+f?|ICGx[0-9]+)(_ASAP7_75t_[A-Z]+)$} $master -> size vt]} {
+    puts "Clock driver $name: $master is neither a buffer nor a clock gate, left ($why)"
+    incr largest_already
+    return
+  }
+  set steps [expr {[string match BUF* $size] ? $buffer_steps : $gate_steps}]
+  set step [lsearch -exact $steps $size]
+  if {$step < 0} {
+    error "clock driver $name ($master) is not in its family's steps"
+  }
+  if {$step == [llength $steps] - 1} {
+    puts "Clock driver $name: $master is the largest of its family ($why)"
+    incr largest_already
+    return
+  }
+  set bigger [lindex $steps [expr {$step + 1}]]$vt
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$bigger] 0]
+  puts "Clock driver $name: $master to $bigger ($why)"
+  dict set upsized $name $bigger
+}
+
+# The driver of the net on an instance's pin
+proc net_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
+}
+
+# The drivers that the typical corner's session listed
 set listed [open $build/clock_slew_drivers.txt]
 foreach line [split [read $listed] "\n"] {
   if {$line eq "" || [string match "#*" $line]} {
     continue
   }
   lassign [split $line] name master slew
-  if {![regexp {^(BUFx[0-9]+f?|ICGx[0-9]+)(_ASAP7_75t_[A-Z]+)$} $master -> size vt]} {
-    error "clock driver $name ($master) is neither a buffer nor a clock gate"
-  }
-  set steps [expr {[string match BUF* $size] ? $buffer_steps : $gate_steps}]
-  set step [lsearch -exact $steps $size]
-  if {$step < 0 || $step == [llength $steps] - 1} {
-    error "clock driver $name ($master) has no larger size"
-  }
-  set bigger [lindex $steps [expr {$step + 1}]]$vt
-  replace_cell [get_cells $name] [lindex [get_lib_cells */$bigger] 0]
-  puts "Clock driver $name: $master to $bigger ($slew ps at the typical corner)"
-  incr upsized
+  upsize_clock_driver $name "$slew ps of slew at the typical corner"
 }
 close $listed
-puts "Clock drivers upsized: $upsized"
+puts "Clock drivers upsized for slew: [dict size $upsized]"
+
+# Shorten the clock's latest branches
+# The clock report (scripts/clock_report.tcl) holds insertion to 350 ps at every flop and SRAM clock pin, and the
+# spread of arrivals at the flops of one clock to 80 ps, on nominal delays; run 017's routed layout read 370.6 ps
+# and 89.3 ps at SS. Here the SDC's late derate of 1.05 lies on every cell and net of the clock paths, so a sink
+# whose late arrival exceeds 1.05 times 340 ps (the limit less 10 ps for rerouting) gets its clock net's driver
+# one size up, and its driver's driver too where the sink is 15 ps later still.
+set late_limit [expr {1.05 * 340.0}]
+set late_pins {}
+set latest 0.0
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    continue
+  }
+  if {$arrival > $latest} {
+    set latest $arrival
+  }
+  if {$arrival > $late_limit} {
+    lappend late_pins [list $pin $arrival]
+  }
+}
+foreach late $late_pins {
+  lassign $late pin arrival
+  set pin_name [get_full_name $pin]
+  set leaf [net_driver [sta::sta_to_db_pin $pin]]
+  if {$leaf eq ""} {
+    error "clock pin $pin_name has no driver"
+  }
+  upsize_clock_driver $leaf [format "sink %s at %.1f ps, derated" $pin_name $arrival]
+  if {$arrival > $late_limit + 15.0} {
+    set leaf_inst [$block findInst $leaf]
+    set input [expr {[string match ICG* [[$leaf_inst getMaster] getName]] ? "CLK" : "A"}]
+    set parent [net_driver [$leaf_inst findITerm $input]]
+    if {$parent ne "" && [regexp {^(BUF|ICG)} [[[$block findInst $parent] getMaster] getName]]} {
+      upsize_clock_driver $parent [format "upstream of sink %s at %.1f ps, derated" $pin_name $arrival]
+    }
+  }
+}
+puts [format "Clock sinks later than %.1f ps (derated): %d, latest %.1f ps" $late_limit [llength $late_pins] $latest]
+puts "Clock drivers upsized in all: [dict size $upsized], left as they were: $largest_already"
 
 # Repair design rules, with scan_en free as after the tree
 # A 10% slew margin allows for the change that rerouting brings: in run 017, repair on global-route parasitics
