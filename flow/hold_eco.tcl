@@ -76,16 +76,6 @@ proc upsize_clock_driver {name why} {
   dict set upsized $name $bigger
 }
 
-# The driver of the net on an instance's pin
-proc net_driver {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  set driver [$net getFirstOutput]
-  return [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
-}
-
 # The drivers that the typical corner's session listed
 set listed [open $build/clock_slew_drivers.txt]
 foreach line [split [read $listed] "\n"] {
@@ -96,48 +86,16 @@ foreach line [split [read $listed] "\n"] {
   upsize_clock_driver $name "$slew ps of slew at the typical corner"
 }
 close $listed
-puts "Clock drivers upsized for slew: [dict size $upsized]"
+puts "Clock drivers upsized for slew: [dict size $upsized], left as they were: $largest_already"
 
-# Shorten the clock's latest branches
-# The clock report (scripts/clock_report.tcl) holds insertion to 350 ps at every flop and SRAM clock pin, and the
-# spread of arrivals at the flops of one clock to 80 ps, on nominal delays; run 017's routed layout read 370.6 ps
-# and 89.3 ps at SS. Here the SDC's late derate of 1.05 lies on every cell and net of the clock paths, so a sink
-# whose late arrival exceeds 1.05 times 340 ps (the limit less 10 ps for rerouting) gets its clock net's driver
-# one size up, and its driver's driver too where the sink is 15 ps later still.
-set late_limit [expr {1.05 * 340.0}]
-set late_pins {}
-set latest 0.0
-foreach pin [all_registers -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival]} {
-    continue
-  }
-  if {$arrival > $latest} {
-    set latest $arrival
-  }
-  if {$arrival > $late_limit} {
-    lappend late_pins [list $pin $arrival]
-  }
-}
-foreach late $late_pins {
-  lassign $late pin arrival
-  set pin_name [get_full_name $pin]
-  set leaf [net_driver [sta::sta_to_db_pin $pin]]
-  if {$leaf eq ""} {
-    error "clock pin $pin_name has no driver"
-  }
-  upsize_clock_driver $leaf [format "sink %s at %.1f ps, derated" $pin_name $arrival]
-  if {$arrival > $late_limit + 15.0} {
-    set leaf_inst [$block findInst $leaf]
-    set input [expr {[string match ICG* [[$leaf_inst getMaster] getName]] ? "CLK" : "A"}]
-    set parent [net_driver [$leaf_inst findITerm $input]]
-    if {$parent ne "" && [regexp {^(BUF|ICG)} [[[$block findInst $parent] getMaster] getName]]} {
-      upsize_clock_driver $parent [format "upstream of sink %s at %.1f ps, derated" $pin_name $arrival]
-    }
-  }
-}
-puts [format "Clock sinks later than %.1f ps (derated): %d, latest %.1f ps" $late_limit [llength $late_pins] $latest]
-puts "Clock drivers upsized in all: [dict size $upsized], left as they were: $largest_already"
+# The clock's latest branches are not upsized here
+# Run 018 upsized the drivers of 1,755 sinks later than 340 ps at SS (142 drivers, each one step, and their
+# drivers where 15 ps later still) in this round. Legalized and rerouted, the routed layout then read 382.8 ps of
+# insertion and 100.1 ps of skew at SS (run 017: 370.6 and 89.3), 88.4 ps of skew at FF (73.9), and an upsized
+# gate, u_ingress.u_tail_gate.u_gate_split_6 (ICGx3 to ICGx4), clocked its flops 60 ps after its input at FF,
+# where the worst hold miss, -17.2 ps, ends on one of them; 8 of the 12 misses at FF end on u_ingress.tail
+# (runs/018-routed-repair.rst). Clock changes move arrivals that the hold repair of the same round has already
+# counted on, so none is made here beyond the slew list.
 
 # Repair design rules, with scan_en free as after the tree
 # A 10% slew margin allows for the change that rerouting brings: in run 017, repair on global-route parasitics
