@@ -168,12 +168,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+destroy_wires [dict values $nets]
 puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets to route again"
 
 # Route the changed nets globally

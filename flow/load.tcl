@@ -90,6 +90,16 @@ proc read_constraints {sdc} {
   }
 }
 
+# Take up the routed wires of a list of nets, keeping their global route guides
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
 # Check that every supply pin is on a net
 proc check_supplies {} {
   global_connect

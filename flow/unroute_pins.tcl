@@ -36,11 +36,6 @@ foreach pin [lsort -unique $pins] {
   set net [$iterm getNet]
   dict set nets [$net getName] $net
 }
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+destroy_wires [dict values $nets]
 puts "Pins without an access point: [llength [lsort -unique $pins]], nets taken up: [dict size $nets]"
 write_db $build/hold_eco_retry.odb
