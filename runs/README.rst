@@ -27,6 +27,7 @@ Run   Record                          Stage        WNS (ps)  TNS (ns)   Hold (ps
 015   `015-full-flow.rst`_            GDS          -48.2     -1.84      -101.6       0         0     43,903
 016   `016-lifted-gates-grid.rst`_    GDS          6.1       0          -22.3        0         2     n/a
 017   `017-clean-signoff.rst`_        GDS          -30.5     -0.20      -17.0        0         2     n/a
+018   `018-routed-repair.rst`_        GDS          3.8       0          -17.2        0         2     n/a
 ===== =============================== ============ ========= ========== ============ ========= ===== =============
 
 From run 012 on, WNS, TNS and hold are those after the clock tree stage's
@@ -38,7 +39,8 @@ standard-cell area of the final database (no fill or taps) plus the macros.
 Run 016 gives the sign-off command's routed setup (SS) and worst hold (shift
 mode, FF) and the router's markers.
 Run 017 gives the sign-off command's routed setup and TNS (SS), worst hold
-(FF) and the router's markers.
+(FF) and the router's markers. Run 018 gives the same, from the sign-off
+command's slack check alone, after the repair on the routed layout.
 
 Area is cells and macros. Runs 001 and 004 give the synthesized Liberty
 area, runs 002, 003, 005, 006, 008 and 010 the placed cell area (no taps)
@@ -61,3 +63,4 @@ plus 19,758 um2 of macros.
 .. _015-full-flow.rst: 015-full-flow.rst
 .. _016-lifted-gates-grid.rst: 016-lifted-gates-grid.rst
 .. _017-clean-signoff.rst: 017-clean-signoff.rst
+.. _018-routed-repair.rst: 018-routed-repair.rst

@@ -10,47 +10,50 @@ commits, and replays them if the peer fails. The block is one flat ASAP7
 design at 1.0 GHz with 18 SRAM macros, written in SystemVerilog and built with
 OpenROAD-flow-scripts synthesis followed by the project's own Tcl stages.
 
-![Routed layout, run 017: the staging SRAM pairs and the table's SRAM column](runs/017-routed.png)
+![Routed layout, run 018: the staging SRAM pairs and the table's SRAM column](runs/018-routed.png)
 
-The block is **not signed off**. `make signoff` ran in one piece from a
-fresh clone of commit `3250872` (run 017, `runs/signoff.csv`): the flow from
-RTL to GDS and the hand-off views took 2 hours 48 minutes at 8 threads and
-the sign-off command and the own target scripts 2 hours 37 minutes more. It ended `SIGNOFF FAIL`: clocks fails
-(one flop's clock slew at TT, 68.2 ps against 60 ps), and rtl, slack,
-electrical and routing are open; 23 checks pass. A repair on the
-routed layout (`make hold-eco`) mends setup, hold and slew on that layout on
-estimates, but its detailed routing has not yet run, so it is not in the
-chain to GDS. The design is 3.6 times its planned cell count.
+The block is **not signed off**. Run 018 built the layout from a fresh
+clone of commit `f0ba669` with the repair on the routed layout now in the
+chain to GDS (`make finish`, 4 hours 18 minutes at 8 threads), and ran the
+sign-off command's slack, electrical, clocks and routing checks on it
+(`runs/018-routed-repair.rst`). Routed setup now passes at every corner;
+hold at FF misses by 17.2 ps on 18 endpoints, and 57 pins are over the slew
+limit. The last full sign-off is run 017's (`make signoff` in one piece from
+a fresh clone of `3250872`, `runs/signoff.csv`): `SIGNOFF FAIL` with 23
+checks passed; the checks that run 018 did not repeat (bench, gatesim,
+coverage, mutants, equiv, rtl, crossings, drc, lvs, ir and the rest) are
+run 017's. The design is 3.6 times its planned cell count.
 
 ## Targets and results
 
-Figures come from run 017 (`make signoff` from a clean checkout of
-`3250872`, RTL `8259282`) unless a row names another run. Timing rests on
-the typical-only SRAM views, so every timing figure is an estimate.
+Figures come from run 018 (fresh clone of `f0ba669`, RTL `8259282`) where
+the row names it, else from run 017 (`make signoff` from a clean checkout
+of `3250872`). Timing rests on the typical-only SRAM views, so every timing
+figure is an estimate.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Cycles per 4 KB RAID-6 update, one way | at most 257 | 257 | run 017 sign-off, `bench` |
 | Peer prepare to ACK or NACK | at most 11 cycles | 9 | run 017 sign-off, `bench` |
 | Both directions at full load | stated | 258.4 local, 257.9 peer | run 017 sign-off, `bench` |
-| Placed setup at SS (trial goal) | WNS no worse than -50 ps | -7.6 ps, TNS -9.2 ps (run 016); run 017's netlist: -49.2 ps on D pins, -177.0 ps on one scan input's wire | runs 016, 017 |
-| Routed setup at SS, 1.0 GHz | slack at least 0 | -30.5 ps, 14 endpoints (run 016: +6.1 ps) | run 017 sign-off, `slack` |
-| Routed hold, every corner and mode | slack at least 0 | -17.0 ps at FF (65 endpoints in func, 66 in shift), -1.6 ps at TT (5) | run 017 sign-off, `slack` |
-| Clock slew | at most 60 ps | 68.2 ps at TT on one flop clock pin | run 017 sign-off, `clocks` |
+| Placed setup at SS (trial goal) | WNS no worse than -50 ps | -7.6 ps, TNS -9.2 ps (run 016); runs 017 and 018's netlist: -49.2 ps on D pins, -177.0 ps on one scan input's wire | runs 016, 017, 018 |
+| Routed setup at SS, 1.0 GHz | slack at least 0 | passes at every corner in both modes (run 017: -30.5 ps) | run 018 sign-off, `slack` |
+| Routed hold, every corner and mode | slack at least 0 | -17.2 ps at FF, 18 endpoints in func and in shift; TT and SS pass | run 018 sign-off, `slack` |
+| Clock slew | at most 60 ps | 68.2 ps at TT on one flop clock pin (run 017); run 018's check had not ended at this commit, and the flow's typical-corner list read 72.7 ps on the same pin before the repair upsized its gate | run 017 sign-off, `clocks`; run 018 `flow/clock_slew.tcl` |
 | Port register skew | at most 50 ps | passes | run 017 sign-off, `clocks` |
-| Clock insertion delay | at most 350 ps | 370.6 ps at SS, 266.0 ps at FF | run 017, `make clock-report` |
-| Skew at flops | at most 80 ps | 89.3 ps at SS, 73.9 ps at FF | run 017, `make clock-report` |
-| Hold buffers | under 10% of cell area | 6.9% (23,390 buffers, 1,705.1 of 24,541.9 um2) | run 017, `make targets` |
-| SLVT share | at most 25% of cells | 5.8% (10,381 of 180,282) | run 017, `make targets` |
-| Outline | 1.5 times as tall as wide, 54% start | core 219.78 x 329.67 um, 54.01% | run 017, `make targets` |
-| Cells as placed | about 50,000 (locked bar 100,000) | 180,282 standard cells (3.61 times) | run 017, `make targets` |
-| Macros | 18 | 18 | run 017 |
-| Scan | 16 chains within 10% | 16 chains of 1,651 to 1,652 flops; every chain shifts in `make scan-sim` | run 017 |
-| Routing | no overflow, no marker | no overflow; 2 M4 markers at the record macros' rdata[0] pins | run 017 router and sign-off |
+| Clock insertion delay | at most 350 ps | 382.8 ps at SS, 280.8 ps at FF (run 017: 370.6 and 266.0) | run 018, `make clock-report` |
+| Skew at flops | at most 80 ps | 100.1 ps at SS, 88.4 ps at FF (run 017: 89.3 and 73.9) | run 018, `make clock-report` |
+| Hold buffers | under 10% of cell area | 7.0% (23,775 buffers, 1,733.2 of 24,635.8 um2) | run 018, `make targets` |
+| SLVT share | at most 25% of cells | 5.7% (10,304 of 180,983) | run 018, `make targets` |
+| Outline | 1.5 times as tall as wide, 54% start | core 219.78 x 329.67 um, 54.01% | run 018, `make targets` |
+| Cells as placed | about 50,000 (locked bar 100,000) | 180,983 standard cells (3.62 times) | run 018, `make targets` |
+| Macros | 18 | 18 | run 018 |
+| Scan | 16 chains within 10% | 16 chains of 1,651 to 1,652 flops; every chain shifts in `make scan-sim` | run 018 |
+| Routing | no overflow, no marker | no overflow; 2 M4 markers at the record macros' rdata[0] pins | run 018 router; run 017 sign-off, `routing` |
 | Static IR drop | 3% per rail | passes | run 017 sign-off, `ir` |
-| Slew | at most 320 ps | 354 pins over at SS (worst 791 ps); every port meets a buffer | run 017 sign-off, `electrical` |
+| Slew | at most 320 ps | 57 pins over at SS (54 clock gate SE pins on one scan-enable net, one tied D pin at 801 ps); every port meets a buffer (run 017: 354) | run 018 sign-off, `electrical` |
 | DRC and LVS | no class of error beyond a stock block's | pass | run 017 sign-off |
-| Full sign-off | SIGNOFF PASS | not signed off | run 017 |
+| Full sign-off | SIGNOFF PASS | not signed off | runs 017, 018 |
 
 ## What is closed and what is open
 
@@ -62,42 +65,47 @@ Closed:
   bench, gatesim on both netlists, coverage, mutants, equiv, crossings,
   structure, design, drc, lvs, placement, macros, grid, power, ir, corners,
   parasitics, sdc, constrained and exceptions pass.
-- `make signoff` from a clean checkout, in one piece (run 017).
-- Port buffers: each `scan_in` now meets one buffer at its pin (run 017).
-- Own targets (run 017, each after its bad case failed): outline,
-  hold-buffer area, SLVT share, scan chains, scan shift simulation,
-  four-state reset check, insertion and skew at FF.
-- CI (`.ci/run`) passed from a fresh clone of `cb090ca` with an empty HOME.
+- `make signoff` from a clean checkout, in one piece (run 017, before the
+  `hold` stage joined the chain).
+- Routed setup at every corner (run 018): the `hold` stage repairs setup,
+  hold and design rules on the routed layout's extracted parasitics and
+  routes the changed nets again.
+- Port buffers: each `scan_in` meets one buffer at its pin.
+- Own targets (run 018, each after its bad case failed): outline,
+  hold-buffer area, SLVT share, scan chains, scan shift simulation; the
+  four-state reset check passed in run 017.
+- CI (`.ci/run`) passed at `24de9ca` (1,818 s); the head changes the flow after placement and `flow/load.tcl`, which placement reads too.
 
 Open (each with its figure in `signoff/pending`):
 
-- Setup at SS (-30.5 ps) and hold at FF (-17.0 ps) and TT (-1.6 ps) after
-  routing. The netlist of the synthesis wrapper (`2f44cfa`) starts about
-  40 ps worse at placement than run 016's. `make hold-eco` repairs design
-  rules, setup and hold on the routed layout's extracted parasitics; on
-  run 017's layout it reached +5.2 ps setup and +5.0 ps hold on estimates
-  with 12 resized cells and 247 buffers, but the detailed routing of its
-  588 changed nets grows to the whole machine's memory, like the first
-  detailed routing, and has not run to its end beside other runs.
-- Slew: 354 pins at SS up to 791 ps (`make hold-eco` found 50 nets over
-  and buffered them, not yet routed).
-- Clock slew at TT on one flop (68.2 ps against 60 ps).
-- Clock insertion (370.6 ps) and skew (89.3 ps) at SS (run 017).
+- Hold at FF: -17.2 ps on 18 endpoints (run 018), 8 of the flow report's 12
+  on `u_ingress.tail`, behind a clock gate clone that run 018's repair
+  upsized to shorten the clock's latest branches. That upsizing step came
+  out of the flow after run 018 (`a841799`) and has not been rerun.
+- Slew: 57 pins at SS (run 018): the test-enable pins of 54 staging clock
+  gate clones on one scan-enable buffer's net, and one flop's D pin on a
+  TIELOx1 that ties 21 pins.
+- Clock slew at TT: 68.2 ps on one flop (run 017); on run 018's layout the
+  flow read 72.7 ps on the same pin before the repair upsized its clock gate
+  clone, and the sign-off check had not ended at this commit.
+- Clock insertion (382.8 ps at SS) and skew (100.1 ps at SS, 88.4 ps at FF),
+  worse than run 017's 370.6 and 89.3 ps at SS and 73.9 ps at FF after the
+  upsizing above.
 - Routing: two M4 spacing markers between the table column's abutted
   macros; every bit of both record macros is used, and a one-halo gap
   stopped the power grid (PDN-0179).
-- `rtl`: 11,202 of 26,508 registers' next states differ or could not be
-  paired; 187 RTL and 69 netlist registers have no partner, mostly packed
-  arrays whose bits synthesis names in another order
-  (`u_framer.notice_bank`, `u_txn_table.peer_node`).
-- Size: 180,282 cells (run 017) against the planned 50,000.
-- `make signoff` needs about 48 GB of memory for detailed routing (a swap
-  file outside the repository made up the machine's 47 GB) and runs for
-  about five hours.
-- The head adds `make hold-eco` and a shared dont-use procedure after
-  `3250872`, and renames the detailed routing reports after the database
-  written (`routed_drc.rpt`); the chain that `make signoff` builds is
-  otherwise the same.
+- `rtl` (run 017; not run on run 018's layout): 11,202 of 26,508
+  registers' next states differ or could not be paired; 187 RTL and 69
+  netlist registers have no partner.
+- Size: 180,983 cells (run 018) against the planned 50,000.
+- `make signoff` now runs the `hold` stage too: the flow took 4 hours
+  18 minutes in run 018 and the full sign-off about 2 hours 20 minutes in
+  run 017, so the whole target has not run in one piece at this head.
+  Detailed routing, first and after the repair, needs about 48 GB of memory
+  (a swap file outside the repository made up the machine's 47 GB).
+- The head differs from run 018's `f0ba669` in the repair's clock step
+  (taken out) and one shared procedure for taking up wires; neither has
+  been run through routing.
 
 ## RTL freeze
 
@@ -119,8 +127,7 @@ Verilator, Icarus Verilog and KLayout; `rumur` (Debian package) for
 |---|---|
 | `make test` | The test command: `signoff run signoff/pce.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | Synthesis, floorplan, placement and placed timing in `build/flow/` |
-| `make finish` | The rest of the flow: clock tree, hold repair, routing, fill, GDS and the hand-off views (see `doc/integration.rst`) |
-| `make hold-eco` | Repair of design rules, setup and hold on the routed layout's extracted parasitics, then detailed routing of the changed nets into `rerouted.odb` (not yet in the chain to GDS; its routing has not run to its end) |
+| `make finish` | The rest of the flow: clock tree, hold repair, routing, the repair on the routed layout (stage `hold`: clock slew at the typical corner, design rules, setup and hold on extracted parasitics, detailed routing of the changed nets into `rerouted.odb`), fill, GDS and the hand-off views (see `doc/integration.rst`) |
 | `make signoff` | Everything from a clean checkout, then `signoff run signoff/pce.toml` and the own target scripts below; it fails if any of them fails |
 | `make targets` | Outline, hold-buffer area, SLVT share, scan chains and cell count on `build/flow/final.odb`, each after its bad case fails |
 | `make scan-sim` | Shifts a pattern through all 16 chains of the final netlist in Icarus, after a netlist with a broken chain fails |
