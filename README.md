@@ -74,7 +74,8 @@ Closed:
 - Own targets (run 018, each after its bad case failed): outline,
   hold-buffer area, SLVT share, scan chains, scan shift simulation; the
   four-state reset check passed in run 017.
-- CI (`.ci/run`) passed at `24de9ca` (1,818 s); the head changes the flow after placement and `flow/load.tcl`, which placement reads too.
+- CI (`.ci/run`) passed from a fresh clone of `01382d7` with an empty HOME
+  (28 minutes).
 
 Open (each with its figure in `signoff/pending`):
 
