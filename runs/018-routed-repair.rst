@@ -154,7 +154,19 @@ two are buffer inputs on the same net, ``net60946``, which a BUFx24
 tied input: ``u_txn_table.forward_b[11]`` D is one of 21 pins on
 ``scan_tie_15``, driven by one TIELOx1. Run 017 had 354 pins over at SS.
 
-The clocks and routing checks had not ended when this record was written.
+The clocks check::
+
+   OPEN  clocks       11 of 16 items passed, 4598 s
+         fail port_skew/func/SS/clk: 0.05758 ns (at most 0.05), u_ingress.port_old[141]$_DFF_P_/CLK at 0.3649, mean 0.3074; 17 of 1447 port registers over
+         fail slew/func/TT: 66.664 ps (at most 60), u_staging.g_tx_entry[4].entry[50]$_DFF_P_/CLK; 1 of 26432 pins over
+         fail port_skew/func/TT/clk: 0.055511 ns (at most 0.05)    fail port_skew/func/FF/clk: 0.057208 ns (at most 0.05)
+         fail slew/shift/TT: 66.664 ps (at most 60), the same pin
+
+The one pin's clock slew fell from 72.7 ps (the flow's list) to 66.7 ps with
+its gate clone one size up, still over 60 ps. Port register skew, which
+passed in run 017, fails on 17 ``u_ingress`` port registers after the
+latency step. The routing check had not ended when this record was
+written.
 
 What this run decided
 ---------------------

@@ -39,8 +39,8 @@ figure is an estimate.
 | Placed setup at SS (trial goal) | WNS no worse than -50 ps | -7.6 ps, TNS -9.2 ps (run 016); runs 017 and 018's netlist: -49.2 ps on D pins, -177.0 ps on one scan input's wire | runs 016, 017, 018 |
 | Routed setup at SS, 1.0 GHz | slack at least 0 | passes at every corner in both modes (run 017: -30.5 ps) | run 018 sign-off, `slack` |
 | Routed hold, every corner and mode | slack at least 0 | -17.2 ps at FF, 18 endpoints in func and in shift; TT and SS pass | run 018 sign-off, `slack` |
-| Clock slew | at most 60 ps | 68.2 ps at TT on one flop clock pin (run 017); run 018's check had not ended at this commit, and the flow's typical-corner list read 72.7 ps on the same pin before the repair upsized its gate | run 017 sign-off, `clocks`; run 018 `flow/clock_slew.tcl` |
-| Port register skew | at most 50 ps | passes | run 017 sign-off, `clocks` |
+| Clock slew | at most 60 ps | 66.7 ps at TT on one flop clock pin (run 017: 68.2 ps) | run 018 sign-off, `clocks` |
+| Port register skew | at most 50 ps | 57.6 ps at SS, 55.5 at TT, 57.2 at FF on 17 of 1,447 port registers (run 017: passes) | run 018 sign-off, `clocks` |
 | Clock insertion delay | at most 350 ps | 382.8 ps at SS, 280.8 ps at FF (run 017: 370.6 and 266.0) | run 018, `make clock-report` |
 | Skew at flops | at most 80 ps | 100.1 ps at SS, 88.4 ps at FF (run 017: 89.3 and 73.9) | run 018, `make clock-report` |
 | Hold buffers | under 10% of cell area | 7.0% (23,775 buffers, 1,733.2 of 24,635.8 um2) | run 018, `make targets` |
@@ -86,9 +86,9 @@ Open (each with its figure in `signoff/pending`):
 - Slew: 57 pins at SS (run 018): the test-enable pins of 54 staging clock
   gate clones on one scan-enable buffer's net, and one flop's D pin on a
   TIELOx1 that ties 21 pins.
-- Clock slew at TT: 68.2 ps on one flop (run 017); on run 018's layout the
-  flow read 72.7 ps on the same pin before the repair upsized its clock gate
-  clone, and the sign-off check had not ended at this commit.
+- Clock slew at TT: 66.7 ps on one flop (run 018; 68.2 ps in run 017),
+  after its clock gate clone was upsized; port register skew 57.6 ps at SS
+  on 17 `u_ingress` port registers, after the latency step above.
 - Clock insertion (382.8 ps at SS) and skew (100.1 ps at SS, 88.4 ps at FF),
   worse than run 017's 370.6 and 89.3 ps at SS and 73.9 ps at FF after the
   upsizing above.
