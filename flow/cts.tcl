@@ -31,43 +31,8 @@ puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
 # flops 150 to 200 ps later than the ungated ones. Each gate is cloned instead, one clone for each group of at
 # most 24 neighbouring flops, so that every clone stands where a leaf buffer would and the tree balances them
 # with the other leaves. Every clone takes the original's enable, test enable and clock, and each gate is an
-# ICGx3, strong enough to drive its group with no buffer below it.
-proc split_by_location {iterms limit span} {
-  set xs {}
-  set ys {}
-  set keyed {}
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-    lappend keyed [list $x $y $iterm]
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $iterms] <= $limit && $width + $height <= $span} {
-    return [list $iterms]
-  }
-  set index [expr {$width >= $height ? 0 : 1}]
-  set sorted {}
-  foreach entry [lsort -integer -index $index $keyed] {
-    lappend sorted [lindex $entry 2]
-  }
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
-    [split_by_location [lrange $sorted $half end] $limit $span]]
-}
-
-proc group_centre {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] ix iy
-    incr x $ix
-    incr y $iy
-  }
-  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-}
-
+# ICGx3, strong enough to drive its group with no buffer below it. The grouping (split_by_location) is in
+# flow/load.tcl, which the repair on the routed layout shares.
 set gate_limit 24
 set gate_span [to_dbu 30.0]
 set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]

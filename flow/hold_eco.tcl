@@ -6,6 +6,9 @@
 # that miss. Design rules (116 slew misses at SS in run 016) and setup (-30.5 ps at SS in run 017) are repaired in
 # the same round, with the clock drivers whose sinks near the clock slew limit at the typical corner (one flop clock
 # pin was over it in run 017).
+# Run 018's sign-off of this round's layout left three kinds of miss that the repair commands don't reach: a
+# tie cell on 20 inputs across the field, a scan enable net whose new buffer the resizer judged without wires,
+# and a gate clone whose two flops lie 24 um apart. The steps below mend each before the resizer runs.
 # The new and changed nets are routed again in detailed routing's own session (flow/droute.tcl).
 
 source flow/load.tcl
@@ -20,6 +23,7 @@ set block [ord::get_db_block]
 # Read the routed layout's parasitics
 # The typical corner's session (flow/clock_slew.tcl) extracted them, with ASAP7's one set of extraction rules,
 # which serves every corner; each corner reads the file.
+set_wire_rc -clock -layer M5
 foreach corner [sta::scenes] {
   read_spef -corner $corner $build/routed.spef
 }
@@ -36,6 +40,122 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+
+# Nets that lose pins while none of their cells changes, whose wires are taken up with the changed cells' nets
+set rewired [dict create]
+# Nets that the steps below change, whose extracted parasitics give way to the placement estimate
+set estimated [dict create]
+
+# Give each tied input a tie cell of its own
+# The RTL ties scan_out low, and synthesis joins that constant to other constant inputs once its buffers are
+# gone; flow/stitch.tcl keeps the net as scan_tie_N. In run 018 one TIELOx1 tied 20 inputs across 51 by 210
+# um, the resizer leaves tie nets alone, and u_txn_table.forward_b[11] D read 801 ps of slew there at SS. The
+# input nearest each tie cell stays on it; every other one gets a tie cell beside it, legalized below.
+set tied {}
+foreach inst [$block getInsts] {
+  if {[string match "TIE*" [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend tied [list $inst $iterm]
+      }
+    }
+  }
+}
+set ties_added 0
+foreach entry $tied {
+  lassign $entry tie output
+  set net [$output getNet]
+  lassign [$tie getLocation] tx ty
+  set keyed {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend keyed [list [expr {abs($x - $tx) + abs($y - $ty)}] $iterm]
+    }
+  }
+  if {[llength $keyed] < 2} {
+    continue
+  }
+  foreach keyed_load [lrange [lsort -integer -index 0 $keyed] 1 end] {
+    set load [lindex $keyed_load 1]
+    incr ties_added
+    set new_tie [odb::dbInst_create $block [$tie getMaster] "tie_eco_$ties_added"]
+    set new_net [odb::dbNet_create $block "tie_eco_${ties_added}_net"]
+    [$new_tie findITerm [[$output getMTerm] getName]] connect $new_net
+    $load disconnect
+    $load connect $new_net
+    lassign [[$load getInst] getLocation] x y
+    $new_tie setLocation $x $y
+    $new_tie setPlacementStatus PLACED
+    dict set estimated [$new_net getName] $new_net
+  }
+  dict set rewired [$net getName] $net
+  dict set estimated [$net getName] $net
+  puts "Tie net [$net getName]: [llength $keyed] inputs, [expr {[llength $keyed] - 1}] given tie cells of their own"
+}
+puts "Tie cells added: $ties_added"
+
+# Drive the loads of wide nets over the slew limit group by group
+# A net whose routed loads read over 90% of the 320 ps limit (the Liberty views' max_transition, which is also
+# the sign-off limit) at either corner, with at least 8 loads that lie apart, gets one buffer for each group of at
+# most 12 neighbouring loads within 20 um, at the group's centre, each driven from the net. In run 018 the scan
+# enable of 54 staging gate clones (net60946) read up to 510 ps on 31.7 fF of routed wire from one BUFx24
+# 25 um away, after the resizer's own buffer had been judged without wires. Clock nets are left to the steps
+# below.
+set slew_listed_ps 288.0
+set group_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set wide_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL}} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] < 8 || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst > $slew_listed_ps} {
+    lappend wide_nets [list $net $loads $worst]
+  }
+}
+set group_buffers 0
+foreach entry $wide_nets {
+  lassign $entry net loads worst
+  set groups [split_by_location $loads 12 [to_dbu 20.0]]
+  if {[llength $groups] < 2} {
+    puts [format "Net %s: %d loads at up to %.1f ps lie together, left to the repair" [$net getName] \
+      [llength $loads] $worst]
+    continue
+  }
+  foreach group $groups {
+    incr group_buffers
+    set buffer [odb::dbInst_create $block $group_buffer "slew_eco_$group_buffers"]
+    set group_net [odb::dbNet_create $block "slew_eco_${group_buffers}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $group_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    lassign [group_centre $group] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set estimated [$group_net getName] $group_net
+  }
+  dict set rewired [$net getName] $net
+  dict set estimated [$net getName] $net
+  puts [format "Net %s: %d loads at up to %.1f ps, driven in %d groups" [$net getName] [llength $loads] $worst \
+    [llength $groups]]
+}
+puts "Wide nets over [format %.0f $slew_listed_ps] ps: [llength $wide_nets], group buffers added: $group_buffers"
 
 # Upsize clock drivers, each by one step at most
 # Each moves one step up its family: the buffers' BUFx2 to x24 (the tree's are SLVT x4, x6f, x8 and x12f), and
@@ -76,17 +196,116 @@ proc upsize_clock_driver {name why} {
   dict set upsized $name $bigger
 }
 
+# Clone a clock gate whose flops lie apart, one clone for each further group of neighbours
+# Returns the number of clones. Each clone takes the gate's clock, enable and test enable and stands at its
+# group's centre; the group that holds the flop nearest the gate stays on it.
+proc split_clock_gate {name span} {
+  global block estimated
+  set inst [$block findInst $name]
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set groups [split_by_location $sinks 24 $span]
+  if {[llength $groups] < 2} {
+    return 0
+  }
+  lassign [$inst getLocation] gx gy
+  set nearest 0
+  set nearest_distance -1
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    foreach iterm [lindex $groups $index] {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+      if {$nearest_distance < 0 || $distance < $nearest_distance} {
+        set nearest $index
+        set nearest_distance $distance
+      }
+    }
+  }
+  set clones 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    if {$index == $nearest} {
+      continue
+    }
+    incr clones
+    set group [lindex $groups $index]
+    set clone [odb::dbInst_create $block [$inst getMaster] "${name}_eco_$clones"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block "[$gated_net getName]_eco_$clones"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    lassign [group_centre $group] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    foreach iterm [$clone getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set estimated [$net getName] $net
+      }
+    }
+  }
+  dict set estimated [$gated_net getName] $gated_net
+  return $clones
+}
+
 # The drivers that the typical corner's session listed
+# A listed clock gate whose flops lie more than 10 um apart is cloned; other listed drivers are upsized. In run
+# 018 the gate u_staging.g_tx_entry[4].u_gate.u_gate_split_43 clocked two flops 24 um apart over 14.6 fF of
+# routed wire, and its flop beyond read 72.7 ps at TT as an ICGx3 and still 66.7 ps once upsized to ICGx4:
+# that slew is the wire's, which a clone beside the far flop takes off.
+set gate_clones 0
 set listed [open $build/clock_slew_drivers.txt]
 foreach line [split [read $listed] "\n"] {
   if {$line eq "" || [string match "#*" $line]} {
     continue
   }
   lassign [split $line] name master slew
+  if {[string match "ICG*" $master]} {
+    set clones [split_clock_gate $name [to_dbu 10.0]]
+    if {$clones > 0} {
+      puts "Clock gate $name: $clones clones for its flops apart ($slew ps of slew at the typical corner)"
+      incr gate_clones $clones
+      continue
+    }
+  }
   upsize_clock_driver $name "$slew ps of slew at the typical corner"
 }
 close $listed
-puts "Clock drivers upsized for slew: [dict size $upsized], left as they were: $largest_already"
+puts "Clock gate clones added for slew: $gate_clones, drivers upsized: [dict size $upsized], left as they were: $largest_already"
+
+# Estimate every net from the placement, read the extracted parasitics over the estimates, and estimate the
+# changed nets again
+# The resizer estimates each net that it changes from the source of estimates that it was given. With none (run
+# 018 read the SPEF alone), it took them as wire load models with no wire (EST-0027), so the 24 buffers of its
+# design-rule repair were judged on their pin loads alone: one of them, wire60946 (BUFx24), then drove 55 scan
+# enable pins over 31.7 fF of routed wire at up to 538 ps of slew. Here the placement is the source, every net
+# that the steps above left alone keeps its extracted parasitics, and the nets that they changed are judged on
+# their Steiner wires (clock nets on M5, as in the tree stage). The steps above ran before the estimate, since
+# the estimator takes any change made after it for one that the next repair command must first estimate, and
+# stops that command (EST-0104).
+estimate_parasitics -placement
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $build/routed.spef
+}
+dict for {name net} $estimated {
+  set sta_net [sta::find_net $name]
+  if {$sta_net eq "NULL"} {
+    error "changed net $name is not in the timer's network"
+  }
+  est::estimate_parasitic_net $sta_net
+}
+puts "Nets given the placement estimate: [dict size $estimated]"
+report_corner_slack "Routed, after the tie, group and gate changes"
 
 # The clock's latest branches are not upsized here
 # Run 018 upsized the drivers of 1,755 sinks later than 340 ps at SS (142 drivers, each one step, and their
@@ -112,8 +331,10 @@ puts "Setup after repair"
 report_checks -path_delay max -corner slow -format slack_only -digits 1
 
 # Repair hold in the functional mode, at both corners, keeping setup
-# This mode also times the scan inputs (SI) of the scan flops.
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+# This mode also times the scan inputs (SI) of the scan flops. The margin of 10 ps allows for the change that
+# detailed routing of the new cells brings, which moves wires besides their own: run 018's round estimated +5.0
+# ps at FF, and sign-off read -17.2 ps on its rerouted layout, most of it behind an upsized clock gate.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 puts "Functional mode after hold repair"
 report_checks -path_delay min -format slack_only -digits 1
 
@@ -129,7 +350,7 @@ unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -through [get_pins -quiet scan_lockup_*/Q]
 puts "Paths between the clocks timed for hold"
 report_checks -path_delay min -format slack_only -digits 1
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 report_checks -path_delay min -format slack_only -digits 1
 
 # Legalize only the new and resized cells
@@ -167,6 +388,9 @@ foreach inst [$block getInsts] {
       dict set nets [$net getName] $net
     }
   }
+}
+dict for {name net} $rewired {
+  dict set nets $name $net
 }
 destroy_wires [dict values $nets]
 puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets to route again"

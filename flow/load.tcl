@@ -100,6 +100,45 @@ proc destroy_wires {nets} {
   }
 }
 
+# Split pins into groups of neighbours
+# Halves the list across its wider side until each group has at most limit pins within a width plus height of
+# span (database units). Used for the clock gates' clones (flow/cts.tcl) and the repair on the routed layout.
+proc split_by_location {iterms limit span} {
+  set xs {}
+  set ys {}
+  set keyed {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    lappend keyed [list $x $y $iterm]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $limit && $width + $height <= $span} {
+    return [list $iterms]
+  }
+  set index [expr {$width >= $height ? 0 : 1}]
+  set sorted {}
+  foreach entry [lsort -integer -index $index $keyed] {
+    lappend sorted [lindex $entry 2]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_by_location [lrange $sorted $half end] $limit $span]]
+}
+
+proc group_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
 # Check that every supply pin is on a net
 proc check_supplies {} {
   global_connect
