@@ -10,7 +10,9 @@ source flow/load.tcl
 if {$corners ne "typical"} {
   error "this session reads the typical corner alone (FLOW_CORNERS=typical), not $corners"
 }
-read_db $build/routed.odb
+# FLOW_REPAIR_FROM names the routed database of this round of repair: routed, or rerouted for the second round.
+set repair_from [flow_setting FLOW_REPAIR_FROM routed]
+read_db $build/$repair_from.odb
 set ::clock_tree_built 1
 read_constraints constraints/pce_func.sdc
 source $::env(SET_RC_TCL)
@@ -20,8 +22,8 @@ set block [ord::get_db_block]
 # ASAP7 has one set of extraction rules, which serves every corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/routed.spef
-read_spef $build/routed.spef
+write_spef $build/$repair_from.spef
+read_spef $build/$repair_from.spef
 
 # Read the clock pins' slew
 set limit_ps 60.0

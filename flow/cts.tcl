@@ -57,21 +57,9 @@ foreach inst [$block getInsts] {
   set number 0
   foreach group [lrange $groups 1 end] {
     incr number
-    set name "[$inst getName]_split_$number"
-    set clone [odb::dbInst_create $block [$inst getMaster] $name]
-    foreach pin {CLK ENA SE} {
-      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
-    }
-    set clone_net [odb::dbNet_create $block "[$gated_net getName]_split_$number"]
-    $clone_net setSigType CLOCK
-    [$clone findITerm GCLK] connect $clone_net
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $clone_net
-    }
-    lassign [group_centre $group] x y
-    $clone setLocation $x $y
-    $clone setPlacementStatus PLACED
+    set clone [drive_group [$inst getMaster] "[$inst getName]_split_$number" "[$gated_net getName]_split_$number" \
+      [gate_inputs $inst] GCLK $group]
+    [[$clone findITerm GCLK] getNet] setSigType CLOCK
     incr gates_added
   }
 }

@@ -4,10 +4,11 @@
 # 47.6 GB in its first iteration at 8 threads (run 016), so it needs the whole machine or a swap file.
 
 # FLOW_ROUTE_FROM and FLOW_ROUTE_TO name the databases read and written: global_route and routed by default, and
-# hold_eco and rerouted after the repair on the routed layout (flow/hold_eco.tcl), whose unchanged wires stay.
+# hold_eco and rerouted, then hold_eco_2 and rerouted_2, after each round of repair on the routed layout
+# (flow/hold_eco.tcl), whose unchanged wires stay.
 source flow/load.tcl
-set route_from [expr {[info exists ::env(FLOW_ROUTE_FROM)] ? $::env(FLOW_ROUTE_FROM) : "global_route"}]
-set route_to [expr {[info exists ::env(FLOW_ROUTE_TO)] ? $::env(FLOW_ROUTE_TO) : "routed"}]
+set route_from [flow_setting FLOW_ROUTE_FROM global_route]
+set route_to [flow_setting FLOW_ROUTE_TO routed]
 read_db $build/$route_from.odb
 file mkdir $build/reports
 if {![grt::have_routes]} {

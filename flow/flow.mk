@@ -78,20 +78,27 @@ route: cts
 	  $(call flow_openroad,route,route,FLOW_CORNERS=both) && \
 	  $(call flow_openroad,droute,droute))
 
-# Repair on the routed layout's extracted parasitics, then detailed routing of the changed nets
-# The typical corner's session lists the clock drivers whose sinks' slew is near the clock slew limit, which
-# holds at the typical corner alone; the repair session at both corners upsizes them, repairs design rules,
-# setup and hold, and writes hold_eco.odb; detailed routing then writes rerouted.odb beside routed.odb. Where that
-# routing stops on a pin without an access point (DRT-1231), the nets of the pins it names lose their wires too
-# (flow/unroute_pins.tcl) and detailed routing runs once more.
+# Repair on the routed layout's extracted parasitics, then detailed routing of the changed nets, in two rounds
+# A round's typical-corner session lists the clock drivers whose sinks' slew is near the clock slew limit, which
+# holds at the typical corner alone; its repair session at both corners mends those, the tie and wide nets,
+# design rules, setup and hold, and writes the repair's database; detailed routing then writes the round's
+# routed database. Where that routing stops on a pin without an access point (DRT-1231), the nets of the pins it
+# names lose their wires too (flow/unroute_pins.tcl) and detailed routing runs once more.
+# The second round repairs what the first one's routing moved: in run 019 the first round's estimate of +10.0 ps
+# of hold at FF read -0.1 ps once routed and extracted.
+# $(1) routed database read, $(2) repair database, $(3) routed database written, $(4) log name suffix
+flow_repair_round = \
+	$(call flow_openroad,clock_slew,clock_slew$(4),FLOW_CORNERS=typical FLOW_REPAIR_FROM=$(1)) && \
+	$(call flow_openroad,hold_eco,hold_eco$(4),FLOW_CORNERS=both FLOW_REPAIR_FROM=$(1) FLOW_REPAIR_TO=$(2)) && \
+	{ $(call flow_openroad,droute,droute_hold$(4),FLOW_ROUTE_FROM=$(2) FLOW_ROUTE_TO=$(3)) || \
+	  { grep -q "DRT-1231" $(FLOW_BUILD)/logs/droute_hold$(4).log && \
+	    $(call flow_openroad,unroute_pins,unroute_pins$(4),FLOW_PIN_LOG=$(FLOW_BUILD)/logs/droute_hold$(4).log FLOW_REPAIR_TO=$(2)) && \
+	    $(call flow_openroad,droute,droute_hold$(4)_retry,FLOW_ROUTE_FROM=$(2)_retry FLOW_ROUTE_TO=$(3)); }; }
+
 hold: route
 	$(call flow_stage,hold,$(FLOW_HOLD_INPUTS), \
-	  $(call flow_openroad,clock_slew,clock_slew,FLOW_CORNERS=typical) && \
-	  $(call flow_openroad,hold_eco,hold_eco,FLOW_CORNERS=both) && \
-	  { $(call flow_openroad,droute,droute_hold,FLOW_ROUTE_FROM=hold_eco FLOW_ROUTE_TO=rerouted) || \
-	    { grep -q "DRT-1231" $(FLOW_BUILD)/logs/droute_hold.log && \
-	      $(call flow_openroad,unroute_pins,unroute_pins,FLOW_PIN_LOG=$(FLOW_BUILD)/logs/droute_hold.log) && \
-	      $(call flow_openroad,droute,droute_hold_retry,FLOW_ROUTE_FROM=hold_eco_retry FLOW_ROUTE_TO=rerouted); }; })
+	  $(call flow_repair_round,routed,hold_eco,rerouted,) && \
+	  $(call flow_repair_round,rerouted,hold_eco_2,rerouted_2,_2))
 
 # Clean-up of the routed database, fill, GDS and hand-off views
 # The flow's own GDS step streams the DEF from its results folder, where its layer setup finds the LEF files.

@@ -12,7 +12,13 @@
 # The new and changed nets are routed again in detailed routing's own session (flow/droute.tcl).
 
 source flow/load.tcl
-read_db $build/routed.odb
+# FLOW_REPAIR_FROM names the routed database of this round (routed, or rerouted for the second round), whose
+# parasitics flow/clock_slew.tcl extracted, and FLOW_REPAIR_TO the database that this session writes.
+set repair_from [flow_setting FLOW_REPAIR_FROM routed]
+set repair_to [flow_setting FLOW_REPAIR_TO hold_eco]
+# The cells and nets that this session makes are named with eco (first round) or eco_2 (second round)
+set tag [string map {hold_ ""} $repair_to]
+read_db $build/$repair_from.odb
 file mkdir $build/reports
 set ::clock_tree_built 1
 read_constraints constraints/pce_func.sdc
@@ -25,7 +31,7 @@ set block [ord::get_db_block]
 # which serves every corner; each corner reads the file.
 set_wire_rc -clock -layer M5
 foreach corner [sta::scenes] {
-  read_spef -corner $corner $build/routed.spef
+  read_spef -corner $corner $build/$repair_from.spef
 }
 report_corner_slack "Routed, before the repair"
 
@@ -79,15 +85,9 @@ foreach entry $tied {
   foreach keyed_load [lrange [lsort -integer -index 0 $keyed] 1 end] {
     set load [lindex $keyed_load 1]
     incr ties_added
-    set new_tie [odb::dbInst_create $block [$tie getMaster] "tie_eco_$ties_added"]
-    set new_net [odb::dbNet_create $block "tie_eco_${ties_added}_net"]
-    [$new_tie findITerm [[$output getMTerm] getName]] connect $new_net
-    $load disconnect
-    $load connect $new_net
-    lassign [[$load getInst] getLocation] x y
-    $new_tie setLocation $x $y
-    $new_tie setPlacementStatus PLACED
-    dict set estimated [$new_net getName] $new_net
+    drive_group [$tie getMaster] "tie_${tag}_$ties_added" "tie_${tag}_${ties_added}_net" {} \
+      [[$output getMTerm] getName] [list $load]
+    dict set estimated "tie_${tag}_${ties_added}_net" [$load getNet]
   }
   dict set rewired [$net getName] $net
   dict set estimated [$net getName] $net
@@ -137,18 +137,8 @@ foreach entry $wide_nets {
   }
   foreach group $groups {
     incr group_buffers
-    set buffer [odb::dbInst_create $block $group_buffer "slew_eco_$group_buffers"]
-    set group_net [odb::dbNet_create $block "slew_eco_${group_buffers}_net"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $group_net
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $group_net
-    }
-    lassign [group_centre $group] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    dict set estimated [$group_net getName] $group_net
+    drive_group $group_buffer "slew_${tag}_$group_buffers" "slew_${tag}_${group_buffers}_net" [list A $net] Y $group
+    dict set estimated "slew_${tag}_${group_buffers}_net" [[lindex $group 0] getNet]
   }
   dict set rewired [$net getName] $net
   dict set estimated [$net getName] $net
@@ -200,7 +190,7 @@ proc upsize_clock_driver {name why} {
 # Returns the number of clones. Each clone takes the gate's clock, enable and test enable and stands at its
 # group's centre; the group that holds the flop nearest the gate stays on it.
 proc split_clock_gate {name span} {
-  global block estimated
+  global block estimated tag
   set inst [$block findInst $name]
   set gated_net [[$inst findITerm GCLK] getNet]
   set sinks {}
@@ -232,21 +222,9 @@ proc split_clock_gate {name span} {
       continue
     }
     incr clones
-    set group [lindex $groups $index]
-    set clone [odb::dbInst_create $block [$inst getMaster] "${name}_eco_$clones"]
-    foreach pin {CLK ENA SE} {
-      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
-    }
-    set clone_net [odb::dbNet_create $block "[$gated_net getName]_eco_$clones"]
-    $clone_net setSigType CLOCK
-    [$clone findITerm GCLK] connect $clone_net
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $clone_net
-    }
-    lassign [group_centre $group] x y
-    $clone setLocation $x $y
-    $clone setPlacementStatus PLACED
+    set clone [drive_group [$inst getMaster] "${name}_${tag}_$clones" "[$gated_net getName]_${tag}_$clones" \
+      [gate_inputs $inst] GCLK [lindex $groups $index]]
+    [[$clone findITerm GCLK] getNet] setSigType CLOCK
     foreach iterm [$clone getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -295,7 +273,7 @@ puts "Clock gate clones added for slew: $gate_clones, drivers upsized: [dict siz
 # stops that command (EST-0104).
 estimate_parasitics -placement
 foreach corner [sta::scenes] {
-  read_spef -corner $corner $build/routed.spef
+  read_spef -corner $corner $build/$repair_from.spef
 }
 dict for {name net} $estimated {
   set sta_net [sta::find_net $name]
@@ -396,5 +374,5 @@ destroy_wires [dict values $nets]
 puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets to route again"
 
 # Route the changed nets globally
-global_route -end_incremental -congestion_report_file $build/reports/congestion_hold_eco.rpt
-write_db $build/hold_eco.odb
+global_route -end_incremental -congestion_report_file $build/reports/congestion_$repair_to.rpt
+write_db $build/$repair_to.odb

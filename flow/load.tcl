@@ -4,6 +4,11 @@ set build $::env(FLOW_BUILD)
 source $::env(FLOW_VARS)
 set_thread_count $::env(FLOW_THREADS)
 
+# A setting from the environment, or its default
+proc flow_setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+
 # Read the Liberty views
 # Stages before the clock tree read the slow corner alone. From the tree on, FLOW_CORNERS names the corners to
 # load: both (SS and FF), or slow, fast or typical alone for a view or report of one corner (the clock slew limit
@@ -137,6 +142,35 @@ proc group_centre {iterms} {
     incr y $iy
   }
   return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# Move a group of input pins onto a new net, driven by a new cell at the group's centre
+# inputs pairs the new cell's input pins with the nets that they take, and output names its output pin.
+proc drive_group {master cell_name net_name inputs output group} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block $master $cell_name]
+  set net [odb::dbNet_create $block $net_name]
+  foreach {pin input_net} $inputs {
+    [$cell findITerm $pin] connect $input_net
+  }
+  [$cell findITerm $output] connect $net
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [group_centre $group] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+# The nets of a clock gate's clock, enable and test enable, as drive_group takes them for a clone
+proc gate_inputs {gate} {
+  set inputs {}
+  foreach pin {CLK ENA SE} {
+    lappend inputs $pin [[$gate findITerm $pin] getNet]
+  }
+  return $inputs
 }
 
 # Check that every supply pin is on a net

@@ -2,10 +2,11 @@
 # An ECO's detailed routing on a routed block can stop with DRT-1231 (a pin without an access point) on nets that
 # the repair did not touch, whose old wires block the pin. The nets of the pins that the first try names lose
 # their wires here, keep their global route guides, and are routed again with the rest.
-# FLOW_PIN_LOG is the first try's log.
+# FLOW_PIN_LOG is the first try's log, and FLOW_REPAIR_TO the repair's database that it read.
 
 source flow/load.tcl
-read_db $build/hold_eco.odb
+set repair_to [flow_setting FLOW_REPAIR_TO hold_eco]
+read_db $build/$repair_to.odb
 set block [ord::get_db_block]
 
 set log [open $::env(FLOW_PIN_LOG)]
@@ -38,4 +39,4 @@ foreach pin [lsort -unique $pins] {
 }
 destroy_wires [dict values $nets]
 puts "Pins without an access point: [llength [lsort -unique $pins]], nets taken up: [dict size $nets]"
-write_db $build/hold_eco_retry.odb
+write_db $build/${repair_to}_retry.odb
