@@ -28,6 +28,8 @@ Run   Record                          Stage        WNS (ps)  TNS (ns)   Hold (ps
 016   `016-lifted-gates-grid.rst`_    GDS          6.1       0          -22.3        0         2     n/a
 017   `017-clean-signoff.rst`_        GDS          -30.5     -0.20      -17.0        0         2     n/a
 018   `018-routed-repair.rst`_        GDS          3.8       0          -17.2        0         2     n/a
+019   `019-tie-group-clone.rst`_      GDS          4.5       0          -2.6         0         2     n/a
+020   `020-second-round.rst`_         GDS          1.7       0          4.0          0         2     n/a
 ===== =============================== ============ ========= ========== ============ ========= ===== =============
 
 From run 012 on, WNS, TNS and hold are those after the clock tree stage's
@@ -40,7 +42,8 @@ Run 016 gives the sign-off command's routed setup (SS) and worst hold (shift
 mode, FF) and the router's markers.
 Run 017 gives the sign-off command's routed setup and TNS (SS), worst hold
 (FF) and the router's markers. Run 018 gives the same, from the sign-off
-command's slack check alone, after the repair on the routed layout.
+command's slack check alone, after the repair on the routed layout; runs 019
+(one round of that repair) and 020 (two rounds) the same.
 
 Area is cells and macros. Runs 001 and 004 give the synthesized Liberty
 area, runs 002, 003, 005, 006, 008 and 010 the placed cell area (no taps)
@@ -64,3 +67,5 @@ plus 19,758 um2 of macros.
 .. _016-lifted-gates-grid.rst: 016-lifted-gates-grid.rst
 .. _017-clean-signoff.rst: 017-clean-signoff.rst
 .. _018-routed-repair.rst: 018-routed-repair.rst
+.. _019-tie-group-clone.rst: 019-tie-group-clone.rst
+.. _020-second-round.rst: 020-second-round.rst
