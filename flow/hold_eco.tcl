@@ -147,6 +147,53 @@ foreach entry $wide_nets {
 }
 puts "Wide nets over [format %.0f $slew_listed_ps] ps: [llength $wide_nets], group buffers added: $group_buffers"
 
+# Buffer the output of a scan flop whose net reads over the slew limit
+# Scan flops are barred from the resizer (DONT_USE_CELLS holds SDF*, so that only the scan stage makes them), so
+# the repair can only buffer such a flop's loads, and the flop still drives the wire to those buffers. In run 020
+# the QN output of u_deframer.resync_wait (SDFHx1) drove net _004675_, with two repair buffers and two gates on
+# it, and wire60909/A read 325.9 ps at SS after two rounds of repair. A net that a scan flop drives, whose loads
+# read over 90% of the limit at either corner and which the step above left, gets one buffer beside the flop
+# that takes every load, so that the flop drives a short wire to one input.
+set output_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set flop_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL} || [dict exists $estimated [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match "SDF*" [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst <= $slew_listed_ps} {
+    continue
+  }
+  incr flop_buffers
+  set flop [$driver getInst]
+  set buffer [drive_group $output_buffer "flop_slew_${tag}_$flop_buffers" "flop_slew_${tag}_${flop_buffers}_net" \
+    [list A $net] Y $loads]
+  lassign [$flop getLocation] fx fy
+  $buffer setLocation $fx $fy
+  dict set rewired [$net getName] $net
+  dict set estimated [$net getName] $net
+  dict set estimated "flop_slew_${tag}_${flop_buffers}_net" [[lindex $loads 0] getNet]
+  puts [format "Net %s: driven by scan flop %s (%s), %d loads at up to %.1f ps, buffered beside the flop" \
+    [$net getName] [$flop getName] [[$flop getMaster] getName] [llength $loads] $worst]
+}
+puts "Scan flop outputs over [format %.0f $slew_listed_ps] ps buffered: $flop_buffers"
+
 # Upsize clock drivers, each by one step at most
 # Each moves one step up its family: the buffers' BUFx2 to x24 (the tree's are SLVT x4, x6f, x8 and x12f), and
 # ICGx1 to x5 (the clock gates and their clones). A driver outside these families, or at the top of its family,
