@@ -30,6 +30,8 @@ Run   Record                          Stage        WNS (ps)  TNS (ns)   Hold (ps
 018   `018-routed-repair.rst`_        GDS          3.8       0          -17.2        0         2     n/a
 019   `019-tie-group-clone.rst`_      GDS          4.5       0          -2.6         0         2     n/a
 020   `020-second-round.rst`_         GDS          1.7       0          4.0          0         2     n/a
+021   `021-scan-flop-buffer.rst`_     GDS          4.1       0          4.7          0         2     n/a
+022   `022-rtl-synthesized.rst`_      synthesis    n/a       n/a        n/a          n/a       n/a   38,632
 ===== =============================== ============ ========= ========== ============ ========= ===== =============
 
 From run 012 on, WNS, TNS and hold are those after the clock tree stage's
@@ -69,3 +71,5 @@ plus 19,758 um2 of macros.
 .. _018-routed-repair.rst: 018-routed-repair.rst
 .. _019-tie-group-clone.rst: 019-tie-group-clone.rst
 .. _020-second-round.rst: 020-second-round.rst
+.. _021-scan-flop-buffer.rst: 021-scan-flop-buffer.rst
+.. _022-rtl-synthesized.rst: 022-rtl-synthesized.rst

@@ -10,10 +10,10 @@ commits, and replays them if the peer fails. The block is one flat ASAP7
 design at 1.0 GHz with 18 SRAM macros, written in SystemVerilog and built with
 OpenROAD-flow-scripts synthesis followed by the project's own Tcl stages.
 
-![Routed layout, run 020: the staging SRAM pairs and the table's SRAM column](runs/020-routed.png)
+![Routed layout, run 021: the staging SRAM pairs and the table's SRAM column](runs/021-routed.png)
 
-The block is **not signed off**. Run 020 is the layout of the current flow
-(commit `dbfd654`): the clock tree and routing of run 018 (fresh clone of
+The block is **not signed off**. The sign-off figures below come from run
+020 (commit `dbfd654`): the clock tree and routing of run 018 (fresh clone of
 `f0ba669`; the stages up to `route` are unchanged since but for shared
 procedures, and the tree stage gives the same database to the byte), then
 the `hold` stage's two rounds of repair on the routed layout and the
@@ -26,8 +26,19 @@ a fresh clone of `3250872`, `runs/signoff.csv`): `SIGNOFF FAIL` with 23
 checks passed; the checks that runs 018 to 020 did not repeat (bench,
 gatesim, coverage, mutants, equiv, crossings, drc, lvs, ir and the rest)
 are run 017's, and `rtl` is run 018's. The design is 3.6 times its planned
-cell count. The head differs from `dbfd654` only in run records and
-documents.
+cell count.
+
+The head's flow is `1b850c9`, which adds one step to the repair on the
+routed layout: a scan flop whose net reads over 90% of the slew limit gets a
+buffer beside it (scan flops are barred from the resizer). Run 021 ran both
+rounds of the `hold` stage and the `finish` stage of `1b850c9` on run 018's
+routed database (`runs/021-scan-flop-buffer.rst`): the step buffered the net
+of run 020's one slew miss, the flow's own report reads +4.1 ps of setup at
+SS and +4.7 ps of hold at FF, and the own targets give the figures of run
+020 (below). Its sign-off checks (slack, electrical, clocks, routing) had not
+finished when this commit was made, so no sign-off figure here is run 021's.
+Run 022 traced the `rtl` check's misses to synthesis
+(`runs/022-rtl-synthesized.rst`).
 
 ## Targets and results
 
@@ -87,22 +98,29 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- Slew: one pin at SS, `wire60909/A` at 325.9 ps, a repair buffer on the
-  QN output of a scan flop (`u_deframer.resync_wait`), which the resizer may
-  not swap; the second round's repair did not mend it.
+- Slew: one pin at SS in run 020, `wire60909/A` at 325.9 ps, a repair
+  buffer on the QN output of a scan flop (`u_deframer.resync_wait`), which
+  the resizer may not swap. Run 021 (`1b850c9`) buffers that net beside the
+  flop; its electrical check had not finished at this commit.
 - Routing: two M4 markers. Each record macro's rdata[0] pin lies 48 nm
   above the macro's lower edge, and the macro abuts the one below, so the
   pin shape itself is too close to the neighbour's obstruction; the table
   column needs a small gap there (a one-halo gap stopped the power grid,
-  PDN-0179). Not changed: it needs a new floorplan and a full run.
+  PDN-0179). A gap of 0.144 um under each record macro (commit `12c30fb`,
+  not on `main`) passes the floorplan, macro placement and power grid
+  stages; not taken into `main`, since it needs a full run.
 - Clock insertion 371.3 ps and skew 88.7 ps at SS (limits 350 and 80 ps),
   after three attempts (SLVT tree with M5 wire estimate, gates lifted one
   level, upsizing late branches on the routed layout); FF passes.
 - `rtl` (run 018's layout): 11,213 of 26,515 registers' next states differ
-  or could not be paired, 232 SRAM inputs; registers of the same name on
-  both sides stay unpaired, and some RTL registers take the name of the
-  top-level net they drive. equiv against the synthesized netlist and
-  gatesim pass (run 017).
+  or could not be paired, 232 SRAM inputs. The check gives the same on the
+  synthesized netlist (run 022), so synthesis is the cause: it turns
+  registers without reset that only ever load a 1 into constants, and merges
+  the register handshakes' duplicate reset synchronizers, which the check
+  lists as RTL registers with no partner. A trial RTL without the constant-1
+  registers (`071315e`, not on `main`) passes the bench and leaves 10,791;
+  counters of the same name on both sides stay unpaired for a reason not
+  found. equiv against the synthesized netlist and gatesim pass (run 017).
 - Size: 181,198 cells against the planned 50,000.
 - `make signoff` now runs two rounds of repair: the flow takes about 4 hours
   18 minutes to the routed layout plus about 1 hour 40 minutes for the
