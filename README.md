@@ -35,8 +35,10 @@ rounds of the `hold` stage and the `finish` stage of `1b850c9` on run 018's
 routed database (`runs/021-scan-flop-buffer.rst`): the step buffered the net
 of run 020's one slew miss, the flow's own report reads +4.1 ps of setup at
 SS and +4.7 ps of hold at FF, and the own targets give the figures of run
-020 (below). Its sign-off checks (slack, electrical, clocks, routing) had not
-finished when this commit was made, so no sign-off figure here is run 021's.
+020 (below). On run 021 the sign-off slack check passes at every corner in
+both modes (SS setup +4.1 ps, FF hold +4.0 ps) and the electrical check
+passes (no pin over the slew limit at any corner; worst 287.4 ps at SS);
+its clocks and routing checks had not finished when this commit was made.
 Run 022 traced the `rtl` check's misses to synthesis
 (`runs/022-rtl-synthesized.rst`).
 
@@ -53,8 +55,8 @@ is an estimate.
 | Peer prepare to ACK or NACK | at most 11 cycles | 9 | run 017 sign-off, `bench` |
 | Both directions at full load | stated | 258.4 local, 257.9 peer | run 017 sign-off, `bench` |
 | Placed setup at SS (trial goal) | WNS no worse than -50 ps | -7.6 ps, TNS -9.2 ps (run 016); runs 017 and 018's netlist: -49.2 ps on D pins, -177.0 ps on one scan input's wire | runs 016, 017, 018 |
-| Routed setup, 1.0 GHz | slack at least 0 | +1.7 ps at SS, +179.7 at TT, +229.5 at FF, both modes | run 020 sign-off, `slack` |
-| Routed hold, every corner and mode | slack at least 0 | +9.6 ps at SS, +12.5 at TT, +4.0 at FF, both modes (run 018: -17.2 ps at FF) | run 020 sign-off, `slack` |
+| Routed setup, 1.0 GHz | slack at least 0 | +4.1 ps at SS, +180.9 at TT, +229.4 at FF, both modes (run 020: +1.7 at SS) | run 021 sign-off, `slack` |
+| Routed hold, every corner and mode | slack at least 0 | +9.6 ps at SS, +13.7 at TT, +4.0 at FF, both modes (run 018: -17.2 ps at FF) | run 021 sign-off, `slack` |
 | Clock slew | at most 60 ps | 49.5 ps at TT, the corner of the limit (runs 017 and 018: 68.2 and 66.7 ps) | run 020 sign-off, `clocks` |
 | Port register skew | at most 50 ps | 46.4 ps at SS, 43.6 at TT, 44.0 at FF (run 018: 57.6 ps at SS) | run 020 sign-off, `clocks` |
 | Clock insertion delay | at most 350 ps | 371.3 ps at SS, 266.2 ps at FF | run 020, `make clock-report` |
@@ -67,7 +69,7 @@ is an estimate.
 | Scan | 16 chains within 10% | 16 chains of 1,651 to 1,652 flops; every chain shifts in `make scan-sim` | run 020 |
 | Routing | no overflow, no marker | no overflow; 2 M4 markers at the record macros' rdata[0] pins | run 020 sign-off, `routing` |
 | Static IR drop | 3% per rail | passes | run 017 sign-off, `ir` |
-| Slew | at most 320 ps | 1 pin over at SS (325.9 ps, a repair buffer's input behind a scan flop), none at TT or FF (run 018: 57) | run 020 sign-off, `electrical` |
+| Slew | at most 320 ps | no pin over at any corner, worst 287.4 ps at SS (run 020: 1 pin at 325.9 ps behind a scan flop; run 018: 57) | run 021 sign-off, `electrical` |
 | DRC and LVS | no class of error beyond a stock block's | pass | run 017 sign-off |
 | Full sign-off | SIGNOFF PASS | not signed off | runs 017 to 020 |
 
@@ -98,10 +100,6 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- Slew: one pin at SS in run 020, `wire60909/A` at 325.9 ps, a repair
-  buffer on the QN output of a scan flop (`u_deframer.resync_wait`), which
-  the resizer may not swap. Run 021 (`1b850c9`) buffers that net beside the
-  flop; its electrical check had not finished at this commit.
 - Routing: two M4 markers. Each record macro's rdata[0] pin lies 48 nm
   above the macro's lower edge, and the macro abuts the one below, so the
   pin shape itself is too close to the neighbour's obstruction; the table
