@@ -91,6 +91,9 @@ Closed:
   apart, and placement estimates for every net that it changes.
 - Clock slew and port register skew in both modes (run 020 sign-off,
   `clocks`).
+- Slew and capacitance at every corner in both modes (run 021 sign-off,
+  `electrical`): the repair on the routed layout buffers a scan flop's net
+  over 90% of the slew limit beside the flop.
 - Port buffers: each `scan_in` meets one buffer at its pin.
 - Own targets (run 020, each after its bad case failed): outline,
   hold-buffer area, SLVT share, scan chains, scan shift simulation, clock
