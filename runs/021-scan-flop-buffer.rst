@@ -100,8 +100,14 @@ ps of setup)::
    FF setup +229.4 ps   hold +4.0 ps (u_ingress.head[70] to u_ingress.stg_flit[13])
 
 Every slew and capacitance item passes in both modes at every corner; the
-check fails only on the pending row, which is taken out. The routing and
-clocks checks had not finished when these records were committed.
+check fails only on the pending row, which is taken out. Routing::
+
+   OPEN  routing      5 of 6 items passed, 2068 s
+         fail rules/Metal_Spacing/M4: 2 in .../routing/violations.txt: inst:u_txn_table.u_lookup_way3.u_macro and u_txn_table.u_record_lo.macro_rdata[0] at 173.220 172.344 um, inst:u_txn_table.u_record_lo.u_macro and u_txn_table.u_record_hi.macro_rdata[0] at 173.220 214.344 um
+   figures: wire_length_um=1.779e+06
+
+the two record-macro pin markers of runs 015 to 020. The clocks check had
+not finished when these records were committed.
 
 What this run decided
 ---------------------

@@ -38,7 +38,9 @@ SS and +4.7 ps of hold at FF, and the own targets give the figures of run
 020 (below). On run 021 the sign-off slack check passes at every corner in
 both modes (SS setup +4.1 ps, FF hold +4.0 ps) and the electrical check
 passes (no pin over the slew limit at any corner; worst 287.4 ps at SS);
-its clocks and routing checks had not finished when this commit was made.
+its routing check finds the same two record-macro markers as run 020, and
+its clocks check had not finished when this commit was made (the clock
+tree and its figures are run 018's and run 020's).
 Run 022 traced the `rtl` check's misses to synthesis
 (`runs/022-rtl-synthesized.rst`).
 
@@ -67,7 +69,7 @@ is an estimate.
 | Cells as placed | about 50,000 (locked bar 100,000) | 181,198 standard cells (3.62 times) | run 020, `make targets` |
 | Macros | 18 | 18 | run 020 |
 | Scan | 16 chains within 10% | 16 chains of 1,651 to 1,652 flops; every chain shifts in `make scan-sim` | run 020 |
-| Routing | no overflow, no marker | no overflow; 2 M4 markers at the record macros' rdata[0] pins | run 020 sign-off, `routing` |
+| Routing | no overflow, no marker | no overflow; 2 M4 markers at the record macros' rdata[0] pins | runs 020 and 021 sign-off, `routing` |
 | Static IR drop | 3% per rail | passes | run 017 sign-off, `ir` |
 | Slew | at most 320 ps | no pin over at any corner, worst 287.4 ps at SS (run 020: 1 pin at 325.9 ps behind a scan flop; run 018: 57) | run 021 sign-off, `electrical` |
 | DRC and LVS | no class of error beyond a stock block's | pass | run 017 sign-off |
