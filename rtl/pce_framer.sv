@@ -92,7 +92,10 @@ module pce_framer
   // Notice queue in four banks of eight, so that four notices can leave in one cycle
   localparam int NOTICE_DEPTH = 32;
 
-  logic [15:0] notice_bank [4][8];
+  // A notice names a local record (0 to 127) and its peer record (128 to 255), so the banks and the sent notices
+  // hold the low seven bits of each, and the top bits are put back where the records are read: registers for
+  // them would hold constants without reset, which synthesis removes while the RTL keeps them.
+  logic [13:0] notice_bank [4][8];
   logic [4:0]  notice_write;
   logic [4:0]  notice_read;
   logic [5:0]  notice_count;
@@ -104,20 +107,22 @@ module pce_framer
 
   always_ff @(posedge clk) begin
     if (nq_valid && nq_ready) begin
-      notice_bank[notice_write[1:0]][notice_write[4:2]] <= {nq_peer_rec, nq_local_rec};
+      notice_bank[notice_write[1:0]][notice_write[4:2]] <= {nq_peer_rec[6:0], nq_local_rec[6:0]};
     end
   end
 
   // Read the four oldest notices
   always_comb begin
-    logic [15:0] bank_out [4];
+    logic [13:0] bank_out [4];
     for (int b = 0; b < 4; b++) begin
       logic [2:0] row;
       row = notice_read[4:2] + 3'(2'(b) < notice_read[1:0]);
       bank_out[b] = notice_bank[b][row];
     end
     for (int k = 0; k < 4; k++) begin
-      notice_head[k] = bank_out[2'(notice_read[1:0] + 2'(k))];
+      logic [13:0] word;
+      word = bank_out[2'(notice_read[1:0] + 2'(k))];
+      notice_head[k] = {1'b1, word[13:7], 1'b0, word[6:0]};
     end
   end
 
@@ -441,7 +446,16 @@ module pce_framer
   // The receiver frees the lookup way and record later than the lock, so a notice counts as sent only after
   // three more flits. Flits are counted at the send decision, because every later flit leaves after them.
   logic [3:0]  sent_valid [3];
-  logic [63:0] sent_rec [3];
+  logic [55:0] sent_rec [3];
+  logic [27:0] ns_local_index;
+  logic [27:0] ns_peer_index;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      ns_local_rec[8*k +: 8] = {1'b0, ns_local_index[7*k +: 7]};
+      ns_peer_rec[8*k +: 8] = {1'b1, ns_peer_index[7*k +: 7]};
+    end
+  end
 
   assign notices_waiting = (sent_valid[0] != 4'h0) | (sent_valid[1] != 4'h0) | (sent_valid[2] != 4'h0);
 
@@ -464,13 +478,13 @@ module pce_framer
   always_ff @(posedge clk) begin
     if (send) begin
       for (int k = 0; k < 4; k++) begin
-        sent_rec[0][16*k +: 16] <= notice_head[k];
+        sent_rec[0][14*k +: 14] <= {notice_head[k][14:8], notice_head[k][6:0]};
       end
       sent_rec[1] <= sent_rec[0];
       sent_rec[2] <= sent_rec[1];
       for (int k = 0; k < 4; k++) begin
-        ns_local_rec[8*k +: 8] <= sent_rec[2][16*k +: 8];
-        ns_peer_rec[8*k +: 8] <= sent_rec[2][16*k + 8 +: 8];
+        ns_local_index[7*k +: 7] <= sent_rec[2][14*k +: 7];
+        ns_peer_index[7*k +: 7] <= sent_rec[2][14*k + 7 +: 7];
       end
     end
   end

@@ -168,9 +168,10 @@ module pce_txn_table (
     entry_t      data;
   } lookup_write_t;
 
+  // Every record write writes the low word, and hi_en marks those that write the high word too. A flag for the
+  // low word would hold a constant in a register without reset, which synthesis removes while the RTL keeps it.
   typedef struct packed {
     logic [7:0]  rec;
-    logic        lo_en;
     logic        hi_en;
     logic [63:0] lo;
     logic [63:0] hi;
@@ -1006,10 +1007,8 @@ module pce_txn_table (
     patch_hi_valid3 = 1'b0;
     for (int q = 0; q < 4; q++) begin
       if (3'(q) < record_count && record_queue[q].rec == read_rec3) begin
-        if (record_queue[q].lo_en) begin
-          patch_lo3 = record_queue[q].lo;
-          patch_lo_valid3 = 1'b1;
-        end
+        patch_lo3 = record_queue[q].lo;
+        patch_lo_valid3 = 1'b1;
         if (record_queue[q].hi_en) begin
           patch_hi3 = record_queue[q].hi;
           patch_hi_valid3 = 1'b1;
@@ -1039,7 +1038,7 @@ module pce_txn_table (
   always_comb begin
     patch_lower3 = 1'b0;
     for (int q = 0; q < 4; q++) begin
-      if (3'(q) < record_count && record_queue[q].rec == read_rec3 && record_queue[q].lo_en) begin
+      if (3'(q) < record_count && record_queue[q].rec == read_rec3) begin
         patch_lower3 = peer_lower_than(s3.seq, record_queue[q].lo[31:0], node_lower3);
       end
     end
@@ -1171,11 +1170,9 @@ module pce_txn_table (
     record_lo_patched = patch_lo_valid4;
     patch_lower4 = patch_lower_queue4;
     if (record_last_valid && last_record_rec4) begin
-      if (record_last.lo_en) begin
-        record_lo = record_last.lo;
-        record_lo_patched = 1'b1;
-        patch_lower4 = last_prep4 ? patch_lower_prep4 : patch_lower_next4;
-      end
+      record_lo = record_last.lo;
+      record_lo_patched = 1'b1;
+      patch_lower4 = last_prep4 ? patch_lower_prep4 : patch_lower_next4;
       if (record_last.hi_en) begin
         record_hi = record_last.hi;
       end
@@ -1271,7 +1268,6 @@ module pce_txn_table (
   always_comb begin
     out_record = '0;
     out_record.rec = s4.rec;
-    out_record.lo_en = 1'b1;
     case (s4.kind)
       OP_PREP: begin
         out_record.lo = {7'd0, s4.coef, s4.beats_m1, s4.start, s4.seq};
@@ -1517,9 +1513,9 @@ module pce_txn_table (
 
   always_comb begin
     record_addr = read_record2 ? read_rec2 : (record_drain ? record_queue[0].rec : loc_issue_rec);
-    record_ce_lo = read_record2 | (record_drain & record_queue[0].lo_en) | loc_issue;
+    record_ce_lo = read_record2 | record_drain | loc_issue;
     record_ce_hi = read_record2 | (record_drain & record_queue[0].hi_en) | loc_issue;
-    record_we_lo = ~read_record2 & record_drain & record_queue[0].lo_en;
+    record_we_lo = ~read_record2 & record_drain;
     record_we_hi = ~read_record2 & record_drain & record_queue[0].hi_en;
     record_wdata_lo = record_queue[0].lo;
     record_wdata_hi = record_queue[0].hi;
@@ -2498,8 +2494,16 @@ module pce_txn_table (
   end
 
   // Notice register
+  // A notice names a local record (0 to 127) and its peer record (128 to 255), so the registers hold the low seven
+  // bits of each: a register for the top bit would hold a constant without reset, which synthesis removes while
+  // the RTL keeps it.
 
   logic [7:0] notice_pick_next;
+  logic [6:0] nq_local_index;
+  logic [6:0] nq_peer_index;
+
+  assign nq_local_rec = {1'b0, nq_local_index};
+  assign nq_peer_rec = {1'b1, nq_peer_index};
 
   assign notice_pick_next = pick_lowest(local_is_done & ~local_noticed & ~local_silent);
 
@@ -2521,8 +2525,8 @@ module pce_txn_table (
         end
       end else if (notice_pick_valid && local_is_done[notice_pick] && !local_noticed[notice_pick]) begin
         nq_valid <= 1'b1;
-        nq_local_rec <= {1'b0, notice_pick};
-        nq_peer_rec <= {1'b1, local_peer_rec[notice_pick]};
+        nq_local_index <= notice_pick;
+        nq_peer_index <= local_peer_rec[notice_pick];
         notice_pick_valid <= 1'b0;
       end
     end
