@@ -18,9 +18,11 @@ export ASAP7_USE_VT = LVT SLVT
 export SYNTH_HIERARCHICAL = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
-# Keep the slow adder map and ABC's own pass out, because both cost 100 ps or more at this clock
+# Keep the slow adder map and ABC's own pass out, because both cost 100 ps or more at this clock.
+# No state machine is recoded (-nofsm): recoded to one-hot, the deframer's rx_kind took five registers for
+# three, and the rtl check paired three of them by name with the RTL's binary bits (run 023).
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
 
 # Macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \

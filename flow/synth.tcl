@@ -14,6 +14,10 @@ proc synth {args} {
     yosys memory_collect
     yosys memory_map
     yosys opt_clean
+    # Every register of the RTL stays a register of its own. Merged into one, equal registers without a reset
+    # (pp_stripe[31:8] and pp_lock_tag, say) and the register handshakes' equal reset synchronizers left RTL
+    # registers with no partner in the rtl check, and every register that reads them unproved (run 023).
+    yosys setattr -set keep 1 t:\$*dff* t:\$*DFF*
   }
   yosys synth {*}$args
 }
