@@ -32,6 +32,7 @@ Run   Record                          Stage        WNS (ps)  TNS (ns)   Hold (ps
 020   `020-second-round.rst`_         GDS          1.7       0          4.0          0         2     n/a
 021   `021-scan-flop-buffer.rst`_     GDS          4.1       0          4.7          0         2     n/a
 022   `022-rtl-synthesized.rst`_      synthesis    n/a       n/a        n/a          n/a       n/a   38,632
+023   `023-rtl-check-synthesis.rst`_  global route 9.6       0          -31.5        0         n/a   38,802
 ===== =============================== ============ ========= ========== ============ ========= ===== =============
 
 From run 012 on, WNS, TNS and hold are those after the clock tree stage's
@@ -46,6 +47,9 @@ Run 017 gives the sign-off command's routed setup and TNS (SS), worst hold
 (FF) and the router's markers. Run 018 gives the same, from the sign-off
 command's slack check alone, after the repair on the routed layout; runs 019
 (one round of that repair) and 020 (two rounds) the same.
+Run 023 gives its first part's figures at global route (the route stage's
+repair; slow-corner setup, fast-corner hold), on the synthesis of runs 017
+to 021, and the synthesized Liberty area of its second part's trial B.
 
 Area is cells and macros. Runs 001 and 004 give the synthesized Liberty
 area, runs 002, 003, 005, 006, 008 and 010 the placed cell area (no taps)
@@ -73,3 +77,4 @@ plus 19,758 um2 of macros.
 .. _020-second-round.rst: 020-second-round.rst
 .. _021-scan-flop-buffer.rst: 021-scan-flop-buffer.rst
 .. _022-rtl-synthesized.rst: 022-rtl-synthesized.rst
+.. _023-rtl-check-synthesis.rst: 023-rtl-check-synthesis.rst

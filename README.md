@@ -28,21 +28,26 @@ gatesim, coverage, mutants, equiv, crossings, drc, lvs, ir and the rest)
 are run 017's, and `rtl` is run 018's. The design is 3.6 times its planned
 cell count.
 
-The head's flow is `1b850c9`, which adds one step to the repair on the
-routed layout: a scan flop whose net reads over 90% of the slew limit gets a
-buffer beside it (scan flops are barred from the resizer). Run 021 ran both
-rounds of the `hold` stage and the `finish` stage of `1b850c9` on run 018's
-routed database (`runs/021-scan-flop-buffer.rst`): the step buffered the net
-of run 020's one slew miss, the flow's own report reads +4.1 ps of setup at
-SS and +4.7 ps of hold at FF, and the own targets give the figures of run
-020 (below). On run 021 the sign-off slack check passes at every corner in
-both modes (SS setup +4.1 ps, FF hold +4.0 ps) and the electrical check
-passes (no pin over the slew limit at any corner; worst 287.4 ps at SS);
-its routing check finds the same two record-macro markers as run 020, and
-its clocks check had not finished when this commit was made (the clock
-tree and its figures are run 018's and run 020's).
-Run 022 traced the `rtl` check's misses to synthesis
-(`runs/022-rtl-synthesized.rst`).
+The head differs from the layout of runs 018 to 020 in three ways (from
+run 021's in the first two), and its own layout (run 024, a fresh clone of `be8ae6b` through `make finish`)
+had not reached detailed routing when this commit was made:
+
+- `4dc7f7a` leaves 0.144 um under each record macro, clear of the M4 spacing
+  between its rdata[0] pin and the macro below, the cause of the two routing
+  markers of runs 015 to 021.
+- `069b658` (RTL) and `be8ae6b` (synthesis) take the `rtl` check's misses
+  away: registers that would hold a constant 1 without a reset carry the
+  constant, synthesis keeps every register of the RTL instead of merging
+  equal ones, and it recodes no state machine. On the synthesized netlist
+  the `rtl` check then passes every item (run 023,
+  `runs/023-rtl-check-synthesis.rst`), where run 022 left 11,205 registers
+  unproved.
+- `1b850c9` added, in the repair on the routed layout, a buffer beside a
+  scan flop whose net reads over 90% of the slew limit (run 021,
+  `runs/021-scan-flop-buffer.rst`). On run 021 the sign-off slack check
+  passes at every corner in both modes (SS setup +4.1 ps, FF hold +4.0 ps),
+  the electrical check passes (worst slew 287.4 ps at SS), the routing check
+  finds the two record-macro markers, and its clocks check did not finish.
 
 ## Targets and results
 
@@ -100,30 +105,30 @@ Closed:
 - Own targets (run 020, each after its bad case failed): outline,
   hold-buffer area, SLVT share, scan chains, scan shift simulation, clock
   insertion and skew at FF; the four-state reset check passed in CI.
-- CI (`.ci/run`) passed from a fresh clone of `dbfd654` with an empty HOME
-  (23.5 minutes).
+- CI (`.ci/run`) passed from a fresh clone of `4dc7f7a` with an empty HOME
+  (31 minutes, beside a flow run).
 
 Open (each with its figure in `signoff/pending`):
 
-- Routing: two M4 markers. Each record macro's rdata[0] pin lies 48 nm
-  above the macro's lower edge, and the macro abuts the one below, so the
-  pin shape itself is too close to the neighbour's obstruction; the table
-  column needs a small gap there (a one-halo gap stopped the power grid,
-  PDN-0179). A gap of 0.144 um under each record macro (commit `12c30fb`,
-  not on `main`) passes the floorplan, macro placement and power grid
-  stages; not taken into `main`, since it needs a full run.
+- Routing: two M4 markers on runs 015 to 021. Each record macro's rdata[0]
+  pin lies 48 nm above the macro's lower edge, and the macro abutted the
+  one below, so the pin shape itself was too close to the neighbour's
+  obstruction (a one-halo gap stopped the power grid, PDN-0179). The head
+  leaves 0.144 um under each record macro (`4dc7f7a`), which passes the
+  floorplan, macro placement and power grid stages and global routing with
+  no overflow (run 023); its detailed routing is run 024's.
 - Clock insertion 371.3 ps and skew 88.7 ps at SS (limits 350 and 80 ps),
   after three attempts (SLVT tree with M5 wire estimate, gates lifted one
   level, upsizing late branches on the routed layout); FF passes.
-- `rtl` (run 018's layout): 11,213 of 26,515 registers' next states differ
-  or could not be paired, 232 SRAM inputs. The check gives the same on the
-  synthesized netlist (run 022), so synthesis is the cause: it turns
-  registers without reset that only ever load a 1 into constants, and merges
-  the register handshakes' duplicate reset synchronizers, which the check
-  lists as RTL registers with no partner. A trial RTL without the constant-1
-  registers (`071315e`, not on `main`) passes the bench and leaves 10,791;
-  counters of the same name on both sides stay unpaired for a reason not
-  found. equiv against the synthesized netlist and gatesim pass (run 017).
+- `rtl`: the last layout checked (run 018's) leaves 11,213 of 26,515
+  registers' next states unproved and 232 SRAM inputs. Synthesis was the
+  cause (run 022): it turned registers without reset that only load a 1
+  into constants, merged equal registers (such as `pp_stripe[31:8]` with
+  `pp_lock_tag`, and the register handshakes' reset synchronizers), and
+  recoded the deframer's `rx_kind` one-hot, so that the check paired its
+  bits with the RTL's binary ones (run 023). The head's RTL and synthesis
+  (`069b658`, `be8ae6b`) pass every item of the check on the synthesized
+  netlist (run 023); the row stays open until a layout of them passes.
 - Size: 181,198 cells against the planned 50,000.
 - `make signoff` now runs two rounds of repair: the flow takes about 4 hours
   18 minutes to the routed layout plus about 1 hour 40 minutes for the
@@ -135,12 +140,19 @@ Open (each with its figure in `signoff/pending`):
 
 ## RTL freeze
 
-RTL freeze is declared at commit `8259282`, the last commit that changed
-`rtl/`. From here on an RTL change needs a reason from a report, a review or
-a failing test, named in its commit message and in `runs/`. The frozen
-outline is the one that this RTL gives at 54% starting utilization with
-the synthesis of `2f44cfa`: die 224.100 x 333.990 um (74,847 um2), core
-219.780 x 329.670 um (run 017; run 014's netlist gave 224.046 x 333.990 um).
+RTL freeze is declared at commit `8259282`. From there on an RTL change needs
+a reason from a report, a review or a failing test, named in its commit
+message and in `runs/`. One change has been made since: `069b658`, whose
+reason is the `rtl` check's report (runs 022 and 023); it stores no register
+that could only ever hold a 1 without a reset (the notice's peer record top
+bit in the table, the framer's notice banks and sent notices, the record
+write's low-word enable); no port changes, and the bench passes (run 022). The frozen
+outline is the one that the RTL of `8259282` gives at 54% starting
+utilization with the synthesis of `2f44cfa`: die 224.100 x 333.990 um
+(74,847 um2), core 219.780 x 329.670 um (run 017; run 014's netlist gave
+224.046 x 333.990 um). The outline follows the synthesized area, so the
+head's RTL and synthesis (149,751 cells against 149,505) give their own in
+run 024.
 
 ## Using it
 
