@@ -80,6 +80,23 @@ longer has anything under it. 256 compare points (the deframer's allocation
 pointer and other adder and CRC cones) rest on the random runs, as the
 check allows for an undecided point.
 
+Trial C: trial B without the RTL change (``069b658`` reverted), to see
+whether synthesis alone closes the check::
+
+   make floorplan FLOW_THREADS=2          26,690 flops
+   signoff run signoff/pce.toml --only rtl -j 2   (files.odb = floorplan.odb)
+   OPEN  rtl          4 of 6 items passed, 865 s
+         fail registers: 674 of 26640 registers' next states differ from the RTL: u_framer.stage_flit[179], ...
+         fail macros: 2 of 1998 macro inputs differ from the RTL: u_txn_table.u_record_lo.u_macro/ce_in, u_txn_table.u_record_lo.u_macro/we_in
+         note: 38 registers of the RTL have no partner: u_framer.notice_bank[3][111], u_framer.notice_bank[3][95], ...
+         note: every difference comes through those registers: rebuild if the RTL changed; if synthesis moved
+               or recoded them, keep their names or list them in [[retimed]] (signoff help logic)
+
+The registers with no partner are the constant-1 bits of the notice banks
+and the rest that ``069b658`` stops storing; the record macros' chip and
+write enables read the record queue's low-word enable. The RTL change is
+needed as well.
+
 What this run decided
 ---------------------
 
@@ -89,6 +106,8 @@ What this run decided
   run 017's 149,505.
 - The ``pce:rtl`` row stays in ``signoff/pending`` until the check passes on
   a layout of this synthesis (run 024).
-- Not run here: bench, coverage and mutants on the new RTL (the bench
-  passed on ``071315e`` in run 022; CI runs all three on ``be8ae6b``),
-  and trial B without the RTL change.
+- CI passed from a fresh clone of ``be8ae6b`` with an empty HOME (31.7
+  minutes, beside run 024): design, bench, coverage and mutants on the new
+  RTL, the flow through placement, the early sign-off run, the floorplan
+  check and the four-state reset check, each own check after its bad case
+  failed.
