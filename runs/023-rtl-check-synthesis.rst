@@ -76,7 +76,13 @@ recoded)::
                (u_deframer.alloc_pointer[0], u_deframer.alloc_pointer[1], u_deframer.alloc_pointer[2] and 253 more)
 
 Every item of the check passes; the one failure is the pending row that no
-longer has anything under it. 256 compare points (the deframer's allocation
+longer has anything under it. On the same netlist, ``--only
+size,structure,crossings``: size passes (149,730 synthesized cells by the
+check's count) and crossings passes 8 of 8 items with the register
+handshakes' reset synchronizers now kept apart; structure fails only on the
+scan ports, which this netlist, taken before the scan stage, leaves
+unconnected (16 constant outputs, 16 unread inputs, no lockup latch for the
+[[allow]] entry to match). 256 compare points (the deframer's allocation
 pointer and other adder and CRC cones) rest on the random runs, as the
 check allows for an undecided point.
 
