@@ -33,6 +33,7 @@ Run   Record                          Stage        WNS (ps)  TNS (ns)   Hold (ps
 021   `021-scan-flop-buffer.rst`_     GDS          4.1       0          4.7          0         2     n/a
 022   `022-rtl-synthesized.rst`_      synthesis    n/a       n/a        n/a          n/a       n/a   38,632
 023   `023-rtl-check-synthesis.rst`_  global route 9.6       0          -31.5        0         n/a   38,802
+024   `024-keep-registers-gap.rst`_   detail route -61.8     -0.66      10.0         0         3     n/a
 ===== =============================== ============ ========= ========== ============ ========= ===== =============
 
 From run 012 on, WNS, TNS and hold are those after the clock tree stage's
@@ -50,6 +51,9 @@ command's slack check alone, after the repair on the routed layout; runs 019
 Run 023 gives its first part's figures at global route (the route stage's
 repair; slow-corner setup, fast-corner hold), on the synthesis of runs 017
 to 021, and the synthesized Liberty area of its second part's trial B.
+Run 024 gives the flow's own figures on the routed and extracted layout
+after the first round of the repair (setup at SS, hold at FF) and the
+router's markers; it was stopped before the second round.
 
 Area is cells and macros. Runs 001 and 004 give the synthesized Liberty
 area, runs 002, 003, 005, 006, 008 and 010 the placed cell area (no taps)
@@ -78,3 +82,4 @@ plus 19,758 um2 of macros.
 .. _021-scan-flop-buffer.rst: 021-scan-flop-buffer.rst
 .. _022-rtl-synthesized.rst: 022-rtl-synthesized.rst
 .. _023-rtl-check-synthesis.rst: 023-rtl-check-synthesis.rst
+.. _024-keep-registers-gap.rst: 024-keep-registers-gap.rst

@@ -29,8 +29,7 @@ are run 017's, and `rtl` is run 018's. The design is 3.6 times its planned
 cell count.
 
 The head differs from the layout of runs 018 to 020 in three ways (from
-run 021's in the first two), and its own layout (run 024, a fresh clone of `be8ae6b` through `make finish`)
-had not reached detailed routing when this commit was made:
+run 021's in the first two):
 
 - `4dc7f7a` leaves 0.144 um under each record macro, clear of the M4 spacing
   between its rdata[0] pin and the macro below, the cause of the two routing
@@ -49,6 +48,16 @@ had not reached detailed routing when this commit was made:
   the electrical check passes (worst slew 287.4 ps at SS), the routing check
   finds the two record-macro markers, and its clocks check did not finish.
 
+The head's own layout (run 024, a fresh clone of `be8ae6b` through
+detailed routing and the first round of the repair,
+`runs/024-keep-registers-gap.rst`) is not the one to sign off: the router
+leaves 3 M4 markers, now at the lookup ways' rdata[0] pins, which the kept
+registers of the unused spare bit reach, and setup at SS reads -61.8 ps
+after the first round of repair (the flow's report), on a path through two
+equality compares to a record macro's address that synthesis now maps
+two logic gates deeper. The record-macro markers are gone. The run was stopped
+before the second round, and no sign-off check has run on it.
+
 ## Targets and results
 
 Figures come from run 020 (hold and finish stages of `dbfd654` on run 018's
@@ -62,7 +71,7 @@ is an estimate.
 | Peer prepare to ACK or NACK | at most 11 cycles | 9 | run 017 sign-off, `bench` |
 | Both directions at full load | stated | 258.4 local, 257.9 peer | run 017 sign-off, `bench` |
 | Placed setup at SS (trial goal) | WNS no worse than -50 ps | -7.6 ps, TNS -9.2 ps (run 016); runs 017 and 018's netlist: -49.2 ps on D pins, -177.0 ps on one scan input's wire | runs 016, 017, 018 |
-| Routed setup, 1.0 GHz | slack at least 0 | +4.1 ps at SS, +180.9 at TT, +229.4 at FF, both modes (run 020: +1.7 at SS) | run 021 sign-off, `slack` |
+| Routed setup, 1.0 GHz | slack at least 0 | +4.1 ps at SS, +180.9 at TT, +229.4 at FF, both modes (run 020: +1.7 at SS); the head's layout: -61.8 ps at SS after one round of repair (flow report, run 024) | run 021 sign-off, `slack`; run 024 |
 | Routed hold, every corner and mode | slack at least 0 | +9.6 ps at SS, +13.7 at TT, +4.0 at FF, both modes (run 018: -17.2 ps at FF) | run 021 sign-off, `slack` |
 | Clock slew | at most 60 ps | 49.5 ps at TT, the corner of the limit (runs 017 and 018: 68.2 and 66.7 ps) | run 020 sign-off, `clocks` |
 | Port register skew | at most 50 ps | 46.4 ps at SS, 43.6 at TT, 44.0 at FF (run 018: 57.6 ps at SS) | run 020 sign-off, `clocks` |
@@ -74,7 +83,7 @@ is an estimate.
 | Cells as placed | about 50,000 (locked bar 100,000) | 181,198 standard cells (3.62 times) | run 020, `make targets` |
 | Macros | 18 | 18 | run 020 |
 | Scan | 16 chains within 10% | 16 chains of 1,651 to 1,652 flops; every chain shifts in `make scan-sim` | run 020 |
-| Routing | no overflow, no marker | no overflow; 2 M4 markers at the record macros' rdata[0] pins | runs 020 and 021 sign-off, `routing` |
+| Routing | no overflow, no marker | no overflow; 2 M4 markers at the record macros' rdata[0] pins (runs 020 and 021); the head's layout: 3 router markers at the lookup ways' rdata[0] pins, none at the record macros (run 024) | runs 020 and 021 sign-off, `routing`; run 024 router |
 | Static IR drop | 3% per rail | passes | run 017 sign-off, `ir` |
 | Slew | at most 320 ps | no pin over at any corner, worst 287.4 ps at SS (run 020: 1 pin at 325.9 ps behind a scan flop; run 018: 57) | run 021 sign-off, `electrical` |
 | DRC and LVS | no class of error beyond a stock block's | pass | run 017 sign-off |
@@ -110,13 +119,24 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- Routing: two M4 markers on runs 015 to 021. Each record macro's rdata[0]
-  pin lies 48 nm above the macro's lower edge, and the macro abutted the
-  one below, so the pin shape itself was too close to the neighbour's
-  obstruction (a one-halo gap stopped the power grid, PDN-0179). The head
-  leaves 0.144 um under each record macro (`4dc7f7a`), which passes the
-  floorplan, macro placement and power grid stages and global routing with
-  no overflow (run 023); its detailed routing is run 024's.
+- Routing: two M4 markers on runs 015 to 021, at the record macros'
+  rdata[0] pins, which lie 48 nm above the macro's lower edge while the
+  macro abutted the one below (a one-halo gap stopped the power grid,
+  PDN-0179). The head leaves 0.144 um under each record macro (`4dc7f7a`),
+  and run 024 routed with no marker there, but with 3 of the same kind at
+  the lookup ways below: keeping every register keeps the registers of the
+  entry's spare bit, which nothing reads, and their nets reach the lookup
+  ways' rdata[0] pins. The next run needs the same gap under the lookup
+  ways, or synthesis that drops registers nothing reads once it has kept
+  equal registers apart.
+- Setup at SS on the head's layout: -61.8 ps after one round of repair
+  (run 024, flow report), worst from `u_txn_table.s2[106]` through two
+  equality compares and the record select to
+  `u_txn_table.u_record_lo.u_macro/addr_in[5]`. At global route the worst
+  path from that register read +23.1 ps with the synthesis of runs 017 to
+  021 (run 023) and -43.0 ps with the head's, which maps it with 17 logic
+  gates for 15; the record macro's clock also arrives 44.9 ps before the
+  launching flop's.
 - Clock insertion 371.3 ps and skew 88.7 ps at SS (limits 350 and 80 ps),
   after three attempts (SLVT tree with M5 wire estimate, gates lifted one
   level, upsizing late branches on the routed layout); FF passes.
