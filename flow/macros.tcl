@@ -60,11 +60,14 @@ set row_gap $halo
 # neighbour's obstruction than M4 spacing allows, which left one spacing marker under each record macro in runs
 # 015 to 020. A gap of three M4 pitches moves no other macro; a gap of one halo stopped pdngen (PDN-0179, run 016).
 set record_gap 0.144
+# The lookup ways (fakeram7_256x34) have their rdata[0] pin at the same height, and run 024 left the same marker
+# under each lookup way that abuts another once a net reached those pins: every macro of the column but the
+# lowest stands one gap above the macro below it.
 set column_width [expr {2 * $bank_width + $channel}]
 set field_width [expr {2 * $column_width + 2 * $back_gap + $record_width}]
 set band_width [expr {($core_x1 - $core_x0 - $field_width) / 2}]
 set stack_height [expr {3 * $bank_height + 2 * $row_gap}]
-set table_height [expr {2 * ($record_height + $record_gap) + 4 * $lookup_height}]
+set table_height [expr {2 * $record_height + 4 * $lookup_height + 5 * $record_gap}]
 puts [format "Field %.2f um wide between bands of %.2f um; stack %.2f um in a core %.2f um tall" \
   $field_width $band_width $stack_height [expr {$core_y1 - $core_y0}]]
 if {$band_width < 10.0 || $core_y0 + $halo + max($stack_height, $table_height) + $halo > $core_y1} {
@@ -95,7 +98,8 @@ foreach bank $banks {
 
 # Place the transaction table
 # The table column stands against the field's east side, mirrored so that its pins face the east band.
-# Lookup ways fill it from the south, records above them one record gap up, every macro's east edge in line.
+# Lookup ways fill it from the south, records above them, each macro one gap above the one below, every
+# macro's east edge in line.
 set table_east [snap_x [expr {$column_b + $column_width + $back_gap + $record_width}]]
 set y $rows_y0
 foreach {master pattern} {
@@ -105,7 +109,7 @@ foreach {master pattern} {
   set inst [find_macro $master "${pattern}\\M"]
   set width [to_um [[$inst getMaster] getWidth]]
   set height [to_um [[$inst getMaster] getHeight]]
-  if {$master eq "fakeram_256x64"} {
+  if {$y > $rows_y0} {
     set y [expr {$y + $record_gap}]
   }
   put $inst [expr {$table_east - $width}] $y MY

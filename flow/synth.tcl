@@ -25,6 +25,10 @@ proc synth {args} {
 # Before flip-flop mapping, nets are split into bits and every register is named again after the net that it
 # drives, as the flow's first renaming does.
 proc dfflibmap {args} {
+  # Equal registers were kept apart through the coarse and fine passes; a register that nothing reads goes now,
+  # as it would have gone without the keep (run 024: the lookup entries' spare bits reached the macros' pins).
+  yosys setattr -unset keep t:\$*dff* t:\$*DFF*
+  yosys opt_clean
   yosys splitnets
   yosys rename -wire t:*DFF*
   yosys dfflibmap {*}$args
