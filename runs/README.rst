@@ -34,6 +34,7 @@ Run   Record                          Stage        WNS (ps)  TNS (ns)   Hold (ps
 022   `022-rtl-synthesized.rst`_      synthesis    n/a       n/a        n/a          n/a       n/a   38,632
 023   `023-rtl-check-synthesis.rst`_  global route 9.6       0          -31.5        0         n/a   38,802
 024   `024-keep-registers-gap.rst`_   detail route -61.8     -0.66      10.0         0         3     n/a
+025   `025-unread-registers.rst`_     global route 32.4      0          -19.7        0         n/a   38,715
 ===== =============================== ============ ========= ========== ============ ========= ===== =============
 
 From run 012 on, WNS, TNS and hold are those after the clock tree stage's
@@ -54,6 +55,8 @@ to 021, and the synthesized Liberty area of its second part's trial B.
 Run 024 gives the flow's own figures on the routed and extracted layout
 after the first round of the repair (setup at SS, hold at FF) and the
 router's markers; it was stopped before the second round.
+Run 025 gives global-route figures as run 023 does, and the synthesized
+Liberty area.
 
 Area is cells and macros. Runs 001 and 004 give the synthesized Liberty
 area, runs 002, 003, 005, 006, 008 and 010 the placed cell area (no taps)
@@ -83,3 +86,4 @@ plus 19,758 um2 of macros.
 .. _022-rtl-synthesized.rst: 022-rtl-synthesized.rst
 .. _023-rtl-check-synthesis.rst: 023-rtl-check-synthesis.rst
 .. _024-keep-registers-gap.rst: 024-keep-registers-gap.rst
+.. _025-unread-registers.rst: 025-unread-registers.rst

@@ -28,19 +28,25 @@ gatesim, coverage, mutants, equiv, crossings, drc, lvs, ir and the rest)
 are run 017's, and `rtl` is run 018's. The design is 3.6 times its planned
 cell count.
 
-The head differs from the layout of runs 018 to 020 in three ways (from
-run 021's in the first two):
+The head (`d430540`) has not been routed in detail. It differs from the
+layout of runs 018 to 020 in three ways (from run 021's in the first two):
 
-- `4dc7f7a` leaves 0.144 um under each record macro, clear of the M4 spacing
-  between its rdata[0] pin and the macro below, the cause of the two routing
-  markers of runs 015 to 021.
-- `069b658` (RTL) and `be8ae6b` (synthesis) take the `rtl` check's misses
-  away: registers that would hold a constant 1 without a reset carry the
-  constant, synthesis keeps every register of the RTL instead of merging
-  equal ones, and it recodes no state machine. On the synthesized netlist
-  the `rtl` check then passes every item (run 023,
-  `runs/023-rtl-check-synthesis.rst`), where run 022 left 11,205 registers
-  unproved.
+- `069b658` (RTL), `be8ae6b` and `d430540` (synthesis) take the `rtl`
+  check's misses away: registers that would hold a constant 1 without a
+  reset carry the constant, synthesis keeps equal registers apart instead
+  of merging them, drops the registers that nothing reads before
+  flip-flop mapping, and recodes no state machine. On the synthesized
+  netlist the `rtl` check then passes every item (runs 023 and 025,
+  `runs/023-rtl-check-synthesis.rst`, `runs/025-unread-registers.rst`),
+  where run 022 left 11,205 registers unproved.
+- `4dc7f7a` and `d430540` stand every macro of the table column 0.144 um
+  above the macro below it, clear of the M4 spacing between its rdata[0]
+  pin and the neighbour's obstruction, the cause of the two routing
+  markers of runs 015 to 021. Run 024 (the gap under the record macros
+  alone, and a synthesis that still kept unread registers) routed with no
+  marker there and three at the lookup ways
+  (`runs/024-keep-registers-gap.rst`); the head has the gap there too and
+  leaves those pins unconnected again.
 - `1b850c9` added, in the repair on the routed layout, a buffer beside a
   scan flop whose net reads over 90% of the slew limit (run 021,
   `runs/021-scan-flop-buffer.rst`). On run 021 the sign-off slack check
@@ -48,15 +54,13 @@ run 021's in the first two):
   the electrical check passes (worst slew 287.4 ps at SS), the routing check
   finds the two record-macro markers, and its clocks check did not finish.
 
-The head's own layout (run 024, a fresh clone of `be8ae6b` through
-detailed routing and the first round of the repair,
-`runs/024-keep-registers-gap.rst`) is not the one to sign off: the router
-leaves 3 M4 markers, now at the lookup ways' rdata[0] pins, which the kept
-registers of the unused spare bit reach, and setup at SS reads -61.8 ps
-after the first round of repair (the flow's report), on a path through two
-equality compares to a record macro's address that synthesis now maps
-two logic gates deeper. The record-macro markers are gone. The run was stopped
-before the second round, and no sign-off check has run on it.
+At global route the head reads +32.4 ps of setup at SS and -19.7 ps of
+hold at FF, with no overflow (run 025), against -43.0 ps of setup in run
+024, whose synthesis mapped a path from the table's stage-2 register to a
+record macro's address two logic gates deeper, and +9.6 ps with the
+synthesis of runs 017 to 021 (run 023). The full run of the head (about
+5 hours 20 minutes to the routed layout and its two rounds of repair at 8
+threads, then the sign-off) is the next step.
 
 ## Targets and results
 
@@ -71,7 +75,7 @@ is an estimate.
 | Peer prepare to ACK or NACK | at most 11 cycles | 9 | run 017 sign-off, `bench` |
 | Both directions at full load | stated | 258.4 local, 257.9 peer | run 017 sign-off, `bench` |
 | Placed setup at SS (trial goal) | WNS no worse than -50 ps | -7.6 ps, TNS -9.2 ps (run 016); runs 017 and 018's netlist: -49.2 ps on D pins, -177.0 ps on one scan input's wire | runs 016, 017, 018 |
-| Routed setup, 1.0 GHz | slack at least 0 | +4.1 ps at SS, +180.9 at TT, +229.4 at FF, both modes (run 020: +1.7 at SS); the head's layout: -61.8 ps at SS after one round of repair (flow report, run 024) | run 021 sign-off, `slack`; run 024 |
+| Routed setup, 1.0 GHz | slack at least 0 | +4.1 ps at SS, +180.9 at TT, +229.4 at FF, both modes (run 020: +1.7 at SS); run 024's synthesis: -61.8 ps at SS after one round of repair (flow report); the head: +32.4 ps at SS at global route (run 025) | run 021 sign-off, `slack`; runs 024, 025 |
 | Routed hold, every corner and mode | slack at least 0 | +9.6 ps at SS, +13.7 at TT, +4.0 at FF, both modes (run 018: -17.2 ps at FF) | run 021 sign-off, `slack` |
 | Clock slew | at most 60 ps | 49.5 ps at TT, the corner of the limit (runs 017 and 018: 68.2 and 66.7 ps) | run 020 sign-off, `clocks` |
 | Port register skew | at most 50 ps | 46.4 ps at SS, 43.6 at TT, 44.0 at FF (run 018: 57.6 ps at SS) | run 020 sign-off, `clocks` |
@@ -83,7 +87,7 @@ is an estimate.
 | Cells as placed | about 50,000 (locked bar 100,000) | 181,198 standard cells (3.62 times) | run 020, `make targets` |
 | Macros | 18 | 18 | run 020 |
 | Scan | 16 chains within 10% | 16 chains of 1,651 to 1,652 flops; every chain shifts in `make scan-sim` | run 020 |
-| Routing | no overflow, no marker | no overflow; 2 M4 markers at the record macros' rdata[0] pins (runs 020 and 021); the head's layout: 3 router markers at the lookup ways' rdata[0] pins, none at the record macros (run 024) | runs 020 and 021 sign-off, `routing`; run 024 router |
+| Routing | no overflow, no marker | no overflow; 2 M4 markers at the record macros' rdata[0] pins (runs 020 and 021); run 024: 3 router markers at the lookup ways' rdata[0] pins, none at the record macros; the head: not routed in detail | runs 020 and 021 sign-off, `routing`; run 024 router |
 | Static IR drop | 3% per rail | passes | run 017 sign-off, `ir` |
 | Slew | at most 320 ps | no pin over at any corner, worst 287.4 ps at SS (run 020: 1 pin at 325.9 ps behind a scan flop; run 018: 57) | run 021 sign-off, `electrical` |
 | DRC and LVS | no class of error beyond a stock block's | pass | run 017 sign-off |
@@ -122,21 +126,20 @@ Open (each with its figure in `signoff/pending`):
 - Routing: two M4 markers on runs 015 to 021, at the record macros'
   rdata[0] pins, which lie 48 nm above the macro's lower edge while the
   macro abutted the one below (a one-halo gap stopped the power grid,
-  PDN-0179). The head leaves 0.144 um under each record macro (`4dc7f7a`),
-  and run 024 routed with no marker there, but with 3 of the same kind at
-  the lookup ways below: keeping every register keeps the registers of the
-  entry's spare bit, which nothing reads, and their nets reach the lookup
-  ways' rdata[0] pins. The next run needs the same gap under the lookup
-  ways, or synthesis that drops registers nothing reads once it has kept
-  equal registers apart.
-- Setup at SS on the head's layout: -61.8 ps after one round of repair
-  (run 024, flow report), worst from `u_txn_table.s2[106]` through two
+  PDN-0179). With 0.144 um under each record macro, run 024 routed with no
+  marker there but with 3 of the same kind at the lookup ways, whose
+  rdata[0] pins (the entry's spare bit, which nothing reads) its synthesis
+  had connected to kept registers. The head drops those registers again
+  and puts the gap under every macro of the column (run 025, global route
+  with no overflow); its detailed routing has not run.
+- Setup at SS: run 024's synthesis missed by 61.8 ps after one round of
+  repair (flow report), worst from `u_txn_table.s2[106]` through two
   equality compares and the record select to
-  `u_txn_table.u_record_lo.u_macro/addr_in[5]`. At global route the worst
-  path from that register read +23.1 ps with the synthesis of runs 017 to
-  021 (run 023) and -43.0 ps with the head's, which maps it with 17 logic
-  gates for 15; the record macro's clock also arrives 44.9 ps before the
-  launching flop's.
+  `u_txn_table.u_record_lo.u_macro/addr_in[5]`, mapped with 17 logic gates
+  where the synthesis of runs 017 to 021 used 15. The head's synthesis
+  reads +32.4 ps at global route (run 025); the record macro's clock
+  arrived 44.9 ps before the launching flop's in run 024, which is room
+  for useful skew if the routed layout needs it.
 - Clock insertion 371.3 ps and skew 88.7 ps at SS (limits 350 and 80 ps),
   after three attempts (SLVT tree with M5 wire estimate, gates lifted one
   level, upsizing late branches on the routed layout); FF passes.
@@ -147,8 +150,9 @@ Open (each with its figure in `signoff/pending`):
   `pp_lock_tag`, and the register handshakes' reset synchronizers), and
   recoded the deframer's `rx_kind` one-hot, so that the check paired its
   bits with the RTL's binary ones (run 023). The head's RTL and synthesis
-  (`069b658`, `be8ae6b`) pass every item of the check on the synthesized
-  netlist (run 023); the row stays open until a layout of them passes.
+  (`069b658`, `d430540`) pass every item of the check on the synthesized
+  netlist (runs 023 and 025); the row stays open until a layout of them
+  passes.
 - Size: 181,198 cells against the planned 50,000.
 - `make signoff` now runs two rounds of repair: the flow takes about 4 hours
   18 minutes to the routed layout plus about 1 hour 40 minutes for the
@@ -170,9 +174,9 @@ write's low-word enable); no port changes, and the bench passes (run 022). The f
 outline is the one that the RTL of `8259282` gives at 54% starting
 utilization with the synthesis of `2f44cfa`: die 224.100 x 333.990 um
 (74,847 um2), core 219.780 x 329.670 um (run 017; run 014's netlist gave
-224.046 x 333.990 um). The outline follows the synthesized area, so the
-head's RTL and synthesis (149,751 cells against 149,505) give their own in
-run 024.
+224.046 x 333.990 um). The outline follows the synthesized area; the
+head's RTL and synthesis (149,109 cells against 149,505) give the same die,
+224.100 x 333.990 um (run 025's floorplan log).
 
 ## Using it
 
