@@ -78,6 +78,10 @@ What this run decided
   the rtl check still passes on the synthesized netlist. Fast-corner hold
   at global route (-19.7 ps) is for the repair on the routed layout, which
   closed -57.7 ps in run 024's first round.
+- CI passed from a fresh clone of ``36e0b11`` with an empty HOME (30.1
+  minutes): design, bench, coverage and mutants, the flow through
+  placement, the early sign-off run, the floorplan check and the four-state
+  reset check, each own check after its bad case failed.
 - Not run: detailed routing, the repair on the routed layout and every
   sign-off check but ``rtl``; whether the column gap clears the lookup
   ways' pins in detailed routing is for the full run, which takes about 5

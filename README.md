@@ -118,8 +118,8 @@ Closed:
 - Own targets (run 020, each after its bad case failed): outline,
   hold-buffer area, SLVT share, scan chains, scan shift simulation, clock
   insertion and skew at FF; the four-state reset check passed in CI.
-- CI (`.ci/run`) passed from a fresh clone of `be8ae6b` with an empty HOME
-  (31.7 minutes, beside a flow run).
+- CI (`.ci/run`) passed from a fresh clone of `36e0b11` with an empty HOME
+  (30.1 minutes, beside a flow run).
 
 Open (each with its figure in `signoff/pending`):
 
