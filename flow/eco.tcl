@@ -1,7 +1,7 @@
 # Clean-up of the routed database
 
 source flow/load.tcl
-read_db $build/rerouted_2.odb
+read_db $build/closed.odb
 set block [ord::get_db_block]
 
 # Remove the SRAM outputs' dangling nets

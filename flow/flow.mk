@@ -30,7 +30,9 @@ FLOW_CTS_INPUTS = $(FLOW_BUILD)/place.hash flow/load.tcl flow/cts.tcl flow/shift
 FLOW_ROUTE_INPUTS = $(FLOW_BUILD)/cts.hash flow/load.tcl flow/route.tcl flow/droute.tcl constraints/pce_func.sdc
 FLOW_HOLD_INPUTS = $(FLOW_BUILD)/route.hash flow/load.tcl flow/clock_slew.tcl flow/hold_eco.tcl flow/droute.tcl \
 	flow/unroute_pins.tcl constraints/pce_func.sdc
-FLOW_FINISH_INPUTS = $(FLOW_BUILD)/hold.hash flow/load.tcl flow/eco.tcl flow/finish.tcl flow/views.tcl \
+FLOW_CLOSE_INPUTS = $(FLOW_BUILD)/hold.hash flow/load.tcl flow/clock_slew.tcl flow/close_eco.tcl flow/droute.tcl \
+	flow/unroute_pins.tcl constraints/pce_func.sdc
+FLOW_FINISH_INPUTS = $(FLOW_BUILD)/close.hash flow/load.tcl flow/eco.tcl flow/finish.tcl flow/views.tcl \
 	constraints/pce_func.sdc
 
 # Run a stage when the hash of its inputs and commands differs from the last run's
@@ -47,7 +49,7 @@ define flow_stage
 	test -f $(FLOW_BUILD)/$(1).hash
 endef
 
-.PHONY: synth floorplan place cts route hold finish
+.PHONY: synth floorplan place cts route hold close finish
 
 synth:
 	$(call flow_stage,synth,$(FLOW_SYNTH_INPUTS), \
@@ -90,20 +92,34 @@ route: cts
 flow_repair_round = \
 	$(call flow_openroad,clock_slew,clock_slew$(4),FLOW_CORNERS=typical FLOW_REPAIR_FROM=$(1)) && \
 	$(call flow_openroad,hold_eco,hold_eco$(4),FLOW_CORNERS=both FLOW_REPAIR_FROM=$(1) FLOW_REPAIR_TO=$(2)) && \
-	{ $(call flow_openroad,droute,droute_hold$(4),FLOW_ROUTE_FROM=$(2) FLOW_ROUTE_TO=$(3)) || \
-	  { grep -q "DRT-1231" $(FLOW_BUILD)/logs/droute_hold$(4).log && \
-	    $(call flow_openroad,unroute_pins,unroute_pins$(4),FLOW_PIN_LOG=$(FLOW_BUILD)/logs/droute_hold$(4).log FLOW_REPAIR_TO=$(2)) && \
-	    $(call flow_openroad,droute,droute_hold$(4)_retry,FLOW_ROUTE_FROM=$(2)_retry FLOW_ROUTE_TO=$(3)); }; }
+	$(call flow_route_changed,$(2),$(3),droute_hold$(4),unroute_pins$(4))
+
+# Detailed routing of a repair's changed nets, with the second try after DRT-1231
+# $(1) repair database read, $(2) routed database written, $(3) routing log name, $(4) pin session log name
+flow_route_changed = \
+	{ $(call flow_openroad,droute,$(3),FLOW_ROUTE_FROM=$(1) FLOW_ROUTE_TO=$(2)) || \
+	  { grep -q "DRT-1231" $(FLOW_BUILD)/logs/$(3).log && \
+	    $(call flow_openroad,unroute_pins,$(4),FLOW_PIN_LOG=$(FLOW_BUILD)/logs/$(3).log FLOW_REPAIR_TO=$(1)) && \
+	    $(call flow_openroad,droute,$(3)_retry,FLOW_ROUTE_FROM=$(1)_retry FLOW_ROUTE_TO=$(2)); }; }
 
 hold: route
 	$(call flow_stage,hold,$(FLOW_HOLD_INPUTS), \
 	  $(call flow_repair_round,routed,hold_eco,rerouted,) && \
 	  $(call flow_repair_round,rerouted,hold_eco_2,rerouted_2,_2))
 
+# Last setup repair on the second round's routed layout, with a margin for what rerouting takes
+# (flow/close_eco.tcl): extraction and the typical corner's clock slew, the repair at both corners, then
+# detailed routing of the changed nets into closed.odb
+close: hold
+	$(call flow_stage,close,$(FLOW_CLOSE_INPUTS), \
+	  $(call flow_openroad,clock_slew,clock_slew_close,FLOW_CORNERS=typical FLOW_REPAIR_FROM=rerouted_2) && \
+	  $(call flow_openroad,close_eco,close_eco,FLOW_CORNERS=both FLOW_REPAIR_FROM=rerouted_2 FLOW_REPAIR_TO=close_eco) && \
+	  $(call flow_route_changed,close_eco,closed,droute_close,unroute_pins_close))
+
 # Clean-up of the routed database, fill, GDS and hand-off views
 # The flow's own GDS step streams the DEF from its results folder, where its layer setup finds the LEF files.
 # Each Liberty view is written in a session of its own corner.
-finish: hold
+finish: close
 	$(call flow_stage,finish,$(FLOW_FINISH_INPUTS), \
 	  $(call flow_openroad,eco,eco) && \
 	  $(call flow_openroad,finish,finish,FLOW_CORNERS=both FLOW_GDS_DEF=$(FLOW_RESULTS)/6_final.def) && \
