@@ -35,10 +35,20 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
-# Note each cell's master and place
+# Note each cell's master, place and the net on each of its pins
+# The repair swaps the inputs of commutative gates (SwapPinsMove), which moves nets between pins of a cell that
+# keeps its master and place; the routed wires of those nets would still end on the other pin.
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getName] [cell_state $inst]
 }
 
 # Repair setup with a margin of 15 ps
@@ -73,13 +83,21 @@ dict for {name status} $held_status {
 check_placement -verbose
 check_supplies
 
-# Take up the wires of every net on a new, resized or moved cell, and route those nets globally
+# Take up the wires of every net on a new, resized, moved or pin-swapped cell, and route those nets globally
+# A net that the repair left on no cell at all has its wires taken up as well.
 set nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
     continue
+  }
+  if {[dict exists $before $name]} {
+    foreach old_net [lindex [dict get $before $name] 3] {
+      set net [$block findNet $old_net]
+      if {$old_net ne "" && $net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets $old_net $net
+      }
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
