@@ -35,6 +35,7 @@ Run   Record                          Stage        WNS (ps)  TNS (ns)   Hold (ps
 023   `023-rtl-check-synthesis.rst`_  global route 9.6       0          -31.5        0         n/a   38,802
 024   `024-keep-registers-gap.rst`_   detail route -61.8     -0.66      10.0         0         3     n/a
 025   `025-unread-registers.rst`_     global route 32.4      0          -19.7        0         n/a   38,715
+026   `026-head-routed.rst`_          GDS          -4.2      -0.02      2.9          0         0     n/a
 ===== =============================== ============ ========= ========== ============ ========= ===== =============
 
 From run 012 on, WNS, TNS and hold are those after the clock tree stage's
@@ -87,3 +88,4 @@ plus 19,758 um2 of macros.
 .. _023-rtl-check-synthesis.rst: 023-rtl-check-synthesis.rst
 .. _024-keep-registers-gap.rst: 024-keep-registers-gap.rst
 .. _025-unread-registers.rst: 025-unread-registers.rst
+.. _026-head-routed.rst: 026-head-routed.rst
