@@ -137,6 +137,10 @@ crossings`` (``-j 3``)::
          fail setup/func/SS: -0.004192 ns (at least 0), u_txn_table.notice_pick[0]$_SDFF_PP0_/QN to
               u_txn_table.nq_peer_index[3]$_DFFE_PP_/D; 7 of 56279 endpoints miss, by 0.01736 ns in all
    PASS  corners      11 of 11 items passed, 1800 s
+   PASS  exceptions   3 of 3 items passed, 4875 s
+   PASS  constrained  19 of 19 items passed, 4875 s
+   PASS  clocks       16 of 16 items passed, 4875 s
+   PASS  sdc          23 of 23 items passed, 4876 s
    figures: power_mw=197.09
 
 ``goals`` needs the bench's figures in the same run, and its group had no

@@ -36,6 +36,8 @@ Run   Record                          Stage        WNS (ps)  TNS (ns)   Hold (ps
 024   `024-keep-registers-gap.rst`_   detail route -61.8     -0.66      10.0         0         3     n/a
 025   `025-unread-registers.rst`_     global route 32.4      0          -19.7        0         n/a   38,715
 026   `026-head-routed.rst`_          GDS          -4.2      -0.02      2.9          0         0     n/a
+027   `027-close-stage.rst`_          GDS          -0.3      -0.0003    2.9          0         0     n/a
+028   `028-vt-swaps.rst`_             GDS          5.3       0          2.9          0         n/a   n/a
 ===== =============================== ============ ========= ========== ============ ========= ===== =============
 
 From run 012 on, WNS, TNS and hold are those after the clock tree stage's
@@ -89,3 +91,5 @@ plus 19,758 um2 of macros.
 .. _024-keep-registers-gap.rst: 024-keep-registers-gap.rst
 .. _025-unread-registers.rst: 025-unread-registers.rst
 .. _026-head-routed.rst: 026-head-routed.rst
+.. _027-close-stage.rst: 027-close-stage.rst
+.. _028-vt-swaps.rst: 028-vt-swaps.rst

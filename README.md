@@ -10,72 +10,79 @@ commits, and replays them if the peer fails. The block is one flat ASAP7
 design at 1.0 GHz with 18 SRAM macros, written in SystemVerilog and built with
 OpenROAD-flow-scripts synthesis followed by the project's own Tcl stages.
 
-![Routed layout, run 026: the staging SRAM pairs and the table's SRAM column](runs/026-routed.png)
+![Routed layout, run 027: the staging SRAM pairs and the table's SRAM column](runs/027-routed.png)
 
-The block is **not signed off**. The figures below come from run 026
-(`runs/026-head-routed.rst`): the full run of the flow, synthesis and RTL of
-`d430540` in a clone of `36e0b11` (the stages up to global routing are run
-025's, `runs/025-unread-registers.rst`), then the sign-off command in
-groups side by side, each with its own `--out`, and the own targets. On
-that layout every check of the sign-off command passes or has nothing to
-judge, but `slack`: setup at SS in `func` mode reads -4.2 ps on 7 of
-56,279 endpoints (`u_txn_table.notice_pick[0]` to
-`u_txn_table.nq_peer_index[0]` to `[6]`); hold passes at every corner in
-both modes. Routing leaves no marker, and the `rtl` check passes on the
-routed netlist for the first time. The checks did not run as one `signoff
-run` (that takes about 2 hours 20 minutes), and `record` compared nothing
-(the groups wrote their figures to `runs/signoff.csv`).
+The block is **not signed off**. The figures below come from run 027
+(`runs/027-close-stage.rst`, flow of `c13fafa`, which the head `0fb9ae8`
+keeps, with the synthesis and RTL of `d430540`), run in the clone of run 026
+(`runs/026-head-routed.rst`, whose stages up to global routing are run
+025's), then the sign-off command in groups side by side, each with its
+own `--out`, and the own targets. On that layout every check of the
+sign-off command that finished passes or has nothing to judge, but
+`slack`: setup at SS in `func` mode reads -0.3 ps on 1 of 56,279 endpoints
+(`u_txn_table.notice_pick[0]` to `u_txn_table.nq_peer_index[3]`); hold
+passes at every corner in both modes. Routing leaves no marker, and the
+`rtl` check passes on the routed netlist. Its `clocks`, `sdc`,
+`constrained` and `exceptions` checks had not finished when this was
+written; on run 026's layout (7 resized cells and 10 pin swaps fewer) they
+passed. The checks did not run as one `signoff run` (that takes about 2
+hours 20 minutes), and `record` compared nothing (the groups wrote their
+figures to `runs/signoff.csv`).
 
-The repair rounds on the routed layout each lost 8 to 9 ps of the setup
-they had left to their own rerouting. The head adds the `close` stage
-(`flow/close_eco.tcl`, `c13fafa`): a last setup repair on the second
-round's routed layout with a 15 ps margin, which takes up the wires of
-every net on a changed or pin-swapped cell; on run 026's layout it
-estimates +15.2 ps at SS from 7 resized cells and 10 pin swaps, before its
-own detailed routing. Its routed result is run 027, not yet recorded. The
-design is 3.6 times its planned cell count.
+Setup at SS is the one sign-off miss left after three attempts: the second
+repair round's 5 ps margin (run 026: -4.2 ps on 7 endpoints), the `close`
+stage's last setup repair with a 15 ps margin (run 027: -0.3 ps; it counted
+on 19.4 ps from placement estimates of routed nets and gained 4.4 ps), and
+threshold-voltage swaps alone on the finished routing (run 028,
+`runs/028-vt-swaps.rst`: +5.3 ps, but the nets on the two swapped cells lost
+their wires in the database and failed `lvs` and `parasitics`, so the
+swaps were taken out again, `0fb9ae8`). The design is 3.6 times its planned
+cell count.
 
 ## Targets and results
 
-Figures come from run 026 (flow, synthesis and RTL of `d430540`, sign-off
-command 1.6d) where the row names it, else from the run named. Timing rests
+Figures come from run 027 (flow of `c13fafa`, synthesis and RTL of
+`d430540`, sign-off command 1.6d) where the row names it, else from the run
+named. Timing rests
 on the typical-only SRAM views, so every timing figure is an estimate.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Cycles per 4 KB RAID-6 update, one way | at most 257 | 257 | run 026 sign-off, `bench` and `goals` |
-| Peer prepare to ACK or NACK | at most 11 cycles | 9 | run 026 sign-off, `bench` and `goals` |
-| Both directions at full load | stated | 258.4 local, 257.9 peer | run 026 sign-off, `bench` |
+| Cycles per 4 KB RAID-6 update, one way | at most 257 | 257 | run 027 sign-off, `bench` and `goals` |
+| Peer prepare to ACK or NACK | at most 11 cycles | 9 | run 027 sign-off, `bench` and `goals` |
+| Both directions at full load | stated | 258.4 local, 257.9 peer | run 027 sign-off, `bench` |
 | Placed setup at SS (trial goal) | WNS no worse than -50 ps | -163.8 ps, TNS -513.9 ps with ideal clocks (run 025, the head's placement); +9.1 ps after the tree, +32.4 ps at global route | run 025 |
-| Routed setup, 1.0 GHz | slack at least 0 | -4.2 ps at SS in `func`, 7 endpoints, 17.4 ps in all; TT, FF and `shift` pass (run 021: +4.1 ps at SS) | run 026 sign-off, `slack` |
-| Routed hold, every corner and mode | slack at least 0 | passes; the flow's report reads +20.5 ps at SS and +2.9 ps at FF | run 026 sign-off, `slack` |
-| Clock slew | at most 60 ps | 52.5 ps at TT, the corner of the limit (flow's clock slew session) | run 026 |
-| Port register skew | at most 50 ps | 46.4 ps at SS (run 020) | run 020 sign-off, `clocks` |
-| Clock insertion delay | at most 350 ps | 370.9 ps at SS, 265.6 ps at FF | run 026, `clock_report.tcl` |
-| Skew at flops | at most 80 ps | 92.3 ps at SS, 75.6 ps at FF | run 026, `clock_report.tcl` |
-| Hold buffers | under 10% of cell area | 7.3% (24,604 buffers, 1,793.6 of 24,540.9 um2) | run 026, `make targets` |
-| SLVT share | at most 25% of cells | 5.3% (9,601 of 180,269) | run 026, `make targets` |
-| Outline | 1.5 times as tall as wide, 54% start | core 219.78 x 329.67 um, 54.00% | run 026, `make targets` |
-| Cells as placed | about 50,000 (locked bar 100,000) | 180,269 standard cells (3.61 times) | run 026, `make targets` |
-| Macros | 18 | 18 | run 026 |
-| Scan | 16 chains within 10% | 16 chains of 1,655 to 1,656 flops; every chain shifts in `make scan-sim` | run 026 |
-| Routing | no overflow, no marker | no overflow; no router marker, and the routing check passes (runs 015 to 021: 2 M4 markers at the record macros' pins) | run 026 sign-off, `routing` |
-| Static IR drop | 3% per rail | passes | run 026 sign-off, `ir` |
-| Slew | at most 320 ps | no pin over at any corner in either mode | run 026 sign-off, `electrical` |
-| DRC and LVS | no class of error beyond a stock block's | pass | run 026 sign-off, `drc` and `lvs` |
-| Power | stated | 197.1 mW on the workload (an estimate: the SRAMs count only what their views state) | run 026 sign-off, `power` |
-| Full sign-off | SIGNOFF PASS | not signed off | run 026 |
+| Routed setup, 1.0 GHz | slack at least 0 | -0.3 ps at SS in `func`, 1 endpoint; TT, FF and `shift` pass (run 026: -4.2 ps on 7 endpoints; run 021: +4.1 ps) | run 027 sign-off, `slack` |
+| Routed hold, every corner and mode | slack at least 0 | passes; worst +0.7 ps at FF (run 026 sign-off; the flow's own report reads +2.9 ps) | runs 026 and 027 sign-off, `slack` |
+| Clock slew | at most 60 ps | passes; 52.5 ps at TT, the corner of the limit, in the flow's clock slew session | run 026 sign-off, `clocks` |
+| Port register skew | at most 50 ps | 47.9 ps at SS, 44.5 at TT, 44.2 at FF (clk); ring_clk under 7 ps | run 026 sign-off, `clocks` |
+| Clock insertion delay | at most 350 ps | 370.5 ps at SS, 265.1 ps at FF | run 027, `make clock-report` |
+| Skew at flops | at most 80 ps | 92.3 ps at SS, 75.6 ps at FF | run 027, `make clock-report` |
+| Hold buffers | under 10% of cell area | 7.3% (24,604 buffers, 1,793.6 of 24,540.9 um2) | run 027, `make targets` |
+| SLVT share | at most 25% of cells | 5.3% (9,607 of 180,269) | run 027, `make targets` |
+| Outline | 1.5 times as tall as wide, 54% start | core 219.78 x 329.67 um, 54.00% | run 027, `make targets` |
+| Cells as placed | about 50,000 (locked bar 100,000) | 180,269 standard cells (3.61 times) | run 027, `make targets` |
+| Macros | 18 | 18 | run 027 |
+| Scan | 16 chains within 10% | 16 chains of 1,655 to 1,656 flops; every chain shifts in `make scan-sim` | run 027 |
+| Routing | no overflow, no marker | no overflow; no router marker, and the routing check passes (runs 015 to 021: 2 M4 markers at the record macros' pins) | runs 026 and 027 sign-off, `routing` |
+| Static IR drop | 3% per rail | passes | run 027 sign-off, `ir` |
+| Slew | at most 320 ps | no pin over at any corner in either mode | run 027 sign-off, `electrical` |
+| DRC and LVS | no class of error beyond a stock block's | pass | run 027 sign-off, `drc` and `lvs` |
+| Power | stated | 197.1 mW on the workload (an estimate: the SRAMs count only what their views state) | run 027 sign-off, `power` |
+| Full sign-off | SIGNOFF PASS | not signed off | run 027 |
 
 ## What is closed and what is open
 
-Closed on run 026's layout (sign-off command, each check in its group):
+Closed on run 027's layout (sign-off command, each check in its group):
 
 - `design`, `size`, `bench`, `coverage`, `mutants`, `goals`, `structure`,
   `crossings`, `equiv`, `gatesim` (the synthesized and the final netlist),
   `rtl`, `placement`, `grid`, `macros`, `routing`, `lvs`, `drc`, `power`,
   `ir`, `rebuilt`, `electrical`, `parasitics`, `corners`; `lock` (no lock
   folder beside a clone), `antenna` (no kit rules), `frozen`, `levels` and
-  `faults` have nothing to judge.
+  `faults` have nothing to judge. `clocks`, `sdc`, `constrained` and
+  `exceptions` passed on run 026's layout (port register skew 47.9 ps at SS
+  against 50 ps) and had not finished on run 027's.
 - `rtl` on the routed netlist (every item, 256 of 82,235 compare points on
   20,000 random cycles rather than by proof): the RTL change `069b658` and
   the synthesis of `be8ae6b` and `d430540` took away run 018's 11,213
@@ -85,40 +92,45 @@ Closed on run 026's layout (sign-off command, each check in its group):
   between a macro's rdata[0] pin and the neighbour's obstruction.
 - Hold at every corner in both modes, and slew and capacitance: the
   `hold` stage's two rounds on the routed layout's extracted parasitics.
-- Own targets (run 026, each after its bad case failed): outline,
+- Own targets (run 027, each after its bad case failed): outline,
   hold-buffer area, SLVT share, scan chains, scan shift simulation, the
   four-state reset check, and clock insertion and skew at FF.
 - The specification, interface and review table (`doc/`), the Murphi
   models (`make model`, outside CI) and the Python reference model.
 - CI (`.ci/run`) passed from a fresh clone of `36e0b11` with an empty HOME
-  (30.1 minutes).
+  (30.1 minutes); the flow stages after placement, which CI does not run,
+  changed since (the `close` stage).
 
 Open (each with its figure in `signoff/pending`):
 
-- Setup at SS: -4.2 ps on 7 endpoints (run 026). The path runs from
-  `u_txn_table.notice_pick[0]` through a buffer net of 34 loads (244 ps of
-  slew at its far load) and the notice pick's select of `local_is_done`
-  to `u_txn_table.nq_peer_index`, whose clock arrives 22.4 ps before the
-  launching flop's, less pessimism. The `close` stage is the fix in hand;
-  its routed result (run 027) is not recorded yet.
-- Clock insertion 370.9 ps and skew 92.3 ps at SS (limits 350 and 80 ps),
+- Setup at SS: -0.3 ps on 1 endpoint (run 027), after three attempts. The
+  path runs from `u_txn_table.notice_pick[0]` through a buffer net of 34
+  loads (244 ps of slew at its far load) and the notice pick's select of
+  `local_is_done` to `u_txn_table.nq_peer_index[3]`, whose clock arrives
+  22.4 ps before the launching flop's, less pessimism. What limits it:
+  every repair of a routed net is judged on placement estimates until the
+  net is routed again, and the one repair that keeps the wires (swaps of
+  threshold voltage, run 028) lost the swapped cells' wires in the
+  database.
+- Clock insertion 370.5 ps and skew 92.3 ps at SS (limits 350 and 80 ps),
   after three attempts (SLVT tree with M5 wire estimate, gates lifted one
   level, upsizing late branches on the routed layout); FF passes.
 - Size: 180,269 cells against the planned 50,000.
 - `make signoff` has not run in one piece at this head: the flow takes
-  about 5 hours 40 minutes at 8 threads (detailed routing 1 hour 39 minutes, the two
-  repair rounds 2 hours 10 minutes), and the whole sign-off about 2 hours
-  20 minutes; run 026 ran the sign-off checks in groups. Detailed routing
-  needs about 48 GB of memory (a swap file outside the repository made up
-  the machine's 47 GB).
-- Port register skew was last read in run 020; run 026's `clocks`,
-  `sdc`, `constrained` and `exceptions` checks had not finished when this
-  was written.
+  about 6 hours 40 minutes at 8 threads (detailed routing 1 hour 39
+  minutes, the two repair rounds 2 hours 10 minutes, the close stage about
+  1 hour), and the whole sign-off about 2 hours 20 minutes; runs 026 and 027
+  ran the sign-off checks in groups, and run 026's detailed routing ran in a
+  session of its own with the route stage's command on run 025's global
+  route. Detailed routing needs about 48 GB of memory (a swap file outside
+  the repository made up the machine's 47 GB).
 - Known weaknesses: six mutants survive the bench, each read in the RTL and
   judged to have no effect at the ports without a proof (run 013 and run
   026's records); `flow/hold_eco.tcl` does not take up the wires of a cell
   whose pins the repair swapped (one cell in each of run 026's rounds; the
-  routing check passed), which `flow/close_eco.tcl` does.
+  routing and lvs checks passed), which `flow/close_eco.tcl` does, and the
+  two scripts share their opening and closing steps, written twice so that
+  the hold stage's inputs stayed those of run 026.
 
 ## RTL freeze
 
