@@ -115,6 +115,16 @@ still in it::
          fail setup/func/SS: -0.000285 ns (at least 0), u_txn_table.notice_pick[0]$_SDFF_PP0_/QN to
               u_txn_table.nq_peer_index[3]$_DFFE_PP_/D; 1 of 56279 endpoints miss, by 0.000285 ns in all
 
-``clocks``, ``sdc``, ``constrained`` and ``exceptions`` had not finished when
-this record was written (on run 026's layout, which differs by the 7
-resized cells and 10 pin swaps, they passed after 81 minutes).
+   PASS  clocks       16 of 16 items passed, 4815 s
+   PASS  exceptions   3 of 3 items passed, 4823 s
+   PASS  constrained  19 of 19 items passed, 4824 s
+   PASS  sdc          23 of 23 items passed, 4825 s
+         pass port_skew/func/SS/clk: 0.047922 ns (at most 0.05); pass slew/func/TT: 52.505 ps (at most 60)
+
+Every check but ``slack`` passes on this layout (``routing`` and ``rtl`` fail
+only on the pending rows that ``b55026d`` removed). The groups' figures
+went to ``runs/signoff.csv`` (``--record``), which is committed with this
+record: setup -0.000285 ns, hold +0.000715 ns, power 197.091 mW.
+
+CI passed from a fresh clone of ``8d080de`` with an empty HOME (``CI rc=0 in
+1553 s``).

@@ -18,16 +18,14 @@ keeps, with the synthesis and RTL of `d430540`), run in the clone of run 026
 (`runs/026-head-routed.rst`, whose stages up to global routing are run
 025's), then the sign-off command in groups side by side, each with its
 own `--out`, and the own targets. On that layout every check of the
-sign-off command that finished passes or has nothing to judge, but
+sign-off command passes or has nothing to judge, but
 `slack`: setup at SS in `func` mode reads -0.3 ps on 1 of 56,279 endpoints
 (`u_txn_table.notice_pick[0]` to `u_txn_table.nq_peer_index[3]`); hold
 passes at every corner in both modes. Routing leaves no marker, and the
-`rtl` check passes on the routed netlist. Its `clocks`, `sdc`,
-`constrained` and `exceptions` checks had not finished when this was
-written; on run 026's layout (7 resized cells and 10 pin swaps fewer) they
-passed. The checks did not run as one `signoff run` (that takes about 2
-hours 20 minutes), and `record` compared nothing (the groups wrote their
-figures to `runs/signoff.csv`).
+`rtl` check passes on the routed netlist. The checks did not run as one
+`signoff run` (that takes about 2 hours 20 minutes), and `record` compared
+nothing (the groups wrote their figures to `runs/signoff.csv`, committed
+with them).
 
 Setup at SS is the one sign-off miss left after three attempts: the second
 repair round's 5 ps margin (run 026: -4.2 ps on 7 endpoints), the `close`
@@ -53,9 +51,9 @@ on the typical-only SRAM views, so every timing figure is an estimate.
 | Both directions at full load | stated | 258.4 local, 257.9 peer | run 027 sign-off, `bench` |
 | Placed setup at SS (trial goal) | WNS no worse than -50 ps | -163.8 ps, TNS -513.9 ps with ideal clocks (run 025, the head's placement); +9.1 ps after the tree, +32.4 ps at global route | run 025 |
 | Routed setup, 1.0 GHz | slack at least 0 | -0.3 ps at SS in `func`, 1 endpoint; TT, FF and `shift` pass (run 026: -4.2 ps on 7 endpoints; run 021: +4.1 ps) | run 027 sign-off, `slack` |
-| Routed hold, every corner and mode | slack at least 0 | passes; worst +0.7 ps at FF (run 026 sign-off; the flow's own report reads +2.9 ps) | runs 026 and 027 sign-off, `slack` |
-| Clock slew | at most 60 ps | passes; 52.5 ps at TT, the corner of the limit, in the flow's clock slew session | run 026 sign-off, `clocks` |
-| Port register skew | at most 50 ps | 47.9 ps at SS, 44.5 at TT, 44.2 at FF (clk); ring_clk under 7 ps | run 026 sign-off, `clocks` |
+| Routed hold, every corner and mode | slack at least 0 | passes; worst +0.7 ps at FF (the flow's own report reads +2.9 ps) | run 027 sign-off, `slack` |
+| Clock slew | at most 60 ps | 52.5 ps at TT, the corner of the limit | run 027 sign-off, `clocks` |
+| Port register skew | at most 50 ps | 47.9 ps at SS (clk); run 026: 44.5 at TT, 44.2 at FF, ring_clk under 7 ps | run 027 sign-off, `clocks` |
 | Clock insertion delay | at most 350 ps | 370.5 ps at SS, 265.1 ps at FF | run 027, `make clock-report` |
 | Skew at flops | at most 80 ps | 92.3 ps at SS, 75.6 ps at FF | run 027, `make clock-report` |
 | Hold buffers | under 10% of cell area | 7.3% (24,604 buffers, 1,793.6 of 24,540.9 um2) | run 027, `make targets` |
@@ -80,9 +78,8 @@ Closed on run 027's layout (sign-off command, each check in its group):
   `rtl`, `placement`, `grid`, `macros`, `routing`, `lvs`, `drc`, `power`,
   `ir`, `rebuilt`, `electrical`, `parasitics`, `corners`; `lock` (no lock
   folder beside a clone), `antenna` (no kit rules), `frozen`, `levels` and
-  `faults` have nothing to judge. `clocks`, `sdc`, `constrained` and
-  `exceptions` passed on run 026's layout (port register skew 47.9 ps at SS
-  against 50 ps) and had not finished on run 027's.
+  `faults` have nothing to judge; `clocks`, `sdc`, `constrained` and
+  `exceptions` pass (port register skew 47.9 ps at SS against 50 ps).
 - `rtl` on the routed netlist (every item, 256 of 82,235 compare points on
   20,000 random cycles rather than by proof): the RTL change `069b658` and
   the synthesis of `be8ae6b` and `d430540` took away run 018's 11,213
@@ -97,9 +94,8 @@ Closed on run 027's layout (sign-off command, each check in its group):
   four-state reset check, and clock insertion and skew at FF.
 - The specification, interface and review table (`doc/`), the Murphi
   models (`make model`, outside CI) and the Python reference model.
-- CI (`.ci/run`) passed from a fresh clone of `36e0b11` with an empty HOME
-  (30.1 minutes); the flow stages after placement, which CI does not run,
-  changed since (the `close` stage).
+- CI (`.ci/run`) passed from a fresh clone of `8d080de` with an empty HOME
+  (25.9 minutes, beside run 027's sign-off checks).
 
 Open (each with its figure in `signoff/pending`):
 
