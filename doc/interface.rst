@@ -573,7 +573,10 @@ table, which can be one update ahead of its descriptor on the north port, so
 an acknowledged transaction next in line is drained, not sent again. It
 sends the RESYNC answer, with the request's number, before any other flit and
 only once every replay of the peer's transactions has had its ``pu_done`` and
-its peer staging is empty. The answer's sequence number is the larger of the
+its peer staging is empty. With no peer transaction held it answers within
+11 cycles of the request's arrival on ``lnk_rx_*``, transmit credit
+permitting, and sends no other flit until the actions above have taken
+effect. The answer's sequence number is the larger of the
 engine's last local and last peer numbers, and its receiver takes it as the
 peer's last one. The sequence number in a request changes nothing at its
 receiver, because the requesting engine has just been reset. "Larger" here

@@ -346,6 +346,11 @@ RESYNC request within 11 cycles of its arrival on ``lnk_rx_*``, as it answers
 a prepare, transmit credit permitting. Otherwise the answer waits until every
 replay has had its ``pu_done`` and peer staging is empty. Its bulk actions on
 the table must have taken effect before it decodes the next received flit.
+With no peer transaction held, the bulk actions find nothing to replay, so
+the answer does not wait for them while the table finishes its operations in
+flight; until they have taken effect the engine sends no other flit and
+decodes no received one. Seen from
+the link, the answer therefore follows the bulk actions as before.
 
 Failover and solo mode
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -18,7 +18,7 @@ proofs: sources
 	@echo "formal: delta CRC check (mutant at pce_txn_table.sv:1743)"
 	$(SBY) formal/crc.sby proof -d $(FORMAL)/crc_proof
 	$(SBY) formal/crc.sby bad -d $(FORMAL)/crc_bad
-	@echo "formal: RESYNC flit select (mutant at pce_commit.sv:232)"
+	@echo "formal: RESYNC flit select (mutant at pce_commit.sv:234)"
 	$(SBY) formal/link.sby proof -d $(FORMAL)/link_proof
 	$(SBY) formal/link.sby bad -d $(FORMAL)/link_bad
 	@echo "formal: every proof passed and every bad case failed"
@@ -49,30 +49,30 @@ sources:
 	  --replace "always_ff @(posedge tx_clock) begin" "always_ff @(posedge clk) if (tx_load | scan_en) begin"
 	$(PATCH) $(COMMIT) $(SOURCE)/pce_commit_mutant.sv \
 	  --replace "module pce_commit" "module pce_commit_mutant" \
-	  --replace-at 232 "~answer_pending)" "~1'b0)"
+	  --replace-at 234 "~answer_pending)" "~1'b0)"
 	$(PATCH) $(COMMIT) $(SOURCE)/pce_commit_bad.sv \
 	  --replace "module pce_commit" "module pce_commit_mutant" \
-	  --replace-at 232 "~request_sent" "~1'b0"
+	  --replace-at 234 "~request_sent" "~1'b0"
 	$(PATCH) $(TABLE) $(SOURCE)/pce_txn_table_short_sweep.sv \
-	  --replace-at 2559 "8'd255" "8'd0"
+	  --replace-at 2560 "8'd255" "8'd0"
 	$(PATCH) $(TABLE) $(SOURCE)/pce_txn_table_drain_bad.sv \
 	  --replace-at 2046 "s4.kind == OP_DRAIN" "s3.kind == OP_DRAIN" \
-	  --replace-at 2559 "8'd255" "8'd0"
+	  --replace-at 2560 "8'd255" "8'd0"
 	$(PATCH) $(TABLE) $(SOURCE)/pce_txn_table_crc_bad.sv \
 	  --replace-at 1312 ": {1'b0, P_PENDING})" ": {1'b0, P_CONFIRMED})" \
-	  --replace-at 2559 "8'd255" "8'd0"
+	  --replace-at 2560 "8'd255" "8'd0"
 	$(PATCH) $(TABLE) $(SOURCE)/mutant_idle.sv \
 	  --replace "module pce_txn_table (" "module pce_txn_table_mutant (" \
 	  --replace-at 760 "(s_decode.kind == OP_NONE) & ~rx_answer_now" "1'b1" \
-	  --replace-at 2559 "8'd255" "8'd0"
+	  --replace-at 2560 "8'd255" "8'd0"
 	$(PATCH) $(TABLE) $(SOURCE)/mutant_locator.sv \
 	  --replace "module pce_txn_table (" "module pce_txn_table_mutant (" \
 	  --replace-at 2220 "loc_stage_client[1] == 3'(c)" "loc_stage_client[1] != 3'(c)" \
-	  --replace-at 2559 "8'd255" "8'd0"
+	  --replace-at 2560 "8'd255" "8'd0"
 	$(PATCH) $(TABLE) $(SOURCE)/mutant_live.sv \
 	  --replace "module pce_txn_table (" "module pce_txn_table_mutant (" \
 	  --replace-at 513 "(state != P_FREE) && " "1'b1 && " \
-	  --replace-at 2559 "8'd255" "8'd0"
+	  --replace-at 2560 "8'd255" "8'd0"
 
 clean:
 	rm -rf $(FORMAL)

@@ -193,12 +193,14 @@ module pce_commit
     end
   end
 
-  // Answer a peer's request once the table's bulk pass is over and no peer record is held
+  // Answer a peer's request once no peer record is held
+  // With none held, the answer need not wait for the table's bulk pass: nothing else leaves until the pass is over
+  // (resync_hold), and the table decodes no received flit before it.
   logic answer_pending;
   logic answer_settle;
   logic answer_due;
 
-  assign answer_due = answer_pending & answer_settle & ~bulk_busy & peer_idle;
+  assign answer_due = answer_pending & answer_settle & peer_idle;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -226,7 +228,7 @@ module pce_commit
     end
   end
 
-  assign resync_hold = answer_pending;
+  assign resync_hold = answer_pending | bulk_busy;
   assign rs_answer = answer_due;
   assign rs_number = answer_due ? answer_number : {cfg_resync_epoch, request_count};
   assign rs_valid = link_ready & ~solo & (answer_due | (resync_wait & ~request_sent & ~answer_pending));

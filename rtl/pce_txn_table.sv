@@ -2334,12 +2334,13 @@ module pce_txn_table (
 
   assign peer_free_ptr = slot_free_ptr;
   assign peer_free_slot = slot_head;
-  // Every replay finished and peer staging empty
+  // No peer record held: every replay finished and peer staging empty
+  // While a RESYNC's bulk pass waits, empty staging means that the pass finds no peer transaction to replay.
   always_ff @(posedge clk) begin
     if (rst) begin
       peer_idle <= 1'b0;
     end else begin
-      peer_idle <= (slot_head == slot_alloc) & ~resync_pending & ~failover_pending & pipe_empty;
+      peer_idle <= (slot_head == slot_alloc) & ~failover_pending & (resync_pending | pipe_empty);
     end
   end
 

@@ -39,6 +39,7 @@ Run   Record                          Stage        WNS (ps)  TNS (ns)   Hold (ps
 027   `027-close-stage.rst`_          GDS          -0.3      -0.0003    2.9          0         0     n/a
 028   `028-vt-swaps.rst`_             GDS          5.3       0          2.9          0         n/a   n/a
 029   `029-vt-apply.rst`_             GDS          5.0       0          2.9          0         0     n/a
+031   `031-resync-answer.rst`_        RTL          n/a       n/a        n/a          n/a       n/a   n/a
 ===== =============================== ============ ========= ========== ============ ========= ===== =============
 
 From run 012 on, WNS, TNS and hold are those after the clock tree stage's
@@ -97,3 +98,4 @@ plus 19,758 um2 of macros.
 .. _027-close-stage.rst: 027-close-stage.rst
 .. _028-vt-swaps.rst: 028-vt-swaps.rst
 .. _029-vt-apply.rst: 029-vt-apply.rst
+.. _031-resync-answer.rst: 031-resync-answer.rst

@@ -50,7 +50,7 @@ is an estimate.
 |---|---|---|---|
 | Cycles per 4 KB RAID-6 update, one way | at most 257 | 257 (also at the head's bench) | run 029 sign-off, `bench` and `goals` |
 | Peer prepare to ACK or NACK | at most 11 cycles | 9 (also at the head's bench) | run 029 sign-off, `bench` and `goals` |
-| Peer RESYNC request to its answer, no peer transaction held | at most 11 cycles (specification) | 12 to 15 cycles in 10 of 33 cases with local traffic in the table pipeline | head's bench, run `resync` |
+| Peer RESYNC request to its answer, no peer transaction held | at most 11 cycles (specification) | within 11 in all 33 cases of the sweeps at the head's RTL (run 031); 12 to 15 cycles in 10 of them with run 029's RTL | run 031, bench run `resync` |
 | Both directions at full load | stated | 258.4 local, 257.9 peer | run 029 sign-off, `bench` |
 | Placed setup at SS (trial goal) | WNS no worse than -50 ps | -163.8 ps, TNS -513.9 ps with ideal clocks (run 025, the head's placement); +9.1 ps after the tree, +32.4 ps at global route | run 025 |
 | Routed setup, 1.0 GHz | slack at least 0 | +5.0 ps at SS in `func` (`u_txn_table.s2[107]` to a record macro's `addr_in[0]`); TT, FF and `shift` pass (run 027: -0.3 ps on 1 endpoint; run 026: -4.2 ps on 7) | run 029 sign-off, `slack` |
@@ -173,8 +173,11 @@ reason is the `rtl` check's report (runs 022 and 023); it stores no register
 that could only ever hold a 1 without a reset (the notice's peer record top
 bit in the table, the framer's notice banks and sent notices, the record
 write's low-word enable); no port changes, and the bench passes (run 022).
-The resync run's failing RESYNC latency check (`4e14b18`) is the reason for
-a next RTL change, not yet made. The frozen
+The second change, after run 029, answers a peer's RESYNC request without
+waiting for the table's bulk pass when no peer record is held
+(`runs/031-resync-answer.rst`); its reason is the resync run's failing
+RESYNC latency check (`4e14b18`, 12 to 15 cycles against 11). No port
+changes, and `make test`'s groups pass on it (run 031). The frozen
 outline is the one that the RTL of `8259282` gives at 54% starting
 utilization with the synthesis of `2f44cfa`: die 224.100 x 333.990 um
 (74,847 um2), core 219.780 x 329.670 um (run 017; run 014's netlist gave
