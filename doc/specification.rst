@@ -978,8 +978,11 @@ require, and the self-checking testbench compares against it.
      - The peer restarts, then claims the engine's node ID. A stale ACK one
        to eight cycles behind a RESYNC request drains nothing, and its update
        is prepared again and drains once. A peer RESYNC request swept across
-       the last beat of a one-beat local update and across the ACK of a
-       local prepare is answered within 11 cycles each time
+       the last beat of a one-beat local update, across the ACK of a
+       local prepare, and across a one-beat update's last beat while a
+       32-beat prepare goes out with another waiting behind it, is answered
+       within 11 cycles each time, and the waiting update leaves once, after
+       the answer
    * - resets
      - Each reset alone in mid-traffic, both together, at the minimum lengths, from a
        random start, in each cycle of a handshake, the first access after

@@ -676,8 +676,17 @@ def case_resync(pool):
         case.add_local(stripe, 1)
 
     # One-beat local updates whose last beat or ACK falls around a peer RESYNC request
-    for stripe in case.distinct_stripes(33, avoid=stripes + stale):
+    around = case.distinct_stripes(33, avoid=stripes + stale)
+    for stripe in around:
         case.add_local(stripe, 1)
+
+    # Eight groups: a 32-beat update being sent, a one-beat update waiting behind it, and a one-beat update
+    # whose last beat falls just ahead of a peer RESYNC request
+    behind = case.distinct_stripes(24, avoid=stripes + stale + around)
+    for group in range(8):
+        case.add_local(behind[3 * group], 32)
+        case.add_local(behind[3 * group + 1], 1)
+        case.add_local(behind[3 * group + 2], 1)
     return case
 
 

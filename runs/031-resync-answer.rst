@@ -62,9 +62,25 @@ bench's note that the peer sends its request; the first, with peer
 transactions held, comes 273 cycles after it, behind their replays.
 
 A bench mutation by hand, ``resync_hold`` back to ``answer_pending``, still
-passed all 16 bench runs: the sweeps do not reach a prepare that waits in the
-table's prepare register while an operation is in flight at the request. See
-the README's weaknesses.
+passed all 16 bench runs. The resync run then gained a sweep of eight cases
+(a 32-beat local prepare going out, a one-beat update waiting behind it, and
+a one-beat update whose last beat falls 1 to 8 cycles ahead of the peer's
+request; ``model/pce_ref.py`` adds the 24 updates to
+``tests/cases/resync_local.hex``). Writing it showed two faults of the
+bench, both fixed: the restarted peer parsed engine flits as its own between
+the call that queues its RESYNC request and the request's leaving (now it
+drops them from the call on), and its Lamport check took the number of the
+update that arrived before, not a larger new number of an update prepared
+again after the RESYNC (``previous_seq``). A probe in the RTL (a
+``$display``, removed again) showed the answer leaving up to 6 cycles ahead
+of the bulk pass in 22 of the run's requests. The sweep passes on the
+changed RTL, and with ``resync_hold`` back to ``answer_pending`` it passes
+too, so the term stays untested by the bench; see the README's weaknesses.
+
+``make test``'s groups with the new sweep (``s031-test2``): the same
+figures, lines 99.521 %, branches 98.364 %, mutants 27 of 30 and 18 of 20,
+the same five survivors. ``make proofs`` (rc 0, line numbers moved with the
+change) and ``make differences`` (rc 0) ran on the changed RTL.
 
 Not done in this run: synthesis and layout of the changed RTL, gate-level
 simulation, and the sign-off checks after ``mutants``.

@@ -887,8 +887,18 @@ module pce_tb;
 
   function automatic logic [31:0] previous_seq(input int u);
     int previous;
+    logic [31:0] last;
     previous = previous_arrival(u);
-    return previous < 0 ? engine_resync_seq : lu_seq[previous];
+    last = previous < 0 ? engine_resync_seq : lu_seq[previous];
+    // An update prepared again after a peer's RESYNC takes a new number, which the counter holds once that
+    // prepare's header has left ahead of this update's arrival
+    for (int r = 0; r < local_count; r++) begin
+      if (r != u && lu_relaxed[r] && lu_sends[r] > 0 && lu_header[r] > engine_request_cycle
+          && lu_header[r] < lu_arrive[u]) begin
+        last = serial_max(last, lu_seq[r]);
+      end
+    end
+    return last;
   endfunction
 
   // An older update may be passed while a peer transaction or replay holds its stripe
@@ -2876,6 +2886,10 @@ module pce_tb;
     cur_p = -1;
     rx_u = -1;
     crc_resend_u = -1;
+    // The restarted peer drops every engine flit from here until the answer, and times the answer from the
+    // request's delivery
+    bench_wait_resync = 1'b1;
+    request_delivered = -1;
     bench_request_number = bench_request_number + 1;
     resync_queue.push_back(resync_flit(1'b0, node, peer_last_seq, bench_request_number));
     note($sformatf("peer sends RESYNC request %02h as node %02h", bench_request_number, node));
@@ -3501,6 +3515,8 @@ module pce_tb;
     longint target;
     longint acked;
     int update;
+    int long_u;
+    int wait_u;
     string fate;
     link_depth = 1;
     north_ready_percent = 100;
@@ -3644,6 +3660,43 @@ module pce_tb;
       fate = lu_sends[update] > 1 ? "prepared again" : "drained";
       note($sformatf("RESYNC request %0d cycles after the ACK of local update %0d, which was %s", request_delivered - acked,
                      update, fate));
+    end
+
+    // Sweep a peer RESYNC request across a one-beat update's last beat while a 32-beat prepare is going out and a
+    // one-beat update waits behind it
+    // With no peer transaction held the answer is due within 11 cycles, and it goes before every other flit; the
+    // waiting update was never on the link, so it leaves once, after the answer and with a number above the answer's.
+    for (int k = 0; k < 8 + runtime_zero; k++) begin
+      long_u = 50 + 3 * k;
+      wait_u = long_u + 1;
+      update = long_u + 2;
+      write_local(long_u);
+      write_local(wait_u);
+      `PCE_WAIT(lu_state[long_u] == L_SENDING && rx_part >= 4 && lu_state[wait_u] == L_QUEUED, 1000,
+                $sformatf("local prepare %0d under way with update %0d waiting", long_u, wait_u))
+      target = cycle + 16;
+      west_hold_until = target;
+      write_local(update);
+      `PCE_WAIT(cycle >= target + k, 200, "RESYNC request slot behind the long prepare")
+      if (lu_state[long_u] != L_SENDING || lu_state[wait_u] != L_QUEUED) begin
+        fail($sformatf("local prepare %0d no longer under way, or update %0d no longer waiting, at the RESYNC request",
+                       long_u, wait_u));
+      end
+      peer_resync_request(peer_node);
+      `PCE_WAIT(!bench_wait_resync, 600, $sformatf("RESYNC answer behind local prepare %0d", long_u))
+      wait_quiet(2000, $sformatf("local updates %0d to %0d after the peer's RESYNC", long_u, update));
+      west_hold_until = 0;
+      for (int u = long_u; u <= update; u++) begin
+        if (lu_state[u] != L_NOTICED) begin
+          fail($sformatf("local update %0d left in state %0d after the peer's RESYNC", u, lu_state[u]));
+        end
+      end
+      if (lu_sends[wait_u] != 1) begin
+        fail($sformatf("local update %0d, waiting behind a prepare at the peer's RESYNC, was sent %0d times", wait_u,
+                       lu_sends[wait_u]));
+      end
+      note($sformatf("RESYNC request %0d cycles after the last beat of local update %0d, behind prepare %0d (sent %0d times)",
+                     request_delivered - lu_arrive[update], update, long_u, lu_sends[long_u]));
     end
   endtask
 

@@ -25,14 +25,16 @@ PASS pce: 28 passed; not applicable: lock, frozen, antenna, levels, faults,
 record` after 2 hours 13 minutes. Setup at SS reads +5.0 ps and hold +0.7 ps
 at FF.
 
-The bench has since gained RESYNC checks (`4e14b18`), and one of them
-fails on the RTL: a peer's RESYNC request is answered in 12 to 15 cycles
-where the specification allows 11, when a local insert, send or drain is in
-the table pipeline. With it the `bench` and `gatesim` checks fail and
-`coverage` and `mutants` cannot run, each listed in `signoff/pending`, so
-a sign-off run at the head can end in SIGNOFF OPEN at best. Those four
-groups and `goals` were run again at `06ac140` on run 029's layout: the
-four are open, and `goals` passes (`runs/029-vt-apply.rst`). Three of the project's own
+The bench has since gained RESYNC checks (`4e14b18`), which failed on that
+RTL: a peer's RESYNC request was answered in 12 to 15 cycles where the
+specification allows 11, when a local insert, send or drain was in the
+table pipeline. The RTL change of `9c867f9` (run 031) answers without
+waiting for the table's bulk pass when no peer record is held, and at the
+head `make test`'s groups pass (lock, design, bench, coverage, mutants).
+That RTL is not synthesized or laid out yet, so run 029's layout carries
+the RTL before it, and a sign-off run at the head on that layout can end in
+SIGNOFF OPEN at best: `gatesim` (the resync run), `equiv` and `rtl` are
+listed in `signoff/pending` for it. Three of the project's own
 targets also miss: clock insertion (370.5 ps against 350 ps) and skew at
 flops (92.3 ps against 80 ps) at SS, each after three attempts, and the cell
 count (180,269 against about 50,000), which the architecture's register
@@ -110,15 +112,13 @@ the bench of `cd63987`:
 
 Open (each with its figure in `signoff/pending`):
 
-- RESYNC answer latency: the resync run's sweeps (`4e14b18`) answer a peer
+- Layout of the head's RTL: the RESYNC answer change (`9c867f9`, run 031)
+  is not synthesized or laid out yet. Run 029's netlists answer a peer
   RESYNC request in 12 to 15 cycles, against the specification's 11, in 10
-  of 33 cases: a request 1 to 4, 11 and 12 cycles after a one-beat local
-  update's last beat, and 1 to 4 cycles after an ACK. The table's bulk
-  action (`bulk_now` in `pce_txn_table`) waits until its pipeline is empty
-  and no send or drain is in flight, and the answer waits for the bulk
-  action, so the 9 cycles of an idle table grow by up to 6. The RTL change that meets 11 cycles is not made, so `bench` and
-  `gatesim` fail on this run and `coverage` and `mutants` cannot run at the
-  head. Run 029's layout carries this RTL.
+  of the resync run's 33 swept cases (a request 1 to 4, 11 and 12 cycles
+  after a one-beat local update's last beat, and 1 to 4 cycles after an
+  ACK), so `gatesim` fails on them; `equiv` and `rtl` compare them with
+  the changed RTL.
 - Clock insertion 370.5 ps and skew 92.3 ps at SS (limits 350 and 80 ps),
   after three attempts (SLVT tree with M5 wire estimate, gates lifted one
   level, upsizing late branches on the routed layout); FF passes. What
@@ -141,11 +141,18 @@ Open (each with its figure in `signoff/pending`):
   layout comes from run 027's build (stages up to `close`) with the
   `finish` stage rerun. Detailed routing needs about 48 GB of memory (a swap file outside
   the repository made up the machine's 47 GB).
-- Known weaknesses: run 029's mutant draw left six survivors. `make
+- Known weaknesses: the `resync_hold` term that keeps every other flit
+  back until the table's bulk pass is over (`pce_commit.sv`) is not shown
+  necessary by any bench case: with it removed by hand, all 16 runs pass,
+  the resync run's sweep behind a 32-beat prepare included, although in
+  that sweep the answer leaves up to 6 cycles ahead of the pass (a probe in
+  the RTL, removed again); what keeps the waiting prepare back in that
+  window was not traced. Run 031's mutant draw left five survivors, at the
+  same places as five of run 029's six (line 760's is now caught). Run 029's mutant draw left six survivors. `make
   proofs` proves that three of them change nothing: the drain flag term
   (`pce_txn_table.sv:2032`) and the delta CRC's forwarded state (line 1743)
   by k-induction on the table with free SRAM outputs, and the commit
-  unit's RESYNC answer term (`pce_commit.sv:232`) by PDR on a miter of the
+  unit's RESYNC answer term (`pce_commit.sv:234`, line 232 before `9c867f9`) by PDR on a miter of the
   commit unit and the framer, whose clock-gated banks are modelled there as
   registers with an enable. `make differences` shows that the table's
   pipeline-empty term (line 760) changes the table's outputs; the resync
