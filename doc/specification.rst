@@ -982,7 +982,8 @@ require, and the self-checking testbench compares against it.
        local prepare, and across a one-beat update's last beat while a
        32-beat prepare goes out with another waiting behind it, is answered
        within 11 cycles each time, and the waiting update leaves once, after
-       the answer
+       the answer. A peer prepare refused as busy, with the RESYNC request
+       1 to 8 cycles behind it, gets no answer after the RESYNC answer
    * - resets
      - Each reset alone in mid-traffic, both together, at the minimum lengths, from a
        random start, in each cycle of a handshake, the first access after

@@ -687,6 +687,14 @@ def case_resync(pool):
         case.add_local(behind[3 * group], 32)
         case.add_local(behind[3 * group + 1], 1)
         case.add_local(behind[3 * group + 2], 1)
+
+    # Eight one-beat local updates held acknowledged, each with a one-beat peer prepare on its stripe that a
+    # RESYNC request cuts off around its NACK (busy)
+    held = case.distinct_stripes(8, avoid=stripes + stale + around + behind)
+    for stripe in held:
+        case.add_local(stripe, 1)
+    for stripe in held:
+        case.add_peer(stripe, 1).expect_seq(SEQ_LAMPORT, 0).expect_answer(False, REASON_BUSY)
     return case
 
 

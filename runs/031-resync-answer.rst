@@ -75,7 +75,19 @@ again after the RESYNC (``previous_seq``). A probe in the RTL (a
 ``$display``, removed again) showed the answer leaving up to 6 cycles ahead
 of the bulk pass in 22 of the run's requests. The sweep passes on the
 changed RTL, and with ``resync_hold`` back to ``answer_pending`` it passes
-too, so the term stays untested by the bench; see the README's weaknesses.
+too, so the term stays untested by the bench. A third sweep of eight
+cases sends a one-beat peer prepare, forced onto the stripe of a local
+transaction held acknowledged (its ``pu_done`` withheld), and the peer's
+RESYNC request 1 to 8 cycles behind it, around the engine's NACK (busy);
+eight more local updates and peer prepares are added to the case files.
+It passes on the changed RTL and with the term removed. A second probe
+(``$display`` in ``pce``, removed again) printed every cycle in which the
+pass was still pending, the framer was not held without the term, and an
+answer, prepare or notice waited to be sent: across all 16 runs it fired
+once, in the failover run, where solo mode sends nothing. The table offers
+no prepare while a RESYNC is pending (``pp_allowed``), and in the NACK sweep
+the answer came after the pass. The term guards a case that no bench run
+reaches; see the README's weaknesses.
 
 ``make test``'s groups with the new sweep (``s031-test2``): the same
 figures, lines 99.521 %, branches 98.364 %, mutants 27 of 30 and 18 of 20,

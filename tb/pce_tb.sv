@@ -3698,6 +3698,28 @@ module pce_tb;
       note($sformatf("RESYNC request %0d cycles after the last beat of local update %0d, behind prepare %0d (sent %0d times)",
                      request_delivered - lu_arrive[update], update, long_u, lu_sends[long_u]));
     end
+
+    // Sweep a peer RESYNC request across the NACK (busy) of a peer prepare whose stripe a local transaction holds
+    // The restarted peer has not sent that prepare in its new epoch, so no answer to it may follow the RESYNC answer.
+    for (int k = 0; k < 8 + runtime_zero; k++) begin
+      update = 74 + k;
+      wait_u = 7 + k;
+      lu_hold_done[update] = 1'b1;
+      write_local(update);
+      `PCE_WAIT(lu_state[update] == L_ACKED && lu_drain[update] == 2, 2000,
+                $sformatf("local update %0d acknowledged and drained, its pu_done held", update))
+      pp_force[wait_u] = 1'b1;
+      release_peer(wait_u);
+      `PCE_WAIT(pp_state[wait_u] == P_SENT, 1000, $sformatf("peer prepare %0d on the held stripe sent", wait_u))
+      acked = cycle;
+      tick(k);
+      peer_resync_request(peer_node);
+      `PCE_WAIT(!bench_wait_resync, 600, $sformatf("RESYNC answer around the NACK of peer prepare %0d", wait_u))
+      lu_hold_done[update] = 1'b0;
+      wait_quiet(2000, $sformatf("local update %0d after the peer's RESYNC", update));
+      note($sformatf("RESYNC request %0d cycles after peer prepare %0d left, on the stripe of local update %0d",
+                     request_delivered - acked, wait_u, update));
+    end
   endtask
 
   // Run resets: each reset alone and both together, at the minimum length, across clock transfers

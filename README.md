@@ -146,8 +146,11 @@ Open (each with its figure in `signoff/pending`):
   necessary by any bench case: with it removed by hand, all 16 runs pass,
   the resync run's sweep behind a 32-beat prepare included, although in
   that sweep the answer leaves up to 6 cycles ahead of the pass (a probe in
-  the RTL, removed again); what keeps the waiting prepare back in that
-  window was not traced. Run 031's mutant draw left five survivors, at the
+  the RTL, removed again). A second probe found nothing queued to send in
+  that window in any run: the table offers no prepare while a RESYNC is
+  pending (`pp_allowed`), and the sweep around a peer prepare's NACK
+  (busy) saw its answer follow the bulk pass, so the term guards a case
+  that no bench run reaches. Run 031's mutant draw left five survivors, at the
   same places as five of run 029's six (line 760's is now caught). Run 029's mutant draw left six survivors. `make
   proofs` proves that three of them change nothing: the drain flag term
   (`pce_txn_table.sv:2032`) and the delta CRC's forwarded state (line 1743)
