@@ -105,10 +105,10 @@ the bench of `cd63987`:
   four-state reset check, and clock insertion and skew at FF.
 - The specification, interface and review table (`doc/`), the Murphi
   models (`make model`, outside CI) and the Python reference model.
-- CI (`.ci/run`) passed from a fresh clone of `72d555e` with an empty HOME
-  (27.6 minutes, beside the clean flow run below); its `make test` ends in
-  SIGNOFF PARTIAL with `bench`, `coverage` and `mutants` open on the listed
-  RESYNC latency miss.
+- CI (`.ci/run`) passed from a fresh clone of `d39e960` with an empty HOME
+  (34.1 minutes, beside two flow runs); its `make test` ends in SIGNOFF
+  PARTIAL with design, bench, coverage and mutants passed (lock is not
+  applicable there, with no locked copy to compare).
 
 Open (each with its figure in `signoff/pending`):
 
