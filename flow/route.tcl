@@ -35,6 +35,16 @@ repair_timing -setup -setup_margin 50 -repair_tns 100 -max_iterations 2000
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+# Repair setup once more on the rerouted nets
+# Legalising the first pass's cells and rerouting their nets took back setup: on run 032's layout the pass ended
+# at -19.5 ps at SS and the rerouted layout read -45.4 ps, on the record macros' address paths.
+estimate_parasitics -global_routing
+report_corner_slack "After the first repair at global route"
+repair_timing -setup -setup_margin 50 -repair_tns 100 -max_iterations 2000
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_2.rpt
 check_placement -verbose
 check_supplies
 
