@@ -39,7 +39,9 @@ Run   Record                          Stage        WNS (ps)  TNS (ns)   Hold (ps
 027   `027-close-stage.rst`_          GDS          -0.3      -0.0003    2.9          0         0     n/a
 028   `028-vt-swaps.rst`_             GDS          5.3       0          2.9          0         n/a   n/a
 029   `029-vt-apply.rst`_             GDS          5.0       0          2.9          0         0     n/a
+030   `030-clean-make-signoff.rst`_   GDS          5.0       0          2.9          0         0     n/a
 031   `031-resync-answer.rst`_        RTL          n/a       n/a        n/a          n/a       n/a   n/a
+032   `032-head-rtl-flow.rst`_        global route -6.2      -0.04      -17.2        0         n/a   n/a
 ===== =============================== ============ ========= ========== ============ ========= ===== =============
 
 From run 012 on, WNS, TNS and hold are those after the clock tree stage's
@@ -64,6 +66,9 @@ Run 025 gives global-route figures as run 023 does, and the synthesized
 Liberty area.
 Runs 026 to 029 give the flow's own figures on the final, extracted layout
 (setup at SS, hold at FF) and the router's markers.
+Run 030 rebuilt run 029's layout from a clean checkout and gives the same
+figures. Run 032 gives global-route figures as run 023 does, after the
+route stage's two repair passes, on the RTL of run 031.
 
 Area is cells and macros. Runs 001 and 004 give the synthesized Liberty
 area, runs 002, 003, 005, 006, 008 and 010 the placed cell area (no taps)
@@ -98,4 +103,6 @@ plus 19,758 um2 of macros.
 .. _027-close-stage.rst: 027-close-stage.rst
 .. _028-vt-swaps.rst: 028-vt-swaps.rst
 .. _029-vt-apply.rst: 029-vt-apply.rst
+.. _030-clean-make-signoff.rst: 030-clean-make-signoff.rst
 .. _031-resync-answer.rst: 031-resync-answer.rst
+.. _032-head-rtl-flow.rst: 032-head-rtl-flow.rst

@@ -12,34 +12,37 @@ OpenROAD-flow-scripts synthesis followed by the project's own Tcl stages.
 
 ![Routed layout, run 027 (run 029 differs in two cells' threshold voltage): the staging SRAM pairs and the table's SRAM column](runs/027-routed.png)
 
-The block is **not signed off**. The figures below come from run 029
+The block is **not signed off**. The layout figures below come from run 029
 (`runs/029-vt-apply.rst`, flow of `2e26bc6`, synthesis and RTL of
 `d430540`), whose stages up to `close` are run 027's build
-(`runs/027-close-stage.rst`) with their inputs unchanged. The head's flow
-differs from `2e26bc6` only in `flow/vt_pick.tcl`, which takes its pin
-check from `flow/vt_apply.tcl` (on run 029's layout it chose the same two
-swaps). On that layout one
-whole `signoff run signoff/pce.toml`, every check in both modes at every
-corner, with the bench and pending list of `cd63987`, ended in `SIGNOFF
-PASS pce: 28 passed; not applicable: lock, frozen, antenna, levels, faults,
-record` after 2 hours 13 minutes. Setup at SS reads +5.0 ps and hold +0.7 ps
-at FF.
+(`runs/027-close-stage.rst`) with their inputs unchanged. Run 030
+(`runs/030-clean-make-signoff.rst`) rebuilt that layout with `make
+signoff` from a fresh clone and an empty `build/` (in two invocations, the
+second at `9b30d2b`) and got the same DEF, netlist, SPEF and GDS. On run
+029's layout one whole `signoff run signoff/pce.toml`, every check in both
+modes at every corner, with the bench and pending list of `cd63987`, ended
+in `SIGNOFF PASS pce: 28 passed; not applicable: lock, frozen, antenna,
+levels, faults, record` after 2 hours 13 minutes. Setup at SS reads +5.0 ps
+and hold +0.7 ps at FF.
 
-The bench has since gained RESYNC checks (`4e14b18`), which failed on that
-RTL: a peer's RESYNC request was answered in 12 to 15 cycles where the
+The bench then gained RESYNC checks (`4e14b18`), which fail on that RTL: a
+peer's RESYNC request was answered in 12 to 15 cycles where the
 specification allows 11, when a local insert, send or drain was in the
 table pipeline. The RTL change of `9c867f9` (run 031) answers without
 waiting for the table's bulk pass when no peer record is held, and at the
 head `make test`'s groups pass (lock, design, bench, coverage, mutants).
-That RTL is not synthesized or laid out yet, so run 029's layout carries
-the RTL before it, and a sign-off run at the head on that layout can end in
-SIGNOFF OPEN at best: `gatesim` (the resync run), `equiv` and `rtl` are
-listed in `signoff/pending` for it. Three of the project's own
-targets also miss: clock insertion (370.5 ps against 350 ps) and skew at
-flops (92.3 ps against 80 ps) at SS, each after three attempts, and the cell
-count (180,269 against about 50,000), which the architecture's register
-count sets. `make signoff` has not yet run in one piece from a clean
-checkout (see Open).
+Run 030's sign-off, with the bench of `9b30d2b` on the RTL before the
+change, ended in `SIGNOFF OPEN pce: 25 passed; open: bench, coverage,
+mutants, gatesim`, the four groups open on that latency. The changed RTL
+is not laid out yet: run 032 (`runs/032-head-rtl-flow.rst`) reached global
+route at -6.2 ps of setup at SS, after the route stage gained a second
+repair pass (`582222d`), and was in detailed routing at this landing. A
+sign-off run at the head on run 029's layout can end in SIGNOFF OPEN at
+best: `gatesim` (the resync run), `equiv` and `rtl` are listed in
+`signoff/pending` for it. Three of the project's own targets also miss:
+clock insertion (370.5 ps against 350 ps) and skew at flops (92.3 ps against
+80 ps) at SS, each after three attempts, and the cell count (180,269 against
+about 50,000), which the architecture's register count sets.
 
 ## Targets and results
 
@@ -103,6 +106,13 @@ the bench of `cd63987`:
 - Own targets (run 029, each after its bad case failed): outline,
   hold-buffer area, SLVT share, scan chains, scan shift simulation, the
   four-state reset check, and clock insertion and skew at FF.
+- `make signoff` from a clean checkout (run 030): every stage, the whole
+  sign-off and the own targets, run in two invocations of the same command
+  across a session stop; it rebuilt run 029's layout exactly and exits 1 on
+  the listed own-target misses.
+- The RESYNC answer latency at the head's RTL (run 031): all 49 swept
+  requests of the resync run answered within 11 cycles; `make test`'s
+  groups pass.
 - The specification, interface and review table (`doc/`), the Murphi
   models (`make model`, outside CI) and the Python reference model.
 - CI (`.ci/run`) passed from a fresh clone of `d39e960` with an empty HOME
@@ -113,7 +123,7 @@ the bench of `cd63987`:
 Open (each with its figure in `signoff/pending`):
 
 - Layout of the head's RTL: the RESYNC answer change (`9c867f9`, run 031)
-  is not synthesized or laid out yet. Run 029's netlists answer a peer
+  has no routed layout yet (run 032, below). Run 029's netlists answer a peer
   RESYNC request in 12 to 15 cycles, against the specification's 11, in 10
   of the resync run's 33 swept cases (a request 1 to 4, 11 and 12 cycles
   after a one-beat local update's last beat, and 1 to 4 cycles after an
@@ -126,21 +136,22 @@ Open (each with its figure in `signoff/pending`):
   flops.
 - Size: 180,269 cells against the planned 50,000, with `Q_LANES` at its
   lower bound of 16.
-- `make signoff` has not run in one piece from a clean checkout. It was
-  started from a fresh clone of `2e26bc6` (empty `build/`) at 07:18 UTC on
-  2026-12-25, beside run 029, and reached detailed routing in 53 minutes
-  (synthesis 6 minutes). Detailed routing shared the machine with run 029's
-  sign-off checks and took 1 hour 54 minutes. Its figures repeat run 026's
-  exactly (55,353 violations after the first pass of detailed routing, and
-  before the first repair round setup -8.5 ps at SS and hold -29.9 ps at
-  FF, and -1.3 ps of setup before the second). At this landing it was in
-  the `close` stage, both `hold` rounds done. The flow takes about 5
-  to 6 hours at 8 threads and the whole sign-off 2 hours 13 minutes, and
-  `make signoff` run again in the same clone keeps every stage whose inputs
-  are unchanged, so the run can go on from where it stopped. Run 029's
-  layout comes from run 027's build (stages up to `close`) with the
-  `finish` stage rerun. Detailed routing needs about 48 GB of memory (a swap file outside
-  the repository made up the machine's 47 GB).
+- Layout at the head: the head's flow differs from run 029's in
+  `flow/vt_pick.tcl` (the same two swaps on run 029's layout) and in the
+  route stage's second repair pass, which no routed layout has yet. Run
+  032 (`make signoff` from a fresh clone of `d39e960`, moved forward to
+  `582222d` after its first global route) synthesized 150,218 cells
+  (149,109 before the change), giving a die of 224.370 x 334.530 um; setup
+  at SS read +9.4 ps after the tree, -45.4 ps at global route with one
+  repair pass and -6.2 ps with two (TNS -37.1 ps, no overflow). Run 026
+  lost 41 ps on the same paths (the lookup data's forwarding and tag
+  compare into the record macros' address) between global route and the
+  routed layout, so this layout is not expected to close setup by the
+  repair rounds alone. The flow takes about 5 to 6 hours at 8 threads and
+  the whole sign-off 2 hours 13 minutes; `make signoff` run again in the
+  same clone keeps every stage whose inputs are unchanged. Detailed routing
+  needs about 48 GB of memory (a swap file outside the repository made up
+  the machine's 47 GB).
 - Known weaknesses: the `resync_hold` term that keeps every other flit
   back until the table's bulk pass is over (`pce_commit.sv`) is not shown
   necessary by any bench case: with it removed by hand, all 16 runs pass,
@@ -192,8 +203,11 @@ outline is the one that the RTL of `8259282` gives at 54% starting
 utilization with the synthesis of `2f44cfa`: die 224.100 x 333.990 um
 (74,847 um2), core 219.780 x 329.670 um (run 017; run 014's netlist gave
 224.046 x 333.990 um). The outline follows the synthesized area; the
-head's RTL and synthesis (149,109 cells against 149,505) give the same die,
-224.100 x 333.990 um (run 025's floorplan log).
+RTL of `069b658` and its synthesis (149,109 cells against 149,505) give the
+same die, 224.100 x 333.990 um (run 025's floorplan log). The RTL of
+`9c867f9` synthesizes to 150,218 cells and gives a die of 224.370 x
+334.530 um (75,058 um2), core 220.050 x 330.210 um (run 032's floorplan
+log).
 
 ## Using it
 
