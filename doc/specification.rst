@@ -136,7 +136,9 @@ order as the prepare that carries them.
 
 The lookup and record macros are single-port, so their write-backs wait in a
 queue. To avoid two operations choosing the same way, HIT compares the set and
-tag of every write between HIT and its write-back, queued ones included. A
+tag of every write between HIT and its write-back, queued ones included; the
+queued writes' sets are compared at LK and registered, so that the record
+address at HIT waits only for the tag compare. A
 matching tag counts as a hit, and a way reserved by a pending insert counts as
 taken. RES forwards its state change to the operation behind it, so two
 prepares to one stripe in consecutive cycles are decided in order.

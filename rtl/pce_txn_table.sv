@@ -910,6 +910,8 @@ module pce_txn_table (
   // HIT stage: lookup data patched with writes not yet in the macros
 
   entry_t       entry2 [4];
+  logic [3:0]   queue_set_match2;
+  logic         drained_set_match2;
   logic [1:0]   tag_equal2;
   logic [7:0]   read_rec2;
   logic         read_record2;
@@ -917,11 +919,11 @@ module pce_txn_table (
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       entry2[w] = entry_t'(lookup_rdata[w]);
-      if (lookup_drained_valid && lookup_drained.set == s2.set && lookup_drained.way == 2'(w)) begin
+      if (lookup_drained_valid && drained_set_match2 && lookup_drained.way == 2'(w)) begin
         entry2[w] = lookup_drained.data;
       end
       for (int q = 0; q < 4; q++) begin
-        if (3'(q) < lookup_count && lookup_queue[q].set == s2.set && lookup_queue[q].way == 2'(w)) begin
+        if (3'(q) < lookup_count && queue_set_match2[q] && lookup_queue[q].way == 2'(w)) begin
           entry2[w] = lookup_queue[q].data;
         end
       end
@@ -1458,6 +1460,23 @@ module pce_txn_table (
       lookup_drained_valid <= lookup_drain;
       lookup_drained <= lookup_queue[0];
     end
+  end
+
+  // Compare the queued writes' sets with HIT's set a stage early, at LK
+  // HIT's next operation is the one at LK now (s2 takes s1 every cycle), and each slot's next word follows from the
+  // same selects as the queue's own, so the flags equal the compares that HIT would make. The record macros'
+  // address then waits for no set compare (run 032: s2's set to a record macro's addr_in, -45.4 ps at global route).
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      if (lookup_drain ? (lookup_count == 3'(q + 1)) : (lookup_count == 3'(q))) begin
+        queue_set_match2[q] <= out_lookup_en ? (out_lookup.set == s1.set) : (clean_write.set == s1.set);
+      end else if (lookup_drain && q < 3) begin
+        queue_set_match2[q] <= lookup_queue[(q + 1) % 4].set == s1.set;
+      end else begin
+        queue_set_match2[q] <= lookup_queue[q].set == s1.set;
+      end
+    end
+    drained_set_match2 <= lookup_queue[0].set == s1.set;
   end
 
   // Drive the lookup macros: sweep, read, or one queued write

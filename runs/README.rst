@@ -42,6 +42,7 @@ Run   Record                          Stage        WNS (ps)  TNS (ns)   Hold (ps
 030   `030-clean-make-signoff.rst`_   GDS          5.0       0          2.9          0         0     n/a
 031   `031-resync-answer.rst`_        RTL          n/a       n/a        n/a          n/a       n/a   n/a
 032   `032-head-rtl-flow.rst`_        global route -6.2      -0.04      -17.2        0         n/a   n/a
+033   `033-forward-flags.rst`_        RTL          n/a       n/a        n/a          n/a       n/a   n/a
 ===== =============================== ============ ========= ========== ============ ========= ===== =============
 
 From run 012 on, WNS, TNS and hold are those after the clock tree stage's
@@ -106,3 +107,4 @@ plus 19,758 um2 of macros.
 .. _030-clean-make-signoff.rst: 030-clean-make-signoff.rst
 .. _031-resync-answer.rst: 031-resync-answer.rst
 .. _032-head-rtl-flow.rst: 032-head-rtl-flow.rst
+.. _033-forward-flags.rst: 033-forward-flags.rst

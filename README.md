@@ -36,7 +36,9 @@ change, ended in `SIGNOFF OPEN pce: 25 passed; open: bench, coverage,
 mutants, gatesim`, the four groups open on that latency. The changed RTL
 is not laid out yet: run 032 (`runs/032-head-rtl-flow.rst`) reached global
 route at -6.2 ps of setup at SS, after the route stage gained a second
-repair pass (`582222d`), and was in detailed routing at this landing. A
+repair pass (`582222d`), and was in detailed routing at this landing. The
+head's RTL adds a third change (run 033) for the paths that run 032 misses
+at global route; no flow run has taken it yet. A
 sign-off run at the head on run 029's layout can end in SIGNOFF OPEN at
 best: `gatesim` (the resync run), `equiv` and `rtl` are listed in
 `signoff/pending` for it. Three of the project's own targets also miss:
@@ -164,14 +166,14 @@ Open (each with its figure in `signoff/pending`):
   that no bench run reaches. Run 031's mutant draw left five survivors, at the
   same places as five of run 029's six (line 760's is now caught). Run 029's mutant draw left six survivors. `make
   proofs` proves that three of them change nothing: the drain flag term
-  (`pce_txn_table.sv:2032`) and the delta CRC's forwarded state (line 1743)
+  (`pce_txn_table.sv:2051`, line 2032 before run 033's change) and the delta CRC's forwarded state (line 1762, 1743 before)
   by k-induction on the table with free SRAM outputs, and the commit
   unit's RESYNC answer term (`pce_commit.sv:234`, line 232 before `9c867f9`) by PDR on a miter of the
   commit unit and the framer, whose clock-gated banks are modelled there as
   registers with an enable. `make differences` shows that the table's
   pipeline-empty term (line 760) changes the table's outputs; the resync
   run's stale ACK behind a RESYNC request now fails on it. The locator's
-  client order (line 2220) changes when a client's record read issues and
+  client order (line 2239, 2220 before) changes when a client's record read issues and
   moves only the end cycles of three runs; the specification states no
   latency that it breaks, so it survives. A free peer record counted as
   live (line 513) is undecided (no difference within 11 cycles of a bounded
@@ -198,7 +200,14 @@ The second change, after run 029, answers a peer's RESYNC request without
 waiting for the table's bulk pass when no peer record is held
 (`runs/031-resync-answer.rst`); its reason is the resync run's failing
 RESYNC latency check (`4e14b18`, 12 to 15 cycles against 11). No port
-changes, and `make test`'s groups pass on it (run 031). The frozen
+changes, and `make test`'s groups pass on it (run 031). The third, after
+run 032's global route, registers the HIT stage's set compares with the
+queued lookup writes a stage early, at LK (`runs/033-forward-flags.rst`);
+its reason is run 032's setup miss at global route on the paths into the
+record macros' address (-45.4 ps after one repair pass, -6.2 ps after two).
+A k-induction proof (`make proofs`, `formal/forward.sby`) shows that the
+registered flags equal the compares they replace, and `make test`'s groups
+pass (run 033). The frozen
 outline is the one that the RTL of `8259282` gives at 54% starting
 utilization with the synthesis of `2f44cfa`: die 224.100 x 333.990 um
 (74,847 um2), core 219.780 x 329.670 um (run 017; run 014's netlist gave
