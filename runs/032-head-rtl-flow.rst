@@ -76,5 +76,8 @@ second::
 
 No overflow. Detailed routing started at 16:24 from this global route. Run
 026 lost 41 ps of setup between its global route and its routed layout on
-the same paths, so this layout is expected to start the repair rounds well
-below zero; the routed figures decide the next step.
+the same paths, so this layout was expected to start the repair rounds well
+below zero. The RTL change of run 033 takes the set compare out of these
+paths, and run 032 was stopped at 17:31 in detailed routing's first
+optimization pass (90%, 18,230 violations) to leave the machine to run 033;
+it has no routed figures.

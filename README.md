@@ -36,9 +36,10 @@ change, ended in `SIGNOFF OPEN pce: 25 passed; open: bench, coverage,
 mutants, gatesim`, the four groups open on that latency. The changed RTL
 is not laid out yet: run 032 (`runs/032-head-rtl-flow.rst`) reached global
 route at -6.2 ps of setup at SS, after the route stage gained a second
-repair pass (`582222d`), and was in detailed routing at this landing. The
-head's RTL adds a third change (run 033) for the paths that run 032 misses
-at global route; no flow run has taken it yet. A
+repair pass (`582222d`), and was stopped in detailed routing. The head's
+RTL adds a third change (run 033) for the paths that run 032 misses at
+global route, and `make signoff` from a fresh clone of that commit started
+at 17:30 UTC. A
 sign-off run at the head on run 029's layout can end in SIGNOFF OPEN at
 best: `gatesim` (the resync run), `equiv` and `rtl` are listed in
 `signoff/pending` for it. Three of the project's own targets also miss:
@@ -125,7 +126,8 @@ the bench of `cd63987`:
 Open (each with its figure in `signoff/pending`):
 
 - Layout of the head's RTL: the RESYNC answer change (`9c867f9`, run 031)
-  has no routed layout yet (run 032, below). Run 029's netlists answer a peer
+  and the forwarding flags (run 033) have no routed layout yet (below). Run
+  029's netlists answer a peer
   RESYNC request in 12 to 15 cycles, against the specification's 11, in 10
   of the resync run's 33 swept cases (a request 1 to 4, 11 and 12 cycles
   after a one-beat local update's last beat, and 1 to 4 cycles after an
@@ -148,8 +150,11 @@ Open (each with its figure in `signoff/pending`):
   repair pass and -6.2 ps with two (TNS -37.1 ps, no overflow). Run 026
   lost 41 ps on the same paths (the lookup data's forwarding and tag
   compare into the record macros' address) between global route and the
-  routed layout, so this layout is not expected to close setup by the
-  repair rounds alone. The flow takes about 5 to 6 hours at 8 threads and
+  routed layout, so that layout was not expected to close setup by the
+  repair rounds alone; run 032 was stopped in detailed routing. Run 033's
+  RTL change takes the set compare (about 330 ps of those paths at global
+  route) out of HIT; its flow (`make signoff` from a fresh clone of
+  `32f95ec`) started at 17:30 UTC. The flow takes about 5 to 6 hours at 8 threads and
   the whole sign-off 2 hours 13 minutes; `make signoff` run again in the
   same clone keeps every stage whose inputs are unchanged. Detailed routing
   needs about 48 GB of memory (a swap file outside the repository made up
