@@ -38,8 +38,8 @@ is not laid out yet: run 032 (`runs/032-head-rtl-flow.rst`) reached global
 route at -6.2 ps of setup at SS, after the route stage gained a second
 repair pass (`582222d`), and was stopped in detailed routing. The head's
 RTL adds a third change (run 033) for the paths that run 032 misses at
-global route, and `make signoff` from a fresh clone of that commit started
-at 17:30 UTC. A
+global route; `make signoff` from a fresh clone of that commit (run 034)
+started at 17:30 UTC and was in its route stage at this landing. A
 sign-off run at the head on run 029's layout can end in SIGNOFF OPEN at
 best: `gatesim` (the resync run), `equiv` and `rtl` are listed in
 `signoff/pending` for it. Three of the project's own targets also miss:
@@ -118,10 +118,12 @@ the bench of `cd63987`:
   groups pass.
 - The specification, interface and review table (`doc/`), the Murphi
   models (`make model`, outside CI) and the Python reference model.
-- CI (`.ci/run`) passed from a fresh clone of `d39e960` with an empty HOME
-  (34.1 minutes, beside two flow runs); its `make test` ends in SIGNOFF
+- CI (`.ci/run`) passed from a fresh clone of `32f95ec` with an empty HOME
+  (24.4 minutes, beside run 034's flow); its `make test` ends in SIGNOFF
   PARTIAL with design, bench, coverage and mutants passed (lock is not
   applicable there, with no locked copy to compare).
+- `make proofs` (every proof passes and every bad case fails) and `make
+  differences` at `32f95ec`.
 
 Open (each with its figure in `signoff/pending`):
 
@@ -153,8 +155,10 @@ Open (each with its figure in `signoff/pending`):
   routed layout, so that layout was not expected to close setup by the
   repair rounds alone; run 032 was stopped in detailed routing. Run 033's
   RTL change takes the set compare (about 330 ps of those paths at global
-  route) out of HIT; its flow (`make signoff` from a fresh clone of
-  `32f95ec`) started at 17:30 UTC. The flow takes about 5 to 6 hours at 8 threads and
+  route) out of HIT; its flow, run 034 (`make signoff` from a fresh clone
+  of `32f95ec`, `runs/034-forward-flags-flow.rst`), started at 17:30 UTC:
+  148,920 cells, a die of 223.992 x 333.720 um, setup +1.6 ps at SS after
+  the tree, and the route stage under way at this landing. The flow takes about 5 to 6 hours at 8 threads and
   the whole sign-off 2 hours 13 minutes; `make signoff` run again in the
   same clone keeps every stage whose inputs are unchanged. Detailed routing
   needs about 48 GB of memory (a swap file outside the repository made up
