@@ -225,7 +225,9 @@ RTL of `069b658` and its synthesis (149,109 cells against 149,505) give the
 same die, 224.100 x 333.990 um (run 025's floorplan log). The RTL of
 `9c867f9` synthesizes to 150,218 cells and gives a die of 224.370 x
 334.530 um (75,058 um2), core 220.050 x 330.210 um (run 032's floorplan
-log).
+log), and the head's RTL (`32f95ec`) synthesizes to 148,920 cells and gives
+a die of 223.992 x 333.720 um (74,751 um2), core 219.672 x 329.400 um (run
+034's floorplan log).
 
 ## Using it
 
