@@ -23,3 +23,23 @@ its repair::
    clk                                    28.8
 
 with 23,438 hold buffers (1,708.6 um2).
+
+Global route
+------------
+
+The route stage's two repair passes::
+
+   After the first repair at global route, corner slow, setup
+   clk                                    18.6
+   At global route, corner slow, setup
+   clk                                    49.9
+   At global route, corner slow, hold
+   clk                                    -7.0
+   At global route, corner fast, hold
+   clk                                   -40.4
+   tns max 0.0
+
+No overflow. Setup at SS is +49.9 ps against run 032's -6.2 ps on the RTL
+before the change (and run 026's +32.4 ps at this stage); hold is left to
+the ``hold`` stage's rounds on the routed layout. Detailed routing followed
+at 18:37 UTC and was under way at this landing.

@@ -39,7 +39,8 @@ route at -6.2 ps of setup at SS, after the route stage gained a second
 repair pass (`582222d`), and was stopped in detailed routing. The head's
 RTL adds a third change (run 033) for the paths that run 032 misses at
 global route; `make signoff` from a fresh clone of that commit (run 034)
-started at 17:30 UTC and was in its route stage at this landing. A
+started at 17:30 UTC, read +49.9 ps of setup at SS at global route, and
+was in detailed routing at this landing. A
 sign-off run at the head on run 029's layout can end in SIGNOFF OPEN at
 best: `gatesim` (the resync run), `equiv` and `rtl` are listed in
 `signoff/pending` for it. Three of the project's own targets also miss:
@@ -158,7 +159,9 @@ Open (each with its figure in `signoff/pending`):
   route) out of HIT; its flow, run 034 (`make signoff` from a fresh clone
   of `32f95ec`, `runs/034-forward-flags-flow.rst`), started at 17:30 UTC:
   148,920 cells, a die of 223.992 x 333.720 um, setup +1.6 ps at SS after
-  the tree, and the route stage under way at this landing. The flow takes about 5 to 6 hours at 8 threads and
+  the tree and +49.9 ps at global route (TNS 0, no overflow; hold -40.4 ps
+  at FF, left to the `hold` stage), and detailed routing under way at this
+  landing. The flow takes about 5 to 6 hours at 8 threads and
   the whole sign-off 2 hours 13 minutes; `make signoff` run again in the
   same clone keeps every stage whose inputs are unchanged. Detailed routing
   needs about 48 GB of memory (a swap file outside the repository made up
