@@ -190,7 +190,8 @@ Open (each with its figure in `signoff/pending`):
   latency that it breaks, so it survives. A free peer record counted as
   live (line 513) is undecided (no difference within 11 cycles of a bounded
   search). The miters in `formal/` repeat the port lists of the modules
-  that they compare. `flow/hold_eco.tcl` does not take up the
+  that they compare, and the property files (`formal/*_props.sv`) each
+  repeat the same start-from-reset preamble. `flow/hold_eco.tcl` does not take up the
   wires of a cell whose pins the repair swapped (one cell in each of run
   026's rounds; the routing and lvs checks passed), which
   `flow/close_eco.tcl` does, and the two scripts share their opening and
