@@ -16,7 +16,7 @@ include flow/flow.mk
 include model/model.mk
 include scripts/targets.mk
 
-# Formal proofs that three surviving mutants change nothing, each after its bad case fails, outside CI
+# Formal proofs that four surviving mutants change nothing, each after its bad case fails, outside CI
 .PHONY: proofs differences
 proofs:
 	$(MAKE) --no-print-directory -f formal/formal.mk proofs

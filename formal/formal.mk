@@ -24,6 +24,10 @@ proofs: sources
 	@echo "formal: RESYNC flit select (mutant at pce_commit.sv:234)"
 	$(SBY) formal/link.sby proof -d $(FORMAL)/link_proof
 	$(SBY) formal/link.sby bad -d $(FORMAL)/link_bad
+	@echo "formal: free peer record at a hit (mutant at pce_txn_table.sv:513)"
+	$(SBY) formal/live.sby proof -d $(FORMAL)/live_proof
+	$(SBY) formal/live.sby bad -d $(FORMAL)/live_bad
+	$(SBY) formal/live.sby reach -d $(FORMAL)/live_reach
 	@echo "formal: every proof passed and every bad case failed"
 
 # Search for differences of the mutants that are not equivalent
@@ -66,6 +70,9 @@ sources:
 	  --replace-at 2579 "8'd255" "8'd0"
 	$(PATCH) $(TABLE) $(SOURCE)/pce_txn_table_crc_bad.sv \
 	  --replace-at 1314 ": {1'b0, P_PENDING})" ": {1'b0, P_CONFIRMED})" \
+	  --replace-at 2579 "8'd255" "8'd0"
+	$(PATCH) $(TABLE) $(SOURCE)/pce_txn_table_live_bad.sv \
+	  --replace-at 1437 "loc_way[LOC_CLEAN]}" "~loc_way[LOC_CLEAN]}" \
 	  --replace-at 2579 "8'd255" "8'd0"
 	$(PATCH) $(TABLE) $(SOURCE)/mutant_idle.sv \
 	  --replace "module pce_txn_table (" "module pce_txn_table_mutant (" \
