@@ -274,7 +274,13 @@ S[15:8] ^ S[7:0], and the tag is S[31:8]. For example, stripes 0x00000012 and
 
 Ways 0 and 1 of every set hold local entries and ways 2 and 3 peer entries. A
 hit counts only if its record is allocated in the free-record bitmap, which
-keeps a stale entry harmless.
+keeps a stale entry harmless. A peer way never holds such an entry when an
+operation reads it. A peer record becomes free only in the cycle that queues
+the write invalidating its entry, after an insert has replaced that entry, or
+when the resolver refuses the prepare that allocated it, which wrote no entry.
+An update on a stripe whose peer transaction was refused or has ended
+therefore finds no peer lock there, and a peer prepare to that stripe is
+decided as if the stripe had never held one.
 
 Link protocol
 -------------

@@ -44,6 +44,7 @@ Run   Record                          Stage        WNS (ps)  TNS (ns)   Hold (ps
 032   `032-head-rtl-flow.rst`_        global route -6.2      -0.04      -17.2        0         n/a   n/a
 033   `033-forward-flags.rst`_        RTL          n/a       n/a        n/a          n/a       n/a   n/a
 034   `034-forward-flags-flow.rst`_   global route 49.9      0          -40.4        0         n/a   n/a
+035   `035-live-proof.rst`_           RTL          n/a       n/a        n/a          n/a       n/a   n/a
 ===== =============================== ============ ========= ========== ============ ========= ===== =============
 
 From run 012 on, WNS, TNS and hold are those after the clock tree stage's
@@ -111,3 +112,4 @@ plus 19,758 um2 of macros.
 .. _032-head-rtl-flow.rst: 032-head-rtl-flow.rst
 .. _033-forward-flags.rst: 033-forward-flags.rst
 .. _034-forward-flags-flow.rst: 034-forward-flags-flow.rst
+.. _035-live-proof.rst: 035-live-proof.rst

@@ -177,7 +177,7 @@ Open (each with its figure in `signoff/pending`):
   (busy) saw its answer follow the bulk pass, so the term guards a case
   that no bench run reaches. Run 031's mutant draw left five survivors, at the
   same places as five of run 029's six (line 760's is now caught). Run 029's mutant draw left six survivors. `make
-  proofs` proves that three of them change nothing: the drain flag term
+  proofs` proves that four of them change nothing: the drain flag term
   (`pce_txn_table.sv:2051`, line 2032 before run 033's change) and the delta CRC's forwarded state (line 1762, 1743 before)
   by k-induction on the table with free SRAM outputs, and the commit
   unit's RESYNC answer term (`pce_commit.sv:234`, line 232 before `9c867f9`) by PDR on a miter of the
@@ -188,8 +188,21 @@ Open (each with its figure in `signoff/pending`):
   client order (line 2239, 2220 before) changes when a client's record read issues and
   moves only the end cycles of three runs; the specification states no
   latency that it breaks, so it survives. A free peer record counted as
-  live (line 513) is undecided (no difference within 11 cycles of a bounded
-  search). The miters in `formal/` repeat the port lists of the modules
+  live at RES (line 513) changes nothing (run 035): `formal/live.sby` proves by
+  k-induction (depth 4, about 4 minutes) that no operation at RES hits a
+  valid peer entry whose record is free, so the mutated term never decides
+  a lock. The proof tracks one lookup word and one peer record's location
+  word exactly on top of free SRAM outputs, with scan shift off and the
+  sweep started only after a reset. Its bad case (the clean write sent to
+  the other way) fails at step 15 on a valid peer entry that names a freed
+  record, and a cover on the unchanged RTL reaches
+  a prepare that hits a pending peer entry and is refused as busy (step 9).
+  In the bench, a probe in a copy of the RTL found no valid peer entry
+  naming a free record in any of the 12 runs, at RES or in the lookup
+  words with their queued writes, and the mutant passes all 12 runs, so the
+  signoff mutants check still lists it as a survivor. The earlier bounded
+  search (`make -f formal/formal.mk bounded`) found no difference within
+  11 cycles and decided nothing. The miters in `formal/` repeat the port lists of the modules
   that they compare, and the property files (`formal/*_props.sv`) each
   repeat the same start-from-reset preamble. `flow/hold_eco.tcl` does not take up the
   wires of a cell whose pins the repair swapped (one cell in each of run
@@ -254,7 +267,7 @@ Verilator, Icarus Verilog and KLayout; `rumur` (Debian package) for
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets, after its bad case fails |
 | `make power-sources` | Writes the supply feed points at the bump sites from the power grid |
 | `make model` | Both Murphi models with rumur |
-| `make proofs` | SymbiYosys proofs that three mutants the bench leaves alive change nothing (`formal/`), each after its bad case fails; outside CI, about 15 minutes |
+| `make proofs` | SymbiYosys proofs that four mutants the bench leaves alive change nothing (`formal/`), each after its bad case fails; outside CI, about 20 minutes |
 | `make differences` | SymbiYosys searches that find the first difference of two other surviving mutants |
 | `make ci` | What `.ci/run` runs, about 25 minutes on 8 threads |
 
