@@ -65,6 +65,17 @@ ended with rc 0 (the live proof took 4 minutes).
 The specification's Lookup format states what an update on the stripe
 finds after a peer transaction on it was refused or ended.
 
+``make test``'s groups at the head, with the RTL and bench unchanged::
+
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  bench        16 of 16 items passed, 31 s
+   PASS  coverage     3 of 3 items passed, 35 s
+   PASS  mutants      2 of 2 items passed, 393 s
+
+Coverage lines 99.523 % (2086 of 2096), branches 98.374 % (847 of 861);
+mutants 27 of 30 and 18 of 20 caught, with the same five survivors (lock is
+not applicable, with no locked copy to compare).
+
 Not done in this run: a bench case, since no input reaches the mutant's
 difference. The mutants check still counts the mutant as a survivor,
 because its own equivalence search does not decide it within its time limit.
