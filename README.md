@@ -40,10 +40,11 @@ repair pass (`582222d`), and was stopped in detailed routing. The head's
 RTL adds a third change (run 033) for the paths that run 032 misses at
 global route; `make signoff` from a fresh clone of that commit (run 034)
 started at 17:30 UTC, read +49.9 ps of setup at SS at global route, and
-was in detailed routing at this landing. A
-sign-off run at the head on run 029's layout can end in SIGNOFF OPEN at
-best: `gatesim` (the resync run), `equiv` and `rtl` are listed in
-`signoff/pending` for it. Three of the project's own targets also miss:
+reached the `close` stage with setup at +15.6 ps at SS before its last
+detailed routing. Its layout is the head's, so `signoff/pending` no longer
+lists the `gatesim`, `equiv` and `rtl` rows that run 029's netlists, built
+from the RTL before `9c867f9`, need; a sign-off run at the head on run
+029's layout fails those three groups. Three of the project's own targets also miss:
 clock insertion (370.5 ps against 350 ps) and skew at flops (92.3 ps against
 80 ps) at SS, each after three attempts, and the cell count (180,269 against
 about 50,000), which the architecture's register count sets.
