@@ -41,5 +41,80 @@ The route stage's two repair passes::
 
 No overflow. Setup at SS is +49.9 ps against run 032's -6.2 ps on the RTL
 before the change (and run 026's +32.4 ps at this stage); hold is left to
-the ``hold`` stage's rounds on the routed layout. Detailed routing followed
-at 18:37 UTC and was under way at this landing.
+the ``hold`` stage's rounds on the routed layout.
+
+Detailed routing
+----------------
+
+The first detailed routing, at 18:37 UTC, was stopped with the session at
+40% of its first iteration, so ``make signoff`` was run again in the same
+clone at 19:05 UTC. It kept synthesis to ``cts`` and ran the route stage
+whole, since a stage is kept only once all its steps have ended. Detailed
+routing ended at 21:07 UTC after 1 hour 24 minutes, peak 47.1 GB::
+
+   [INFO DRT-0199]   Number of violations = 55575.      (iteration 0)
+   [INFO DRT-0199]   Number of violations = 0.          (iteration 4)
+   Total wire length = 1746064 um.
+   Total number of vias = 1975896.
+
+Run 030 ended with 1,701,810 um on run 029's netlist.
+
+Repair on the routed layout
+---------------------------
+
+Setup at SS and hold at FF with extracted parasitics, each round before its
+repair, and the close stage's last repair:
+
+============================== ============ ============ ======================
+Database                       Setup SS     Hold FF      Repair
+============================== ============ ============ ======================
+``routed``                     -9.8 ps      -40.4 ps     1,121 cells, 2,080 nets
+``rerouted``                   +7.0 ps      -11.3 ps     51 cells, 90 nets
+``rerouted_2``                 +7.0 ps      -5.4 ps      28 cells, 91 nets
+``close_eco`` (estimate)       +15.6 ps     repaired     detailed routing
+============================== ============ ============ ======================
+
+The first round's setup repair took the one short endpoint (TNS -9.8 ps) to
++5.5 ps, and its hold repair added 177 buffers. Every detailed routing of
+the changed nets ended with no violation and no antenna violation.
+
+
+Finish
+------
+
+The close stage's detailed routing ended at 23:44 UTC with no violation and
+no antenna violation. ``flow/vt_pick.tcl`` found nothing to swap
+(``Threshold-voltage swaps chosen: 0``), and the finish stage's extraction
+reads::
+
+   Routed and extracted, corner slow, setup
+   clk                                    15.6
+   Routed and extracted, corner fast, hold
+   clk                                     1.5
+
+Run 029 read +5.0 ps and +0.7 ps at this point. The GDS and both corners'
+Liberty views were written at 23:56 UTC, and the whole sign-off began.
+
+Own targets on ``final.odb``, each after its bad case failed as it should::
+
+   TARGET outline PASS core 219.67 x 329.40 um, height 1.500 times width (1.5 within 1%), starting utilization 54.01% (54% within 1 point) from 19321.3 um2 of 148,902 synthesized cells and 19758.5 um2 of macros
+   TARGET hold PASS 7.4% (limit 10%), 24,850 hold buffers, 1811.6 of 24527.9 um2 of standard cells
+   TARGET slvt PASS 5.7% (limit 25%), 10,295 of 180,573 standard cells end in _SL, taps, fill and decap left out
+   TARGET scan PASS 16 chains of 1655 to 1656 flops (within 10% required), 26,491 of 26,491 scan flops and 1 lockup latch on them, 15 synchronizer first stages checked
+   TARGET cells FAIL 180,573 standard cells (plan 50,000, 3.61 times, pass 33,500 to 75,000), 18 macros (18 planned)
+   TARGET scan-sim PASS 16 chains of 1655 to 1656 flops shift a 1982-cycle pattern, 26491 of 26491 scan flops
+
+Stage hashes and the thread count
+---------------------------------
+
+These targets were run beside the sign-off with ``make -k own-targets
+FLOW_THREADS=4``. A stage's hash covers its command line, thread count
+included, so the clock report's dependence on ``finish`` ran synthesis and
+the floorplan stage again at 4 threads and wrote their hashes and
+``vars.tcl`` anew. The place stage was stopped before it wrote a database;
+no stage from the clock tree on was touched, and ``final.odb``,
+``final.v``, ``final.spef`` and the GDS kept their 23:56 UTC files.
+Synthesis gave the same 148,920 cells (38,670.45 um2) and the floorplan
+databases the same sizes. ``make place FLOW_THREADS=8`` then ran synthesis,
+the floorplan and placement again at the run's own thread count, so that
+their hashes are those that the clock tree stage's hash was made from.

@@ -43,7 +43,7 @@ Run   Record                          Stage        WNS (ps)  TNS (ns)   Hold (ps
 031   `031-resync-answer.rst`_        RTL          n/a       n/a        n/a          n/a       n/a   n/a
 032   `032-head-rtl-flow.rst`_        global route -6.2      -0.04      -17.2        0         n/a   n/a
 033   `033-forward-flags.rst`_        RTL          n/a       n/a        n/a          n/a       n/a   n/a
-034   `034-forward-flags-flow.rst`_   global route 49.9      0          -40.4        0         n/a   n/a
+034   `034-forward-flags-flow.rst`_   GDS          15.6      0          1.5          0         0     n/a
 035   `035-live-proof.rst`_           RTL          n/a       n/a        n/a          n/a       n/a   n/a
 ===== =============================== ============ ========= ========== ============ ========= ===== =============
 
@@ -72,7 +72,8 @@ Runs 026 to 029 give the flow's own figures on the final, extracted layout
 Run 030 rebuilt run 029's layout from a clean checkout and gives the same
 figures. Run 032 gives global-route figures as run 023 does, after the
 route stage's two repair passes, on the RTL of run 031.
-Run 034 gives global-route figures as run 032 does, on the RTL of run 033.
+Run 034 gives the final layout's figures as run 029 does, on the RTL of run
+033 (at global route it read +49.9 ps and -40.4 ps of hold at FF).
 
 Area is cells and macros. Runs 001 and 004 give the synthesized Liberty
 area, runs 002, 003, 005, 006, 008 and 010 the placed cell area (no taps)

@@ -10,7 +10,7 @@ commits, and replays them if the peer fails. The block is one flat ASAP7
 design at 1.0 GHz with 18 SRAM macros, written in SystemVerilog and built with
 OpenROAD-flow-scripts synthesis followed by the project's own Tcl stages.
 
-![Routed layout, run 027 (run 029 differs in two cells' threshold voltage): the staging SRAM pairs and the table's SRAM column](runs/027-routed.png)
+![Routed layout of the head's RTL, run 034 (M7 and M9 shown): the staging SRAM pairs and the table's SRAM column](runs/034-routed.png)
 
 The block is **not signed off**. The layout figures below come from run 029
 (`runs/029-vt-apply.rst`, flow of `2e26bc6`, synthesis and RTL of
@@ -39,9 +39,11 @@ route at -6.2 ps of setup at SS, after the route stage gained a second
 repair pass (`582222d`), and was stopped in detailed routing. The head's
 RTL adds a third change (run 033) for the paths that run 032 misses at
 global route; `make signoff` from a fresh clone of that commit (run 034)
-started at 17:30 UTC, read +49.9 ps of setup at SS at global route, and
-reached the `close` stage with setup at +15.6 ps at SS before its last
-detailed routing. Its layout is the head's, so `signoff/pending` no longer
+started at 17:30 UTC and reached GDS at 23:56 UTC: the finish stage's
+extraction reads +15.6 ps of setup at SS and +1.5 ps of hold at FF, and
+the own targets on it pass except the cell count (clock insertion and skew
+not measured yet on it). Its whole sign-off run was under way at this
+landing. Its layout is the head's, so `signoff/pending` no longer
 lists the `gatesim`, `equiv` and `rtl` rows that run 029's netlists, built
 from the RTL before `9c867f9`, need; a sign-off run at the head on run
 029's layout fails those three groups. Three of the project's own targets also miss:
@@ -69,12 +71,13 @@ is an estimate.
 | Port register skew | at most 50 ps | 47.9 ps at SS (clk); run 026: 44.5 at TT, 44.2 at FF, ring_clk under 7 ps | run 029 sign-off, `clocks` |
 | Clock insertion delay | at most 350 ps | 370.5 ps at SS, 265.1 ps at FF | run 029, `make clock-report` |
 | Skew at flops | at most 80 ps | 92.3 ps at SS, 75.6 ps at FF | run 029, `make clock-report` |
-| Hold buffers | under 10% of cell area | 7.3% (24,604 buffers, 1,793.6 of 24,540.9 um2) | run 029, `make targets` |
-| SLVT share | at most 25% of cells | 5.3% (9,609 of 180,269) | run 029, `make targets` |
-| Outline | 1.5 times as tall as wide, 54% start | core 219.78 x 329.67 um, 54.00% | run 029, `make targets` |
-| Cells as placed | about 50,000 (locked bar 100,000) | 180,269 standard cells (3.61 times) | run 029, `make targets` |
-| Macros | 18 | 18 | run 029 |
-| Scan | 16 chains within 10% | 16 chains of 1,655 to 1,656 flops; every chain shifts in `make scan-sim` | run 029 |
+| Hold buffers | under 10% of cell area | 7.4% (24,850 buffers, 1,811.6 of 24,527.9 um2); run 029: 7.3% | run 034, `make targets` |
+| SLVT share | at most 25% of cells | 5.7% (10,295 of 180,573); run 029: 5.3% | run 034, `make targets` |
+| Outline | 1.5 times as tall as wide, 54% start | core 219.67 x 329.40 um, 54.01% | run 034, `make targets` |
+| Cells as placed | about 50,000 (locked bar 100,000) | 180,573 standard cells (3.61 times); run 029: 180,269 | run 034, `make targets` |
+| Macros | 18 | 18 | run 034 |
+| Scan | 16 chains within 10% | 16 chains of 1,655 to 1,656 flops; every chain shifts in `make scan-sim` | run 034 |
+| Routed setup and hold, the flow's own extraction | slack at least 0 | +15.6 ps at SS, +1.5 ps of hold at FF (`finish` stage) | run 034 |
 | Routing | no overflow, no marker | no overflow; no router marker, and the routing check passes (runs 015 to 021: 2 M4 markers at the record macros' pins) | runs 026, 027 and 029 sign-off, `routing` |
 | Static IR drop | 3% per rail | passes: 2.04% on VDD, 1.72% on VSS | run 029 sign-off, `ir` |
 | Slew | at most 320 ps | no pin over at any corner in either mode | run 029 sign-off, `electrical` |
@@ -142,8 +145,8 @@ Open (each with its figure in `signoff/pending`):
   level, upsizing late branches on the routed layout); FF passes. What
   limits it is the depth of one tree from the south-edge root to 26,130
   flops.
-- Size: 180,269 cells against the planned 50,000, with `Q_LANES` at its
-  lower bound of 16.
+- Size: 180,573 cells (run 034; run 029: 180,269) against the planned
+  50,000, with `Q_LANES` at its lower bound of 16.
 - Layout at the head: the head's flow differs from run 029's in
   `flow/vt_pick.tcl` (the same two swaps on run 029's layout) and in the
   route stage's second repair pass, which no routed layout has yet. Run
@@ -161,13 +164,19 @@ Open (each with its figure in `signoff/pending`):
   of `32f95ec`, `runs/034-forward-flags-flow.rst`), started at 17:30 UTC:
   148,920 cells, a die of 223.992 x 333.720 um, setup +1.6 ps at SS after
   the tree and +49.9 ps at global route (TNS 0, no overflow; hold -40.4 ps
-  at FF, left to the `hold` stage), and detailed routing under way at this
-  landing. The flow takes about 5 to 6 hours at 8 threads and
+  at FF, left to the `hold` stage), and GDS at 23:56 UTC with +15.6 ps of
+  setup at SS and +1.5 ps of hold at FF from the flow's own extraction;
+  its whole sign-off run was under way at this landing. The flow takes about 5 to 6 hours at 8 threads and
   the whole sign-off 2 hours 13 minutes; `make signoff` run again in the
   same clone keeps every stage whose inputs are unchanged. Detailed routing
   needs about 48 GB of memory (a swap file outside the repository made up
   the machine's 47 GB).
-- Known weaknesses: the `resync_hold` term that keeps every other flit
+- Known weaknesses: a stage's hash covers its command line with the
+  thread count, so a target run with another `FLOW_THREADS` than the
+  build's (run 034's own targets at 4 threads) runs synthesis and the
+  floorplan again and sets every later stage up to run again; run 034 then
+  ran them once more at 8 threads (`runs/034-forward-flags-flow.rst`). The
+  `resync_hold` term that keeps every other flit
   back until the table's bulk pass is over (`pce_commit.sv`) is not shown
   necessary by any bench case: with it removed by hand, all 16 runs pass,
   the resync run's sweep behind a 32-beat prepare included, although in
