@@ -118,3 +118,35 @@ Synthesis gave the same 148,920 cells (38,670.45 um2) and the floorplan
 databases the same sizes. ``make place FLOW_THREADS=8`` then ran synthesis,
 the floorplan and placement again at the run's own thread count, so that
 their hashes are those that the clock tree stage's hash was made from.
+Placement wrote ``placed.def``, ``placed.odb`` and ``scan_chains.csv``
+byte for byte as at 17:45 UTC (``cmp`` against copies taken before), and
+``make cts FLOW_THREADS=8`` then kept every stage::
+
+   place: inputs unchanged, keeping build/flow/place
+   cts: inputs unchanged, keeping build/flow/cts
+
+A placed database equal to the old one holds the same netlist, so the
+synthesized netlist that the sign-off run had read at its start is the one
+on disk again.
+
+Clock report and reset check
+----------------------------
+
+``make -k clock-report xcheck-bad xcheck FLOW_THREADS=8`` on the same
+layout, after the bad cases failed::
+
+   TARGET insertion_slow FAIL 396.4 ps (limit 350 ps, flops and SRAMs)
+   TARGET skew_slow FAIL 111.8 ps (limit 80 ps, flops of one clock)
+   TARGET insertion_fast PASS 290.8 ps (limit 350 ps, flops and SRAMs)
+   TARGET skew_fast FAIL 98.4 ps (limit 80 ps, flops of one clock)
+   xcheck: PASS, no control output unknown in 2000 cycles after reset
+
+==================== ============ ============ ============ ============
+Tree                 Insertion SS Skew SS      Insertion FF Skew FF
+==================== ============ ============ ============ ============
+run 029              370.5 ps     92.3 ps      265.1 ps     75.6 ps
+run 034              396.4 ps     111.8 ps     290.8 ps     98.4 ps
+==================== ============ ============ ============ ============
+
+The tree is about 26 ps deeper and 20 ps wider than run 029's at both
+corners, so skew at FF now misses as well. Its cause is not traced yet.

@@ -41,8 +41,9 @@ RTL adds a third change (run 033) for the paths that run 032 misses at
 global route; `make signoff` from a fresh clone of that commit (run 034)
 started at 17:30 UTC and reached GDS at 23:56 UTC: the finish stage's
 extraction reads +15.6 ps of setup at SS and +1.5 ps of hold at FF, and
-the own targets on it pass except the cell count (clock insertion and skew
-not measured yet on it). Its whole sign-off run was under way at this
+the own targets on it pass except the cell count and the clock: insertion
+396.4 ps at SS and skew at flops 111.8 ps at SS and 98.4 ps at FF, worse
+than run 029's tree and now missing at FF too, which is not traced yet. Its whole sign-off run was under way at this
 landing. Its layout is the head's, so `signoff/pending` no longer
 lists the `gatesim`, `equiv` and `rtl` rows that run 029's netlists, built
 from the RTL before `9c867f9`, need; a sign-off run at the head on run
@@ -69,8 +70,8 @@ is an estimate.
 | Routed hold, every corner and mode | slack at least 0 | passes; worst +0.7 ps at FF (the flow's own report reads +2.9 ps) | run 029 sign-off, `slack` |
 | Clock slew | at most 60 ps | 52.5 ps at TT, the corner of the limit | run 029 sign-off, `clocks` |
 | Port register skew | at most 50 ps | 47.9 ps at SS (clk); run 026: 44.5 at TT, 44.2 at FF, ring_clk under 7 ps | run 029 sign-off, `clocks` |
-| Clock insertion delay | at most 350 ps | 370.5 ps at SS, 265.1 ps at FF | run 029, `make clock-report` |
-| Skew at flops | at most 80 ps | 92.3 ps at SS, 75.6 ps at FF | run 029, `make clock-report` |
+| Clock insertion delay | at most 350 ps | 396.4 ps at SS, 290.8 ps at FF (run 029: 370.5 and 265.1 ps) | run 034, `make clock-report` |
+| Skew at flops | at most 80 ps | 111.8 ps at SS, 98.4 ps at FF (run 029: 92.3 and 75.6 ps) | run 034, `make clock-report` |
 | Hold buffers | under 10% of cell area | 7.4% (24,850 buffers, 1,811.6 of 24,527.9 um2); run 029: 7.3% | run 034, `make targets` |
 | SLVT share | at most 25% of cells | 5.7% (10,295 of 180,573); run 029: 5.3% | run 034, `make targets` |
 | Outline | 1.5 times as tall as wide, 54% start | core 219.67 x 329.40 um, 54.01% | run 034, `make targets` |
@@ -140,11 +141,12 @@ Open (each with its figure in `signoff/pending`):
   after a one-beat local update's last beat, and 1 to 4 cycles after an
   ACK), so `gatesim` fails on them; `equiv` and `rtl` compare them with
   the changed RTL.
-- Clock insertion 370.5 ps and skew 92.3 ps at SS (limits 350 and 80 ps),
-  after three attempts (SLVT tree with M5 wire estimate, gates lifted one
-  level, upsizing late branches on the routed layout); FF passes. What
-  limits it is the depth of one tree from the south-edge root to 26,130
-  flops.
+- Clock insertion 396.4 ps at SS and skew 111.8 ps at SS and 98.4 ps at FF
+  on run 034's layout (limits 350 and 80 ps; run 029: 370.5 and 92.3 ps at
+  SS, FF passing), the SS misses after three attempts (SLVT tree with M5 wire estimate, gates lifted one
+  level, upsizing late branches on the routed layout). What limits it at
+  SS is the depth of one tree from the south-edge root to 26,197 flops of
+  `clk`; the cause of run 034's FF skew miss is open.
 - Size: 180,573 cells (run 034; run 029: 180,269) against the planned
   50,000, with `Q_LANES` at its lower bound of 16.
 - Layout at the head: the head's flow differs from run 029's in
@@ -175,7 +177,8 @@ Open (each with its figure in `signoff/pending`):
   thread count, so a target run with another `FLOW_THREADS` than the
   build's (run 034's own targets at 4 threads) runs synthesis and the
   floorplan again and sets every later stage up to run again; run 034 then
-  ran them once more at 8 threads (`runs/034-forward-flags-flow.rst`). The
+  ran them once more at 8 threads and placement wrote the same files byte
+  for byte (`runs/034-forward-flags-flow.rst`). The
   `resync_hold` term that keeps every other flit
   back until the table's bulk pass is over (`pce_commit.sv`) is not shown
   necessary by any bench case: with it removed by hand, all 16 runs pass,
@@ -214,7 +217,10 @@ Open (each with its figure in `signoff/pending`):
   search (`make -f formal/formal.mk bounded`) found no difference within
   11 cycles and decided nothing. The miters in `formal/` repeat the port lists of the modules
   that they compare, and the property files (`formal/*_props.sv`) each
-  repeat the same start-from-reset preamble. `flow/hold_eco.tcl` does not take up the
+  repeat the same start-from-reset preamble, as `formal/live_props.sv`
+  does too. The SRAM stand-ins for the proofs (`formal/sram_free.sv`,
+  `formal/sram_registered.sv`, `formal/sram_model.sv`) each repeat the
+  wrappers' port lists. `flow/hold_eco.tcl` does not take up the
   wires of a cell whose pins the repair swapped (one cell in each of run
   026's rounds; the routing and lvs checks passed), which
   `flow/close_eco.tcl` does, and the two scripts share their opening and
