@@ -101,3 +101,14 @@ max = 257
 [[goal]]
 figure = "bench_prepare_ack_cycles"
 max = 11
+
+# outline frozen at RTL freeze (commit 8259282, 54% starting utilization, 1.5 times as tall as wide)
+[[goal]]
+figure = "die_width_um"
+min = 224.099
+max = 224.101
+
+[[goal]]
+figure = "die_height_um"
+min = 333.989
+max = 333.991
