@@ -21,25 +21,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "Synthesized cells: %d, %.1f um2; macros: %.1f um2" $cell_count $cell_area $macro_area]
 
-# Size the core at 54% utilization and 1.5 times as tall as wide
-set utilization 0.54
-set aspect 1.5
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set site_width 0.054
-set row_height 0.270
-set core_width [expr {$site_width * round(sqrt($core_area / $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($aspect * $core_width / $row_height)}]
-puts [format "Core: %.3f x %.3f um, aspect %.4f, utilization %.2f%%" $core_width $core_height \
-  [expr {$core_height / $core_width}] [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-
-# Leave a margin for the pins, on the row and track grids
+# Use the outline frozen at RTL freeze, with a margin for the pins on the row and track grids
+set die_width 224.100
+set die_height 333.990
 set margin 2.16
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 puts [format "Die: %.3f x %.3f um" $die_width $die_height]
+puts [format "Core: %.3f x %.3f um, aspect %.4f, starting utilization %.2f%%" $core_width $core_height \
+  [expr {$core_height / $core_width}] [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Make the routing tracks
 source $::env(MAKE_TRACKS)

@@ -49,6 +49,24 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 check {[um [$core dx]] == $core_width && [um [$core dy]] == $core_height} "placed core is the starting core"
 
+# Compare the die with the frozen outline of the locked goals
+set limits [open signoff/pce.limits.toml]
+set goals [read $limits]
+close $limits
+foreach figure {die_width_um die_height_um} {
+  if {![regexp "figure = \"$figure\"\\s+min = (\\S+)\\s+max = (\\S+)" $goals -> low high]} {
+    error "no goal for $figure in signoff/pce.limits.toml"
+  }
+  set frozen($figure) [list $low $high]
+}
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+lassign $frozen(die_width_um) width_low width_high
+lassign $frozen(die_height_um) height_low height_high
+check {$die_width >= $width_low && $die_width <= $width_high && $die_height >= $height_low && $die_height <= $height_high} \
+  [format "die %.3f x %.3f um (frozen outline %s to %s x %s to %s um)" $die_width $die_height \
+    $width_low $width_high $height_low $height_high]
+
 # Check the macros
 puts "Macros"
 set halo 2.0

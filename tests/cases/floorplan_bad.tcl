@@ -17,4 +17,7 @@ set die [$block getDieArea]
 set width [expr {double([$die xMax]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 place_pin -pin_name wr_valid -layer M4 -location [list $width 100.02] -pin_size {0.48 0.024} -force_to_die_boundary
 
+# Widen the die by a site
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + round(0.054 * [[ord::get_db_tech] getDbUnitsPerMicron])}] [$die yMax]]
+
 write_db $::env(CHECK_PLACED)
