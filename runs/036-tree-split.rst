@@ -187,3 +187,39 @@ clock is the SRAM's tap and so moves with the tree. Run 036 lost 55 ps
 between global route and the routed layout and its first repair round
 took the loss back on the extracted parasitics, so run 037 goes on to
 detailed routing, which began at 07:33 UTC.
+
+Run 037 routed
+--------------
+
+Detailed routing ended at about 09:20 UTC after 1 hour 26 minutes, peak
+47.6 GB, with no violation::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1744346 um.
+
+On the routed database and its extracted parasitics, before the hold
+stage's repair, setup at SS reads -24.8 ps at the record macro's address
+(``u_txn_table.u_record_lo.u_macro/addr_in[7]``; ``crc_nack_count[2]``
+-18.8 ps, ``release_pick_valid`` -18.2 ps). Run 036 read -32.5 ps and run
+034 -9.8 ps at this point. The project's clock report script, run by hand
+on the routed parasitics at SS, reads:
+
+=============================== ======= ======= ======= ========
+Routed, before the repair, SS   Earliest Mean   Latest  Spread
+=============================== ======= ======= ======= ========
+Flops                           281.6   313.9   366.2   84.6
+SRAM clock pins                 282.7           317.8
+Port registers of ``clk``               311.3   341.6   30.3
+=============================== ======= ======= ======= ========
+
+The port register spread is 30.3 ps against 52.1 ps for run 036 and 74.2
+ps for run 034 by the same script (the sign-off read 68.4 ps on run 034,
+so the script reads about 6 ps more than the sign-off's clock check).
+Insertion (366.2 ps) and skew at flops (84.6 ps) still miss their 350 ps
+and 80 ps targets.
+
+The hold stage's first detailed routing stopped on DRT-1231 at
+``u_staging.g_tx_entry[1].entry[178]/SE``, and the retry of ``002b88d``
+got past it. The session ended during the hold stage, so run 037 has no
+finished layout; its machine was replaced before the next session, and
+the clone went with it. The layout of the next RTL starts from synthesis.

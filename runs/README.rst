@@ -46,7 +46,7 @@ Run   Record                          Stage        WNS (ps)  TNS (ns)   Hold (ps
 034   `034-forward-flags-flow.rst`_   GDS          15.6      0          1.5          0         0     n/a
 035   `035-live-proof.rst`_           RTL          n/a       n/a        n/a          n/a       n/a   n/a
 036   `036-tree-split.rst`_           global route 23.0      0          -51.9        0         n/a   n/a
-037   `036-tree-split.rst`_           global route 5.7       0          -26.1        0         n/a   n/a
+037   `036-tree-split.rst`_           routed       -24.8     n/a        n/a          0         0     n/a
 ===== =============================== ============ ========= ========== ============ ========= ===== =============
 
 From run 012 on, WNS, TNS and hold are those after the clock tree stage's
@@ -79,8 +79,11 @@ Run 034 gives the final layout's figures as run 029 does, on the RTL of run
 Run 036's record holds trials of the clock tree stage on run 034's
 placement, judged on the tree database with estimated wires; its row gives
 global-route figures as run 032 does (hold at FF, left to the ``hold``
-stage), for the flow of ``24ec606`` on run 034's placement; run 037's row
-the same, for ``d8159ca``.
+stage), for the flow of ``24ec606`` on run 034's placement. Run 037, the
+flow of ``d8159ca`` on the same placement, read +5.7 ps and -26.1 ps of hold
+at global route; its row gives the routed and extracted setup at SS before
+the hold stage's repair and the router's markers, and it stopped in the
+hold stage with its session.
 
 Area is cells and macros. Runs 001 and 004 give the synthesized Liberty
 area, runs 002, 003, 005, 006, 008 and 010 the placed cell area (no taps)
