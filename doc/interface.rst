@@ -218,7 +218,12 @@ Each received flit (``lnk_rx_valid`` = 1) is returned by one cycle with
 rises, the engine grants its receive buffer of 16 flits by 16 such pulses, and
 the link controller never sends a flit for which it holds no credit. While
 ``lnk_ready`` is 0 the link controller holds its flits and forgets the credits
-of both directions. The engine sends nothing while ``lnk_up`` is 0.
+of both directions. A credit pulse can come in the first cycle with
+``lnk_ready`` = 0, and the link controller ignores it. The engine sends nothing
+from the second cycle after ``lnk_up`` falls until the second cycle after it
+rises. It chooses no flit while ``lnk_ready`` is 0, but the last flit chosen
+before can still leave in the second cycle with ``lnk_ready`` = 0, or once
+``lnk_up`` returns if ``lnk_up`` is 0 then.
 
 Messages
 ~~~~~~~~
@@ -348,8 +353,7 @@ all 2b delta flits of a prepare in link order.
    * - 218:211
      - Sender's node ID
    * - 210:179
-     - Sequence number: the sender's last local number in a request, the
-       larger of its last local and last peer numbers in an answer
+     - Sequence number, the sender's sequence counter (see Transactions)
    * - 178:171
      - Request number, echoed from the request in an answer
 
@@ -357,11 +361,17 @@ Transactions
 ~~~~~~~~~~~~
 
 Records 0 to 127 hold local transactions and records 128 to 255 hold peer
-transactions. A local update becomes a transaction once all its beats have
-arrived. It gets a sequence number one more than the larger of the last local
-sequence number and the last one seen from the peer, then its prepare is sent
-as soon as it fits in the peer's staging (512 beats), the link has credit and
-no transaction of the same stripe is outstanding.
+transactions. A local update becomes a transaction, and gets its sequence
+number, when the table takes it from the head of the local queue. That is
+after its last beat, after any wait there (behind a held update of its
+stripe, two held in its lookup set, or 128 held local transactions), and
+before its prepare is sent. The number is one more than the engine's sequence
+counter. The counter takes the number of the RESYNC answer (see Resets and
+readiness), and then holds the larger of the last local sequence number and
+the largest number seen in the peer's prepare headers, refused ones included.
+"Larger" and "largest" are meant in serial arithmetic on 32 bits. The prepare
+is sent as soon as it fits in the peer's staging (512 beats), the link has
+credit and no transaction of the same stripe is outstanding.
 
 A received prepare is decided by the resolver against the lock that the engine
 holds for its stripe:
@@ -371,7 +381,8 @@ holds for its stripe:
 
    * - Lock on the stripe
      - Answer
-   * - None, or a local update that has not been sent
+   * - None, or a local update that has not been sent (a local prepare
+       refused while its delta flits still go out counts as unsent)
      - ACK once the delta CRC is checked; the lock passes to the peer
    * - A local prepare sent but not answered
      - The lower (sequence number, node ID) wins, in serial arithmetic on 32
@@ -405,22 +416,24 @@ delta flits are still going out does not stop them. The engine sends the
 whole prepare and treats it as unsent after its last flit.
 
 When the parity path reports a local update done (``pu_done_valid``), the
-engine queues a commit notice that names the peer's record. Notices ride in
-the next prepare header (two at most, sent ahead of that prepare), or in a
-COMMIT flit when the link is otherwise idle or the queue holds the configured
-threshold. The engine counts a notice as sent only once three more flits
-have left after the flit that carried it, because the receiver frees the
-lookup way and record later in its table pipeline than the lock. Until then the
-engine holds the stripe's lock, the lookup way, the record and the peer
-staging share, so a prepare that needs any of them has its header at least
-three flits behind the notice. When the link would otherwise be idle in those
-three slots, the engine fills them with empty COMMIT flits (no notice valid
-bit set), which a receiver drops without counting an error. A received notice
-frees the peer transaction's record, lock, way and staging.
+engine queues a commit notice that names the peer's record. Notices ride in the
+next prepare header (two at most, sent ahead of that prepare), or in a COMMIT
+flit when the link is otherwise idle or the queue holds the configured
+threshold. A COMMIT flit from the engine carries at most four notices, and
+notices join the queue at most one every three cycles. The engine counts a
+notice as sent only once three more flits have left after the flit that carried
+it, because the receiver frees the lookup way and record later in its table
+pipeline than the lock. Until then the engine holds the stripe's lock, the
+lookup way, the record and the peer staging share, so a prepare that needs any
+of them has its header at least three flits behind the notice. When the link
+would otherwise be idle in those three slots, the engine fills them with empty
+COMMIT flits (no notice valid bit set), which a receiver drops without counting
+an error. A received notice frees the peer transaction's record, lock, way and
+staging.
 
 A header or control flit whose CRC fails is dropped. The engine then sets the
 fatal integrity error, stops sending prepares and refuses every received
-prepare, until a core reset.
+prepare with NACK (busy), until a core reset.
 
 Ordering where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -555,33 +568,37 @@ node ID equals its own, it sends no prepare, answers every prepare with NACK
 
 Each RESYNC request carries an 8-bit request number. Its upper 4 bits count
 core resets and are kept by the ring side, which a core reset does not clear.
-Its lower 4 bits count the requests sent since the last core reset.
-Until an answer whose upper 4 bits equal those of its current request
-arrives, the engine drops every received flit other than RESYNC, and it
-ignores an answer with other upper bits. Matching on the reset count alone
-lets two engines whose cores were reset together both end their wait, since
-each answers the other's first request and then sends a second. A RESYNC
+Its lower 4 bits count the requests sent since the last core reset, and are 0
+in the first request after a core reset. Until an answer whose upper 4 bits
+equal those of its current request arrives, the engine drops every received
+flit other than RESYNC without checking its CRC, and it ignores an answer with
+other upper bits. A RESYNC flit whose CRC fails while it waits sets the fatal
+integrity error. Matching on the reset count alone lets two engines whose
+cores were reset together both end their wait, since each answers the other's
+first request and then sends a second. A RESYNC
 answer that arrives while the engine is not waiting is ignored and counted in
 ``PROTOCOL_ERRORS``, so a reset of both cores together counts such errors.
 
 An engine that receives a RESYNC request abandons the prepare it is sending,
 drops a partly received prepare, replays the peer's acknowledged transactions
 to the north port and frees the rest, returns its own transactions whose drain
-has not started to unsent, and drops its queued commit notices and answers. A
-drain has started once the drain unit has taken the transaction from the
-table, which can be one update ahead of its descriptor on the north port, so
-an acknowledged transaction next in line is drained, not sent again. It
-sends the RESYNC answer, with the request's number, before any other flit and
-only once every replay of the peer's transactions has had its ``pu_done`` and
-its peer staging is empty. With no peer transaction held it answers within
-11 cycles of the request's arrival on ``lnk_rx_*``, transmit credit
-permitting, and sends no other flit until the actions above have taken
-effect. The answer's sequence number is the larger of the
-engine's last local and last peer numbers, and its receiver takes it as the
-peer's last one. The sequence number in a request changes nothing at its
-receiver, because the requesting engine has just been reset. "Larger" here
-and in the Lamport rule is the later of the two in serial arithmetic on 32
-bits. An engine that receives a request while it waits for its own
+has not started to unsent, and drops its queued commit notices and answers.
+Flits already chosen can still leave up to 5 cycles after the request is on
+``lnk_rx_*`` (later if received flits wait ahead of it). A drain has started
+once the drain unit has taken the transaction from the table, which can be up
+to three updates ahead of the north port, so up to three acknowledged
+transactions next in line are drained, not sent again. A transaction returned
+to unsent gets a new sequence number when it is sent again, and its old number
+is not used again, so numbers can skip.
+
+The engine sends the RESYNC answer, with the request's number, before any
+other flit and only once every replay of the peer's transactions has had its
+``pu_done`` and its peer staging is empty. With no peer transaction held, none
+received in part, pending or acknowledged, it answers within 11 cycles of the
+request's arrival on ``lnk_rx_*``, transmit credit permitting, and sends no
+other flit until the actions above have taken effect. The sequence number in
+a request changes nothing at its receiver, because the requesting engine has
+just been reset. An engine that receives a request while it waits for its own
 answer handles and answers it the same way and then sends a new request. If
 an answer with its current number arrives before that new request has left,
 the engine accepts it and sends no new request.
@@ -595,7 +612,10 @@ peer transaction to the north port, and drains its own transactions without a
 mirror. A replayed transaction keeps its stripe's lock until its
 ``pu_done``, so an own transaction of that stripe drains after it. A failover
 given while the engine waits for a RESYNC answer ends the wait, so a lone
-controller serves writes after a reset.
+controller serves writes after a reset. Without a RESYNC answer (a failover
+during the wait) the sequence counter starts at 0. In solo mode the engine
+drops every received flit, without checking its CRC, and returns its
+credit.
 
 Register ring
 -------------
@@ -622,8 +642,8 @@ A read or write to the engine's station comes out of ``ring_out_frame`` two
 register's value (after the write, for a write). Every other frame passes
 through unchanged with the same two-cycle delay. A frame that enters while the ring reset
 is in force, including the two ``ring_clk`` cycles in which its synchronizer
-releases it, is dropped and must be sent again. Unknown registers read 0 and
-ignore writes.
+releases it, is dropped and must be sent again. Unknown registers and unused
+bits read 0 and ignore writes.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -658,13 +678,14 @@ ignore writes.
      - RO
      - 0
      - bit 0 ready, 1 solo, 2 fatal integrity error, 3 node ID conflict
-       or unset, 4 link not ready, 5 waiting for RESYNC, 6 configuration
+       or unset, 4 ``lnk_ready`` is 0, 5 waiting for RESYNC, 6 configuration
        in transfer
    * - 0x05
      - ``PEER``
      - RO
      - 0
-     - 7:0 peer's node ID from its last RESYNC
+     - 7:0 peer's node ID from its last RESYNC, 0 after a core reset until a
+       RESYNC arrives
    * - 0x08
      - ``PREPARES_SENT``
      - RO
