@@ -20,7 +20,7 @@ Data flow
 
 An update enters at the west edge as 1 to 128 beats of old and new data. For
 each beat the ingress unit forms a P delta and a Q delta and writes them to
-local staging as two flits. Once the last beat has arrived, the update becomes
+local staging as two flits. After its last beat has arrived, the update becomes
 a transaction in the table and gets a sequence number, and the framer sends a
 PREPARE to the peer, a header followed by the delta flits read back from
 staging.
@@ -76,7 +76,7 @@ Units
        ``pce_handshake``
      - One module for each kit macro, clock gate and synchronizer
 
-The parameter ``Q_LANES`` sets the number of Q-delta multiplier lanes. It is 32
+The parameter ``Q_LANES`` sets the number of Q-delta multiplier lanes. It is 16
 by default and may be 16 to 32. At 16 lanes a Q beat takes two cycles.
 
 Table pipeline
@@ -97,36 +97,40 @@ east input register.
      - RX
      - Header in the input register
    * - 1
+     - HEAD
+     - Header in the receive head register, its CRC checked and its fields
+       parsed into a message
+   * - 2
      - ISS
      - Message decoded, set hash, operation issued
-   * - 2
+   * - 3
      - DEC
      - Lookup address from the issue register to the four lookup macros.
        The message's commit notices, answer and delta CRC result act on the
        record states
-   * - 3
+   * - 4
      - LK
      - Lookup read, registered next to the macros
-   * - 4
+   * - 5
      - HIT
      - Tag compare against the four ways and the pending writes, record
        address of the hit or of a new record
-   * - 5
+   * - 6
      - REC
      - Record read, registered
-   * - 6
+   * - 7
      - RES
      - Sequence compare and lock update in the state array, forwarded to the
-       next operation
-   * - 7
-     - HDR
-     - ACK or NACK header built
+       next operation, ACK or NACK written to the answer queue
    * - 8
      - SEL
-     - Transmit select, answers first
+     - Transmit select, answers first, flit built
    * - 9
+     - STG
+     - Flit in the stage register
+   * - 10
      - TX
-     - Answer in the east output register, on ``lnk_tx_*``
+     - Answer with its CRC in the east output register, on ``lnk_tx_*``
 
 The lookup address comes from a register, because the issue decision and a
 wire across the table do not fit in one cycle in front of the macros' address
@@ -148,11 +152,11 @@ input register and acts at DEC a cycle later. For the shortest prepare (a
 header and two delta flits in cycles 0 to 2) that is cycle 5, before RES, so
 the answer is decided at once. For a longer prepare RES holds the lock as
 pending and the CRC result enters the pipeline later as a second operation at
-the state array. Either way the answer is on ``lnk_tx_*`` 8 cycles after the
-last flit was on ``lnk_rx_*``, and 10 cycles after the header for the shortest
-prepare. The limit is 11 cycles, counted as stated in :doc:`interface`
-(Transactions), which leaves 3 cycles for an operation that is ahead in the
-pipeline.
+the state array. The answer is on ``lnk_tx_*`` 7 cycles after the last flit
+was on ``lnk_rx_*`` for 2 to 128 beats, and 9 cycles after it (11 after the
+header) for one beat. The limit is 11 cycles, counted as stated in
+:doc:`interface` (Transactions), which leaves 2 cycles for an operation that
+is ahead in the pipeline, or 4 cycles for 2 to 128 beats.
 
 Memories
 --------
@@ -199,8 +203,7 @@ Each stream walks the ring in order, so once aligned (at most 3 cycles after a
 restart) it keeps its bank every cycle and never waits for another stream.
 Ingress writes one flit a cycle on average, which is the link rate. The drain
 takes transactions in acknowledgment order, so it jumps to each one's start
-flit and realigns its bank slot there. The free pointer advances past an
-allocation only when it and every older one are fully read.
+flit and realigns its bank slot there.
 
 A prepare takes 257 link cycles but reads only 256 flits, and control flits
 pause the link too. Transmit reads therefore fill a read-ahead queue of at
@@ -292,12 +295,10 @@ flits in order and without loss, because it retries link errors itself.
 Normal operation
 ~~~~~~~~~~~~~~~~
 
-A local update gets its sequence number when its last beat has arrived. The
-number is one more than the larger of the last local number and the last
-number seen from the peer (a Lamport rule). Its prepare is sent once it fits
-in the peer's staging, the link has credit and no other transaction of the
-same stripe is held (see Decisions). The sender computes the delta CRC at
-ingress, so a prepare leaves only after its whole update has arrived.
+Local updates are numbered by a Lamport rule and sent as given in
+:doc:`interface` (Transactions), and rule 4 of Decisions keeps a second update
+of a stripe back. The sender computes the delta CRC at ingress, so a prepare
+leaves only after its whole update has arrived.
 
 The receiver decides every prepare with the resolver table in :doc:`interface`
 (Transactions). The sequence order is serial arithmetic on 32 bits, with the
@@ -311,11 +312,9 @@ is known. The CRC result then either confirms the lock and sends ACK, or
 restores the state that the lock replaced and sends NACK (CRC). While a lock is
 pending, every other prepare to the stripe gets NACK (busy).
 
-An answer leaves at once as a control flit, or in a prepare header that leaves
-in the same cycle. Commit notices ride in prepare headers, two at most. A COMMIT
-flit carries them only when the link is otherwise idle or the notice queue has
-reached its threshold (``LINK`` register), so back-to-back prepares in one
-direction keep the link at one flit a cycle.
+Answers and commit notices ride in prepare headers where they can, as given
+in :doc:`interface` (Transactions), so back-to-back prepares in one direction
+keep the link at one flit a cycle.
 
 Admission limits
 ~~~~~~~~~~~~~~~~
@@ -349,16 +348,14 @@ Decisions below. The answer's sequence number seeds the Lamport counter, so the
 restarted counter never sits 2^31 from the peer's, where serial order is
 undefined.
 
-An engine that holds no acknowledged transaction of the peer answers a
-RESYNC request within 11 cycles of its arrival on ``lnk_rx_*``, as it answers
-a prepare, transmit credit permitting. Otherwise the answer waits until every
-replay has had its ``pu_done`` and peer staging is empty. Its bulk actions on
-the table must have taken effect before it decodes the next received flit.
-With no peer transaction held, the bulk actions find nothing to replay, so
-the answer does not wait for them while the table finishes its operations in
-flight; until they have taken effect the engine sends no other flit and
-decodes no received one. Seen from
-the link, the answer therefore follows the bulk actions as before.
+The answer time is given in :doc:`interface` (Resets and readiness). The
+engine's bulk actions on the table must have taken effect before it decodes
+the next received flit. With no peer transaction held, none received in part,
+pending or acknowledged, the bulk actions find nothing to replay, so the
+answer does not wait for them while the table finishes its operations in
+flight. Until they have taken effect the engine sends no other flit and
+decodes no received one, so seen from the link the answer follows the bulk
+actions.
 
 Failover and solo mode
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -388,7 +385,8 @@ M1 to M7 and P1 to P3 are listed in Protocol models.
    prepares, so a conforming sender never gets NACK (no space).
 3. An acknowledged local transaction starts its drain once it holds its stripe
    lock, in acknowledgment order. The local staging free pointer passes over
-   consecutive fully drained allocations, and the drain stream realigns its
+   consecutive allocations whose last flit the drain has read, which can be
+   before the north port takes it, and the drain stream realigns its
    bank slot at each jump, in at most 3 cycles. A drain in allocation order
    deadlocks with two stripes (case M7).
 4. The sender holds a local transaction's stripe lock, lookup way, record and
@@ -403,32 +401,30 @@ M1 to M7 and P1 to P3 are listed in Protocol models.
    pipeline cannot take that way (case P1). A prepare that reaches HIT before
    then sees the way as taken, which is why the sender leaves three flits
    between the notice and a prepare that needs that way or record (case P2).
-   A prepare sent closer gets NACK (no space).
+   A prepare sent closer may get NACK (no space).
 6. Within one prepare header the receiver applies the commit notices first,
    then the piggybacked answer, then the prepare.
 7. A NACK (lost or busy) may arrive while the sender is still sending that
    prepare's delta flits. The sender finishes the prepare, gives back the
    prepare's entry in its mirror of peer staging when the NACK arrives, and
    treats the prepare as unsent after its last flit (case M1).
-8. Every RESYNC request carries an 8-bit request number, a count of core
-   resets kept by the ring side and a count of requests since the last core
-   reset, so that it differs for every request sent. The answer echoes
-   it. A waiting engine ignores an answer with another number, so an answer to
-   a request sent before a second core reset cannot end the wait (case M3). A
-   RESYNC answer received while not waiting is a protocol error.
+8. Every RESYNC request carries a request number whose upper bits count core
+   resets on the ring side, and the answer echoes it. A waiting engine ignores
+   an answer with another reset count, so an answer to a request sent before a
+   second core reset cannot end the wait (case M3). A RESYNC answer received
+   while not waiting is a protocol error.
 9. An engine that receives a RESYNC request abandons the prepare it is sending
    and drops a partial received prepare. It replays the peer's acknowledged
    transactions with the replay flag and frees the peer's other transactions.
    It returns its own transactions whose drain has not started to unsent, to
-   be prepared again with new sequence numbers, lets draining ones finish
-   without a commit notice, drops its queued notices and answers, and restarts
-   its mirror of the peer's staging. It sends the RESYNC answer before any
-   other flit, and only once every replay has had its ``pu_done`` and peer
-   staging is empty, because the reset engine restarts with every lock and
-   all of that staging counted free (case M5). The answer carries the larger of the engine's last local
-   and last peer numbers. An engine that receives a request while it waits for
-   its own answer handles and answers it, then sends a new request, because the
-   peer's reset may have lost its first one (case M4).
+   be prepared again, lets draining ones finish without a commit notice,
+   drops its queued notices and answers, and restarts its mirror of the
+   peer's staging. It sends the RESYNC answer before any other flit, and only
+   once every replay has had its ``pu_done`` and peer staging is empty,
+   because the reset engine restarts with every lock and all of that staging
+   counted free (case M5). An engine that receives a request while it waits
+   for its own answer handles and answers it, then sends a new request,
+   because the peer's reset may have lost its first one (case M4).
 10. The failover command also ends the RESYNC wait. Once the lookup sweep is
     done and the configuration is loaded, an engine in solo mode raises
     ``wr_ready`` and the ready status without an exchange.
@@ -679,8 +675,8 @@ Reset to ready
 The table counts ``clk`` edges after ``rst_n`` rises at the pin for a core
 reset alone, with the peer running. Here c is the link controller's delay from
 ``lnk_ready`` to the first transmit credit, L the link's one-way latency, and
-a the peer's RESYNC turnaround (at most 11 when the peer replays nothing). Each
-is counted in cycles.
+a the peer's RESYNC turnaround, given in :doc:`interface` (Resets and
+readiness). Each is counted in cycles.
 
 .. list-table::
    :header-rows: 1
@@ -761,7 +757,8 @@ only answering.
 Ingress must supply one flit a cycle. At 32 lanes it takes a beat a cycle when
 staging allows, and the bank rotation limits it to one flit a cycle on
 average, so ``wr_ready`` is 1 about every second cycle. At 16 lanes a beat
-takes two cycles, which just keeps pace with the link.
+takes two cycles, which just keeps pace with the link. One-beat updates alone
+leave one every 10 cycles.
 
 Staging hold times
 ~~~~~~~~~~~~~~~~~~
@@ -774,17 +771,17 @@ one-way stream is in arrival order. It stays about 525 + 2L cycles. At one flit 
 spans about 780 + 2L cycles from its first write to its last drain read.
 
 A peer allocation is held from its header until its commit notice arrives.
-That is 256 cycles to receive, 8 to answer, L to the sender, 257 to drain, the
+That is 256 cycles to receive, 7 to answer, L to the sender, 257 to drain, the
 parity path's delay d to ``pu_done``, up to 257 waiting for the next header,
 and L back, about 780 + 2L + d cycles. Peer staging holds 4 updates of 128
 beats, which covers 4 x 257 = 1,028 cycles, so 2L + d must stay below about
 245 cycles for the peer never to wait on space. Beyond that, the sender's
 count holds prepares back and the rate drops without any refusal.
 
-Records limit small updates. A one-beat prepare takes 3 link cycles, so 128
-local records cover 384 cycles of full-rate traffic. A one-beat transaction is
+Records limit small updates. At the rate of one-beat updates given in
+Throughput, 128 local records cover 1,280 cycles. A one-beat transaction is
 held about 25 + 2L + d cycles, so the records suffice while 2L + d stays below
-about 350 cycles.
+about 1,250 cycles.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -838,11 +835,11 @@ The macros take 12 x 1,404.5 + 2 x 702.2 + 4 x 375.1 = 19,758 um2
 (``fakeram_256x128`` is 16.72 x 84.0 um, ``fakeram_256x64`` 16.72 x 42.0 um and
 ``fakeram7_256x34`` 8.93 x 42.0 um). The plan's estimate of 7,000 um2 of
 cells (50,000 cells at 0.14 um2) gave a core of 49,550 um2, about 182 um wide
-and 273 um tall. The synthesized netlist of run 006 has 148,793 cells and
-18,875 um2 of cell area (Liberty area, typical-only SRAM views, so an
-estimate), which gives a core of 72,324 um2, 219.56 um wide and 329.40 um
-tall. The floorplan stage computes the outline from the netlist by this
-formula each time it runs, so the outline is not frozen yet.
+and 273 um tall. The synthesized netlist at RTL freeze gave a core of
+219.780 x 329.670 um, and the outline is frozen there, in a die of
+224.100 x 333.990 um with a margin of 2.16 um on every side for the pins. The
+floorplan uses that outline whatever the netlist, and the starting
+utilization is measured against that core.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -872,9 +869,10 @@ reads them.
 
 The table macros (two record, four lookup) stand in one column of 252 um on
 the field's east side, in MY, so that their pins face the east band, between
-the deframer and the framer. At the plan's estimated outline this leaves 21 um for the
-north strip and 68 um for the two bands; the larger outline of run 002 left
-77 um and 51.4 um each. The three-row field needs a core at
+the deframer and the framer. With the channels and halos that the macro
+placement script adds, the frozen outline leaves about 71 um for the north
+strip and 48.6 um for each band, where the plan's estimated outline left 21 um
+and 68 um for the two bands. The three-row field needs a core at
 least 252 um tall, which holds for a cell area above about 3,100 um2. The 15 um
 channel minimum keeps tap cells in the channels' rows. No macro covers a pin
 segment.
@@ -884,10 +882,10 @@ Pin edges
 
 Each port group is on its own edge, as listed in :doc:`interface`: write path
 west, link east, parity path north, and ring, clocks, resets and scan south.
-West and east pins are on horizontal layers (M4, M6), and north and south pins
-on vertical layers (M5, M7). The 571 west pins on 273 um need one pin every
-478 nm, and the 331 north pins on 182 um one every 550 nm, both many tracks
-apart. The pin order is written by the pin placement script and handed over.
+The pin layers are listed in :doc:`integration` (Ports and pin edges). The 571
+west pins on 334 um need one pin every 585 nm, and the 331 north pins on
+224 um one every 677 nm, both many tracks apart. The pin order is written by
+the pin placement script and handed over.
 
 Clock tree
 ~~~~~~~~~~
