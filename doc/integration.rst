@@ -21,23 +21,23 @@ Ports and pin edges
    * - West
      - Write path
      - ``wr_*`` (571 bits)
-     - M4, M6
+     - M4
      - 500 ps both directions
    * - East
      - Link controller
      - ``lnk_*`` (520 bits)
-     - M4, M6
+     - M4
      - 400 ps both directions
    * - North
      - Parity update path
      - ``pu_*`` (331 bits)
-     - M5, M7
+     - M5
      - 450 ps both directions
    * - South
      - Register ring, clocks, resets, tester
      - ``ring_*``, ``scan_*``, ``clk``, ``rst_n``, ``ring_clk``,
        ``ring_rst_n`` (133 bits)
-     - M5, M7
+     - M5
      - 4.5 ns on ``ring_clk``
 
 The budgets are the time your logic may use outside the block within one cycle,
@@ -51,13 +51,14 @@ Clocks and resets
 -----------------
 
 ``clk`` (1.0 GHz) and ``ring_clk`` (100 MHz, asynchronous to ``clk``) enter at
-the south edge. The block's insertion delay is at most 350 ps to every flop and
-SRAM clock pin at every corner, which matches the write path and link
-controller that share ``clk``. The block hands over a clock latency report by
-pin group. It gives the latency of ``clk`` at the port registers of the
-``wr_``, ``lnk_`` and ``pu_`` groups, and of ``ring_clk`` at the ``ring_``
-group, at the slow and fast corners. Balance your own registers on each interface to those
-figures, because the port budgets above assume equal arrival on both sides.
+the south edge. The block's target for clock insertion delay, given in
+:doc:`specification` (Clock tree), matches the write path and link controller
+that share ``clk``, and the layout does not meet it yet. The figures by pin
+group are in the clock latency report that the block hands over. It gives the
+latency of ``clk`` at the port registers of the ``wr_``, ``lnk_`` and ``pu_``
+groups, and of ``ring_clk`` at the ``ring_`` group, at the slow and fast
+corners. Balance your own registers on each interface to those figures,
+because the port budgets above assume equal arrival on both sides.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and may be asserted
 independently. ``rst_n`` must stay low for at least 50 ns and ``ring_rst_n`` for at least 20 ns. In scan shift both clocks
