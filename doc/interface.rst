@@ -573,11 +573,11 @@ in the first request after a core reset. Until an answer whose upper 4 bits
 equal those of its current request arrives, the engine drops every received
 flit other than RESYNC without checking its CRC, and it ignores an answer with
 other upper bits. A RESYNC flit whose CRC fails while it waits sets the fatal
-integrity error. Matching on the reset count alone lets two engines whose
-cores were reset together both end their wait, since each answers the other's
-first request and then sends a second. A RESYNC
-answer that arrives while the engine is not waiting is ignored and counted in
-``PROTOCOL_ERRORS``, so a reset of both cores together counts such errors.
+integrity error. Matching on the reset count alone lets two engines whose cores
+were reset together both end their wait, since each answers the other's first
+request and then sends a second. A RESYNC answer that arrives while the engine
+is not waiting is ignored and counted in ``PROTOCOL_ERRORS``, so a reset of
+both cores together counts such errors.
 
 An engine that receives a RESYNC request abandons the prepare it is sending,
 drops a partly received prepare, replays the peer's acknowledged transactions
