@@ -276,6 +276,7 @@ module pce #(
   logic [7:0]   rx_ans_peer_rec;
   logic         rx_resync_answer;
   logic         rx_crc_ok;
+  logic         notice_settled;
   logic [9:0]   peer_free_ptr;
   logic [7:0]   peer_free_slot;
   logic         ans_valid;
@@ -367,6 +368,7 @@ module pce #(
     .rx_ans_peer_rec(rx_ans_peer_rec),
     .rx_resync_answer(rx_resync_answer),
     .rx_crc_ok(rx_crc_ok),
+    .notice_settled(notice_settled),
     .peer_free_ptr(peer_free_ptr),
     .peer_free_slot(peer_free_slot),
     .ans_valid(ans_valid),
@@ -472,6 +474,7 @@ module pce #(
     .rx_ans_peer_rec(rx_ans_peer_rec),
     .rx_resync_answer(rx_resync_answer),
     .rx_crc_ok(rx_crc_ok),
+    .notice_settled(notice_settled),
     .peer_free_ptr(peer_free_ptr),
     .peer_free_slot(peer_free_slot)
   );

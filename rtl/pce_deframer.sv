@@ -56,6 +56,7 @@ module pce_deframer
   output logic [7:0]   rx_ans_peer_rec,
   output logic         rx_resync_answer,
   output logic         rx_crc_ok,
+  output logic         notice_settled,
   input  logic [9:0]   peer_free_ptr,
   input  logic [7:0]   peer_free_slot
 );
@@ -342,6 +343,29 @@ module pce_deframer
   logic commit_notices;
 
   assign commit_notices = head_flit[COMMIT_VALID_LO +: COMMIT_NOTICES] != 16'h0;
+
+  // Count the flits taken since the last one that carried a commit notice
+  // The peer holds a stripe for its notice until three more flits have left,
+  // so after three flits here no such hold remains.
+  logic       head_notice;
+  logic [1:0] settle_count;
+
+  assign head_notice = head_ctrl ? (head_commit & commit_notices)
+                                 : (is_header & (head_flit[HDR_NOTICE0_VALID] | head_flit[HDR_NOTICE1_VALID]));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle_count <= 2'd3;
+    end else if (head_act) begin
+      if (head_notice) begin
+        settle_count <= 2'd0;
+      end else if (settle_count != 2'd3) begin
+        settle_count <= settle_count + 2'd1;
+      end
+    end
+  end
+
+  assign notice_settled = (settle_count == 2'd3);
   assign message_load = good_header | (good_ctrl & ((head_commit & commit_notices) | head_answer | head_request
                                                     | answer_match))
                       | (head_act & last_delta);

@@ -53,6 +53,7 @@ module pce_txn_table (
   input  logic [7:0]   rx_ans_peer_rec,
   input  logic         rx_resync_answer,
   input  logic         rx_crc_ok,
+  input  logic         notice_settled,
 
   // peer staging ring, receive side
   output logic [9:0]   peer_free_ptr,
@@ -152,7 +153,9 @@ module pce_txn_table (
   localparam logic [2:0] RX_RESYNC  = 3'd4;
   localparam logic [2:0] RX_CRC     = 3'd5;
 
-  localparam logic [1:0] REASON_CRC  = 2'd3;
+  localparam logic [1:0] REASON_BUSY    = 2'd1;
+  localparam logic [1:0] REASON_NOSPACE = 2'd2;
+  localparam logic [1:0] REASON_CRC     = 2'd3;
 
   // Lookup entry: valid, tag (stripe bits 31:8), record, spare
   typedef struct packed {
@@ -865,7 +868,19 @@ module pce_txn_table (
   end
 
   // Events that release waiting local work
-  assign event_wake = rx_notice_any | dn_peer;
+  // Three flits after a notice the peer holds no stripe for it, which ends
+  // the wait of a prepare refused as busy.
+  logic settled_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settled_last <= 1'b1;
+    end else begin
+      settled_last <= notice_settled;
+    end
+  end
+
+  assign event_wake = rx_notice_any | dn_peer | (notice_settled & ~settled_last);
   assign event_free = clean_pick_valid & ~clean_pick[7] & lookup_enqueue_clean;
 
   // Pipeline registers
@@ -1607,6 +1622,8 @@ module pce_txn_table (
     if (answer_ack) begin
       answer_state = L_ACKED;
     end else if (answer_reason == REASON_CRC && !retry_limit_hit) begin
+      answer_state = L_READY;
+    end else if (answer_reason == REASON_NOSPACE || (answer_reason == REASON_BUSY && notice_settled)) begin
       answer_state = L_READY;
     end else begin
       answer_state = L_WAIT;
