@@ -222,8 +222,9 @@ module pce_txn_table (
   logic [127:0] mirror_freed;
 
   // Ring pointers with wrap bit
-  logic [7:0]   local_head;
   logic [7:0]   local_alloc;
+  logic [6:0]   alloc_rec;
+  logic [127:0] local_staged;
   logic [7:0]   free_rec;
   logic [10:0]  free_ptr;
   logic [127:0] local_drained;
@@ -844,7 +845,7 @@ module pce_txn_table (
       local_op.set      = loc_set[LOC_SEND];
       local_op.own_way  = loc_way[LOC_SEND];
     end else begin
-      local_op.rec      = {1'b0, local_alloc[6:0]};
+      local_op.rec      = {1'b0, alloc_rec};
       local_op.set      = stripe_set(head_stripe);
       local_op.tag      = head_stripe[31:8];
       local_op.beats_m1 = head_beats_m1;
@@ -2022,27 +2023,85 @@ module pce_txn_table (
   // Local ring, drain pointer and candidates
 
   logic [127:0] send_inflight_mask;
-  logic [7:0]   local_used;
 
-  // Check the room for one more local record a cycle ahead
-  // The check keeps the subtraction out of the issue decision. An insert in
-  // flight may take a record before the check is used, so it then asks for
-  // two free records.
-  assign local_used = local_alloc - local_head;
+  // Pick the record for the next insert a cycle ahead
+  // Records are taken in ring order from local_alloc, skipping those still
+  // held, but never past free_rec: the records between free_rec and
+  // local_alloc then hold local staging in arrival order, which the staging
+  // free pointer and the send order rely on. An insert at RES or a cycle
+  // after it has not yet moved local_alloc, so the search then starts behind
+  // its record.
+  logic [6:0]   alloc_start;
+  logic         alloc_bounded;
+  logic [127:0] alloc_open;
+  logic [127:0] alloc_upper;
+  logic [127:0] alloc_lower;
+  logic [7:0]   alloc_upper_pick;
+  logic [7:0]   alloc_lower_pick;
+
+  always_comb begin
+    if (s4.kind == OP_INSERT) begin
+      alloc_start = s4.rec[6:0] + 7'd1;
+      alloc_bounded = 1'b1;
+    end else if (apply_insert_done) begin
+      alloc_start = apply_rec[6:0] + 7'd1;
+      alloc_bounded = 1'b1;
+    end else begin
+      alloc_start = local_alloc[6:0];
+      alloc_bounded = (free_rec != local_alloc);
+    end
+    alloc_open = local_is_free & ~local_staged;
+    for (int i = 0; i < 128; i++) begin
+      alloc_upper[i] = alloc_open[i] & (7'(i) >= alloc_start);
+      alloc_lower[i] = alloc_open[i] & (7'(i) < alloc_start);
+      if (alloc_bounded) begin
+        if (alloc_start < free_rec[6:0]) begin
+          alloc_upper[i] = alloc_upper[i] & (7'(i) < free_rec[6:0]);
+          alloc_lower[i] = 1'b0;
+        end else if (alloc_start > free_rec[6:0]) begin
+          alloc_lower[i] = alloc_lower[i] & (7'(i) < free_rec[6:0]);
+        end else begin
+          alloc_upper[i] = 1'b0;
+          alloc_lower[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign alloc_upper_pick = pick_lowest(alloc_upper);
+  assign alloc_lower_pick = pick_lowest(alloc_lower);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       local_room <= 1'b0;
     end else begin
-      local_room <= (local_used < 8'd127) | ((local_used == 8'd127) & ~head_inflight);
+      local_room <= alloc_upper_pick[7] | alloc_lower_pick[7];
+    end
+    alloc_rec <= alloc_upper_pick[7] ? alloc_upper_pick[6:0] : alloc_lower_pick[6:0];
+  end
+
+  // Pick the oldest ready transaction to send
+  // Ready records hold undrained staging, so they lie between free_rec and
+  // local_alloc in arrival order.
+  logic [127:0] send_open;
+  logic [127:0] send_upper;
+  logic [7:0]   send_upper_pick;
+  logic [7:0]   send_lower_pick;
+
+  always_comb begin
+    send_open = local_is_ready & ~send_inflight_mask;
+    for (int i = 0; i < 128; i++) begin
+      send_upper[i] = send_open[i] & (7'(i) >= free_rec[6:0]);
     end
   end
+
+  assign send_upper_pick = pick_lowest(send_upper);
+  assign send_lower_pick = pick_lowest(send_open & ~send_upper);
 
   assign send_inflight_mask = send_inflight ? (128'd1 << send_inflight_rec) : 128'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      local_head <= 8'd0;
       local_alloc <= 8'd0;
       drain_head_valid <= 1'b0;
       drain_inflight <= 1'b0;
@@ -2056,11 +2115,8 @@ module pce_txn_table (
       replay_cand_valid <= 1'b0;
       replay_cand_ready <= 1'b0;
     end else begin
-      if (out_insert_done) begin
-        local_alloc <= local_alloc + 8'd1;
-      end
-      if (local_head != free_rec && local_is_free[local_head[6:0]]) begin
-        local_head <= local_head + 8'd1;
+      if (apply_insert_done) begin
+        local_alloc <= local_alloc + {1'b0, apply_rec[6:0] - local_alloc[6:0]} + 8'd1;
       end
 
       // Drain local transactions in acknowledgment order
@@ -2084,7 +2140,7 @@ module pce_txn_table (
       end
 
       // Pick a ready transaction to send, past the one in flight
-      {send_pick_valid, send_pick} <= pick_lowest(local_is_ready & ~send_inflight_mask);
+      {send_pick_valid, send_pick} <= send_upper_pick[7] ? send_upper_pick : send_lower_pick;
       send_cand_valid <= send_pick_valid;
       send_cand <= send_pick;
       send_cand_ready <= (local_state_next(send_pick, local_state[send_pick]) == L_READY);
@@ -2174,7 +2230,7 @@ module pce_txn_table (
       // Walk the local ring once after a failover
       if (bulk_failover) begin
         walk_active <= 1'b1;
-        walk_ptr <= local_head;
+        walk_ptr <= free_rec;
       end else if (walk_active) begin
         if (walk_ptr == local_alloc) begin
           walk_active <= 1'b0;
@@ -2188,6 +2244,7 @@ module pce_txn_table (
   // Local staging free pointer
 
   logic       free_step;
+  logic       free_skip;
   logic       free_step_valid;
   logic [6:0] free_step_beats;
 
@@ -2200,13 +2257,14 @@ module pce_txn_table (
       free_ptr <= 11'd0;
       free_step_valid <= 1'b0;
       local_drained <= '0;
+      local_staged <= '0;
     end else begin
       free_step_valid <= free_step;
       free_step_beats <= loc_beats[LOC_FREE];
       if (free_step_valid) begin
         free_ptr <= free_ptr + {3'd0, free_step_beats, 1'b0} + 11'd2;
       end
-      if (free_step) begin
+      if (free_step || free_skip) begin
         free_rec <= free_rec + 8'd1;
       end
       for (int i = 0; i < 128; i++) begin
@@ -2215,11 +2273,19 @@ module pce_txn_table (
         end else if (free_step && free_rec[6:0] == 7'(i)) begin
           local_drained[i] <= 1'b0;
         end
+        if (apply_insert_done && apply_rec == {1'b0, 7'(i)}) begin
+          local_staged[i] <= 1'b1;
+        end else if (free_step && free_rec[6:0] == 7'(i)) begin
+          local_staged[i] <= 1'b0;
+        end
       end
     end
   end
 
   assign free_step = (free_rec != local_alloc) & local_drained[free_rec[6:0]] & ~free_step_valid & loc_hit[LOC_FREE];
+
+  // Step over a record that an earlier pass left held
+  assign free_skip = (free_rec != local_alloc) & ~local_staged[free_rec[6:0]];
   assign local_free_ptr = free_ptr;
 
   // Record locator
@@ -2230,7 +2296,7 @@ module pce_txn_table (
     loc_want_rec[LOC_DRAIN] = {1'b0, drain_head};
     loc_want[LOC_SEND] = send_cand_valid;
     loc_want_rec[LOC_SEND] = {1'b0, send_cand};
-    loc_want[LOC_FREE] = (free_rec != local_alloc);
+    loc_want[LOC_FREE] = (free_rec != local_alloc) & local_staged[free_rec[6:0]];
     loc_want_rec[LOC_FREE] = {1'b0, free_rec[6:0]};
     loc_want[LOC_CLEAN] = clean_pick_valid;
     loc_want_rec[LOC_CLEAN] = clean_pick;
