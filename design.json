@@ -72,7 +72,10 @@
       "+test=resets",
       "+test=resets +seed=2",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=54"
+      "+test=mixed +seed=54",
+      "+test=held_done",
+      "+test=busy_retry",
+      "+test=send_order"
     ]
   },
   "spec": "doc/specification.rst",

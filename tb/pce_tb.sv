@@ -5,7 +5,7 @@ module pce_tb;
 
   import pce_tb_pkg::*;
 
-  localparam int MAX_UPDATES = 128;
+  localparam int MAX_UPDATES = 320;
   localparam int POOL_SIZE = 64;
   localparam int RX_BUFFER = 16;
   localparam int PEER_STAGING = 512;
@@ -191,6 +191,9 @@ module pce_tb;
   longint lu_nack_cycle [MAX_UPDATES];
   int lu_nack_reason [MAX_UPDATES];
   int lu_nack_notices [MAX_UPDATES];
+  int lu_nack_settles [MAX_UPDATES];
+  logic lu_nack_settled [MAX_UPDATES];
+  int lu_busy_nacks [MAX_UPDATES];
   int lu_win_peer [MAX_UPDATES];
   int lu_sends [MAX_UPDATES];
   logic [31:0] lu_seq [MAX_UPDATES];
@@ -206,6 +209,7 @@ module pce_tb;
   longint lu_notice_cycle [MAX_UPDATES];
   int lu_notice_flit [MAX_UPDATES];
   int arrival [$];
+  int first_order [$];
   int local_owner [128];
   int bench_owner [256];
   int bench_record_next;
@@ -366,6 +370,7 @@ module pce_tb;
   logic request_before_peer;
   int ack_order [$];
   logic early_nack;
+  logic early_busy;
 
   // Counter scoreboard
   int count_prepares;
@@ -379,6 +384,9 @@ module pce_tb;
   int count_commits;
   int engine_notices;
   int bench_notices;
+  int peer_flits_since_notice;
+  int peer_settles;
+  logic done_skip_held;
 
   // Ring master
   logic [47:0] ring_next;
@@ -543,6 +551,7 @@ module pce_tb;
 
   // Read the case files and check the bench's own arithmetic against the model
   function automatic void load_cases();
+    string cases;
     logic [255:0] built;
     logic [511:0] vector;
     logic [255:0] fields;
@@ -561,8 +570,13 @@ module pce_tb;
     $readmemh("tests/cases/pool_q.hex", pool_q);
     $readmemh("tests/cases/coefficients.hex", coefficients);
     $readmemh("tests/cases/vectors.hex", vectors);
-    $readmemh({"tests/cases/", test, "_local.hex"}, local_case);
-    $readmemh({"tests/cases/", test, "_peer.hex"}, peer_case);
+    // Runs that derive their own updates start from the lines of the mixed run
+    cases = test;
+    if (test == "held_done" || test == "busy_retry" || test == "send_order") begin
+      cases = "mixed";
+    end
+    $readmemh({"tests/cases/", cases, "_local.hex"}, local_case);
+    $readmemh({"tests/cases/", cases, "_peer.hex"}, peer_case);
     local_count = int'(local_case[0][319:288]);
     peer_count = int'(peer_case[0][319:288]);
     resync_offset = local_case[0][287:256];
@@ -661,6 +675,9 @@ module pce_tb;
       lu_nack_cycle[i] = -1;
       lu_nack_reason[i] = 0;
       lu_nack_notices[i] = 0;
+      lu_nack_settles[i] = 0;
+      lu_nack_settled[i] = 1'b0;
+      lu_busy_nacks[i] = 0;
       lu_win_peer[i] = -1;
       lu_sends[i] = 0;
       lu_seq[i] = '0;
@@ -796,6 +813,7 @@ module pce_tb;
     request_before_peer = 1'b0;
     ack_order.delete();
     early_nack = 1'b0;
+    early_busy = 1'b0;
     count_prepares = 0;
     engine_flits = 0;
     count_acks_received = 0;
@@ -807,6 +825,9 @@ module pce_tb;
     count_commits = 0;
     engine_notices = 0;
     bench_notices = 0;
+    peer_flits_since_notice = 3;
+    peer_settles = 0;
+    done_skip_held = 1'b0;
     ring_next = '0;
     ring_reset_active = 1'b0;
     ring_reset_cycles = 0;
@@ -817,6 +838,7 @@ module pce_tb;
     ring_result_valid = 1'b0;
     ring_allow_loss = 1'b0;
     arrival.delete();
+    first_order.delete();
     link_queue.delete();
     raw_queue.delete();
     notice_queue.delete();
@@ -1086,6 +1108,10 @@ module pce_tb;
     lu_state[u] = L_NOTICED;
     lu_notice_cycle[u] = cycle - 1;
     lu_notice_flit[u] = engine_flits;
+    // The record may be reused three flits after the notice, which the header check enforces
+    if (!lu_record[u][7] && local_owner[lu_record[u]] == u) begin
+      local_owner[lu_record[u]] = -1;
+    end
     bench_owner[record] = -1;
     lu_bench_record[u] = -1;
     bench_ring_free(u, 1'b0);
@@ -1404,9 +1430,9 @@ module pce_tb;
           pp_notice_cycle[lu_win_peer[u]] < 0) begin
         fail($sformatf("local update %0d sent again before the winner's commit notice", u));
       end
-      if ((lu_nack_reason[u] == REASON_BUSY || lu_nack_reason[u] == REASON_SPACE) &&
-          bench_notices <= lu_nack_notices[u]) begin
-        fail($sformatf("local update %0d sent again without a commit notice since NACK (busy)", u));
+      if (lu_nack_reason[u] == REASON_BUSY && !lu_nack_settled[u] && peer_settles <= lu_nack_settles[u]) begin
+        fail($sformatf("local update %0d sent again after NACK (busy) before three flits followed the peer's last notice",
+                       u));
       end
       if (crc_resend_u == u) begin
         crc_resend_u = -1;
@@ -1492,6 +1518,7 @@ module pce_tb;
       engine_last_local = serial_max(engine_last_local, seq);
       lu_seq[u] = seq;
       first_sends.push_back(cycle - 1);
+      first_order.push_back(u);
     end
 
     // Fields and the sender's admission rules
@@ -1571,6 +1598,11 @@ module pce_tb;
       if (rival >= 0 && first_wins(pp_seq[rival], peer_node, seq, engine_node)) begin
         decide_answer(u);
       end
+    end
+
+    // Optionally refuse a prepare as busy at its header
+    if (early_busy && lu_busy_nacks[u] > 0) begin
+      decide_answer(u);
     end
   endfunction
 
@@ -1684,7 +1716,11 @@ module pce_tb;
         reason = REASON_BUSY;
       end
     end
-    if (lu_crc_nacks[u] > 0) begin
+    if (lu_busy_nacks[u] > 0) begin
+      ack = 1'b0;
+      reason = REASON_BUSY;
+      lu_busy_nacks[u]--;
+    end else if (lu_crc_nacks[u] > 0) begin
       ack = 1'b0;
       reason = REASON_CRC;
       lu_crc_nacks[u]--;
@@ -1748,6 +1784,8 @@ module pce_tb;
     end else if (lu_state[u] == L_NACKED && !field[50]) begin
       lu_nack_cycle[u] = cycle;
       lu_nack_notices[u] = bench_notices;
+      lu_nack_settles[u] = peer_settles;
+      lu_nack_settled[u] = peer_flits_since_notice >= 3;
       count_nacks_received++;
       if (field[49:48] == REASON_CRC) begin
         crc_resend_u = u;
@@ -2105,6 +2143,17 @@ module pce_tb;
     lnk_rx_ctrl <= item.ctrl;
     lnk_rx_flit <= item.flit;
     rx_credit--;
+
+    // Count the flits since the last one with a notice, after which the peer holds no stripe for it
+    if ((item.kind == ITEM_HEADER && (item.flit[92] || item.flit[83])) ||
+        (item.ctrl && item.flit[223:220] == KIND_COMMIT && item.flit[219:204] != '0)) begin
+      peer_flits_since_notice = 0;
+    end else if (peer_flits_since_notice < 3) begin
+      peer_flits_since_notice++;
+      if (peer_flits_since_notice == 3) begin
+        peer_settles++;
+      end
+    end
     delivered(item);
   endfunction
 
@@ -2383,6 +2432,22 @@ module pce_tb;
     pu_ready <= !north_hold && north_stall_after != 0 && chance(north_ready_percent);
     pu_done_valid <= 1'b0;
     pu_done_record <= west_noise ? 8'(random_word()) : 8'd0;
+    // Let a held pu_done stand aside for later ones where the run asks for it
+    if (done_skip_held && done_due.size() > 1 && done_u[0] >= 0 && lu_hold_done[done_u[0]]) begin
+      for (int i = 1; i < done_due.size(); i++) begin
+        if (done_due[i] <= cycle && !(done_u[i] >= 0 && lu_hold_done[done_u[i]])) begin
+          done_due.push_front(done_due[i]);
+          done_record.push_front(done_record[i]);
+          done_u.push_front(done_u[i]);
+          done_p.push_front(done_p[i]);
+          done_due.delete(i + 1);
+          done_record.delete(i + 1);
+          done_u.delete(i + 1);
+          done_p.delete(i + 1);
+          break;
+        end
+      end
+    end
     if (!done_hold && !core_reset_active && done_due.size() > 0 && done_due[0] <= cycle &&
         !(done_u[0] >= 0 && lu_hold_done[done_u[0]])) begin
       pu_done_valid <= 1'b1;
@@ -2691,6 +2756,48 @@ module pce_tb;
 
   function automatic void write_local(input int u);
     west_queue.push_back(u);
+  endfunction
+
+  // Rewrite a local line's stripe, beats and tag, with its delta CRC and descriptor to match
+  function automatic void shape_local(input int u, input logic [31:0] stripe, input int beats);
+    logic [319:0] line;
+    logic [31:0] crc;
+    line = local_case[u + 1];
+    line[319:288] = stripe;
+    line[278:272] = 7'(beats - 1);
+    line[271:264] = 8'(u);
+    crc = CRC_INIT;
+    for (int k = 0; k < 2 * beats; k++) begin
+      crc = crc_flit(crc, delta_of(line, k));
+    end
+    line[239:208] = crc;
+    line[135:72] = descriptor(line_stripe(line), line_coef(line), line[278:272], line_tag(line))[63:0];
+    local_case[u + 1] = line;
+  endfunction
+
+  // Make count local updates of low to high beats to random stripes from the case set's lines
+  function automatic void derive_local(input int count, input int low, input int high);
+    int lines;
+    lines = local_count;
+    for (int u = lines; u < count; u++) begin
+      local_case[u + 1] = local_case[u % lines + 1];
+    end
+    for (int u = 0; u < count; u++) begin
+      shape_local(u, random_word(), random_range(low, high));
+    end
+    local_count = count;
+    note($sformatf("%0d local updates of %0d to %0d beats derived", count, low, high));
+  endfunction
+
+  function automatic int local_open();
+    int open;
+    open = 0;
+    for (int u = 0; u < local_count; u++) begin
+      if (lu_state[u] >= L_QUEUED && lu_state[u] != L_NOTICED) begin
+        open++;
+      end
+    end
+    return open;
   endfunction
 
   // Ring accesses, one at a time
@@ -3958,6 +4065,170 @@ module pce_tb;
     check_counters("mixed");
   endtask
 
+  // Run held_done: one update's pu_done held for 40,000 cycles while 300 one-beat updates follow
+  // Writes must be taken while fewer than 128 local transactions are open. Consecutive stripes keep every
+  // lookup set below its two local ways, so only the record count may hold wr_ready at 0.
+  task automatic run_held_done();
+    longint release_at;
+    longint stalled_since;
+    int longest;
+    int committed;
+    answer_delay_max = 2;
+    notice_delay_max = 20;
+    done_delay_max = 4;
+    north_ready_percent = 100;
+    west_gap_percent = 0;
+    credit_budget = 64;
+    credit_delay = 4;
+    done_skip_held = 1'b1;
+    derive_local(301, 1, 1);
+    for (int u = 0; u < local_count; u++) begin
+      shape_local(u, 32'hA5000000 + 32'(u), 1);
+    end
+    bring_up(32'h308);
+    lu_hold_done[0] = 1'b1;
+    write_local(0);
+    `PCE_WAIT(lu_drain[0] == 2, 2000, "update 0 drained with its pu_done held")
+    release_at = cycle + 40000;
+    for (int u = 1; u < local_count; u++) begin
+      write_local(u);
+    end
+
+    // Watch wr_ready while a beat is offered
+    stalled_since = -1;
+    longest = 0;
+    while (cycle < release_at && !finished) begin
+      tick(1);
+      if (wr_valid && !wr_ready && local_open() < 128) begin
+        if (stalled_since < 0) begin
+          stalled_since = cycle;
+        end
+        if (cycle - stalled_since > longest) begin
+          longest = int'(cycle - stalled_since);
+        end
+        if (cycle - stalled_since == 300) begin
+          fail($sformatf("wr_ready 0 for 300 cycles with %0d local transactions open, %0d updates written",
+                         local_open(), arrival.size()));
+        end
+      end else begin
+        stalled_since = -1;
+      end
+      if (west_queue.size() == 0 && west_u < 0 && local_open() == 1 && cycle % 1000 == 0) begin
+        break;
+      end
+    end
+    committed = 0;
+    for (int u = 1; u < local_count; u++) begin
+      committed += lu_state[u] == L_NOTICED ? 1 : 0;
+    end
+    note($sformatf("%0d of %0d updates written and %0d committed, longest wr_ready stall %0d cycles, update 0 held",
+                   arrival.size(), local_count, committed, longest));
+    if (lu_done[0]) begin
+      fail("pu_done of update 0 released early");
+    end
+    `PCE_WAIT(cycle >= release_at, 40000, "pu_done release time")
+    lu_hold_done[0] = 1'b0;
+    wait_quiet(2000, "held update");
+    for (int u = 0; u < local_count; u++) begin
+      if (lu_sends[u] == 0 || lu_ack_cycle[u] < 0 || lu_drain[u] != 2) begin
+        fail($sformatf("update %0d: %0d sends, ACK cycle %0d, drain %0d", u, lu_sends[u], lu_ack_cycle[u],
+                       lu_drain[u]));
+        break;
+      end
+    end
+    check_counters("held_done");
+  endtask
+
+  // Run busy_retry: a prepare refused as busy while the three flits behind the peer's notice wait
+  // In the first case the NACK is the first of those flits, in the second the third, and in the third the
+  // third again but at the header of a 32-beat prepare, before its delta flits. No other notice follows.
+  task automatic run_busy_retry();
+    link_item_t empty;
+    answer_delay_max = 2;
+    done_delay_max = 4;
+    north_ready_percent = 100;
+    west_gap_percent = 0;
+    credit_budget = 64;
+    credit_delay = 4;
+    piggy_percent = 0;
+    derive_local(3, 1, 1);
+    for (int k = 0; k < 3 + runtime_zero; k++) begin
+      shape_local(k, line_stripe(peer_line(k)), k == 2 ? 32 : 1);
+    end
+    empty = '0;
+    empty.ctrl = 1'b1;
+    empty.flit = commit_flit(16'h0, 128'h0);
+    empty.kind = ITEM_RAW;
+    bring_up(32'h308);
+    for (int k = 0; k < 3 + runtime_zero; k++) begin
+      // The peer's update of the stripe is acknowledged and holds it
+      pp_hold_notice[k] = 1'b1;
+      release_peer(k);
+      `PCE_WAIT(pp_state[k] == P_ACKED, 1000, $sformatf("peer update %0d acknowledged", k))
+      write_local(k);
+      `PCE_WAIT(lu_state[k] == L_QUEUED, 1000, $sformatf("local update %0d written", k))
+      tick(100);
+      if (lu_sends[k] != 0) begin
+        fail($sformatf("local update %0d sent while the peer's update of its stripe is acknowledged", k));
+      end
+
+      // The peer sends its notice and still holds the stripe until three more flits have left
+      lu_busy_nacks[k] = 1;
+      pp_hold_notice[k] = 1'b0;
+      `PCE_WAIT(pp_state[k] == P_DONE, 400, $sformatf("notice of peer update %0d delivered", k))
+      if (k == 0) begin
+        link_frozen = 1'b1;
+        `PCE_WAIT(lu_state[k] == L_NACKED && link_queue.size() > 0, 1000, "prepare refused as busy")
+        note("local update 0 refused as busy while the peer withholds the three flits behind its notice");
+        tick(300);
+        raw_queue.push_back(empty);
+        raw_queue.push_back(empty);
+        link_frozen = 1'b0;
+      end else begin
+        early_busy = k == 2;
+        raw_queue.push_back(empty);
+        raw_queue.push_back(empty);
+        `PCE_WAIT(lu_state[k] == L_NACKED, 1000, "prepare refused as busy")
+        note($sformatf("local update %0d refused as busy, its NACK the third flit behind the notice", k));
+      end
+      `PCE_WAIT(lu_state[k] == L_NOTICED, 3000, $sformatf("local update %0d sent again and committed", k))
+      if (lu_sends[k] != 2) begin
+        fail($sformatf("local update %0d sent %0d times, twice expected", k, lu_sends[k]));
+      end
+      note($sformatf("local update %0d sent again and committed", k));
+    end
+    wait_quiet(2000, "busy retries");
+    check_counters("busy_retry");
+  endtask
+
+  // Run send_order: 150 updates of 1 to 3 beats to random stripes, written back to back
+  task automatic run_send_order();
+    answer_delay_max = 2;
+    notice_delay_max = 20;
+    done_delay_max = 10;
+    north_ready_percent = 100;
+    west_gap_percent = 0;
+    credit_budget = 64;
+    credit_delay = 4;
+    derive_local(150, 1, 3);
+    bring_up(32'h308);
+    for (int u = 0; u < local_count; u++) begin
+      write_local(u);
+    end
+    wait_quiet(40 * local_count + 4000, "updates in arrival order");
+    if (first_order.size() != arrival.size()) begin
+      fail($sformatf("%0d first sends for %0d updates", first_order.size(), arrival.size()));
+    end
+    for (int i = 0; i < first_order.size() && i < arrival.size(); i++) begin
+      if (first_order[i] != arrival[i]) begin
+        fail($sformatf("first send %0d was update %0d, arrival order gives %0d", i, first_order[i], arrival[i]));
+        break;
+      end
+    end
+    note($sformatf("%0d first sends checked against arrival order", first_order.size()));
+    check_counters("send_order");
+  endtask
+
   // Settings, clocks and the chosen run
   initial begin
     clear_state();
@@ -3978,7 +4249,7 @@ module pce_tb;
       random_state = 1;
     end
     ring_phase_ns = 0.1 * real'(random_range(1, 97)) + 0.013;
-    watchdog_cycles = test == "resets" ? 90000 : test == "mixed" || test == "storm" ? 60000 : 40000;
+    watchdog_cycles = test == "resets" || test == "held_done" ? 90000 : test == "mixed" || test == "storm" ? 60000 : 40000;
     $display("run %s, seed %0d, clk %0.3f ns, ring_clk 10 ns starting at %0.3f ns", test, seed, period_ns,
              ring_phase_ns);
     load_cases();
@@ -4015,6 +4286,9 @@ module pce_tb;
         "resets": run_resets();
         "resync": run_resync();
         "mixed": run_mixed();
+        "held_done": run_held_done();
+        "busy_retry": run_busy_retry();
+        "send_order": run_send_order();
         default: fail($sformatf("no run named %s", test));
       endcase
     end
