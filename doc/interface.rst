@@ -198,7 +198,8 @@ For beat k the engine forms, in each byte lane i (bits 8i+7 to 8i):
 
 The update takes 2b flits of local staging in the order P0, Q0, P1, Q1 and so
 on. ``wr_ready`` is 0 while the core is in reset, clearing its tables or
-waiting for the RESYNC exchange, and while local staging is full. At the
+waiting for the RESYNC exchange, while local staging is full, and while no
+local record can be taken (see Transactions). At the
 sustained rate it is 1 in about every second cycle, because the link carries
 one flit a cycle.
 
@@ -358,10 +359,14 @@ Transactions
 
 Records 0 to 127 hold local transactions and records 128 to 255 hold peer
 transactions. A local update becomes a transaction once all its beats have
-arrived. It gets a sequence number one more than the larger of the last local
+arrived. It takes a free local record, searching in ring order from the one
+after the record taken last (record 0 after a core reset) and stopping before
+the record of the oldest update whose local staging has not been freed. It
+gets a sequence number one more than the larger of the last local
 sequence number and the last one seen from the peer, then its prepare is sent
 as soon as it fits in the peer's staging (512 beats), the link has credit and
-no transaction of the same stripe is outstanding.
+no transaction of the same stripe is outstanding. Of the prepares that can be
+sent, the one whose update arrived first is sent first.
 
 A received prepare is decided by the resolver against the lock that the engine
 holds for its stripe:
@@ -399,8 +404,10 @@ On ACK the local transaction's deltas are drained to the north port. On NACK
 (lost) it is sent again, with the same sequence number, once the winner's
 commit notice has freed the stripe. On NACK (CRC) it is sent again at once, up
 to the configured retry limit, after which the engine reports a fatal
-integrity error. On NACK (busy) or NACK (no space) it is sent again after the
-next commit notice from the peer. A NACK that arrives while the prepare's
+integrity error. On NACK (busy) it is sent again once three flits have
+arrived after the last flit from the peer that carried a commit notice, at
+once if they had already arrived. On NACK (no space) it is sent again at
+once. A NACK that arrives while the prepare's
 delta flits are still going out does not stop them. The engine sends the
 whole prepare and treats it as unsent after its last flit.
 
@@ -440,6 +447,8 @@ Ordering where requests meet
      - The local update waits until the peer's commit notice arrives
    * - One stripe, a replayed peer transaction and a local transaction
      - The local transaction drains after the replay's ``pu_done``
+   * - Two stripes, local updates ready to be sent
+     - Their prepares leave in arrival order
    * - Two stripes, local updates acknowledged in another order than they
        arrived
      - Each drains once acknowledged, in acknowledgment order

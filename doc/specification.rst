@@ -390,13 +390,28 @@ M1 to M7 and P1 to P3 are listed in Protocol models.
    lock, in acknowledgment order. The local staging free pointer passes over
    consecutive fully drained allocations, and the drain stream realigns its
    bank slot at each jump, in at most 3 cycles. A drain in allocation order
-   deadlocks with two stripes (case M7).
+   deadlocks with two stripes (case M7). A local update takes its record in
+   ring order and never passes the record of the oldest allocation still in
+   local staging, so the records from there to the last one taken hold their
+   staging in arrival order. The free pointer walks these records, stepping
+   over those that an earlier pass left held, and the sender picks the first
+   ready one from there. An update whose ``pu_done`` is late therefore holds
+   only its own record.
 4. The sender holds a local transaction's stripe lock, lookup way, record and
    share of the peer staging count until its commit notice counts as sent,
    three flits after the flit that carried it. A second local update to the
    stripe waits at the head of the local queue until then, and later updates
    wait behind it. Only the way and record need the three flits (rule 5).
    Holding the lock and staging share as long is a simplification.
+   A receiver that has freed the stripe on such a notice can send its own
+   prepare of the stripe inside those three flits and get NACK (busy). Every
+   other lock that makes a conforming engine answer busy is one that the
+   sender has seen and waits for, so the sender sends a prepare refused as busy
+   again three flits after the last notice, which the peer sends even on an
+   idle link. A peer in the fatal state refuses every prepare as busy, and the
+   prepare is then repeated once per answer until the firmware fails over or
+   resets. A prepare refused for no space, which a conforming sender never
+   gets (rule 2), is sent again at once.
 5. In the table pipeline a commit notice releases the stripe lock at DEC. Its
    record and lookup way return to the free pool only at RES, where it queues
    the write-back that invalidates the entry, so a prepare ahead of it in the
@@ -998,6 +1013,18 @@ require, and the self-checking testbench compares against it.
        each, and the reset-to-ready edges above
    * - mixed
      - Random traffic both ways with overlapping stripes, two seeds
+   * - held_done
+     - One local update's ``pu_done`` held for 40,000 cycles while 300
+       one-beat updates follow, ``wr_ready`` up while fewer than 128 local
+       transactions are open, every update prepared, acknowledged and drained
+   * - busy_retry
+     - A local prepare refused as busy inside the three flits behind the
+       peer's notice, as the first and as the third of them, the second time
+       at the header of a 32-beat prepare, with no later notice. Each is sent
+       again and committed
+   * - send_order
+     - 150 updates of 1 to 3 beats to random stripes, first sends in arrival
+       order
 
 Each counterexample of the protocol models is a case of one of these runs, as
 listed in Protocol models.
