@@ -72,10 +72,7 @@
       "+test=resets",
       "+test=resets +seed=2",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=54",
-      "+test=held_done",
-      "+test=busy_retry",
-      "+test=send_order"
+      "+test=mixed +seed=54"
     ]
   },
   "spec": "doc/specification.rst",

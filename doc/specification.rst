@@ -985,12 +985,18 @@ require, and the self-checking testbench compares against it.
      - Uncontended prepares of 1 and 128 beats, and one arriving during a
        local prepare. Prints ``FIGURE prepare_ack_cycles N`` (at most 11)
    * - both_ways
-     - Full load both ways, no NACK (no space), about 258 cycles per update
+     - Full load both ways, no NACK (no space), about 258 cycles per update.
+       One local update's ``pu_done`` held for 40,000 cycles while 300
+       one-beat updates follow, ``wr_ready`` up while fewer than 128 local
+       transactions are open
    * - crossing
      - Crossed prepares to one stripe: lower and equal sequence numbers,
-       wrap, the winner's CRC failing, the loser's retry
+       wrap, the winner's CRC failing, the loser's retry. A local prepare
+       refused as busy inside the three flits behind the peer's notice, with
+       no later notice, sent again and committed
    * - storm
-     - Small updates from both sides to one lookup set, no deadlock
+     - Small updates from both sides to one lookup set, no deadlock, then 150
+       updates of 1 to 3 beats one way, first sends in arrival order
    * - errors
      - Delta CRC failure and resend, retry limit, header and control CRC
        failure
@@ -1013,18 +1019,6 @@ require, and the self-checking testbench compares against it.
        each, and the reset-to-ready edges above
    * - mixed
      - Random traffic both ways with overlapping stripes, two seeds
-   * - held_done
-     - One local update's ``pu_done`` held for 40,000 cycles while 300
-       one-beat updates follow, ``wr_ready`` up while fewer than 128 local
-       transactions are open, every update prepared, acknowledged and drained
-   * - busy_retry
-     - A local prepare refused as busy inside the three flits behind the
-       peer's notice, as the first and as the third of them, the second time
-       at the header of a 32-beat prepare, with no later notice. Each is sent
-       again and committed
-   * - send_order
-     - 150 updates of 1 to 3 beats to random stripes, first sends in arrival
-       order
 
 Each counterexample of the protocol models is a case of one of these runs, as
 listed in Protocol models.

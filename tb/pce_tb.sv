@@ -5,7 +5,7 @@ module pce_tb;
 
   import pce_tb_pkg::*;
 
-  localparam int MAX_UPDATES = 320;
+  localparam int MAX_UPDATES = 330;
   localparam int POOL_SIZE = 64;
   localparam int RX_BUFFER = 16;
   localparam int PEER_STAGING = 512;
@@ -551,7 +551,6 @@ module pce_tb;
 
   // Read the case files and check the bench's own arithmetic against the model
   function automatic void load_cases();
-    string cases;
     logic [255:0] built;
     logic [511:0] vector;
     logic [255:0] fields;
@@ -570,13 +569,8 @@ module pce_tb;
     $readmemh("tests/cases/pool_q.hex", pool_q);
     $readmemh("tests/cases/coefficients.hex", coefficients);
     $readmemh("tests/cases/vectors.hex", vectors);
-    // Runs that derive their own updates start from the lines of the mixed run
-    cases = test;
-    if (test == "held_done" || test == "busy_retry" || test == "send_order") begin
-      cases = "mixed";
-    end
-    $readmemh({"tests/cases/", cases, "_local.hex"}, local_case);
-    $readmemh({"tests/cases/", cases, "_peer.hex"}, peer_case);
+    $readmemh({"tests/cases/", test, "_local.hex"}, local_case);
+    $readmemh({"tests/cases/", test, "_peer.hex"}, peer_case);
     local_count = int'(local_case[0][319:288]);
     peer_count = int'(peer_case[0][319:288]);
     resync_offset = local_case[0][287:256];
@@ -2775,18 +2769,39 @@ module pce_tb;
     local_case[u + 1] = line;
   endfunction
 
-  // Make count local updates of low to high beats to random stripes from the case set's lines
-  function automatic void derive_local(input int count, input int low, input int high);
-    int lines;
-    lines = local_count;
-    for (int u = lines; u < count; u++) begin
-      local_case[u + 1] = local_case[u % lines + 1];
-    end
-    for (int u = 0; u < count; u++) begin
+  // Add count local updates of low to high beats to random stripes, made from the case file's lines
+  function automatic int derive_local(input int count, input int low, input int high);
+    int first;
+    first = local_count;
+    for (int u = first; u < first + count; u++) begin
+      local_case[u + 1] = local_case[u % first + 1];
       shape_local(u, random_word(), random_range(low, high));
     end
-    local_count = count;
-    note($sformatf("%0d local updates of %0d to %0d beats derived", count, low, high));
+    local_count = first + count;
+    note($sformatf("local updates %0d to %0d of %0d to %0d beats added", first, local_count - 1, low, high));
+    return first;
+  endfunction
+
+  // Add a peer update to another stripe, made from the first plain line of the case file
+  function automatic int derive_peer(input logic [31:0] stripe);
+    logic [319:0] line;
+    int template;
+    template = -1;
+    for (int p = peer_count - 1; p >= 0; p--) begin
+      line = peer_line(p);
+      if (line_mode(line) == 4 && (line_answer(line) == 0 || line_answer(line) == EXPECT_ACK) &&
+          line_flags(line) == 0 && !line[152]) begin
+        template = p;
+      end
+    end
+    if (template < 0) begin
+      fail("no plain peer line to derive a peer update from");
+      template = 0;
+    end
+    peer_case[peer_count + 1] = peer_case[template + 1];
+    peer_case[peer_count + 1][319:288] = stripe;
+    peer_count++;
+    return peer_count - 1;
   endfunction
 
   function automatic int local_open();
@@ -3174,6 +3189,7 @@ module pce_tb;
       lu_hold_answer[u] = 1'b0;
     end
     wait_quiet(4000, "updates after local staging was full");
+    held_done_case();
     check_counters("both ways");
   endtask
 
@@ -3281,6 +3297,7 @@ module pce_tb;
     end
     pp_hold_notice[peer_count - 1] = 1'b0;
     wait_quiet(3000, "local update after the peer's commit notice");
+    busy_retry_case();
     check_counters("crossing");
   endtask
 
@@ -3430,6 +3447,7 @@ module pce_tb;
     pp_hold_notice[83] = 1'b0;
     pp_hold_notice[84] = 1'b0;
     wait_quiet(2000, "case P3");
+    send_order_case();
     check_counters("storm");
   endtask
 
@@ -4065,32 +4083,27 @@ module pce_tb;
     check_counters("mixed");
   endtask
 
-  // Run held_done: one update's pu_done held for 40,000 cycles while 300 one-beat updates follow
+  // Hold one update's pu_done for 40,000 cycles while 300 one-beat updates follow
   // Writes must be taken while fewer than 128 local transactions are open. Consecutive stripes keep every
   // lookup set below its two local ways, so only the record count may hold wr_ready at 0.
-  task automatic run_held_done();
+  task automatic held_done_case();
     longint release_at;
     longint stalled_since;
     int longest;
     int committed;
-    answer_delay_max = 2;
-    notice_delay_max = 20;
+    int written;
+    int first;
     done_delay_max = 4;
-    north_ready_percent = 100;
-    west_gap_percent = 0;
-    credit_budget = 64;
-    credit_delay = 4;
     done_skip_held = 1'b1;
-    derive_local(301, 1, 1);
-    for (int u = 0; u < local_count; u++) begin
+    first = derive_local(301, 1, 1);
+    for (int u = first; u < local_count; u++) begin
       shape_local(u, 32'hA5000000 + 32'(u), 1);
     end
-    bring_up(32'h308);
-    lu_hold_done[0] = 1'b1;
-    write_local(0);
-    `PCE_WAIT(lu_drain[0] == 2, 2000, "update 0 drained with its pu_done held")
+    lu_hold_done[first] = 1'b1;
+    write_local(first);
+    `PCE_WAIT(lu_drain[first] == 2, 2000, "held update drained with its pu_done held")
     release_at = cycle + 40000;
-    for (int u = 1; u < local_count; u++) begin
+    for (int u = first + 1; u < local_count; u++) begin
       write_local(u);
     end
 
@@ -4107,64 +4120,63 @@ module pce_tb;
           longest = int'(cycle - stalled_since);
         end
         if (cycle - stalled_since == 300) begin
-          fail($sformatf("wr_ready 0 for 300 cycles with %0d local transactions open, %0d updates written",
+          fail($sformatf("wr_ready 0 for 300 cycles with %0d local transactions open, %0d updates arrived",
                          local_open(), arrival.size()));
         end
       end else begin
         stalled_since = -1;
       end
-      if (west_queue.size() == 0 && west_u < 0 && local_open() == 1 && cycle % 1000 == 0) begin
+      if (west_queue.size() == 0 && west_u < 0 && local_open() == 1) begin
         break;
       end
     end
     committed = 0;
-    for (int u = 1; u < local_count; u++) begin
+    written = 0;
+    for (int u = first + 1; u < local_count; u++) begin
       committed += lu_state[u] == L_NOTICED ? 1 : 0;
+      written += lu_arrive[u] >= 0 ? 1 : 0;
     end
-    note($sformatf("%0d of %0d updates written and %0d committed, longest wr_ready stall %0d cycles, update 0 held",
-                   arrival.size(), local_count, committed, longest));
-    if (lu_done[0]) begin
-      fail("pu_done of update 0 released early");
+    note($sformatf("%0d of 300 updates behind the held one written and %0d committed, longest wr_ready stall %0d cycles",
+                   written, committed, longest));
+    if (lu_done[first]) begin
+      fail("pu_done of the held update released early");
     end
     `PCE_WAIT(cycle >= release_at, 40000, "pu_done release time")
-    lu_hold_done[0] = 1'b0;
+    lu_hold_done[first] = 1'b0;
     wait_quiet(2000, "held update");
-    for (int u = 0; u < local_count; u++) begin
+    for (int u = first; u < local_count; u++) begin
       if (lu_sends[u] == 0 || lu_ack_cycle[u] < 0 || lu_drain[u] != 2) begin
         fail($sformatf("update %0d: %0d sends, ACK cycle %0d, drain %0d", u, lu_sends[u], lu_ack_cycle[u],
                        lu_drain[u]));
         break;
       end
     end
-    check_counters("held_done");
+    done_skip_held = 1'b0;
   endtask
 
-  // Run busy_retry: a prepare refused as busy while the three flits behind the peer's notice wait
-  // In the first case the NACK is the first of those flits, in the second the third, and in the third the
-  // third again but at the header of a 32-beat prepare, before its delta flits. No other notice follows.
-  task automatic run_busy_retry();
+  // Refuse a prepare as busy while the three flits behind the peer's notice wait, with no later notice
+  // The NACK is the first of those flits, then the third, then the third again but at the header of a 32-beat
+  // prepare, before its delta flits.
+  task automatic busy_retry_case();
     link_item_t empty;
-    answer_delay_max = 2;
-    done_delay_max = 4;
-    north_ready_percent = 100;
-    west_gap_percent = 0;
-    credit_budget = 64;
-    credit_delay = 4;
+    int first;
+    int p;
+    int k;
     piggy_percent = 0;
-    derive_local(3, 1, 1);
-    for (int k = 0; k < 3 + runtime_zero; k++) begin
-      shape_local(k, line_stripe(peer_line(k)), k == 2 ? 32 : 1);
-    end
+    first = derive_local(3, 1, 1);
     empty = '0;
     empty.ctrl = 1'b1;
     empty.flit = commit_flit(16'h0, 128'h0);
     empty.kind = ITEM_RAW;
-    bring_up(32'h308);
-    for (int k = 0; k < 3 + runtime_zero; k++) begin
+    for (int i = 0; i < 3 + runtime_zero; i++) begin
+      k = first + i;
+      p = derive_peer(32'hB0000000 + 32'(i));
+      shape_local(k, line_stripe(peer_line(p)), i == 2 ? 32 : 1);
+
       // The peer's update of the stripe is acknowledged and holds it
-      pp_hold_notice[k] = 1'b1;
-      release_peer(k);
-      `PCE_WAIT(pp_state[k] == P_ACKED, 1000, $sformatf("peer update %0d acknowledged", k))
+      pp_hold_notice[p] = 1'b1;
+      release_peer(p);
+      `PCE_WAIT(pp_state[p] == P_ACKED, 1000, $sformatf("peer update %0d acknowledged", p))
       write_local(k);
       `PCE_WAIT(lu_state[k] == L_QUEUED, 1000, $sformatf("local update %0d written", k))
       tick(100);
@@ -4174,18 +4186,18 @@ module pce_tb;
 
       // The peer sends its notice and still holds the stripe until three more flits have left
       lu_busy_nacks[k] = 1;
-      pp_hold_notice[k] = 1'b0;
-      `PCE_WAIT(pp_state[k] == P_DONE, 400, $sformatf("notice of peer update %0d delivered", k))
-      if (k == 0) begin
+      pp_hold_notice[p] = 1'b0;
+      `PCE_WAIT(pp_state[p] == P_DONE, 400, $sformatf("notice of peer update %0d delivered", p))
+      if (i == 0) begin
         link_frozen = 1'b1;
         `PCE_WAIT(lu_state[k] == L_NACKED && link_queue.size() > 0, 1000, "prepare refused as busy")
-        note("local update 0 refused as busy while the peer withholds the three flits behind its notice");
+        note($sformatf("local update %0d refused as busy while the peer withholds the three flits behind its notice", k));
         tick(300);
         raw_queue.push_back(empty);
         raw_queue.push_back(empty);
         link_frozen = 1'b0;
       end else begin
-        early_busy = k == 2;
+        early_busy = i == 2;
         raw_queue.push_back(empty);
         raw_queue.push_back(empty);
         `PCE_WAIT(lu_state[k] == L_NACKED, 1000, "prepare refused as busy")
@@ -4197,36 +4209,34 @@ module pce_tb;
       end
       note($sformatf("local update %0d sent again and committed", k));
     end
+    early_busy = 1'b0;
     wait_quiet(2000, "busy retries");
-    check_counters("busy_retry");
   endtask
 
-  // Run send_order: 150 updates of 1 to 3 beats to random stripes, written back to back
-  task automatic run_send_order();
-    answer_delay_max = 2;
-    notice_delay_max = 20;
-    done_delay_max = 10;
-    north_ready_percent = 100;
-    west_gap_percent = 0;
-    credit_budget = 64;
-    credit_delay = 4;
-    derive_local(150, 1, 3);
-    bring_up(32'h308);
-    for (int u = 0; u < local_count; u++) begin
+  // Write 150 updates of 1 to 3 beats to random stripes back to back, first sends in arrival order
+  task automatic send_order_case();
+    int first;
+    int sent_base;
+    int arrived_base;
+    first = derive_local(150, 1, 3);
+    sent_base = first_order.size();
+    arrived_base = arrival.size();
+    for (int u = first; u < local_count; u++) begin
       write_local(u);
     end
-    wait_quiet(40 * local_count + 4000, "updates in arrival order");
-    if (first_order.size() != arrival.size()) begin
-      fail($sformatf("%0d first sends for %0d updates", first_order.size(), arrival.size()));
+    wait_quiet(40 * 150 + 4000, "updates in arrival order");
+    if (first_order.size() - sent_base != 150 || arrival.size() - arrived_base != 150) begin
+      fail($sformatf("%0d first sends for %0d updates, 150 expected", first_order.size() - sent_base,
+                     arrival.size() - arrived_base));
     end
-    for (int i = 0; i < first_order.size() && i < arrival.size(); i++) begin
-      if (first_order[i] != arrival[i]) begin
-        fail($sformatf("first send %0d was update %0d, arrival order gives %0d", i, first_order[i], arrival[i]));
+    for (int i = 0; i < 150 && sent_base + i < first_order.size() && arrived_base + i < arrival.size(); i++) begin
+      if (first_order[sent_base + i] != arrival[arrived_base + i]) begin
+        fail($sformatf("first send %0d was update %0d, arrival order gives %0d", i, first_order[sent_base + i],
+                       arrival[arrived_base + i]));
         break;
       end
     end
-    note($sformatf("%0d first sends checked against arrival order", first_order.size()));
-    check_counters("send_order");
+    note("150 first sends checked against arrival order");
   endtask
 
   // Settings, clocks and the chosen run
@@ -4249,7 +4259,7 @@ module pce_tb;
       random_state = 1;
     end
     ring_phase_ns = 0.1 * real'(random_range(1, 97)) + 0.013;
-    watchdog_cycles = test == "resets" || test == "held_done" ? 90000 : test == "mixed" || test == "storm" ? 60000 : 40000;
+    watchdog_cycles = test == "resets" || test == "both_ways" ? 90000 : test == "mixed" || test == "storm" ? 60000 : 40000;
     $display("run %s, seed %0d, clk %0.3f ns, ring_clk 10 ns starting at %0.3f ns", test, seed, period_ns,
              ring_phase_ns);
     load_cases();
@@ -4286,9 +4296,6 @@ module pce_tb;
         "resets": run_resets();
         "resync": run_resync();
         "mixed": run_mixed();
-        "held_done": run_held_done();
-        "busy_retry": run_busy_retry();
-        "send_order": run_send_order();
         default: fail($sformatf("no run named %s", test));
       endcase
     end
