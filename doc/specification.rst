@@ -388,13 +388,28 @@ M1 to M7 and P1 to P3 are listed in Protocol models.
    consecutive allocations whose last flit the drain has read, which can be
    before the north port takes it, and the drain stream realigns its
    bank slot at each jump, in at most 3 cycles. A drain in allocation order
-   deadlocks with two stripes (case M7).
+   deadlocks with two stripes (case M7). A local update takes its record in
+   ring order and never passes the record of the oldest allocation still in
+   local staging, so the records from there to the last one taken hold their
+   staging in arrival order. The free pointer walks these records, stepping
+   over those that an earlier pass left held, and the sender picks the first
+   ready one from there. An update whose ``pu_done`` is late therefore holds
+   only its own record.
 4. The sender holds a local transaction's stripe lock, lookup way, record and
    share of the peer staging count until its commit notice counts as sent,
    three flits after the flit that carried it. A second local update to the
    stripe waits at the head of the local queue until then, and later updates
    wait behind it. Only the way and record need the three flits (rule 5).
    Holding the lock and staging share as long is a simplification.
+   A receiver that has freed the stripe on such a notice can send its own
+   prepare of the stripe inside those three flits and get NACK (busy). Every
+   other lock that makes a conforming engine answer busy is one that the
+   sender has seen and waits for, so the sender sends a prepare refused as busy
+   again three flits after the last notice, which the peer sends even on an
+   idle link. A peer in the fatal state refuses every prepare as busy, and the
+   prepare is then repeated once per answer until the firmware fails over or
+   resets. A prepare refused for no space, which a conforming sender never
+   gets (rule 2), is sent again at once.
 5. In the table pipeline a commit notice releases the stripe lock at DEC. Its
    record and lookup way return to the free pool only at RES, where it queues
    the write-back that invalidates the entry, so a prepare ahead of it in the
@@ -968,12 +983,18 @@ require, and the self-checking testbench compares against it.
      - Uncontended prepares of 1 and 128 beats, and one arriving during a
        local prepare. Prints ``FIGURE prepare_ack_cycles N`` (at most 11)
    * - both_ways
-     - Full load both ways, no NACK (no space), about 258 cycles per update
+     - Full load both ways, no NACK (no space), about 258 cycles per update.
+       One local update's ``pu_done`` held for 40,000 cycles while 300
+       one-beat updates follow, ``wr_ready`` up while fewer than 128 local
+       transactions are open
    * - crossing
      - Crossed prepares to one stripe: lower and equal sequence numbers,
-       wrap, the winner's CRC failing, the loser's retry
+       wrap, the winner's CRC failing, the loser's retry. A local prepare
+       refused as busy inside the three flits behind the peer's notice, with
+       no later notice, sent again and committed
    * - storm
-     - Small updates from both sides to one lookup set, no deadlock
+     - Small updates from both sides to one lookup set, no deadlock, then 150
+       updates of 1 to 3 beats one way, first sends in arrival order
    * - errors
      - Delta CRC failure and resend, retry limit, header and control CRC
        failure
