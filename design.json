@@ -72,7 +72,8 @@
       "+test=resets",
       "+test=resets +seed=2",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=54"
+      "+test=mixed +seed=54",
+      "+test=origins +cases=resets"
     ]
   },
   "spec": "doc/specification.rst",

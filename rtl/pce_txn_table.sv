@@ -242,7 +242,7 @@ module pce_txn_table (
   logic [31:0]  seen_plus_one;
   logic         seed_valid;
   logic         seen_valid;
-  logic [7:0]   peer_node;
+  logic [7:0]   local_node;
 
   // Engine mode
   logic         solo;
@@ -1274,7 +1274,7 @@ module pce_txn_table (
       OP_PREP: begin
         out_record.lo = {7'd0, s4.coef, s4.beats_m1, s4.start, s4.seq};
         out_record.hi_en = 1'b1;
-        out_record.hi = {15'd0, res_insert_way, s4.set, s4.aux, 32'd0};
+        out_record.hi = {7'd0, s4.node, res_insert_way, s4.set, s4.aux, 32'd0};
       end
       OP_INSERT: begin
         out_record.lo = {7'd0, s4.coef, s4.beats_m1, s4.start, seq_next_value};
@@ -1938,7 +1938,6 @@ module pce_txn_table (
       seen_apply_seed <= 1'b0;
       seen_assigned <= 1'b0;
       seen_above <= 3'd0;
-      peer_node <= 8'd0;
     end else begin
       seen_valid <= issue_prep;
       seed_valid <= rx_take & rx_is_resync & rx_resync_answer;
@@ -1958,9 +1957,16 @@ module pce_txn_table (
 
       // Select by the assignments since the compare
       {seq_last, seq_plus_one, seq_plus_two} <= out_seq_assign ? seq_if_assign : seq_if_hold;
-      if ((issue_prep || (rx_take && rx_is_resync)) && rx_node != 8'd0) begin
-        peer_node <= rx_node;
-      end
+    end
+  end
+
+  // Keep the node ID that local updates are prepared under
+  // A ring reset alone sets the configured node ID to 0 until the firmware writes it back.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      local_node <= 8'd0;
+    end else if (cfg_node_id != 8'd0) begin
+      local_node <= cfg_node_id;
     end
   end
 
@@ -2506,7 +2512,7 @@ module pce_txn_table (
         dq_beats_m1 <= record_lo[48:42];
         dq_coef <= record_lo[56:49];
         dq_tag <= s4.rec[7] ? 8'd0 : record_hi[39:32];
-        dq_node <= s4.rec[7] ? peer_node : cfg_node_id;
+        dq_node <= s4.rec[7] ? record_hi[56:49] : local_node;
       end else if (dq_ready) begin
         dq_valid <= 1'b0;
       end

@@ -150,6 +150,7 @@ module pce_tb;
 
   // Run settings and results
   string test;
+  string cases;
   int unsigned seed;
   real period_ns;
   real ring_phase_ns;
@@ -241,6 +242,7 @@ module pce_tb;
   int pp_pause_at [MAX_UPDATES];
   int pp_busy_notices [MAX_UPDATES];
   logic [31:0] pp_seq_override [MAX_UPDATES];
+  logic [7:0] pp_node [MAX_UPDATES];
   logic pp_override [MAX_UPDATES];
   int pp_by_answer [256];
 
@@ -561,15 +563,15 @@ module pce_tb;
     $readmemh("tests/cases/pool_q.hex", pool_q);
     $readmemh("tests/cases/coefficients.hex", coefficients);
     $readmemh("tests/cases/vectors.hex", vectors);
-    $readmemh({"tests/cases/", test, "_local.hex"}, local_case);
-    $readmemh({"tests/cases/", test, "_peer.hex"}, peer_case);
+    $readmemh({"tests/cases/", cases, "_local.hex"}, local_case);
+    $readmemh({"tests/cases/", cases, "_peer.hex"}, peer_case);
     local_count = int'(local_case[0][319:288]);
     peer_count = int'(peer_case[0][319:288]);
     resync_offset = local_case[0][287:256];
     engine_node = local_case[0][255:248];
     peer_node = local_case[0][247:240];
     if (local_count > MAX_UPDATES || peer_count > MAX_UPDATES || engine_node == 8'h00) begin
-      fail($sformatf("case files of %s unreadable", test));
+      fail($sformatf("case files of %s unreadable", cases));
       return;
     end
 
@@ -706,6 +708,7 @@ module pce_tb;
       pp_busy_notices[i] = 0;
       pp_seq_override[i] = '0;
       pp_override[i] = 1'b0;
+      pp_node[i] = '0;
     end
     for (int i = 0; i < 128; i++) begin
       local_owner[i] = -1;
@@ -1946,6 +1949,7 @@ module pce_tb;
       answer = answer_field_queue.pop_front();
       item.part = 16'(answer_u_queue.pop_front() + 1);
     end
+    pp_node[p] = peer_node;
     item.flit = header_flit(line_stripe(line), pp_seq[p], peer_node, line[278:272], line_coef(line),
                             line_tag(line), line_crc(line), notice0, notice1, answer);
     if (pp_bad_header_next[p]) begin
@@ -2296,8 +2300,9 @@ module pce_tb;
       if (data !== descriptor(line_stripe(line), line_coef(line), line[278:272], 8'd0)) begin
         fail($sformatf("replay descriptor of peer prepare %0d is %016h", p, data[63:0]));
       end
-      if (tag !== north_tag(2'd0, 1'b1, 1'b0, peer_node, seq, 8'(pp_answer_record[p]), 7'd0)) begin
-        fail($sformatf("replay tag of peer prepare %0d is %016h, expected node %02h record %0d", p, tag, peer_node,
+      // The origin is the node ID of the prepare's header, even when the peer has since restarted under another
+      if (tag !== north_tag(2'd0, 1'b1, 1'b0, pp_node[p], seq, 8'(pp_answer_record[p]), 7'd0)) begin
+        fail($sformatf("replay tag of peer prepare %0d is %016h, expected node %02h record %0d", p, tag, pp_node[p],
                        pp_answer_record[p]));
       end
       pp_replayed[p] = 1'b1;
@@ -3915,6 +3920,54 @@ module pce_tb;
     end
   endtask
 
+  // Run origins: every north flit names the node ID that its update was prepared under
+  task automatic run_origins();
+    logic [7:0] old_peer;
+    int held [4];
+    north_ready_percent = 100;
+    done_delay_max = 4;
+    bring_up(32'h308);
+
+    // Local updates acknowledged while the parity path takes nothing, drained while the node ID is 0
+    held = '{2, 5, 6, 9};
+    north_hold = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      write_local(held[i]);
+    end
+    `PCE_WAIT(lu_state[2] == L_ACKED && lu_state[5] == L_ACKED && lu_state[6] == L_ACKED && lu_state[9] == L_ACKED,
+              3000, "four local updates acknowledged")
+    ring_reset(20.0);
+    `PCE_WAIT(lnk_ready === 1'b0, 2000, "lnk_ready to fall with node ID 0")
+    tick(100);
+    north_hold = 1'b0;
+    `PCE_WAIT(lu_drain[2] == 2 && lu_drain[5] == 2 && lu_drain[6] == 2 && lu_drain[9] == 2, 3000,
+              "local updates drained with node ID 0")
+    note("four local updates drained while the node ID was 0");
+    tick(400);
+    configure(engine_node, 32'h308);
+    `PCE_WAIT(lnk_ready === 1'b1, 2000, "lnk_ready after the node ID was written again")
+    wait_quiet(4000, "traffic after the ring reset");
+
+    // Peer transactions acknowledged, then the peer restarts under another node ID
+    for (int p = 0; p < 3; p++) begin
+      pp_hold_notice[p] = 1'b1;
+      release_peer(p);
+    end
+    `PCE_WAIT(pp_state[0] == P_ACKED && pp_state[1] == P_ACKED && pp_state[2] == P_ACKED, 3000,
+              "three peer prepares acknowledged")
+    old_peer = peer_node;
+    peer_node = 8'h3C;
+    resync_answer_node = peer_node;
+    peer_resync_request(peer_node);
+    `PCE_WAIT(!bench_wait_resync, 3000, "RESYNC answer after the replays")
+    `PCE_WAIT(pp_replay_done[0] && pp_replay_done[1] && pp_replay_done[2], 1000, "replays done")
+    note($sformatf("replays carried the old node ID %02h after the peer restarted as %02h", old_peer, peer_node));
+    write_local(10);
+    release_peer(3);
+    wait_quiet(4000, "traffic with the peer's new node ID");
+    ring_expect(REG_PEER, {24'd0, peer_node}, 32'hFF, "peer node ID after its restart");
+  endtask
+
   // Run mixed: random traffic both ways with overlapping stripes
   task automatic run_mixed();
     int next_local;
@@ -3970,6 +4023,8 @@ module pce_tb;
     seed = 1;
     period_ns = 1.0;
     void'($value$plusargs("test=%s", test));
+    cases = test;
+    void'($value$plusargs("cases=%s", cases));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     trace = $test$plusargs("trace");
@@ -4015,6 +4070,7 @@ module pce_tb;
         "resets": run_resets();
         "resync": run_resync();
         "mixed": run_mixed();
+        "origins": run_origins();
         default: fail($sformatf("no run named %s", test));
       endcase
     end
