@@ -73,7 +73,9 @@
       "+test=resets +seed=2",
       "+test=mixed +seed=1",
       "+test=mixed +seed=54",
-      "+test=origins +cases=resets"
+      "+test=origins +cases=resets",
+      "+test=restarts +cases=resets",
+      "+test=stale +cases=resets"
     ]
   },
   "spec": "doc/specification.rst",

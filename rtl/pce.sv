@@ -76,11 +76,13 @@ module pce #(
   logic [7:0]  cfg_node_id;
   logic [4:0]  cfg_notice_threshold;
   logic [3:0]  cfg_retry_limit;
-  logic [3:0]  cfg_resync_epoch;
+  logic [7:0]  cfg_epoch;
   logic        cmd_failover;
   logic        cmd_clear_counters;
   logic [7:0]  status_bits;
   logic [7:0]  status_peer_node;
+  logic        counter_started;
+  logic [7:0]  counter_top;
   logic [15:0] count_prepares_sent;
   logic [15:0] count_acks_received;
   logic [15:0] count_nacks_received;
@@ -118,11 +120,13 @@ module pce #(
     .cfg_node_id(cfg_node_id),
     .cfg_notice_threshold(cfg_notice_threshold),
     .cfg_retry_limit(cfg_retry_limit),
-    .cfg_resync_epoch(cfg_resync_epoch),
+    .cfg_epoch(cfg_epoch),
     .cmd_failover(cmd_failover),
     .cmd_clear_counters(cmd_clear_counters),
     .status_bits(status_bits),
     .status_peer_node(status_peer_node),
+    .status_counter_valid(counter_started),
+    .status_counter_top(counter_top),
     .count_prepares_sent(count_prepares_sent),
     .count_acks_received(count_acks_received),
     .count_nacks_received(count_nacks_received),
@@ -247,6 +251,8 @@ module pce #(
   logic         mode_resync_wait;
   logic         mode_fatal;
   logic         mode_conflict;
+  logic         restart_load;
+  logic [7:0]   restart_epoch;
   logic         failover;
   logic         resync_request;
   logic         sweep_start;
@@ -332,6 +338,9 @@ module pce #(
     .mode_conflict(mode_conflict),
     .failover(failover),
     .resync_request(resync_request),
+    .restart_load(restart_load),
+    .restart_epoch(restart_epoch),
+    .counter_started(counter_started),
     .sweep_start(sweep_start),
     .sweep_done(sweep_done),
     .bulk_busy(bulk_busy),
@@ -413,6 +422,8 @@ module pce #(
     .drained_rec(drained_rec)
   );
 
+  assign counter_top = last_seq[31:24];
+
   // Link receive
   logic        link_ready;
   logic        rx_empty;
@@ -424,8 +435,8 @@ module pce #(
   logic        ev_resync_request;
   logic        ev_resync_answer;
   logic [7:0]  ev_resync_node;
-  logic [7:0]  ev_resync_number;
-  logic [7:0]  request_number;
+  logic [11:0] ev_resync_number;
+  logic [11:0] request_number;
 
   pce_deframer u_deframer (
     .clk(clk),
@@ -482,7 +493,7 @@ module pce #(
   logic resync_hold;
   logic rs_valid;
   logic rs_answer;
-  logic [7:0] rs_number;
+  logic [11:0] rs_number;
   logic rs_ready;
   logic ev_prepare_sent;
   logic ev_ack_sent;
@@ -552,7 +563,7 @@ module pce #(
     .rst(rst),
     .cfg_valid(cfg_valid),
     .cfg_node_id(cfg_node_id),
-    .cfg_resync_epoch(cfg_resync_epoch),
+    .cfg_epoch(cfg_epoch),
     .cmd_failover(cmd_failover),
     .cmd_clear_counters(cmd_clear_counters),
     .sweep_start(sweep_start),
@@ -567,6 +578,9 @@ module pce #(
     .mode_resync_wait(mode_resync_wait),
     .mode_fatal(mode_fatal),
     .mode_conflict(mode_conflict),
+    .restart_load(restart_load),
+    .restart_epoch(restart_epoch),
+    .counter_started(counter_started),
     .lnk_ready(lnk_ready),
     .link_ready(link_ready),
     .rx_empty(rx_empty),

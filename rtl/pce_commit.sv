@@ -8,7 +8,7 @@ module pce_commit
   // Configuration and commands
   input  logic         cfg_valid,
   input  logic [7:0]   cfg_node_id,
-  input  logic [3:0]   cfg_resync_epoch,
+  input  logic [7:0]   cfg_epoch,
   input  logic         cmd_failover,
   input  logic         cmd_clear_counters,
 
@@ -25,6 +25,9 @@ module pce_commit
   output logic         mode_resync_wait,
   output logic         mode_fatal,
   output logic         mode_conflict,
+  output logic         restart_load,
+  output logic [7:0]   restart_epoch,
+  input  logic         counter_started,
 
   // Link side
   output logic         lnk_ready,
@@ -35,8 +38,8 @@ module pce_commit
   output logic         resync_hold,
   output logic         rs_valid,
   output logic         rs_answer,
-  output logic [7:0]   rs_number,
-  output logic [7:0]   request_number,
+  output logic [11:0]  rs_number,
+  output logic [11:0]  request_number,
   input  logic         rs_ready,
   output logic         accept_enable,
 
@@ -49,7 +52,7 @@ module pce_commit
   input  logic         ev_resync_request,
   input  logic         ev_resync_answer,
   input  logic [7:0]   ev_resync_node,
-  input  logic [7:0]   ev_resync_number,
+  input  logic [11:0]  ev_resync_number,
   input  logic         ev_prepare_sent,
   input  logic         ev_ack_sent,
   input  logic         ev_nack_sent,
@@ -137,7 +140,7 @@ module pce_commit
   logic link_up_allowed;
 
   assign configured = swept & cfg_valid;
-  assign link_up_allowed = configured & (cfg_node_id != 8'd0);
+  assign link_up_allowed = configured & (cfg_node_id != 8'd0) & counter_started;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -166,6 +169,27 @@ module pce_commit
     end
   end
 
+  // Take the restart epoch once, with the first node ID or the failover command
+  // Later transfers carry the ring side's raised epoch, which the running core must ignore.
+  logic epoch_fixed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      epoch_fixed <= 1'b0;
+      restart_load <= 1'b0;
+      restart_epoch <= 8'd0;
+    end else begin
+      restart_load <= 1'b0;
+      if (!epoch_fixed && cfg_valid) begin
+        restart_epoch <= cfg_epoch;
+        if (cfg_node_id != 8'd0 || solo) begin
+          epoch_fixed <= 1'b1;
+          restart_load <= 1'b1;
+        end
+      end
+    end
+  end
+
   // Send the request after reset and wait for the answer with its number
   // A peer's request that arrives while waiting is answered first, and then a new request goes out, unless the
   // answer to the current one arrives before it has left.
@@ -178,7 +202,7 @@ module pce_commit
       resync_wait <= 1'b1;
       request_sent <= 1'b0;
       request_count <= 4'd0;
-      request_number <= 8'd0;
+      request_number <= 12'd0;
     end else begin
       if (ev_resync_answer || solo) begin
         resync_wait <= 1'b0;
@@ -186,7 +210,7 @@ module pce_commit
       if (rs_valid && rs_ready && !rs_answer) begin
         request_sent <= 1'b1;
         request_count <= request_count + 4'd1;
-        request_number <= {cfg_resync_epoch, request_count};
+        request_number <= {restart_epoch, request_count};
       end else if (ev_resync_request && resync_wait && !solo) begin
         request_sent <= 1'b0;
       end
@@ -220,7 +244,7 @@ module pce_commit
     end
   end
 
-  logic [7:0] answer_number;
+  logic [11:0] answer_number;
 
   always_ff @(posedge clk) begin
     if (ev_resync_request) begin
@@ -230,7 +254,7 @@ module pce_commit
 
   assign resync_hold = answer_pending | bulk_busy;
   assign rs_answer = answer_due;
-  assign rs_number = answer_due ? answer_number : {cfg_resync_epoch, request_count};
+  assign rs_number = answer_due ? answer_number : {restart_epoch, request_count};
   assign rs_valid = link_ready & ~solo & (answer_due | (resync_wait & ~request_sent & ~answer_pending));
 
   // Abandon the prepare being sent on the peer's request or a failover

@@ -15,7 +15,7 @@ module pce_deframer
   // Mode
   input  logic         link_ready,
   input  logic         solo,
-  input  logic [7:0]   request_number,
+  input  logic [11:0]  request_number,
   output logic         rx_empty,
 
   // Events to the commit unit
@@ -27,7 +27,7 @@ module pce_deframer
   output logic         ev_resync_request,
   output logic         ev_resync_answer,
   output logic [7:0]   ev_resync_node,
-  output logic [7:0]   ev_resync_number,
+  output logic [11:0]  ev_resync_number,
 
   // Peer staging writes
   output logic         pw_valid,
@@ -252,11 +252,11 @@ module pce_deframer
   assign good_ctrl = head_act & head_ctrl & head_ok;
 
   // Take an answer to any request since the last core reset; an answer when not waiting is a protocol error
-  // Matching the reset count alone avoids a livelock when both engines reset together: each answers the
+  // Matching the restart epoch alone avoids a livelock when both engines reset together: each answers the
   // other's first request and sends a second one before the answer to its first request arrives.
   assign head_request = is_resync & ~head_flit[RESYNC_ANSWER];
   assign answer_match = is_resync & head_flit[RESYNC_ANSWER] & resync_wait
-                      & (head_flit[RESYNC_NUMBER_HI:RESYNC_NUMBER_HI - 3] == request_number[7:4]);
+                      & (head_flit[RESYNC_NUMBER_HI:RESYNC_NUMBER_HI - 7] == request_number[11:4]);
   assign answer_stray = is_resync & head_flit[RESYNC_ANSWER] & ~resync_wait;
 
   // Fit the prepare against the peer staging free pointers of beats and of the 128 allocation slots

@@ -25,7 +25,7 @@ module pce_framer
   // Resync flits from the commit unit
   input  logic         rs_valid,
   input  logic         rs_answer,
-  input  logic [7:0]   rs_number,
+  input  logic [11:0]  rs_number,
   output logic         rs_ready,
   input  logic [31:0]  last_seq,
 

@@ -59,7 +59,7 @@ package pce_link_pkg;
   localparam int RESYNC_SEQ_HI = 210;
   localparam int RESYNC_SEQ_LO = 179;
   localparam int RESYNC_NUMBER_HI = 178;
-  localparam int RESYNC_NUMBER_LO = 171;
+  localparam int RESYNC_NUMBER_LO = 167;
 
   // North port tag
   localparam int TAG_KIND_HI = 63;

@@ -14,11 +14,13 @@ module pce_regs (
   output logic [7:0]  cfg_node_id,
   output logic [4:0]  cfg_notice_threshold,
   output logic [3:0]  cfg_retry_limit,
-  output logic [3:0]  cfg_resync_epoch,
+  output logic [7:0]  cfg_epoch,
   output logic        cmd_failover,
   output logic        cmd_clear_counters,
   input  logic [7:0]  status_bits,
   input  logic [7:0]  status_peer_node,
+  input  logic        status_counter_valid,
+  input  logic [7:0]  status_counter_top,
   input  logic [15:0] count_prepares_sent,
   input  logic [15:0] count_acks_received,
   input  logic [15:0] count_nacks_received,
@@ -37,9 +39,10 @@ module pce_regs (
   localparam logic [7:0] INDEX_COMMAND = 8'h03;
   localparam logic [7:0] INDEX_STATUS  = 8'h04;
   localparam logic [7:0] INDEX_PEER    = 8'h05;
+  localparam logic [7:0] INDEX_EPOCH   = 8'h06;
 
-  localparam int CONFIG_WIDTH = 21;
-  localparam int STATUS_WIDTH = 6 + 8 + 8 * 16;
+  localparam int CONFIG_WIDTH = 25;
+  localparam int STATUS_WIDTH = 6 + 8 + 8 * 16 + 9;
 
   // Ring side registers
   logic [7:0]              node_id;
@@ -51,9 +54,13 @@ module pce_regs (
   logic                    node_write;
   logic                    link_write;
   logic                    command_write;
+  logic                    epoch_write;
   logic                    core_reset_seen;
   logic                    core_reset_seen_last;
-  logic [3:0]              resync_epoch;
+  logic [7:0]              epoch;
+  logic [7:0]              epoch_next;
+  logic [7:0]              epoch_raise;
+  logic [7:0]              epoch_ahead;
 
   // Configuration transfer
   logic                    config_pending;
@@ -77,16 +84,20 @@ module pce_regs (
   logic [5:0]              status_ring_bits;
   logic [7:0]              status_ring_peer;
   logic [15:0]             status_ring_count [8];
+  logic                    status_ring_counter_valid;
+  logic [7:0]              status_ring_counter_top;
 
   // Decode writes
   assign node_write    = acc_valid & acc_write & (acc_index == INDEX_NODE);
   assign link_write    = acc_valid & acc_write & (acc_index == INDEX_LINK);
   assign command_write = acc_valid & acc_write & (acc_index == INDEX_COMMAND);
+  assign epoch_write   = acc_valid & acc_write & (acc_index == INDEX_EPOCH);
 
   // Form the values after this access
   assign node_id_next          = node_write ? acc_wdata[7:0] : node_id;
   assign notice_threshold_next = link_write ? acc_wdata[4:0] : notice_threshold;
   assign retry_limit_next      = link_write ? acc_wdata[11:8] : retry_limit;
+  assign epoch_next            = epoch_write ? acc_wdata[7:0] : epoch;
 
   // Store the writable registers
   always_ff @(posedge ring_clk) begin
@@ -104,6 +115,8 @@ module pce_regs (
   // Split the status word
   assign status_ring_bits = status_ring[5:0];
   assign status_ring_peer = status_ring[13:6];
+  assign status_ring_counter_top = status_ring[149:142];
+  assign status_ring_counter_valid = status_ring[150];
 
   for (genvar i = 0; i < 8; i++) begin : g_count
     assign status_ring_count[i] = status_ring[14 + 16 * i +: 16];
@@ -118,6 +131,7 @@ module pce_regs (
       INDEX_LINK:   acc_rdata = {20'd0, retry_limit_next, 3'd0, notice_threshold_next};
       INDEX_STATUS: acc_rdata = {25'd0, config_in_transfer, status_ring_bits};
       INDEX_PEER:   acc_rdata = {24'd0, status_ring_peer};
+      INDEX_EPOCH:  acc_rdata = {24'd0, epoch_next};
       8'h08:        acc_rdata = {16'd0, status_ring_count[0]};
       8'h09:        acc_rdata = {16'd0, status_ring_count[1]};
       8'h0A:        acc_rdata = {16'd0, status_ring_count[2]};
@@ -140,16 +154,25 @@ module pce_regs (
     .q   (core_reset_seen)
   );
 
-  // Count core resets for the RESYNC request number
-  // The count lives on the ring side, so that it survives the core reset that it numbers.
+  // Keep the restart epoch ahead of the core's sequence numbers
+  // The epoch is the top byte of the number that the core restarts from, and it lives on the ring side, so that it
+  // survives a core reset. It rises by one at every core reset and stays at least one above the top byte of the
+  // core's counter, so a restart lands above every number used before it.
+  assign epoch_raise = status_ring_counter_top + 8'd1;
+  assign epoch_ahead = epoch_raise - epoch;
+
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       core_reset_seen_last <= 1'b0;
-      resync_epoch         <= 4'd0;
+      epoch                <= 8'd0;
     end else begin
       core_reset_seen_last <= core_reset_seen;
-      if (core_reset_seen & ~core_reset_seen_last) begin
-        resync_epoch <= resync_epoch + 4'd1;
+      if (epoch_write) begin
+        epoch <= acc_wdata[7:0];
+      end else if (core_reset_seen & ~core_reset_seen_last) begin
+        epoch <= epoch + 8'd1;
+      end else if (status_ring_counter_valid && !epoch_ahead[7] && epoch_ahead != 8'd0) begin
+        epoch <= epoch_raise;
       end
     end
   end
@@ -158,7 +181,7 @@ module pce_regs (
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       config_pending <= 1'b1;
-    end else if (core_reset_seen | node_write | link_write) begin
+    end else if (core_reset_seen | node_write | link_write | epoch_write) begin
       config_pending <= 1'b1;
     end else if (config_load) begin
       config_pending <= 1'b0;
@@ -167,7 +190,7 @@ module pce_regs (
 
   assign config_load        = config_pending & config_ready;
   assign config_in_transfer = config_pending | ~config_ready;
-  assign config_word        = {resync_epoch, retry_limit, notice_threshold, node_id};
+  assign config_word        = {epoch, retry_limit, notice_threshold, node_id};
 
   pce_handshake #(
     .WIDTH (CONFIG_WIDTH)
@@ -186,7 +209,7 @@ module pce_regs (
   assign cfg_node_id          = config_core[7:0];
   assign cfg_notice_threshold = config_core[12:8];
   assign cfg_retry_limit      = config_core[16:13];
-  assign cfg_resync_epoch     = config_core[20:17];
+  assign cfg_epoch            = config_core[24:17];
 
   // Mark the configuration loaded since the core reset
   always_ff @(posedge clk) begin
@@ -227,7 +250,8 @@ module pce_regs (
   assign cmd_clear_counters = command_arrived & command_core[1];
 
   // Copy status and counters to the ring without pause
-  assign status_word = {count_commits, count_crc_errors, count_protocol_errors, count_nacks_sent,
+  assign status_word = {status_counter_valid, status_counter_top,
+                        count_commits, count_crc_errors, count_protocol_errors, count_nacks_sent,
                         count_acks_sent, count_nacks_received, count_acks_received,
                         count_prepares_sent, status_peer_node, status_bits[5:0]};
 

@@ -14,6 +14,9 @@ module pce_txn_table (
   input  logic         mode_conflict,
   input  logic         failover,
   input  logic         resync_request,
+  input  logic         restart_load,
+  input  logic [7:0]   restart_epoch,
+  output logic         counter_started,
   input  logic         sweep_start,
   output logic         sweep_done,
   output logic         bulk_busy,
@@ -1938,11 +1941,15 @@ module pce_txn_table (
       seen_apply_seed <= 1'b0;
       seen_assigned <= 1'b0;
       seen_above <= 3'd0;
+      counter_started <= 1'b0;
     end else begin
       seen_valid <= issue_prep;
-      seed_valid <= rx_take & rx_is_resync & rx_resync_answer;
-      seen_seq <= rx_seq;
-      seen_plus_one <= rx_seq + 32'd1;
+
+      // Seed the counter from the RESYNC answer, or from the restart epoch before the link comes up
+      seed_valid <= (rx_take & rx_is_resync & rx_resync_answer) | restart_load;
+      seen_seq <= restart_load ? {restart_epoch, 24'd0} : rx_seq;
+      seen_plus_one <= restart_load ? {restart_epoch, 24'd1} : rx_seq + 32'd1;
+      counter_started <= counter_started | (seen_apply & seen_apply_seed);
 
       // Compare with the counter as it stands
       seen_apply <= seen_valid | seed_valid;

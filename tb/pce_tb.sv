@@ -18,6 +18,7 @@ module pce_tb;
   localparam logic [7:0] REG_COMMAND = 8'h03;
   localparam logic [7:0] REG_STATUS = 8'h04;
   localparam logic [7:0] REG_PEER = 8'h05;
+  localparam logic [7:0] REG_EPOCH = 8'h06;
   localparam logic [7:0] REG_PREPARES_SENT = 8'h08;
 
   // Local update states
@@ -308,6 +309,7 @@ module pce_tb;
   logic [255:0] north_last_data;
   logic [63:0] north_last_tag;
   longint done_due [$];
+  string key_seen [logic [39:0]];
   logic [7:0] done_record [$];
   int done_u [$];
   int done_p [$];
@@ -359,11 +361,13 @@ module pce_tb;
   logic ready_edge_check;
   longint request_delivered;
   longint answer_delivered_cycle;
-  logic [7:0] engine_request_number;
+  logic [11:0] engine_request_number;
+  int engine_requests;
+  logic [31:0] engine_answered_seq;
   logic engine_request_seen;
   int core_resets_since_request;
   logic ring_reset_since_request;
-  logic [7:0] bench_request_number;
+  logic [11:0] bench_request_number;
   logic replays_at_request;
   logic request_before_peer;
   int ack_order [$];
@@ -620,7 +624,7 @@ module pce_tb;
           built = commit_flit(fields[251:236], fields[235:108]);
         end
         KIND_RESYNC: begin
-          built = resync_flit(fields[251], fields[250:243], fields[242:211], fields[210:203]);
+          built = resync_flit(fields[251], fields[250:243], fields[242:211], {fields[210:203], 4'd0});
         end
         4'd8: begin
           built = descriptor(fields[251:220], fields[219:212], fields[211:205], fields[204:197]);
@@ -792,9 +796,11 @@ module pce_tb;
     answer_delivered_cycle = -1;
     engine_request_number = '0;
     engine_request_seen = 1'b0;
+    engine_requests = 0;
+    engine_answered_seq = '0;
     core_resets_since_request = 0;
     ring_reset_since_request = 1'b0;
-    bench_request_number = 8'h40;
+    bench_request_number = 12'h040;
     replays_at_request = 1'b0;
     request_before_peer = 1'b0;
     ack_order.delete();
@@ -1213,13 +1219,14 @@ module pce_tb;
 
   // Engine RESYNC request or answer
   function automatic void engine_resync(input logic [255:0] flit);
+    logic [7:0] epoch_step;
     logic [31:0] seq;
     logic [31:0] answer_seq;
     seq = flit[210:179];
     if (flit[218:211] != engine_node) begin
       fail($sformatf("RESYNC carries node ID %02h, configured %02h", flit[218:211], engine_node));
     end
-    if (flit[170:0] != '0) begin
+    if (flit[166:0] != '0) begin
       fail("RESYNC has unused bits set");
     end
     if (flit[219]) begin
@@ -1227,8 +1234,8 @@ module pce_tb;
         fail("RESYNC answer without a request");
         return;
       end
-      if (flit[178:171] != bench_request_number) begin
-        fail($sformatf("RESYNC answer echoes request number %02h, the request carried %02h", flit[178:171],
+      if (flit[178:167] != bench_request_number) begin
+        fail($sformatf("RESYNC answer echoes request number %03h, the request carried %03h", flit[178:167],
                        bench_request_number));
       end
       for (int p = 0; p < peer_count; p++) begin
@@ -1249,25 +1256,28 @@ module pce_tb;
                        ANSWER_LIMIT));
       end
       bench_wait_resync = 1'b0;
+      engine_answered_seq = seq;
       engine_last_local = serial_max(engine_last_local, seq);
       peer_last_seq = serial_max(peer_last_seq, seq);
       peer_last_set = 1'b1;
       return;
     end
-    note($sformatf("engine RESYNC request %02h, last sequence number %08h", flit[178:171], seq));
+    note($sformatf("engine RESYNC request %03h, last sequence number %08h", flit[178:167], seq));
     // Only a request already sent since the last core reset may cross the peer's; a new one follows the answer
     if (bench_wait_resync && request_before_peer && core_resets_since_request == 0) begin
       fail("engine sent a new RESYNC request before its answer to the peer's request");
     end
     if (engine_request_seen && !ring_reset_since_request) begin
+      // Each core reset adds one to the restart epoch, and the ring side may raise it further
+      epoch_step = flit[178:171] - engine_request_number[11:4];
       if (core_resets_since_request > 0 &&
-          flit[178:171] != {4'(engine_request_number[7:4] + core_resets_since_request), 4'd0}) begin
-        fail($sformatf("RESYNC request number %02h after %0d core resets, the last was %02h", flit[178:171],
+          (flit[170:167] != 4'd0 || epoch_step[7] || epoch_step < 8'(core_resets_since_request))) begin
+        fail($sformatf("RESYNC request number %03h after %0d core resets, the last was %03h", flit[178:167],
                        core_resets_since_request, engine_request_number));
       end
       if (core_resets_since_request == 0 &&
-          flit[178:171] != {engine_request_number[7:4], 4'(engine_request_number[3:0] + 1)}) begin
-        fail($sformatf("RESYNC request number %02h follows %02h without a core reset", flit[178:171],
+          flit[178:167] != {engine_request_number[11:4], 4'(engine_request_number[3:0] + 1)}) begin
+        fail($sformatf("RESYNC request number %03h follows %03h without a core reset", flit[178:167],
                        engine_request_number));
       end
     end
@@ -1277,8 +1287,9 @@ module pce_tb;
       engine_request_cycle = cycle;
       engine_last_local = seq;
     end
-    engine_request_number = flit[178:171];
+    engine_request_number = flit[178:167];
     engine_request_seen = 1'b1;
+    engine_requests++;
     core_resets_since_request = 0;
     ring_reset_since_request = 1'b0;
     engine_resync_seq = seq;
@@ -1795,7 +1806,7 @@ module pce_tb;
         end
       end
       ITEM_RESYNC: begin
-        if (item.flit[219] && item.flit[178:171] == engine_request_number && engine_wait_resync) begin
+        if (item.flit[219] && item.flit[178:167] == engine_request_number && engine_wait_resync) begin
           engine_wait_resync = 1'b0;
           // The flit is driven now and is on the pins from the next cycle
           answer_delivered_cycle = cycle + 1;
@@ -2307,6 +2318,14 @@ module pce_tb;
       end
       pp_replayed[p] = 1'b1;
       north_p = p;
+    end
+    // Keys must never repeat, or the parity path skips a later update as applied
+    if (key_seen.exists({tag[59:52], seq})) begin
+      fail($sformatf("key (origin %02h, sequence number %08h) repeats on the north port, first used %s", tag[59:52],
+                     seq, key_seen[{tag[59:52], seq}]));
+    end else begin
+      key_seen[{tag[59:52], seq}] = north_u >= 0 ? $sformatf("by local update %0d", north_u)
+                                                 : $sformatf("by the replay of peer prepare %0d", north_p);
     end
     north_expected_base = tag;
     north_left = 2 * line_beats(line);
@@ -2897,7 +2916,7 @@ module pce_tb;
     request_delivered = -1;
     bench_request_number = bench_request_number + 1;
     resync_queue.push_back(resync_flit(1'b0, node, peer_last_seq, bench_request_number));
-    note($sformatf("peer sends RESYNC request %02h as node %02h", bench_request_number, node));
+    note($sformatf("peer sends RESYNC request %03h as node %02h", bench_request_number, node));
   endfunction
 
   // Failover: the peer falls silent and the firmware commands solo mode
@@ -3729,6 +3748,7 @@ module pce_tb;
 
   // Run resets: each reset alone and both together, at the minimum length, across clock transfers
   task automatic run_resets();
+    logic [31:0] kept;
     logic [47:0] response;
     logic answered;
     logic [7:0] node;
@@ -3802,6 +3822,7 @@ module pce_tb;
     wait_quiet(6000, "traffic after the ring reset");
 
     // Both resets together from a random point in the traffic
+    ring_read(REG_EPOCH, kept);
     for (int u = 20; u < 23; u++) begin
       write_local(u);
     end
@@ -3812,6 +3833,7 @@ module pce_tb;
       core_reset(50.0);
       ring_reset(20.0);
     join
+    restore_epoch(kept[7:0] + 8'd2);
     expect_first_beat = 1'b1;
     for (wait_cycles = 0; wait_cycles < 1200; wait_cycles++) begin
       tick(1);
@@ -3920,6 +3942,18 @@ module pce_tb;
     end
   endtask
 
+  // Write the restart epoch back after a ring reset, as the firmware must
+  // The response is checked for the register only, so that the run reaches its own checks.
+  task automatic restore_epoch(input logic [7:0] value);
+    logic [47:0] response;
+    logic answered;
+    ring_access({2'd2, 6'd0, REG_EPOCH, 24'd0, value}, response, answered);
+    if (!answered || response[47:32] !== {2'd3, 6'd0, REG_EPOCH}) begin
+      fail($sformatf("ring write of EPOCH: response %012h", response));
+    end
+    note($sformatf("EPOCH written back as %02h", value));
+  endtask
+
   // Run origins: every north flit names the node ID that its update was prepared under
   task automatic run_origins();
     logic [7:0] old_peer;
@@ -3966,6 +4000,118 @@ module pce_tb;
     release_peer(3);
     wait_quiet(4000, "traffic with the peer's new node ID");
     ring_expect(REG_PEER, {24'd0, peer_node}, 32'hFF, "peer node ID after its restart");
+  endtask
+
+  // Reset both cores together, the peer's request crossing the engine's
+  // The restarted peer takes the engine's answer as its counter and answers with it.
+  task automatic both_cores_reset(input string what);
+    int requests;
+    auto_resync_answer = 1'b0;
+    core_reset(50.0);
+    `PCE_WAIT(lnk_ready === 1'b1 && engine_request_seen && core_resets_since_request == 0, 3000,
+              {what, ": the engine's RESYNC request"})
+    requests = engine_requests;
+    peer_resync_request(peer_node);
+    `PCE_WAIT(!bench_wait_resync, 600, {what, ": the engine's answer to the peer's request"})
+    peer_last_seq = engine_answered_seq;
+    `PCE_WAIT(engine_requests > requests, 200, {what, ": a new RESYNC request after answering the peer's"})
+    resync_queue.push_back(resync_flit(1'b1, peer_node, peer_last_seq, engine_request_number));
+    auto_resync_answer = 1'b1;
+    come_up(what);
+  endtask
+
+  // Run restarts: both cores reset together twice, with traffic both ways between; no key may repeat
+  task automatic run_restarts();
+    north_ready_percent = 90;
+    done_delay_max = 8;
+    bring_up(32'h308);
+    for (int u = 0; u < 4; u++) begin
+      write_local(u);
+    end
+    for (int p = 0; p < 3; p++) begin
+      release_peer(p);
+    end
+    wait_quiet(6000, "traffic before the resets");
+    both_cores_reset("first reset of both cores");
+    for (int u = 4; u < 8; u++) begin
+      write_local(u);
+    end
+    for (int p = 3; p < 6; p++) begin
+      release_peer(p);
+    end
+    wait_quiet(6000, "traffic after the first reset of both cores");
+    both_cores_reset("second reset of both cores");
+    for (int u = 8; u < 12; u++) begin
+      write_local(u);
+    end
+    for (int p = 6; p < 9; p++) begin
+      release_peer(p);
+    end
+    wait_quiet(6000, "traffic after the second reset of both cores");
+    note($sformatf("%0d keys on the north port, none repeated", key_seen.size()));
+  endtask
+
+  // Run stale: both resets twice, and the answer to the first request arrives after the second request
+  task automatic run_stale();
+    logic [31:0] kept;
+    logic [11:0] first_request;
+    int requests;
+    north_ready_percent = 100;
+    ring_expect(REG_EPOCH, 32'h0, 32'hFFFFFFFF, "EPOCH reset value");
+    ring_write(REG_EPOCH, 32'hFFFFFF00, 32'h0);
+    bring_up(32'h308);
+    ring_expect(REG_EPOCH, 32'h1, 32'hFFFFFFFF, "EPOCH one above the counter's top byte");
+
+    // Two updates acknowledged and held at the peer
+    lu_hold_done[0] = 1'b1;
+    lu_hold_done[1] = 1'b1;
+    write_local(0);
+    write_local(1);
+    `PCE_WAIT(lu_drain[0] == 2 && lu_drain[1] == 2, 3000, "two local updates acknowledged and drained")
+
+    // Both resets; the peer holds its answer while it replays
+    auto_resync_answer = 1'b0;
+    ring_read(REG_EPOCH, kept);
+    fork
+      core_reset(50.0);
+      ring_reset(20.0);
+    join
+    restore_epoch(kept[7:0] + 8'd2);
+    configure(engine_node, 32'h308);
+    `PCE_WAIT(lnk_ready === 1'b1 && engine_request_seen && core_resets_since_request == 0, 3000,
+              "RESYNC request after the first resets")
+    first_request = engine_request_number;
+    requests = engine_requests;
+
+    // Both resets again before the answer
+    ring_read(REG_EPOCH, kept);
+    fork
+      core_reset(50.0);
+      ring_reset(20.0);
+    join
+    restore_epoch(kept[7:0] + 8'd2);
+    configure(engine_node, 32'h308);
+    `PCE_WAIT(engine_requests > requests && core_resets_since_request == 0, 3000,
+              "RESYNC request after the second resets")
+    note($sformatf("requests %03h and %03h", first_request, engine_request_number));
+
+    // The stale answer must not end the wait
+    resync_queue.push_back(resync_flit(1'b1, peer_node, serial_max(peer_last_seq, engine_last_local), first_request));
+    for (int k = 0; k < 200 + runtime_zero; k++) begin
+      tick(1);
+      if (wr_ready !== 1'b0) begin
+        fail("the answer to the request before the second resets ended the wait");
+        break;
+      end
+    end
+    status_expect(32'h20, 32'h21, "still waiting for the RESYNC answer");
+    auto_resync_answer = 1'b1;
+    resync_queue.push_back(resync_flit(1'b1, peer_node, serial_max(peer_last_seq, engine_last_local),
+                                       engine_request_number));
+    come_up("answer to the second request");
+    write_local(2);
+    write_local(3);
+    wait_quiet(4000, "traffic after both resets twice");
   endtask
 
   // Run mixed: random traffic both ways with overlapping stripes
@@ -4071,6 +4217,8 @@ module pce_tb;
         "resync": run_resync();
         "mixed": run_mixed();
         "origins": run_origins();
+        "restarts": run_restarts();
+        "stale": run_stale();
         default: fail($sformatf("no run named %s", test));
       endcase
     end

@@ -124,16 +124,16 @@ package pce_tb_pkg;
     return seal(flit);
   endfunction
 
-  // The request number follows the sequence number, in bits 178 to 171
+  // The request number follows the sequence number, in bits 178 to 167
   function automatic logic [255:0] resync_flit(input logic is_answer, input logic [7:0] node,
-                                               input logic [31:0] seq, input logic [7:0] number);
+                                               input logic [31:0] seq, input logic [11:0] number);
     logic [255:0] flit;
     flit = '0;
     flit[223:220] = KIND_RESYNC;
     flit[219] = is_answer;
     flit[218:211] = node;
     flit[210:179] = seq;
-    flit[178:171] = number;
+    flit[178:167] = number;
     return seal(flit);
   endfunction
 
