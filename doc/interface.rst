@@ -350,7 +350,7 @@ all 2b delta flits of a prepare in link order.
    * - 210:179
      - Sequence number: the sender's last local number in a request, the
        larger of its last local and last peer numbers in an answer
-   * - 178:171
+   * - 178:167
      - Request number, echoed from the request in an answer
 
 Transactions
@@ -483,7 +483,8 @@ may reach the north port before an earlier one of another stripe.
    * - 60
      - Last flit of the update
    * - 59:52
-     - Origin node ID (the engine's own for a local update)
+     - Origin node ID: for a local update the engine's own, for a replay the
+       one in the update's prepare header
    * - 51:20
      - Sequence number
    * - 19:12
@@ -541,7 +542,8 @@ synchronizer stages and the output registers.
    * - Ring reset (``ring_rst_n``)
      - The registers return to their defaults, ``ring_out_frame`` is 0, and
        the defaults reach the core through the configuration handshake. A node
-       ID of 0 stops link traffic until a new one is written.
+       ID of 0 stops link traffic until a new one is written. The firmware
+       must then write ``EPOCH`` and ``NODE`` as given below.
    * - Both together
      - As a core reset, with the default configuration
 
@@ -553,14 +555,32 @@ non-zero node ID and an empty receive buffer. While the peer's
 node ID equals its own, it sends no prepare, answers every prepare with NACK
 (busy) and sets the node ID conflict status.
 
-Each RESYNC request carries an 8-bit request number. Its upper 4 bits count
-core resets and are kept by the ring side, which a core reset does not clear.
-Its lower 4 bits count the requests sent since the last core reset.
-Until an answer whose upper 4 bits equal those of its current request
-arrives, the engine drops every received flit other than RESYNC, and it
-ignores an answer with other upper bits. Matching on the reset count alone
-lets two engines whose cores were reset together both end their wait, since
-each answers the other's first request and then sends a second. A RESYNC
+The ``EPOCH`` register outlives a core reset. It rises by one at every core
+reset, and whenever bits 31:24 of the engine's last sequence number reach it
+it is raised to one above them, so it only moves forward in serial order on
+8 bits. The core takes its value once after each core reset, with the first
+non-zero node ID (or the failover command), and restarts its sequence counter
+at ``EPOCH`` times 2^24, above every number that either engine has used. The
+counter then takes the RESYNC answer's number as usual.
+
+After every ring reset, alone or with a core reset, the firmware must write
+``EPOCH`` before it writes ``NODE`` or the failover command, with a value
+later in serial order than the last value that ``EPOCH`` held before the
+reset. Without this duty, sequence numbers and request numbers can repeat
+after a reset of both kinds. Apart from the steps of a core reset and of the
+RESYNC exchange that follows, ``EPOCH`` rises by at most one in 8 ms (2^24
+sequence numbers at two a cycle). The firmware can therefore keep in
+non-volatile memory the value it reads every 8 ms and whenever the engine
+becomes ready, and write back that value plus 2.
+
+Each RESYNC request carries a 12-bit request number. Its upper 8 bits are the
+epoch that the core took after its last core reset, and its lower 4 bits
+count the requests sent since that reset. Until an answer whose upper 8 bits
+equal those of its current request arrives, the engine drops every received
+flit other than RESYNC, and it ignores an answer with other upper bits.
+Matching on the epoch alone lets two engines whose cores were reset together
+both end their wait, since each answers the other's first request and then
+sends a second. A RESYNC
 answer that arrives while the engine is not waiting is ignored and counted in
 ``PROTOCOL_ERRORS``, so a reset of both cores together counts such errors.
 
@@ -665,6 +685,12 @@ ignore writes.
      - RO
      - 0
      - 7:0 peer's node ID from its last RESYNC
+   * - 0x06
+     - ``EPOCH``
+     - RW
+     - 0
+     - 7:0 restart epoch, the top byte of the sequence number that the core
+       restarts from (see Resets and readiness)
    * - 0x08
      - ``PREPARES_SENT``
      - RO

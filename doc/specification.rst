@@ -347,7 +347,12 @@ before any prepare. The peer's actions and the drop rule while waiting are
 given in :doc:`interface` (Resets and readiness), and the reasons are in
 Decisions below. The answer's sequence number seeds the Lamport counter, so the
 restarted counter never sits 2^31 from the peer's, where serial order is
-undefined.
+undefined. Before the answer, the counter restarts at the restart epoch times
+2^24. The ring side keeps the epoch one above the top byte of the counter, and
+the peer's counter follows the engine's by far less than 2^24, so the restart
+lies above every number that either engine used before the reset. When both
+cores are reset together, each takes a restarted counter as its answer, and
+no (origin, sequence number) key repeats.
 
 An engine that holds no acknowledged transaction of the peer answers a
 RESYNC request within 11 cycles of its arrival on ``lnk_rx_*``, as it answers
@@ -410,12 +415,15 @@ M1 to M7 and P1 to P3 are listed in Protocol models.
    prepare's delta flits. The sender finishes the prepare, gives back the
    prepare's entry in its mirror of peer staging when the NACK arrives, and
    treats the prepare as unsent after its last flit (case M1).
-8. Every RESYNC request carries an 8-bit request number, a count of core
-   resets kept by the ring side and a count of requests since the last core
-   reset, so that it differs for every request sent. The answer echoes
-   it. A waiting engine ignores an answer with another number, so an answer to
-   a request sent before a second core reset cannot end the wait (case M3). A
-   RESYNC answer received while not waiting is a protocol error.
+8. Every RESYNC request carries a 12-bit request number, the restart epoch
+   that the core took after its reset and a count of requests since that
+   reset. The epoch is kept by the ring side, which a core reset does not
+   clear, and rises at every core reset. After a ring reset the firmware
+   writes it forward, so the number differs from the engine's previous
+   request in any order of resets. The answer echoes it. A waiting engine
+   ignores an answer with another epoch, so an answer to a request sent before
+   a second core reset, with or without a ring reset, cannot end the wait
+   (case M3). A RESYNC answer received while not waiting is a protocol error.
 9. An engine that receives a RESYNC request abandons the prepare it is sending
    and drops a partial received prepare. It replays the peer's acknowledged
    transactions with the replay flag and frees the peer's other transactions.
@@ -998,6 +1006,16 @@ require, and the self-checking testbench compares against it.
        each, and the reset-to-ready edges above
    * - mixed
      - Random traffic both ways with overlapping stripes, two seeds
+   * - origins
+     - Local updates drained while a ring reset alone has set the node ID to
+       0, and replays after the peer restarts under another node ID, each
+       tagged with the node ID it was prepared under
+   * - restarts
+     - Both cores reset together twice with crossed RESYNC requests and
+       traffic both ways, no key repeated on the north port
+   * - stale
+     - Both resets twice, the answer to the first request arriving after the
+       second request left, ignored until the answer to the second
 
 Each counterexample of the protocol models is a case of one of these runs, as
 listed in Protocol models.
