@@ -72,10 +72,7 @@
       "+test=resets",
       "+test=resets +seed=2",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=54",
-      "+test=origins +cases=resets",
-      "+test=restarts +cases=resets",
-      "+test=stale +cases=resets"
+      "+test=mixed +seed=54"
     ]
   },
   "spec": "doc/specification.rst",

@@ -999,23 +999,20 @@ require, and the self-checking testbench compares against it.
        32-beat prepare goes out with another waiting behind it, is answered
        within 11 cycles each time, and the waiting update leaves once, after
        the answer. A peer prepare refused as busy, with the RESYNC request
-       1 to 8 cycles behind it, gets no answer after the RESYNC answer
+       1 to 8 cycles behind it, gets no answer after the RESYNC answer. The
+       peer restarts under a new node ID, and the replays of its acknowledged
+       transactions carry the node ID of their headers
    * - resets
      - Each reset alone in mid-traffic, both together, at the minimum lengths, from a
        random start, in each cycle of a handshake, the first access after
-       each, and the reset-to-ready edges above
+       each, and the reset-to-ready edges above. Local updates drained while
+       a ring reset alone has set the node ID to 0 carry the node ID they were
+       prepared under. Both cores are reset together twice, with crossed
+       requests and traffic both ways, and no key repeats on the north port.
+       Both resets come twice before the peer answers, and the answer to the
+       first request does not end the wait
    * - mixed
      - Random traffic both ways with overlapping stripes, two seeds
-   * - origins
-     - Local updates drained while a ring reset alone has set the node ID to
-       0, and replays after the peer restarts under another node ID, each
-       tagged with the node ID it was prepared under
-   * - restarts
-     - Both cores reset together twice with crossed RESYNC requests and
-       traffic both ways, no key repeated on the north port
-   * - stale
-     - Both resets twice, the answer to the first request arriving after the
-       second request left, ignored until the answer to the second
 
 Each counterexample of the protocol models is a case of one of these runs, as
 listed in Protocol models.

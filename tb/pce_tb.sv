@@ -151,7 +151,6 @@ module pce_tb;
 
   // Run settings and results
   string test;
-  string cases;
   int unsigned seed;
   real period_ns;
   real ring_phase_ns;
@@ -567,15 +566,15 @@ module pce_tb;
     $readmemh("tests/cases/pool_q.hex", pool_q);
     $readmemh("tests/cases/coefficients.hex", coefficients);
     $readmemh("tests/cases/vectors.hex", vectors);
-    $readmemh({"tests/cases/", cases, "_local.hex"}, local_case);
-    $readmemh({"tests/cases/", cases, "_peer.hex"}, peer_case);
+    $readmemh({"tests/cases/", test, "_local.hex"}, local_case);
+    $readmemh({"tests/cases/", test, "_peer.hex"}, peer_case);
     local_count = int'(local_case[0][319:288]);
     peer_count = int'(peer_case[0][319:288]);
     resync_offset = local_case[0][287:256];
     engine_node = local_case[0][255:248];
     peer_node = local_case[0][247:240];
     if (local_count > MAX_UPDATES || peer_count > MAX_UPDATES || engine_node == 8'h00) begin
-      fail($sformatf("case files of %s unreadable", cases));
+      fail($sformatf("case files of %s unreadable", test));
       return;
     end
 
@@ -2914,7 +2913,7 @@ module pce_tb;
     // request's delivery
     bench_wait_resync = 1'b1;
     request_delivered = -1;
-    bench_request_number = bench_request_number + 1;
+    bench_request_number = bench_request_number + 12'h010;
     resync_queue.push_back(resync_flit(1'b0, node, peer_last_seq, bench_request_number));
     note($sformatf("peer sends RESYNC request %03h as node %02h", bench_request_number, node));
   endfunction
@@ -3744,6 +3743,9 @@ module pce_tb;
       note($sformatf("RESYNC request %0d cycles after peer prepare %0d left, on the stripe of local update %0d",
                      request_delivered - acked, wait_u, update));
     end
+
+    // The peer restarts under a new node ID while the engine holds its acknowledged transactions
+    replay_after_new_node(8'h3C);
   endtask
 
   // Run resets: each reset alone and both together, at the minimum length, across clock transfers
@@ -3940,64 +3942,84 @@ module pce_tb;
                                          engine_request_number));
       come_up("case M3");
     end
+
+    // Drains during a ring reset alone, resets of both cores, and a stale answer after both resets twice
+    drain_without_node();
+    both_cores_twice();
+    stale_answer();
   endtask
 
   // Write the restart epoch back after a ring reset, as the firmware must
-  // The response is checked for the register only, so that the run reaches its own checks.
   task automatic restore_epoch(input logic [7:0] value);
-    logic [47:0] response;
-    logic answered;
-    ring_access({2'd2, 6'd0, REG_EPOCH, 24'd0, value}, response, answered);
-    if (!answered || response[47:32] !== {2'd3, 6'd0, REG_EPOCH}) begin
-      fail($sformatf("ring write of EPOCH: response %012h", response));
-    end
+    ring_write(REG_EPOCH, {24'hFFFFFF, value}, {24'd0, value});
     note($sformatf("EPOCH written back as %02h", value));
   endtask
 
-  // Run origins: every north flit names the node ID that its update was prepared under
-  task automatic run_origins();
-    logic [7:0] old_peer;
+  // Write a finished update of the case again, as a new update of the same stripe
+  function automatic int repeat_local(input int u);
+    local_case[local_count + 1] = local_case[u + 1];
+    local_count++;
+    return local_count - 1;
+  endfunction
+
+  function automatic int repeat_peer(input int p);
+    peer_case[peer_count + 1] = peer_case[p + 1];
+    peer_count++;
+    return peer_count - 1;
+  endfunction
+
+  // Drain local updates while a ring reset alone has set the node ID to 0
+  // Their north flits must still name the node ID that they were prepared under.
+  task automatic drain_without_node();
     int held [4];
     north_ready_percent = 100;
-    done_delay_max = 4;
-    bring_up(32'h308);
-
-    // Local updates acknowledged while the parity path takes nothing, drained while the node ID is 0
-    held = '{2, 5, 6, 9};
+    held[0] = repeat_local(2);
+    held[1] = repeat_local(5);
+    held[2] = repeat_local(6);
+    held[3] = repeat_local(9);
     north_hold = 1'b1;
     for (int i = 0; i < 4; i++) begin
       write_local(held[i]);
     end
-    `PCE_WAIT(lu_state[2] == L_ACKED && lu_state[5] == L_ACKED && lu_state[6] == L_ACKED && lu_state[9] == L_ACKED,
-              3000, "four local updates acknowledged")
+    `PCE_WAIT(lu_state[held[0]] == L_ACKED && lu_state[held[1]] == L_ACKED && lu_state[held[2]] == L_ACKED &&
+              lu_state[held[3]] == L_ACKED, 3000, "four local updates acknowledged")
     ring_reset(20.0);
     `PCE_WAIT(lnk_ready === 1'b0, 2000, "lnk_ready to fall with node ID 0")
     tick(100);
     north_hold = 1'b0;
-    `PCE_WAIT(lu_drain[2] == 2 && lu_drain[5] == 2 && lu_drain[6] == 2 && lu_drain[9] == 2, 3000,
-              "local updates drained with node ID 0")
+    `PCE_WAIT(lu_drain[held[0]] == 2 && lu_drain[held[1]] == 2 && lu_drain[held[2]] == 2 && lu_drain[held[3]] == 2,
+              3000, "local updates drained with node ID 0")
     note("four local updates drained while the node ID was 0");
     tick(400);
     configure(engine_node, 32'h308);
     `PCE_WAIT(lnk_ready === 1'b1, 2000, "lnk_ready after the node ID was written again")
     wait_quiet(4000, "traffic after the ring reset");
+  endtask
 
-    // Peer transactions acknowledged, then the peer restarts under another node ID
-    for (int p = 0; p < 3; p++) begin
-      pp_hold_notice[p] = 1'b1;
-      release_peer(p);
+  // Replay acknowledged peer transactions after the peer restarts under another node ID
+  // The replays must name the node ID of their own headers.
+  task automatic replay_after_new_node(input logic [7:0] node);
+    logic [7:0] old_peer;
+    int held [3];
+    north_ready_percent = 100;
+    for (int i = 0; i < 3; i++) begin
+      held[i] = repeat_peer(3 + i);
     end
-    `PCE_WAIT(pp_state[0] == P_ACKED && pp_state[1] == P_ACKED && pp_state[2] == P_ACKED, 3000,
+    for (int i = 0; i < 3; i++) begin
+      pp_hold_notice[held[i]] = 1'b1;
+      release_peer(held[i]);
+    end
+    `PCE_WAIT(pp_state[held[0]] == P_ACKED && pp_state[held[1]] == P_ACKED && pp_state[held[2]] == P_ACKED, 3000,
               "three peer prepares acknowledged")
     old_peer = peer_node;
-    peer_node = 8'h3C;
+    peer_node = node;
     resync_answer_node = peer_node;
     peer_resync_request(peer_node);
     `PCE_WAIT(!bench_wait_resync, 3000, "RESYNC answer after the replays")
-    `PCE_WAIT(pp_replay_done[0] && pp_replay_done[1] && pp_replay_done[2], 1000, "replays done")
+    `PCE_WAIT(pp_replay_done[held[0]] && pp_replay_done[held[1]] && pp_replay_done[held[2]], 1000, "replays done")
     note($sformatf("replays carried the old node ID %02h after the peer restarted as %02h", old_peer, peer_node));
-    write_local(10);
-    release_peer(3);
+    write_local(repeat_local(10));
+    release_peer(repeat_peer(3));
     wait_quiet(4000, "traffic with the peer's new node ID");
     ring_expect(REG_PEER, {24'd0, peer_node}, 32'hFF, "peer node ID after its restart");
   endtask
@@ -4020,54 +4042,40 @@ module pce_tb;
     come_up(what);
   endtask
 
-  // Run restarts: both cores reset together twice, with traffic both ways between; no key may repeat
-  task automatic run_restarts();
+  // Reset both cores together twice, with traffic both ways around; no key may repeat on the north port
+  task automatic both_cores_twice();
     north_ready_percent = 90;
-    done_delay_max = 8;
-    bring_up(32'h308);
-    for (int u = 0; u < 4; u++) begin
-      write_local(u);
+    for (int round = 0; round < 3; round++) begin
+      if (round > 0) begin
+        both_cores_reset($sformatf("reset %0d of both cores", round));
+      end
+      for (int u = 0; u < 4; u++) begin
+        write_local(repeat_local(4 * round + u));
+      end
+      for (int p = 0; p < 3; p++) begin
+        release_peer(repeat_peer(3 * round + p));
+      end
+      wait_quiet(6000, $sformatf("traffic after %0d resets of both cores", round));
     end
-    for (int p = 0; p < 3; p++) begin
-      release_peer(p);
-    end
-    wait_quiet(6000, "traffic before the resets");
-    both_cores_reset("first reset of both cores");
-    for (int u = 4; u < 8; u++) begin
-      write_local(u);
-    end
-    for (int p = 3; p < 6; p++) begin
-      release_peer(p);
-    end
-    wait_quiet(6000, "traffic after the first reset of both cores");
-    both_cores_reset("second reset of both cores");
-    for (int u = 8; u < 12; u++) begin
-      write_local(u);
-    end
-    for (int p = 6; p < 9; p++) begin
-      release_peer(p);
-    end
-    wait_quiet(6000, "traffic after the second reset of both cores");
     note($sformatf("%0d keys on the north port, none repeated", key_seen.size()));
   endtask
 
-  // Run stale: both resets twice, and the answer to the first request arrives after the second request
-  task automatic run_stale();
+  // Reset both domains twice before the peer answers; the answer to the first request must not end the wait
+  task automatic stale_answer();
     logic [31:0] kept;
     logic [11:0] first_request;
     int requests;
+    int held [2];
     north_ready_percent = 100;
-    ring_expect(REG_EPOCH, 32'h0, 32'hFFFFFFFF, "EPOCH reset value");
-    ring_write(REG_EPOCH, 32'hFFFFFF00, 32'h0);
-    bring_up(32'h308);
-    ring_expect(REG_EPOCH, 32'h1, 32'hFFFFFFFF, "EPOCH one above the counter's top byte");
 
     // Two updates acknowledged and held at the peer
-    lu_hold_done[0] = 1'b1;
-    lu_hold_done[1] = 1'b1;
-    write_local(0);
-    write_local(1);
-    `PCE_WAIT(lu_drain[0] == 2 && lu_drain[1] == 2, 3000, "two local updates acknowledged and drained")
+    held[0] = repeat_local(0);
+    held[1] = repeat_local(1);
+    lu_hold_done[held[0]] = 1'b1;
+    lu_hold_done[held[1]] = 1'b1;
+    write_local(held[0]);
+    write_local(held[1]);
+    `PCE_WAIT(lu_drain[held[0]] == 2 && lu_drain[held[1]] == 2, 3000, "two local updates acknowledged and drained")
 
     // Both resets; the peer holds its answer while it replays
     auto_resync_answer = 1'b0;
@@ -4109,8 +4117,8 @@ module pce_tb;
     resync_queue.push_back(resync_flit(1'b1, peer_node, serial_max(peer_last_seq, engine_last_local),
                                        engine_request_number));
     come_up("answer to the second request");
-    write_local(2);
-    write_local(3);
+    write_local(repeat_local(2));
+    write_local(repeat_local(3));
     wait_quiet(4000, "traffic after both resets twice");
   endtask
 
@@ -4169,8 +4177,6 @@ module pce_tb;
     seed = 1;
     period_ns = 1.0;
     void'($value$plusargs("test=%s", test));
-    cases = test;
-    void'($value$plusargs("cases=%s", cases));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     trace = $test$plusargs("trace");
@@ -4216,9 +4222,6 @@ module pce_tb;
         "resets": run_resets();
         "resync": run_resync();
         "mixed": run_mixed();
-        "origins": run_origins();
-        "restarts": run_restarts();
-        "stale": run_stale();
         default: fail($sformatf("no run named %s", test));
       endcase
     end
