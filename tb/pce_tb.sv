@@ -3971,6 +3971,7 @@ module pce_tb;
   // Drain local updates while a ring reset alone has set the node ID to 0
   // Their north flits must still name the node ID that they were prepared under.
   task automatic drain_without_node();
+    logic [31:0] kept;
     int held [4];
     north_ready_percent = 100;
     held[0] = repeat_local(2);
@@ -3983,6 +3984,7 @@ module pce_tb;
     end
     `PCE_WAIT(lu_state[held[0]] == L_ACKED && lu_state[held[1]] == L_ACKED && lu_state[held[2]] == L_ACKED &&
               lu_state[held[3]] == L_ACKED, 3000, "four local updates acknowledged")
+    ring_read(REG_EPOCH, kept);
     ring_reset(20.0);
     `PCE_WAIT(lnk_ready === 1'b0, 2000, "lnk_ready to fall with node ID 0")
     tick(100);
@@ -3991,6 +3993,7 @@ module pce_tb;
               3000, "local updates drained with node ID 0")
     note("four local updates drained while the node ID was 0");
     tick(400);
+    restore_epoch(kept[7:0] + 8'd2);
     configure(engine_node, 32'h308);
     `PCE_WAIT(lnk_ready === 1'b1, 2000, "lnk_ready after the node ID was written again")
     wait_quiet(4000, "traffic after the ring reset");
