@@ -346,7 +346,12 @@ before any prepare. The peer's actions and the drop rule while waiting are
 given in :doc:`interface` (Resets and readiness), and the reasons are in
 Decisions below. The answer's sequence number seeds the Lamport counter, so the
 restarted counter never sits 2^31 from the peer's, where serial order is
-undefined.
+undefined. Before the answer, the counter restarts at the restart epoch times
+2^24. The ring side keeps the epoch one above the top byte of the counter, and
+the peer's counter follows the engine's by far less than 2^24, so the restart
+lies above every number that either engine used before the reset. When both
+cores are reset together, each takes a restarted counter as its answer, and
+no (origin, sequence number) key repeats.
 
 The answer time is given in :doc:`interface` (Resets and readiness). The
 engine's bulk actions on the table must have taken effect before it decodes
@@ -423,11 +428,13 @@ M1 to M7 and P1 to P3 are listed in Protocol models.
    prepare's delta flits. The sender finishes the prepare, gives back the
    prepare's entry in its mirror of peer staging when the NACK arrives, and
    treats the prepare as unsent after its last flit (case M1).
-8. Every RESYNC request carries a request number whose upper bits count core
-   resets on the ring side, and the answer echoes it. A waiting engine ignores
-   an answer with another reset count, so an answer to a request sent before a
-   second core reset cannot end the wait (case M3). A RESYNC answer received
-   while not waiting is a protocol error.
+8. Every RESYNC request carries a request number made of the restart epoch
+   and a count of requests since the core reset (see :doc:`interface`, Resets
+   and readiness), so it differs from the engine's previous request in any
+   order of resets. The answer echoes it. A waiting engine ignores an answer
+   with another epoch, so an answer to a request sent before a second core
+   reset, with or without a ring reset, cannot end the wait (case M3). A
+   RESYNC answer received while not waiting is a protocol error.
 9. An engine that receives a RESYNC request abandons the prepare it is sending
    and drops a partial received prepare. It replays the peer's acknowledged
    transactions with the replay flag and frees the peer's other transactions.
@@ -1010,11 +1017,18 @@ require, and the self-checking testbench compares against it.
        32-beat prepare goes out with another waiting behind it, is answered
        within 11 cycles each time, and the waiting update leaves once, after
        the answer. A peer prepare refused as busy, with the RESYNC request
-       1 to 8 cycles behind it, gets no answer after the RESYNC answer
+       1 to 8 cycles behind it, gets no answer after the RESYNC answer. The
+       peer restarts under a new node ID, and the replays of its acknowledged
+       transactions carry the node ID of their headers
    * - resets
      - Each reset alone in mid-traffic, both together, at the minimum lengths, from a
        random start, in each cycle of a handshake, the first access after
-       each, and the reset-to-ready edges above
+       each, and the reset-to-ready edges above. Local updates drained while
+       a ring reset alone has set the node ID to 0 carry the node ID they were
+       prepared under. Both cores are reset together twice, with crossed
+       requests and traffic both ways, and no key repeats on the north port.
+       Both resets come twice before the peer answers, and the answer to the
+       first request does not end the wait
    * - mixed
      - Random traffic both ways with overlapping stripes, two seeds
 

@@ -18,6 +18,7 @@ module pce_tb;
   localparam logic [7:0] REG_COMMAND = 8'h03;
   localparam logic [7:0] REG_STATUS = 8'h04;
   localparam logic [7:0] REG_PEER = 8'h05;
+  localparam logic [7:0] REG_EPOCH = 8'h06;
   localparam logic [7:0] REG_PREPARES_SENT = 8'h08;
 
   // Local update states
@@ -245,6 +246,7 @@ module pce_tb;
   int pp_pause_at [MAX_UPDATES];
   int pp_busy_notices [MAX_UPDATES];
   logic [31:0] pp_seq_override [MAX_UPDATES];
+  logic [7:0] pp_node [MAX_UPDATES];
   logic pp_override [MAX_UPDATES];
   int pp_by_answer [256];
 
@@ -310,6 +312,7 @@ module pce_tb;
   logic [255:0] north_last_data;
   logic [63:0] north_last_tag;
   longint done_due [$];
+  string key_seen [logic [39:0]];
   logic [7:0] done_record [$];
   int done_u [$];
   int done_p [$];
@@ -361,11 +364,13 @@ module pce_tb;
   logic ready_edge_check;
   longint request_delivered;
   longint answer_delivered_cycle;
-  logic [7:0] engine_request_number;
+  logic [11:0] engine_request_number;
+  int engine_requests;
+  logic [31:0] engine_answered_seq;
   logic engine_request_seen;
   int core_resets_since_request;
   logic ring_reset_since_request;
-  logic [7:0] bench_request_number;
+  logic [11:0] bench_request_number;
   logic replays_at_request;
   logic request_before_peer;
   int ack_order [$];
@@ -626,7 +631,7 @@ module pce_tb;
           built = commit_flit(fields[251:236], fields[235:108]);
         end
         KIND_RESYNC: begin
-          built = resync_flit(fields[251], fields[250:243], fields[242:211], fields[210:203]);
+          built = resync_flit(fields[251], fields[250:243], fields[242:211], {fields[210:203], 4'd0});
         end
         4'd8: begin
           built = descriptor(fields[251:220], fields[219:212], fields[211:205], fields[204:197]);
@@ -717,6 +722,7 @@ module pce_tb;
       pp_busy_notices[i] = 0;
       pp_seq_override[i] = '0;
       pp_override[i] = 1'b0;
+      pp_node[i] = '0;
     end
     for (int i = 0; i < 128; i++) begin
       local_owner[i] = -1;
@@ -800,9 +806,11 @@ module pce_tb;
     answer_delivered_cycle = -1;
     engine_request_number = '0;
     engine_request_seen = 1'b0;
+    engine_requests = 0;
+    engine_answered_seq = '0;
     core_resets_since_request = 0;
     ring_reset_since_request = 1'b0;
-    bench_request_number = 8'h40;
+    bench_request_number = 12'h040;
     replays_at_request = 1'b0;
     request_before_peer = 1'b0;
     ack_order.delete();
@@ -1230,13 +1238,14 @@ module pce_tb;
 
   // Engine RESYNC request or answer
   function automatic void engine_resync(input logic [255:0] flit);
+    logic [7:0] epoch_step;
     logic [31:0] seq;
     logic [31:0] answer_seq;
     seq = flit[210:179];
     if (flit[218:211] != engine_node) begin
       fail($sformatf("RESYNC carries node ID %02h, configured %02h", flit[218:211], engine_node));
     end
-    if (flit[170:0] != '0) begin
+    if (flit[166:0] != '0) begin
       fail("RESYNC has unused bits set");
     end
     if (flit[219]) begin
@@ -1244,8 +1253,8 @@ module pce_tb;
         fail("RESYNC answer without a request");
         return;
       end
-      if (flit[178:171] != bench_request_number) begin
-        fail($sformatf("RESYNC answer echoes request number %02h, the request carried %02h", flit[178:171],
+      if (flit[178:167] != bench_request_number) begin
+        fail($sformatf("RESYNC answer echoes request number %03h, the request carried %03h", flit[178:167],
                        bench_request_number));
       end
       for (int p = 0; p < peer_count; p++) begin
@@ -1266,25 +1275,28 @@ module pce_tb;
                        ANSWER_LIMIT));
       end
       bench_wait_resync = 1'b0;
+      engine_answered_seq = seq;
       engine_last_local = serial_max(engine_last_local, seq);
       peer_last_seq = serial_max(peer_last_seq, seq);
       peer_last_set = 1'b1;
       return;
     end
-    note($sformatf("engine RESYNC request %02h, last sequence number %08h", flit[178:171], seq));
+    note($sformatf("engine RESYNC request %03h, last sequence number %08h", flit[178:167], seq));
     // Only a request already sent since the last core reset may cross the peer's; a new one follows the answer
     if (bench_wait_resync && request_before_peer && core_resets_since_request == 0) begin
       fail("engine sent a new RESYNC request before its answer to the peer's request");
     end
     if (engine_request_seen && !ring_reset_since_request) begin
+      // Each core reset adds one to the restart epoch, and the ring side may raise it further
+      epoch_step = flit[178:171] - engine_request_number[11:4];
       if (core_resets_since_request > 0 &&
-          flit[178:171] != {4'(engine_request_number[7:4] + core_resets_since_request), 4'd0}) begin
-        fail($sformatf("RESYNC request number %02h after %0d core resets, the last was %02h", flit[178:171],
+          (flit[170:167] != 4'd0 || epoch_step[7] || epoch_step < 8'(core_resets_since_request))) begin
+        fail($sformatf("RESYNC request number %03h after %0d core resets, the last was %03h", flit[178:167],
                        core_resets_since_request, engine_request_number));
       end
       if (core_resets_since_request == 0 &&
-          flit[178:171] != {engine_request_number[7:4], 4'(engine_request_number[3:0] + 1)}) begin
-        fail($sformatf("RESYNC request number %02h follows %02h without a core reset", flit[178:171],
+          flit[178:167] != {engine_request_number[11:4], 4'(engine_request_number[3:0] + 1)}) begin
+        fail($sformatf("RESYNC request number %03h follows %03h without a core reset", flit[178:167],
                        engine_request_number));
       end
     end
@@ -1294,8 +1306,9 @@ module pce_tb;
       engine_request_cycle = cycle;
       engine_last_local = seq;
     end
-    engine_request_number = flit[178:171];
+    engine_request_number = flit[178:167];
     engine_request_seen = 1'b1;
+    engine_requests++;
     core_resets_since_request = 0;
     ring_reset_since_request = 1'b0;
     engine_resync_seq = seq;
@@ -1824,7 +1837,7 @@ module pce_tb;
         end
       end
       ITEM_RESYNC: begin
-        if (item.flit[219] && item.flit[178:171] == engine_request_number && engine_wait_resync) begin
+        if (item.flit[219] && item.flit[178:167] == engine_request_number && engine_wait_resync) begin
           engine_wait_resync = 1'b0;
           // The flit is driven now and is on the pins from the next cycle
           answer_delivered_cycle = cycle + 1;
@@ -1978,6 +1991,7 @@ module pce_tb;
       answer = answer_field_queue.pop_front();
       item.part = 16'(answer_u_queue.pop_front() + 1);
     end
+    pp_node[p] = peer_node;
     item.flit = header_flit(line_stripe(line), pp_seq[p], peer_node, line[278:272], line_coef(line),
                             line_tag(line), line_crc(line), notice0, notice1, answer);
     if (pp_bad_header_next[p]) begin
@@ -2339,12 +2353,21 @@ module pce_tb;
       if (data !== descriptor(line_stripe(line), line_coef(line), line[278:272], 8'd0)) begin
         fail($sformatf("replay descriptor of peer prepare %0d is %016h", p, data[63:0]));
       end
-      if (tag !== north_tag(2'd0, 1'b1, 1'b0, peer_node, seq, 8'(pp_answer_record[p]), 7'd0)) begin
-        fail($sformatf("replay tag of peer prepare %0d is %016h, expected node %02h record %0d", p, tag, peer_node,
+      // The origin is the node ID of the prepare's header, even when the peer has since restarted under another
+      if (tag !== north_tag(2'd0, 1'b1, 1'b0, pp_node[p], seq, 8'(pp_answer_record[p]), 7'd0)) begin
+        fail($sformatf("replay tag of peer prepare %0d is %016h, expected node %02h record %0d", p, tag, pp_node[p],
                        pp_answer_record[p]));
       end
       pp_replayed[p] = 1'b1;
       north_p = p;
+    end
+    // Keys must never repeat, or the parity path skips a later update as applied
+    if (key_seen.exists({tag[59:52], seq})) begin
+      fail($sformatf("key (origin %02h, sequence number %08h) repeats on the north port, first used %s", tag[59:52],
+                     seq, key_seen[{tag[59:52], seq}]));
+    end else begin
+      key_seen[{tag[59:52], seq}] = north_u >= 0 ? $sformatf("by local update %0d", north_u)
+                                                 : $sformatf("by the replay of peer prepare %0d", north_p);
     end
     north_expected_base = tag;
     north_left = 2 * line_beats(line);
@@ -3012,9 +3035,9 @@ module pce_tb;
     // request's delivery
     bench_wait_resync = 1'b1;
     request_delivered = -1;
-    bench_request_number = bench_request_number + 1;
+    bench_request_number = bench_request_number + 12'h010;
     resync_queue.push_back(resync_flit(1'b0, node, peer_last_seq, bench_request_number));
-    note($sformatf("peer sends RESYNC request %02h as node %02h", bench_request_number, node));
+    note($sformatf("peer sends RESYNC request %03h as node %02h", bench_request_number, node));
   endfunction
 
   // Failover: the peer falls silent and the firmware commands solo mode
@@ -3845,10 +3868,14 @@ module pce_tb;
       note($sformatf("RESYNC request %0d cycles after peer prepare %0d left, on the stripe of local update %0d",
                      request_delivered - acked, wait_u, update));
     end
+
+    // The peer restarts under a new node ID while the engine holds its acknowledged transactions
+    replay_after_new_node(8'h3C);
   endtask
 
   // Run resets: each reset alone and both together, at the minimum length, across clock transfers
   task automatic run_resets();
+    logic [31:0] kept;
     logic [47:0] response;
     logic answered;
     logic [7:0] node;
@@ -3922,6 +3949,7 @@ module pce_tb;
     wait_quiet(6000, "traffic after the ring reset");
 
     // Both resets together from a random point in the traffic
+    ring_read(REG_EPOCH, kept);
     for (int u = 20; u < 23; u++) begin
       write_local(u);
     end
@@ -3932,6 +3960,7 @@ module pce_tb;
       core_reset(50.0);
       ring_reset(20.0);
     join
+    restore_epoch(kept[7:0] + 8'd2);
     expect_first_beat = 1'b1;
     for (wait_cycles = 0; wait_cycles < 1200; wait_cycles++) begin
       tick(1);
@@ -4038,6 +4067,187 @@ module pce_tb;
                                          engine_request_number));
       come_up("case M3");
     end
+
+    // Drains during a ring reset alone, resets of both cores, and a stale answer after both resets twice
+    drain_without_node();
+    both_cores_twice();
+    stale_answer();
+  endtask
+
+  // Write the restart epoch back after a ring reset, as the firmware must
+  task automatic restore_epoch(input logic [7:0] value);
+    ring_write(REG_EPOCH, {24'hFFFFFF, value}, {24'd0, value});
+    note($sformatf("EPOCH written back as %02h", value));
+  endtask
+
+  // Write a finished update of the case again, as a new update of the same stripe
+  function automatic int repeat_local(input int u);
+    local_case[local_count + 1] = local_case[u + 1];
+    local_count++;
+    return local_count - 1;
+  endfunction
+
+  function automatic int repeat_peer(input int p);
+    peer_case[peer_count + 1] = peer_case[p + 1];
+    peer_count++;
+    return peer_count - 1;
+  endfunction
+
+  // Drain local updates while a ring reset alone has set the node ID to 0
+  // Their north flits must still name the node ID that they were prepared under.
+  task automatic drain_without_node();
+    logic [31:0] kept;
+    int held [4];
+    north_ready_percent = 100;
+    held[0] = repeat_local(2);
+    held[1] = repeat_local(5);
+    held[2] = repeat_local(6);
+    held[3] = repeat_local(9);
+    north_hold = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      write_local(held[i]);
+    end
+    `PCE_WAIT(lu_state[held[0]] == L_ACKED && lu_state[held[1]] == L_ACKED && lu_state[held[2]] == L_ACKED &&
+              lu_state[held[3]] == L_ACKED, 3000, "four local updates acknowledged")
+    ring_read(REG_EPOCH, kept);
+    ring_reset(20.0);
+    `PCE_WAIT(lnk_ready === 1'b0, 2000, "lnk_ready to fall with node ID 0")
+    tick(100);
+    north_hold = 1'b0;
+    `PCE_WAIT(lu_drain[held[0]] == 2 && lu_drain[held[1]] == 2 && lu_drain[held[2]] == 2 && lu_drain[held[3]] == 2,
+              3000, "local updates drained with node ID 0")
+    note("four local updates drained while the node ID was 0");
+    tick(400);
+    restore_epoch(kept[7:0] + 8'd2);
+    configure(engine_node, 32'h308);
+    `PCE_WAIT(lnk_ready === 1'b1, 2000, "lnk_ready after the node ID was written again")
+    wait_quiet(4000, "traffic after the ring reset");
+  endtask
+
+  // Replay acknowledged peer transactions after the peer restarts under another node ID
+  // The replays must name the node ID of their own headers.
+  task automatic replay_after_new_node(input logic [7:0] node);
+    logic [7:0] old_peer;
+    int held [3];
+    north_ready_percent = 100;
+    for (int i = 0; i < 3; i++) begin
+      held[i] = repeat_peer(3 + i);
+    end
+    for (int i = 0; i < 3; i++) begin
+      pp_hold_notice[held[i]] = 1'b1;
+      release_peer(held[i]);
+    end
+    `PCE_WAIT(pp_state[held[0]] == P_ACKED && pp_state[held[1]] == P_ACKED && pp_state[held[2]] == P_ACKED, 3000,
+              "three peer prepares acknowledged")
+    old_peer = peer_node;
+    peer_node = node;
+    resync_answer_node = peer_node;
+    peer_resync_request(peer_node);
+    `PCE_WAIT(!bench_wait_resync, 3000, "RESYNC answer after the replays")
+    `PCE_WAIT(pp_replay_done[held[0]] && pp_replay_done[held[1]] && pp_replay_done[held[2]], 1000, "replays done")
+    note($sformatf("replays carried the old node ID %02h after the peer restarted as %02h", old_peer, peer_node));
+    write_local(repeat_local(10));
+    release_peer(repeat_peer(3));
+    wait_quiet(4000, "traffic with the peer's new node ID");
+    ring_expect(REG_PEER, {24'd0, peer_node}, 32'hFF, "peer node ID after its restart");
+  endtask
+
+  // Reset both cores together, the peer's request crossing the engine's
+  // The restarted peer takes the engine's answer as its counter and answers with it.
+  task automatic both_cores_reset(input string what);
+    int requests;
+    auto_resync_answer = 1'b0;
+    core_reset(50.0);
+    `PCE_WAIT(lnk_ready === 1'b1 && engine_request_seen && core_resets_since_request == 0, 3000,
+              {what, ": the engine's RESYNC request"})
+    requests = engine_requests;
+    peer_resync_request(peer_node);
+    `PCE_WAIT(!bench_wait_resync, 600, {what, ": the engine's answer to the peer's request"})
+    peer_last_seq = engine_answered_seq;
+    `PCE_WAIT(engine_requests > requests, 200, {what, ": a new RESYNC request after answering the peer's"})
+    resync_queue.push_back(resync_flit(1'b1, peer_node, peer_last_seq, engine_request_number));
+    auto_resync_answer = 1'b1;
+    come_up(what);
+  endtask
+
+  // Reset both cores together twice, with traffic both ways around; no key may repeat on the north port
+  task automatic both_cores_twice();
+    north_ready_percent = 90;
+    for (int round = 0; round < 3; round++) begin
+      if (round > 0) begin
+        both_cores_reset($sformatf("reset %0d of both cores", round));
+      end
+      for (int u = 0; u < 4; u++) begin
+        write_local(repeat_local(4 * round + u));
+      end
+      for (int p = 0; p < 3; p++) begin
+        release_peer(repeat_peer(3 * round + p));
+      end
+      wait_quiet(6000, $sformatf("traffic after %0d resets of both cores", round));
+    end
+    note($sformatf("%0d keys on the north port, none repeated", key_seen.size()));
+  endtask
+
+  // Reset both domains twice before the peer answers; the answer to the first request must not end the wait
+  task automatic stale_answer();
+    logic [31:0] kept;
+    logic [11:0] first_request;
+    int requests;
+    int held [2];
+    north_ready_percent = 100;
+
+    // Two updates acknowledged and held at the peer
+    held[0] = repeat_local(0);
+    held[1] = repeat_local(1);
+    lu_hold_done[held[0]] = 1'b1;
+    lu_hold_done[held[1]] = 1'b1;
+    write_local(held[0]);
+    write_local(held[1]);
+    `PCE_WAIT(lu_drain[held[0]] == 2 && lu_drain[held[1]] == 2, 3000, "two local updates acknowledged and drained")
+
+    // Both resets; the peer holds its answer while it replays
+    auto_resync_answer = 1'b0;
+    ring_read(REG_EPOCH, kept);
+    fork
+      core_reset(50.0);
+      ring_reset(20.0);
+    join
+    restore_epoch(kept[7:0] + 8'd2);
+    configure(engine_node, 32'h308);
+    `PCE_WAIT(lnk_ready === 1'b1 && engine_request_seen && core_resets_since_request == 0, 3000,
+              "RESYNC request after the first resets")
+    first_request = engine_request_number;
+    requests = engine_requests;
+
+    // Both resets again before the answer
+    ring_read(REG_EPOCH, kept);
+    fork
+      core_reset(50.0);
+      ring_reset(20.0);
+    join
+    restore_epoch(kept[7:0] + 8'd2);
+    configure(engine_node, 32'h308);
+    `PCE_WAIT(engine_requests > requests && core_resets_since_request == 0, 3000,
+              "RESYNC request after the second resets")
+    note($sformatf("requests %03h and %03h", first_request, engine_request_number));
+
+    // The stale answer must not end the wait
+    resync_queue.push_back(resync_flit(1'b1, peer_node, serial_max(peer_last_seq, engine_last_local), first_request));
+    for (int k = 0; k < 200 + runtime_zero; k++) begin
+      tick(1);
+      if (wr_ready !== 1'b0) begin
+        fail("the answer to the request before the second resets ended the wait");
+        break;
+      end
+    end
+    status_expect(32'h20, 32'h21, "still waiting for the RESYNC answer");
+    auto_resync_answer = 1'b1;
+    resync_queue.push_back(resync_flit(1'b1, peer_node, serial_max(peer_last_seq, engine_last_local),
+                                       engine_request_number));
+    come_up("answer to the second request");
+    write_local(repeat_local(2));
+    write_local(repeat_local(3));
+    wait_quiet(4000, "traffic after both resets twice");
   endtask
 
   // Run mixed: random traffic both ways with overlapping stripes
