@@ -295,6 +295,9 @@ module pce_tb;
   int rx_credit;
   logic lnk_ready_last;
   int lnk_up_low_cycles;
+  int down_flits;
+  longint ready_fall_cycle;
+  longint last_flit_cycle;
 
   // North port
   int north_u;
@@ -364,6 +367,7 @@ module pce_tb;
   logic [7:0] bench_request_number;
   logic replays_at_request;
   logic request_before_peer;
+  int watch_record;
   int ack_order [$];
   logic early_nack;
 
@@ -541,6 +545,15 @@ module pce_tb;
     return !field[50] && field[49:48] == code[1:0];
   endfunction
 
+  // Name the case files of the run; the link_fall and resync_notice runs reuse those of another run
+  function automatic string case_name();
+    case (test)
+      "link_fall": return "workload";
+      "resync_notice": return "resync";
+      default: return test;
+    endcase
+  endfunction
+
   // Read the case files and check the bench's own arithmetic against the model
   function automatic void load_cases();
     logic [255:0] built;
@@ -561,8 +574,8 @@ module pce_tb;
     $readmemh("tests/cases/pool_q.hex", pool_q);
     $readmemh("tests/cases/coefficients.hex", coefficients);
     $readmemh("tests/cases/vectors.hex", vectors);
-    $readmemh({"tests/cases/", test, "_local.hex"}, local_case);
-    $readmemh({"tests/cases/", test, "_peer.hex"}, peer_case);
+    $readmemh({"tests/cases/", case_name(), "_local.hex"}, local_case);
+    $readmemh({"tests/cases/", case_name(), "_peer.hex"}, peer_case);
     local_count = int'(local_case[0][319:288]);
     peer_count = int'(peer_case[0][319:288]);
     resync_offset = local_case[0][287:256];
@@ -738,6 +751,9 @@ module pce_tb;
     rx_credit = 0;
     lnk_ready_last = 1'b0;
     lnk_up_low_cycles = 0;
+    down_flits = 0;
+    ready_fall_cycle = -1;
+    last_flit_cycle = -1;
     north_u = -1;
     north_p = -1;
     north_left = 0;
@@ -794,6 +810,7 @@ module pce_tb;
     bench_request_number = 8'h40;
     replays_at_request = 1'b0;
     request_before_peer = 1'b0;
+    watch_record = -1;
     ack_order.delete();
     early_nack = 1'b0;
     count_prepares = 0;
@@ -2130,6 +2147,7 @@ module pce_tb;
     end
     if (!ready && lnk_ready_last) begin
       note("lnk_ready fell");
+      ready_fall_cycle = cycle - 1;
       rx_credit = 0;
       tx_credit_given = 0;
       tx_credit_used = 0;
@@ -2161,6 +2179,29 @@ module pce_tb;
     end
   endfunction
 
+  // A notice naming the watched peer record must not leave after the peer's RESYNC request was on the link,
+  // until the restarted peer gives that record to a new transaction
+  // Only control flits are read while the peer waits for its answer, since it parses no prepare then.
+  function automatic void watch_notice(input logic ctrl, input logic [255:0] flit);
+    logic named;
+    if (watch_record < 0 || request_delivered < 0 || cycle - 1 <= request_delivered || !crc_good(flit) ||
+        bench_owner[watch_record] >= 0) begin
+      return;
+    end
+    named = 1'b0;
+    if (ctrl && flit[223:220] == KIND_COMMIT) begin
+      for (int i = 0; i < 16; i++) begin
+        named |= flit[204 + i] && commit_notice(flit, i) == 8'(watch_record);
+      end
+    end else if (!ctrl && !bench_wait_resync && rx_u == -1 && flit[223:220] == KIND_HEADER) begin
+      named = (flit[92] && flit[91:84] == 8'(watch_record)) || (flit[83] && flit[82:75] == 8'(watch_record));
+    end
+    if (named) begin
+      fail($sformatf("commit notice naming peer record %0d left %0d cycles after the peer's RESYNC request%s",
+                     watch_record, cycle - 1 - request_delivered, bench_wait_resync ? "" : ", after the RESYNC answer"));
+    end
+  endfunction
+
   function automatic void link_transmit(input logic valid, input logic ctrl, input logic [255:0] flit,
                                         input logic ready);
     int usable;
@@ -2169,7 +2210,9 @@ module pce_tb;
     end
     if (!ready) begin
       fail("flit sent while lnk_ready is 0");
+      down_flits++;
     end
+    last_flit_cycle = cycle - 1;
     if (lnk_up_low_cycles > 2) begin
       fail("flit sent while lnk_up is 0");
     end
@@ -2191,6 +2234,7 @@ module pce_tb;
     if (core_reset_active) begin
       return;
     end
+    watch_notice(ctrl, flit);
     engine_flit(ctrl, flit);
   endfunction
 
@@ -3722,6 +3766,109 @@ module pce_tb;
     end
   endtask
 
+  // Let pu_done of a drained local update arrive k cycles after the peer's RESYNC request is on the link,
+  // optionally with the last beat of one-beat local update w d cycles ahead of the request, so that the table
+  // still works on that update when the request arrives
+  // No commit notice naming the peer's record may leave after the request.
+  task automatic resync_with_done(input int u, input int k, input int w, input int d, input string what);
+    longint target;
+    tick(done_delay_max + 4);
+    if (w >= 0) begin
+      target = cycle + 40;
+      west_hold_until = target;
+      write_local(w);
+      `PCE_WAIT(cycle >= target + d - 1, 100, {what, ": RESYNC request slot"})
+    end
+    watch_record = lu_bench_record[u];
+    peer_resync_request(peer_node);
+    `PCE_WAIT(request_delivered >= 0, 200, {what, ": RESYNC request on the link"})
+    `PCE_WAIT(cycle >= request_delivered + k - 1, 20, {what, ": pu_done slot"})
+    lu_hold_done[u] = 1'b0;
+    `PCE_WAIT(!bench_wait_resync, 1000, {what, ": RESYNC answer"})
+    wait_quiet(2000, what);
+    watch_record = -1;
+    if (lu_state[u] != L_ORPHAN || !lu_done[u]) begin
+      fail($sformatf("%s: local update %0d left in state %0d, done %0d", what, u, lu_state[u], lu_done[u]));
+    end
+    note($sformatf("%s: pu_done %0d cycles after the RESYNC request, no notice for peer record %0d", what, k,
+                   lu_bench_record[u]));
+  endtask
+
+  // Run resync_notice: commit notices, answers and drain reports around the peer's RESYNC request
+  task automatic run_resync_notice();
+    int u;
+    int p;
+    int peers [5];
+    link_depth = 1;
+    north_ready_percent = 100;
+    done_delay_max = 4;
+    bring_up(32'h308);
+
+    // Local update 0 in record 0, held by the peer in its record 187, drained with its pu_done held
+    bench_record_next = 187;
+    lu_hold_done[0] = 1'b1;
+    write_local(0);
+    `PCE_WAIT(lu_drain[0] == 2, 2000, "local update 0 drained")
+    if (lu_record[0] != 8'd0 || lu_bench_record[0] != 187) begin
+      fail($sformatf("local update 0 holds record %0d and peer record %0d, expected 0 and 187", lu_record[0],
+                     lu_bench_record[0]));
+    end
+    resync_with_done(0, 2, 8, 3, "record 187");
+
+    // Sweep pu_done across the window from the request's decode to the bulk pass, no peer transaction held
+    for (int k = 1; k <= 12 + runtime_zero; k++) begin
+      u = 16 + k;
+      lu_hold_done[u] = 1'b1;
+      write_local(u);
+      `PCE_WAIT(lu_drain[u] == 2, 2000, $sformatf("local update %0d drained", u))
+      resync_with_done(u, k, -1, 0, $sformatf("local update %0d", u));
+    end
+
+    // The same with a peer transaction held, so the answer waits for its replay's pu_done
+    peers = '{0, 1, 3, 4, 5};
+    for (int i = 0; i < 5 + runtime_zero; i++) begin
+      u = 29 + i;
+      p = peers[i];
+      pp_hold_notice[p] = 1'b1;
+      release_peer(p);
+      `PCE_WAIT(pp_state[p] == P_ACKED, 1000, $sformatf("peer prepare %0d acknowledged", p))
+      lu_hold_done[u] = 1'b1;
+      write_local(u);
+      `PCE_WAIT(lu_drain[u] == 2, 2000, $sformatf("local update %0d drained", u))
+      resync_with_done(u, 1 + 2 * i, -1, 0, $sformatf("local update %0d with peer prepare %0d held", u, p));
+    end
+
+    // pu_done just ahead of the request: the queued notice is dropped or leaves before the request acts
+    for (int j = 0; j < 4 + runtime_zero; j++) begin
+      u = 34 + j;
+      lu_hold_done[u] = 1'b1;
+      write_local(u);
+      `PCE_WAIT(lu_drain[u] == 2, 2000, $sformatf("local update %0d drained", u))
+      tick(done_delay_max + 4);
+      lu_hold_done[u] = 1'b0;
+      tick(j);
+      peer_resync_request(peer_node);
+      `PCE_WAIT(!bench_wait_resync, 1000, $sformatf("RESYNC answer %0d cycles behind the pu_done of local update %0d", j, u))
+      wait_quiet(2000, $sformatf("local update %0d after the peer's RESYNC", u));
+    end
+
+    // pu_done after the request again, with a local update entering the table just ahead of the request, which
+    // holds off the bulk pass
+    for (int k = 1; k <= 8 + runtime_zero; k++) begin
+      u = 36 + 2 * k;
+      lu_hold_done[u] = 1'b1;
+      write_local(u);
+      `PCE_WAIT(lu_drain[u] == 2, 2000, $sformatf("local update %0d drained", u))
+      resync_with_done(u, k, u + 1, 3, $sformatf("local update %0d behind local update %0d", u, u + 1));
+    end
+
+    // Traffic in the new epoch
+    for (u = 54; u < 58; u++) begin
+      write_local(u);
+    end
+    wait_quiet(3000, "traffic after the RESYNC requests");
+  endtask
+
   // Run resets: each reset alone and both together, at the minimum length, across clock transfers
   task automatic run_resets();
     logic [47:0] response;
@@ -3915,6 +4062,117 @@ module pce_tb;
     end
   endtask
 
+  // Check a prepare cut by a fall of lnk_ready, then raise the link again and let the prepare finish
+  task automatic link_fall_resume(input int u, input string what);
+    int cut_part;
+    cut_part = rx_part;
+    if (lu_state[u] != L_SENDING) begin
+      fail($sformatf("%s: lnk_ready fell outside the prepare of local update %0d (state %0d)", what, u, lu_state[u]));
+    end
+    tick(20);
+    note($sformatf("%s: lnk_ready fell in cycle %0d after delta flit %0d of local update %0d, last flit in cycle %0d",
+                   what, ready_fall_cycle, cut_part, u, last_flit_cycle));
+    configure(engine_node, 32'h308);
+    `PCE_WAIT(lnk_ready === 1'b1, 2000, {what, ": lnk_ready after the node ID was written again"})
+    wait_quiet(4000, {what, ": prepare cut by the fall"});
+    if (down_flits != 0) begin
+      fail($sformatf("%s: %0d flits left while lnk_ready was 0", what, down_flits));
+    end
+    if (lu_sends[u] != 1 || lu_state[u] != L_NOTICED) begin
+      fail($sformatf("%s: local update %0d sent %0d times and left in state %0d, expected one prepare finished and committed",
+                     what, u, lu_sends[u], lu_state[u]));
+    end
+    down_flits = 0;
+  endtask
+
+  // Run link_fall: lnk_ready falls while 4 KB prepares go out, by a ring reset alone and by a node ID of 0
+  task automatic run_link_fall();
+    longint mark;
+    int u;
+    north_ready_percent = 100;
+    west_gap_percent = 0;
+    credit_budget = 48;
+    credit_delay = 4;
+    engine_node = 8'h11;
+    bring_up(32'h308);
+
+    // Ring reset alone 34 cycles after the header; the default node ID 0 then drops lnk_ready
+    write_local(0);
+    `PCE_WAIT(lu_state[0] == L_SENDING, 2000, "prepare of local update 0")
+    tick(34);
+    ring_reset(20.0);
+    `PCE_WAIT(lnk_ready === 1'b0, 2000, "lnk_ready to fall after the ring reset")
+    link_fall_resume(0, "ring reset alone");
+
+    // Node ID written 0 by the firmware
+    write_local(1);
+    `PCE_WAIT(lu_state[1] == L_SENDING && rx_part >= 40, 2000, "prepare of local update 1")
+    ring_write(REG_NODE, 32'h0, 32'h0);
+    `PCE_WAIT(lnk_ready === 1'b0, 2000, "lnk_ready to fall with node ID 0")
+    link_fall_resume(1, "node ID written 0");
+
+    // lnk_up low across the fall, so a flit already chosen waits for the link
+    write_local(2);
+    `PCE_WAIT(lu_state[2] == L_SENDING && rx_part >= 40, 2000, "prepare of local update 2")
+    lnk_up = 1'b0;
+    ring_write(REG_NODE, 32'h0, 32'h0);
+    tick(200);
+    lnk_up = 1'b1;
+    `PCE_WAIT(lnk_ready === 1'b0, 2000, "lnk_ready to fall with lnk_up low")
+    link_fall_resume(2, "lnk_up low across the fall");
+
+    // lnk_up low across the fall and the node ID written back before lnk_up returns
+    // Few credits, so that a flit sent on a credit from before the fall shows as one too many.
+    write_local(3);
+    `PCE_WAIT(lu_state[3] == L_SENDING && rx_part >= 40, 2000, "prepare of local update 3")
+    mark = cycle;
+    lnk_up = 1'b0;
+    ring_reset(20.0);
+    tick(300);
+    credit_budget = 3;
+    credit_delay = 12;
+    configure(engine_node, 32'h308);
+    tick(100);
+    lnk_up = 1'b1;
+    `PCE_WAIT(ready_fall_cycle > mark, 2000, "lnk_ready to fall after lnk_up returned")
+    `PCE_WAIT(lnk_ready === 1'b1, 2000, "lnk_ready after the node ID came back with lnk_up low")
+    wait_quiet(6000, "prepare cut with the node ID back before lnk_up");
+    if (down_flits != 0 || lu_sends[3] != 1 || lu_state[3] != L_NOTICED) begin
+      fail($sformatf("node ID back before lnk_up: %0d flits while lnk_ready was 0, local update 3 sent %0d times, state %0d",
+                     down_flits, lu_sends[3], lu_state[3]));
+    end
+    note($sformatf("node ID back before lnk_up: lnk_ready fell in cycle %0d", ready_fall_cycle));
+    credit_budget = 48;
+    credit_delay = 4;
+
+    // Sweep the fall across the header of the second of two back-to-back prepares
+    for (int k = 0; k < 6 + runtime_zero; k++) begin
+      u = 4 + 2 * k;
+      write_local(u);
+      write_local(u + 1);
+      // Hold the answers until the node ID is back, so that no update drains while the node ID is 0
+      lu_hold_answer[u] = 1'b1;
+      lu_hold_answer[u + 1] = 1'b1;
+      `PCE_WAIT(lu_state[u] == L_SENDING, 2000, $sformatf("prepare of local update %0d", u))
+      tick(175 + 4 * k);
+      ring_reset(20.0);
+      `PCE_WAIT(lnk_ready === 1'b0, 2000, "lnk_ready to fall after the ring reset")
+      note($sformatf("lnk_ready fell at flit %0d of local update %0d", rx_part, rx_u));
+      tick(20);
+      configure(engine_node, 32'h308);
+      lu_hold_answer[u] = 1'b0;
+      lu_hold_answer[u + 1] = 1'b0;
+      `PCE_WAIT(lnk_ready === 1'b1, 2000, "lnk_ready after the node ID was written again")
+      wait_quiet(6000, $sformatf("local updates %0d and %0d after the fall", u, u + 1));
+      if (down_flits != 0 || lu_sends[u] != 1 || lu_sends[u + 1] != 1 || lu_state[u + 1] != L_NOTICED) begin
+        fail($sformatf("fall near the header of local update %0d: %0d flits while lnk_ready was 0, sent %0d and %0d times",
+                       u + 1, down_flits, lu_sends[u], lu_sends[u + 1]));
+      end
+      down_flits = 0;
+    end
+    check_counters("link fall");
+  endtask
+
   // Run mixed: random traffic both ways with overlapping stripes
   task automatic run_mixed();
     int next_local;
@@ -4014,6 +4272,8 @@ module pce_tb;
         "failover": run_failover();
         "resets": run_resets();
         "resync": run_resync();
+        "resync_notice": run_resync_notice();
+        "link_fall": run_link_fall();
         "mixed": run_mixed();
         default: fail($sformatf("no run named %s", test));
       endcase
