@@ -545,7 +545,10 @@ synchronizer stages and the output registers.
    * - Both together
      - As a core reset, with the default configuration
 
-While its node ID is 0, the engine keeps ``lnk_ready`` at 0. If the node ID
+When its node ID becomes 0, the engine lowers ``lnk_ready`` only after the
+flits it has already chosen have left (they wait for ``lnk_up`` if it is 0),
+and keeps it at 0 while the node ID is 0. No flit is sent in a cycle with
+``lnk_ready`` = 0. If the node ID
 goes to 0 without a core reset (a ring reset alone), ``lnk_ready`` falls, the
 engine keeps its transactions and forgets its transmit credits, and it goes on
 consuming its receive buffer. It raises ``lnk_ready`` again only with a

@@ -480,6 +480,7 @@ module pce #(
   logic abandon;
   logic stop_prepares;
   logic resync_hold;
+  logic tx_staged;
   logic rs_valid;
   logic rs_answer;
   logic [7:0] rs_number;
@@ -498,6 +499,7 @@ module pce #(
     .lnk_tx_ctrl(lnk_tx_ctrl),
     .lnk_tx_flit(lnk_tx_flit),
     .link_ready(link_ready),
+    .tx_staged(tx_staged),
     .node_id(cfg_node_id),
     .notice_threshold(cfg_notice_threshold),
     .solo(mode_solo),
@@ -570,6 +572,7 @@ module pce #(
     .lnk_ready(lnk_ready),
     .link_ready(link_ready),
     .rx_empty(rx_empty),
+    .tx_staged(tx_staged),
     .abandon(abandon),
     .stop_prepares(stop_prepares),
     .resync_hold(resync_hold),

@@ -30,6 +30,7 @@ module pce_commit
   output logic         lnk_ready,
   output logic         link_ready,
   input  logic         rx_empty,
+  input  logic         tx_staged,
   output logic         abandon,
   output logic         stop_prepares,
   output logic         resync_hold,
@@ -132,24 +133,34 @@ module pce_commit
   end
 
   // Raise the link once the tables are clear and a node ID is set
-  // A second rise waits for an empty receive buffer, because the link controller regrants all 16 credits.
+  // A second rise waits for an empty receive buffer, because the link controller regrants all 16 credits, and for
+  // lnk_ready to have fallen, because the controller forgets the credits only then.
   logic configured;
   logic link_up_allowed;
+  logic link_ready_next;
 
   assign configured = swept & cfg_valid;
   assign link_up_allowed = configured & (cfg_node_id != 8'd0);
+  assign link_ready_next = link_up_allowed & (link_ready | (rx_empty & ~lnk_ready));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       link_ready <= 1'b0;
-    end else if (!link_up_allowed) begin
-      link_ready <= 1'b0;
-    end else if (rx_empty) begin
-      link_ready <= 1'b1;
+    end else begin
+      link_ready <= link_ready_next;
     end
   end
 
-  assign lnk_ready = link_ready;
+  // Hold lnk_ready after a fall until the flits chosen before it have left
+  // The framer decides a send two registers ahead of the pins, so the pin stays up for the cycle after the fall
+  // and while a chosen flit waits in the framer, for instance with lnk_up at 0.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lnk_ready <= 1'b0;
+    end else begin
+      lnk_ready <= link_ready_next | link_ready | tx_staged;
+    end
+  end
 
   // Enter solo mode on the failover command
   logic solo;

@@ -15,6 +15,7 @@ module pce_framer
 
   // Configuration and mode
   input  logic         link_ready,
+  output logic         tx_staged,
   input  logic [7:0]   node_id,
   input  logic [4:0]   notice_threshold,
   input  logic         solo,
@@ -227,7 +228,8 @@ module pce_framer
   logic       send_delta;
 
   assign stage_free = ~stage_valid | up;
-  assign can_send = link_ready & up & (credits != 8'd0) & stage_free & ~solo;
+  // Stop sending on a node ID of 0 a cycle ahead of link_ready, so that no flit chosen then carries that node ID
+  assign can_send = link_ready & (node_id != 8'd0) & up & (credits != 8'd0) & stage_free & ~solo;
   assign header_ready = ~in_prepare & pp_valid & ~stop_prepares & ~abandon & (discard_left == 10'd0)
                       & (requested | request_load);
   assign delta_ready = in_prepare & tx_flit_valid & ~abandon;
@@ -400,6 +402,8 @@ module pce_framer
       stage_valid <= send;
     end
   end
+
+  assign tx_staged = stage_valid;
 
   pce_clock_gate u_stage_gate (
     .clk(clk),
