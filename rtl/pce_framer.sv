@@ -104,7 +104,10 @@ module pce_framer
   logic        notice_flush;
   logic [15:0] notice_head [4];
 
-  assign nq_ready = notice_count != 6'(NOTICE_DEPTH);
+  // Take no notice from a peer's RESYNC request until its answer has left and the table's bulk pass is over
+  // The queue is dropped as the request takes effect, and the bulk pass ends every notice still due, so a
+  // notice taken in between would leave after the RESYNC answer.
+  assign nq_ready = (notice_count != 6'(NOTICE_DEPTH)) & ~resync_hold;
 
   always_ff @(posedge clk) begin
     if (nq_valid && nq_ready) begin
