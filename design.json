@@ -69,10 +69,8 @@
       "+test=errors",
       "+test=failover",
       "+test=resync",
-      "+test=resync_notice",
       "+test=resets",
       "+test=resets +seed=2",
-      "+test=link_fall",
       "+test=mixed +seed=1",
       "+test=mixed +seed=54"
     ]

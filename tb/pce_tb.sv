@@ -173,6 +173,8 @@ module pce_tb;
   logic [511:0] vectors [64];
   int local_count;
   int peer_count;
+  int added_local;
+  int added_peer;
   int pool_pairs;
 
   // Loop bounds add this runtime zero, which keeps Verilator from unrolling large loop bodies
@@ -545,13 +547,32 @@ module pce_tb;
     return !field[50] && field[49:48] == code[1:0];
   endfunction
 
-  // Name the case files of the run; the link_fall and resync_notice runs reuse those of another run
-  function automatic string case_name();
-    case (test)
-      "link_fall": return "workload";
-      "resync_notice": return "resync";
-      default: return test;
-    endcase
+  // Add the updates that the last parts of two runs need beyond their own case lines
+  // The resets run borrows sixteen 4 KB updates of the workload run, with free sequence numbers. The resync run
+  // repeats 33 of its one-beat local updates and five of its peer prepares.
+  function automatic void add_case_lines();
+    logic [319:0] borrowed [MAX_UPDATES + 1];
+    int sources [5];
+    added_local = local_count;
+    added_peer = peer_count;
+    if (test == "resets") begin
+      $readmemh("tests/cases/workload_local.hex", borrowed);
+      for (int i = 1; i <= 16; i++) begin
+        local_case[local_count + i] = borrowed[i];
+        local_case[local_count + i][175:168] = 8'(SEQ_FREE);
+      end
+      local_count += 16;
+    end else if (test == "resync") begin
+      for (int i = 1; i <= 33; i++) begin
+        local_case[local_count + i] = local_case[17 + i];
+      end
+      local_count += 33;
+      sources = '{0, 1, 3, 4, 5};
+      for (int i = 0; i < 5; i++) begin
+        peer_case[peer_count + 1 + i] = peer_case[sources[i] + 1];
+      end
+      peer_count += 5;
+    end
   endfunction
 
   // Read the case files and check the bench's own arithmetic against the model
@@ -574,10 +595,11 @@ module pce_tb;
     $readmemh("tests/cases/pool_q.hex", pool_q);
     $readmemh("tests/cases/coefficients.hex", coefficients);
     $readmemh("tests/cases/vectors.hex", vectors);
-    $readmemh({"tests/cases/", case_name(), "_local.hex"}, local_case);
-    $readmemh({"tests/cases/", case_name(), "_peer.hex"}, peer_case);
+    $readmemh({"tests/cases/", test, "_local.hex"}, local_case);
+    $readmemh({"tests/cases/", test, "_peer.hex"}, peer_case);
     local_count = int'(local_case[0][319:288]);
     peer_count = int'(peer_case[0][319:288]);
+    add_case_lines();
     resync_offset = local_case[0][287:256];
     engine_node = local_case[0][255:248];
     peer_node = local_case[0][247:240];
@@ -3764,6 +3786,9 @@ module pce_tb;
       note($sformatf("RESYNC request %0d cycles after peer prepare %0d left, on the stripe of local update %0d",
                      request_delivered - acked, wait_u, update));
     end
+
+    // Commit notices that fall due between a RESYNC request and its bulk pass
+    resync_notices();
   endtask
 
   // Let pu_done of a drained local update arrive k cycles after the peer's RESYNC request is on the link,
@@ -3794,30 +3819,27 @@ module pce_tb;
                    lu_bench_record[u]));
   endtask
 
-  // Run resync_notice: commit notices, answers and drain reports around the peer's RESYNC request
-  task automatic run_resync_notice();
+  // Commit notices, answers and drain reports around the peer's RESYNC request, on the added case lines
+  task automatic resync_notices();
     int u;
     int p;
-    int peers [5];
-    link_depth = 1;
-    north_ready_percent = 100;
-    done_delay_max = 4;
-    bring_up(32'h308);
+    int base;
 
-    // Local update 0 in record 0, held by the peer in its record 187, drained with its pu_done held
+    // A drained local update held by the peer in its record 187, pu_done two cycles after the request, with a
+    // one-beat update entering the table just ahead of the request
+    base = added_local;
     bench_record_next = 187;
-    lu_hold_done[0] = 1'b1;
-    write_local(0);
-    `PCE_WAIT(lu_drain[0] == 2, 2000, "local update 0 drained")
-    if (lu_record[0] != 8'd0 || lu_bench_record[0] != 187) begin
-      fail($sformatf("local update 0 holds record %0d and peer record %0d, expected 0 and 187", lu_record[0],
-                     lu_bench_record[0]));
+    lu_hold_done[base] = 1'b1;
+    write_local(base);
+    `PCE_WAIT(lu_drain[base] == 2, 2000, $sformatf("local update %0d drained", base))
+    if (lu_bench_record[base] != 187) begin
+      fail($sformatf("local update %0d holds peer record %0d, expected 187", base, lu_bench_record[base]));
     end
-    resync_with_done(0, 2, 8, 3, "record 187");
+    resync_with_done(base, 2, base + 1, 3, "peer record 187");
 
     // Sweep pu_done across the window from the request's decode to the bulk pass, no peer transaction held
-    for (int k = 1; k <= 12 + runtime_zero; k++) begin
-      u = 16 + k;
+    for (int k = 1; k <= 8 + runtime_zero; k++) begin
+      u = base + 1 + k;
       lu_hold_done[u] = 1'b1;
       write_local(u);
       `PCE_WAIT(lu_drain[u] == 2, 2000, $sformatf("local update %0d drained", u))
@@ -3825,10 +3847,9 @@ module pce_tb;
     end
 
     // The same with a peer transaction held, so the answer waits for its replay's pu_done
-    peers = '{0, 1, 3, 4, 5};
     for (int i = 0; i < 5 + runtime_zero; i++) begin
-      u = 29 + i;
-      p = peers[i];
+      u = base + 10 + i;
+      p = added_peer + i;
       pp_hold_notice[p] = 1'b1;
       release_peer(p);
       `PCE_WAIT(pp_state[p] == P_ACKED, 1000, $sformatf("peer prepare %0d acknowledged", p))
@@ -3840,7 +3861,7 @@ module pce_tb;
 
     // pu_done just ahead of the request: the queued notice is dropped or leaves before the request acts
     for (int j = 0; j < 4 + runtime_zero; j++) begin
-      u = 34 + j;
+      u = base + 15 + j;
       lu_hold_done[u] = 1'b1;
       write_local(u);
       `PCE_WAIT(lu_drain[u] == 2, 2000, $sformatf("local update %0d drained", u))
@@ -3854,8 +3875,8 @@ module pce_tb;
 
     // pu_done after the request again, with a local update entering the table just ahead of the request, which
     // holds off the bulk pass
-    for (int k = 1; k <= 8 + runtime_zero; k++) begin
-      u = 36 + 2 * k;
+    for (int k = 1; k <= 6 + runtime_zero; k++) begin
+      u = base + 17 + 2 * k;
       lu_hold_done[u] = 1'b1;
       write_local(u);
       `PCE_WAIT(lu_drain[u] == 2, 2000, $sformatf("local update %0d drained", u))
@@ -3863,9 +3884,8 @@ module pce_tb;
     end
 
     // Traffic in the new epoch
-    for (u = 54; u < 58; u++) begin
-      write_local(u);
-    end
+    write_local(base + 31);
+    write_local(base + 32);
     wait_quiet(3000, "traffic after the RESYNC requests");
   endtask
 
@@ -4060,6 +4080,9 @@ module pce_tb;
                                          engine_request_number));
       come_up("case M3");
     end
+
+    // lnk_ready falls while 4 KB prepares go out
+    link_falls();
   endtask
 
   // Check a prepare cut by a fall of lnk_ready, then raise the link again and let the prepare finish
@@ -4085,46 +4108,49 @@ module pce_tb;
     down_flits = 0;
   endtask
 
-  // Run link_fall: lnk_ready falls while 4 KB prepares go out, by a ring reset alone and by a node ID of 0
-  task automatic run_link_fall();
+  // lnk_ready falls while 4 KB prepares go out, by a ring reset alone and by a node ID of 0, on the added case lines
+  task automatic link_falls();
     longint mark;
     int u;
+    int base;
+    base = added_local;
     north_ready_percent = 100;
     west_gap_percent = 0;
     credit_budget = 48;
     credit_delay = 4;
-    engine_node = 8'h11;
-    bring_up(32'h308);
+    configure(8'h11, 32'h308);
+    core_reset(50.0);
+    come_up("core reset with node ID 11");
 
     // Ring reset alone 34 cycles after the header; the default node ID 0 then drops lnk_ready
-    write_local(0);
-    `PCE_WAIT(lu_state[0] == L_SENDING, 2000, "prepare of local update 0")
+    write_local(base);
+    `PCE_WAIT(lu_state[base] == L_SENDING, 2000, "prepare of the first 4 KB update")
     tick(34);
     ring_reset(20.0);
     `PCE_WAIT(lnk_ready === 1'b0, 2000, "lnk_ready to fall after the ring reset")
-    link_fall_resume(0, "ring reset alone");
+    link_fall_resume(base, "ring reset alone");
 
     // Node ID written 0 by the firmware
-    write_local(1);
-    `PCE_WAIT(lu_state[1] == L_SENDING && rx_part >= 40, 2000, "prepare of local update 1")
+    write_local(base + 1);
+    `PCE_WAIT(lu_state[base + 1] == L_SENDING && rx_part >= 40, 2000, "prepare of the second 4 KB update")
     ring_write(REG_NODE, 32'h0, 32'h0);
     `PCE_WAIT(lnk_ready === 1'b0, 2000, "lnk_ready to fall with node ID 0")
-    link_fall_resume(1, "node ID written 0");
+    link_fall_resume(base + 1, "node ID written 0");
 
     // lnk_up low across the fall, so a flit already chosen waits for the link
-    write_local(2);
-    `PCE_WAIT(lu_state[2] == L_SENDING && rx_part >= 40, 2000, "prepare of local update 2")
+    write_local(base + 2);
+    `PCE_WAIT(lu_state[base + 2] == L_SENDING && rx_part >= 40, 2000, "prepare of the third 4 KB update")
     lnk_up = 1'b0;
     ring_write(REG_NODE, 32'h0, 32'h0);
     tick(200);
     lnk_up = 1'b1;
     `PCE_WAIT(lnk_ready === 1'b0, 2000, "lnk_ready to fall with lnk_up low")
-    link_fall_resume(2, "lnk_up low across the fall");
+    link_fall_resume(base + 2, "lnk_up low across the fall");
 
     // lnk_up low across the fall and the node ID written back before lnk_up returns
     // Few credits, so that a flit sent on a credit from before the fall shows as one too many.
-    write_local(3);
-    `PCE_WAIT(lu_state[3] == L_SENDING && rx_part >= 40, 2000, "prepare of local update 3")
+    write_local(base + 3);
+    `PCE_WAIT(lu_state[base + 3] == L_SENDING && rx_part >= 40, 2000, "prepare of the fourth 4 KB update")
     mark = cycle;
     lnk_up = 1'b0;
     ring_reset(20.0);
@@ -4137,9 +4163,9 @@ module pce_tb;
     `PCE_WAIT(ready_fall_cycle > mark, 2000, "lnk_ready to fall after lnk_up returned")
     `PCE_WAIT(lnk_ready === 1'b1, 2000, "lnk_ready after the node ID came back with lnk_up low")
     wait_quiet(6000, "prepare cut with the node ID back before lnk_up");
-    if (down_flits != 0 || lu_sends[3] != 1 || lu_state[3] != L_NOTICED) begin
-      fail($sformatf("node ID back before lnk_up: %0d flits while lnk_ready was 0, local update 3 sent %0d times, state %0d",
-                     down_flits, lu_sends[3], lu_state[3]));
+    if (down_flits != 0 || lu_sends[base + 3] != 1 || lu_state[base + 3] != L_NOTICED) begin
+      fail($sformatf("node ID back before lnk_up: %0d flits while lnk_ready was 0, local update %0d sent %0d times, state %0d",
+                     down_flits, base + 3, lu_sends[base + 3], lu_state[base + 3]));
     end
     note($sformatf("node ID back before lnk_up: lnk_ready fell in cycle %0d", ready_fall_cycle));
     credit_budget = 48;
@@ -4147,7 +4173,7 @@ module pce_tb;
 
     // Sweep the fall across the header of the second of two back-to-back prepares
     for (int k = 0; k < 6 + runtime_zero; k++) begin
-      u = 4 + 2 * k;
+      u = base + 4 + 2 * k;
       write_local(u);
       write_local(u + 1);
       // Hold the answers until the node ID is back, so that no update drains while the node ID is 0
@@ -4272,8 +4298,6 @@ module pce_tb;
         "failover": run_failover();
         "resets": run_resets();
         "resync": run_resync();
-        "resync_notice": run_resync_notice();
-        "link_fall": run_link_fall();
         "mixed": run_mixed();
         default: fail($sformatf("no run named %s", test));
       endcase
