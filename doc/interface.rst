@@ -219,12 +219,9 @@ Each received flit (``lnk_rx_valid`` = 1) is returned by one cycle with
 rises, the engine grants its receive buffer of 16 flits by 16 such pulses, and
 the link controller never sends a flit for which it holds no credit. While
 ``lnk_ready`` is 0 the link controller holds its flits and forgets the credits
-of both directions. A credit pulse can come in the first cycle with
-``lnk_ready`` = 0, and the link controller ignores it. The engine sends nothing
-from the second cycle after ``lnk_up`` falls until the second cycle after it
-rises. It chooses no flit while ``lnk_ready`` is 0, but the last flit chosen
-before can still leave in the second cycle with ``lnk_ready`` = 0, or once
-``lnk_up`` returns if ``lnk_up`` is 0 then.
+of both directions, and the engine neither sends a flit nor returns a credit.
+The engine sends nothing from the second cycle after ``lnk_up`` falls until
+the second cycle after it rises.
 
 Messages
 ~~~~~~~~
@@ -569,13 +566,16 @@ synchronizer stages and the output registers.
    * - Both together
      - As a core reset, with the default configuration
 
-While its node ID is 0, the engine keeps ``lnk_ready`` at 0. If the node ID
-goes to 0 without a core reset (a ring reset alone), ``lnk_ready`` falls, the
-engine keeps its transactions and forgets its transmit credits, and it goes on
-consuming its receive buffer. It raises ``lnk_ready`` again only with a
-non-zero node ID and an empty receive buffer. While the peer's
-node ID equals its own, it sends no prepare, answers every prepare with NACK
-(busy) and sets the node ID conflict status.
+When its node ID becomes 0, the engine lowers ``lnk_ready`` only after the
+flits it has already chosen have left (they wait for ``lnk_up`` if it is 0),
+and keeps it at 0 while the node ID is 0. If the node ID goes to 0 without a
+core reset (a ring reset alone), ``lnk_ready`` falls, the engine keeps its
+transactions and forgets its transmit credits, and it goes on consuming its
+receive buffer. A prepare cut by the fall goes on from where it stopped once
+``lnk_ready`` is back. The engine raises ``lnk_ready`` again only with a
+non-zero node ID and an empty receive buffer. While the peer's node ID equals
+its own, it sends no prepare, answers every prepare with NACK (busy) and sets
+the node ID conflict status.
 
 The ``EPOCH`` register outlives a core reset. It rises by one at every core
 reset, and whenever bits 31:24 of the engine's last sequence number reach it
