@@ -202,6 +202,8 @@ module pce #(
   logic         pr_req_ready;
   logic [8:0]   pr_req_start;
   logic [7:0]   pr_req_count;
+  logic [6:0]   pr_block;
+  logic [6:0]   pr_block_next;
   logic         pr_flit_valid;
   logic [255:0] pr_flit;
   logic         pr_flit_ready;
@@ -237,6 +239,8 @@ module pce #(
     .pr_req_ready(pr_req_ready),
     .pr_req_start(pr_req_start),
     .pr_req_count(pr_req_count),
+    .pr_block(pr_block),
+    .pr_block_next(pr_block_next),
     .pr_flit_valid(pr_flit_valid),
     .pr_flit(pr_flit),
     .pr_flit_ready(pr_flit_ready)
@@ -276,8 +280,11 @@ module pce #(
   logic [7:0]   rx_ans_peer_rec;
   logic         rx_resync_answer;
   logic         rx_crc_ok;
-  logic [9:0]   peer_free_ptr;
-  logic [7:0]   peer_free_slot;
+  logic [1:0]   free_notice_valid;
+  logic [13:0]  free_notice_rec;
+  logic         free_late_valid;
+  logic [6:0]   free_late_rec;
+  logic         staging_empty;
   logic         ans_valid;
   logic         ans_ready;
   logic         ans_ack;
@@ -367,8 +374,11 @@ module pce #(
     .rx_ans_peer_rec(rx_ans_peer_rec),
     .rx_resync_answer(rx_resync_answer),
     .rx_crc_ok(rx_crc_ok),
-    .peer_free_ptr(peer_free_ptr),
-    .peer_free_slot(peer_free_slot),
+    .free_notice_valid(free_notice_valid),
+    .free_notice_rec(free_notice_rec),
+    .free_late_valid(free_late_valid),
+    .free_late_rec(free_late_rec),
+    .staging_empty(staging_empty),
     .ans_valid(ans_valid),
     .ans_ready(ans_ready),
     .ans_ack(ans_ack),
@@ -472,8 +482,13 @@ module pce #(
     .rx_ans_peer_rec(rx_ans_peer_rec),
     .rx_resync_answer(rx_resync_answer),
     .rx_crc_ok(rx_crc_ok),
-    .peer_free_ptr(peer_free_ptr),
-    .peer_free_slot(peer_free_slot)
+    .free_notice_valid(free_notice_valid),
+    .free_notice_rec(free_notice_rec),
+    .free_late_valid(free_late_valid),
+    .free_late_rec(free_late_rec),
+    .staging_empty(staging_empty),
+    .chain_block(pr_block),
+    .chain_next(pr_block_next)
   );
 
   // Link transmit

@@ -56,8 +56,15 @@ module pce_deframer
   output logic [7:0]   rx_ans_peer_rec,
   output logic         rx_resync_answer,
   output logic         rx_crc_ok,
-  input  logic [9:0]   peer_free_ptr,
-  input  logic [7:0]   peer_free_slot
+
+  // Peer records freed by the table, and peer staging chains for the replay reader
+  input  logic [1:0]   free_notice_valid,
+  input  logic [13:0]  free_notice_rec,
+  input  logic         free_late_valid,
+  input  logic [6:0]   free_late_rec,
+  output logic         staging_empty,
+  input  logic [6:0]   chain_block,
+  output logic [6:0]   chain_next
 );
 
   // Message kinds to the table
@@ -215,8 +222,6 @@ module pce_deframer
   logic [31:0]  delta_crc;
   logic [31:0]  expected_crc;
   logic         resync_wait;
-  logic [9:0]   alloc_pointer;
-  logic [7:0]   alloc_slot;
 
   // Classify the head flit
   logic [3:0]   head_kind;
@@ -259,18 +264,32 @@ module pce_deframer
                       & (head_flit[RESYNC_NUMBER_HI:RESYNC_NUMBER_HI - 3] == request_number[7:4]);
   assign answer_stray = is_resync & head_flit[RESYNC_ANSWER] & ~resync_wait;
 
-  // Fit the prepare against the peer staging free pointers of beats and of the 128 allocation slots
-  logic [9:0] used_beats;
-  logic [9:0] needed;
-  logic [7:0] used_slots;
-  logic       fits;
+  // Peer staging blocks
+  // Peer staging is 128 blocks of four beats. A prepare takes its blocks from the head of a linked free list,
+  // and its first block names its peer record (128 + block). A freed record's chain goes back to the tail
+  // whole, so space freed in any order can be used at once.
+  logic [6:0]   block_next [128];
+  logic [6:0]   chain_last [128];
+  logic [4:0]   chain_size [128];
+  logic [127:0] chain_held;
+  logic [6:0]   list_head;
+  logic [6:0]   list_tail;
+  logic [7:0]   list_count;
+  logic [7:0]   free_blocks;
+  logic [7:0]   init_block;
+  logic [6:0]   cur_first;
+  logic [5:0]   cur_blocks;
+  logic [5:0]   cur_popped;
+  logic         cur_drop;
+
+  // Fit the prepare against the free blocks
   logic [6:0] head_beats_m1;
+  logic [5:0] needed;
+  logic       fits;
 
   assign head_beats_m1 = head_flit[HDR_BEATS_HI:HDR_BEATS_LO];
-  assign used_beats = alloc_pointer - peer_free_ptr;
-  assign needed = used_beats + {3'd0, head_beats_m1};
-  assign used_slots = alloc_slot - peer_free_slot;
-  assign fits = ~needed[9] & ~used_slots[7];
+  assign needed = {1'b0, head_beats_m1[6:2]} + 6'd1;
+  assign fits = init_block[7] & (free_blocks >= {2'd0, needed});
 
   // Advance the delta CRC
   logic [31:0] delta_crc_next;
@@ -281,8 +300,6 @@ module pce_deframer
     if (rst) begin
       in_prepare <= 1'b0;
       resync_wait <= 1'b1;
-      alloc_pointer <= 10'd0;
-      alloc_slot <= 8'd0;
     end else begin
       if (solo) begin
         in_prepare <= 1'b0;
@@ -297,10 +314,6 @@ module pce_deframer
       end else if (head_act && last_delta) begin
         in_prepare <= 1'b0;
       end
-      if (good_header && fits) begin
-        alloc_pointer <= alloc_pointer + {2'd0, head_beats_m1} + 10'd1;
-        alloc_slot <= alloc_slot + 8'd1;
-      end
     end
   end
 
@@ -309,14 +322,17 @@ module pce_deframer
       flits_left <= {head_beats_m1, 1'b1};
       next_is_q <= 1'b0;
       write_ok <= fits;
-      write_index <= alloc_pointer[8:0];
+      write_index <= {list_head, 2'd0};
       delta_crc <= 32'hFFFFFFFF;
       expected_crc <= head_flit[HDR_DCRC_HI:HDR_DCRC_LO];
     end else if (head_act && is_delta) begin
       flits_left <= flits_left - 8'd1;
       next_is_q <= ~next_is_q;
       delta_crc <= delta_crc_next;
-      if (!next_is_q) begin
+      // Stay on the last block after the last P delta, where the chain ends
+      if (block_step) begin
+        write_index <= {list_head, 2'd0};
+      end else if (!next_is_q && flits_left != 8'd1) begin
         write_index <= write_index + 9'd1;
       end
     end
@@ -327,6 +343,158 @@ module pce_deframer
   assign pw_valid = head_valid & is_delta & ~next_is_q & write_ok & ~discard;
   assign pw_index = write_index;
   assign pw_flit = head_flit;
+
+  // Take, give back and free peer staging blocks
+  // A prepare refused while its flits still arrive, or abandoned, gives its blocks back to the head of the
+  // list when it ends. A complete chain passes to its record, and the table's notice or refusal frees it.
+  logic        block_take;
+  logic        block_step;
+  logic        late_current;
+  logic        prepare_end;
+  logic        give_back;
+  logic [2:0]  append;
+  logic [6:0]  append_rec [3];
+  logic [6:0]  head_after;
+  logic [6:0]  tail_after;
+  logic [7:0]  count_after;
+  logic [7:0]  free_after;
+  logic [3:0]  link_write;
+  logic [6:0]  link_from [4];
+  logic [6:0]  link_to [4];
+
+  assign block_take = good_header & fits;
+  assign block_step = pw_valid & (write_index[1:0] == 2'd3) & (flits_left != 8'd1);
+  assign late_current = free_late_valid & in_prepare & write_ok & (free_late_rec == cur_first);
+  assign prepare_end = in_prepare & write_ok & ((head_act & last_delta) | solo
+                                                | (good_ctrl & (head_request | answer_match)));
+  assign give_back = prepare_end & (~(head_act & last_delta) | cur_drop | late_current);
+
+  // Free each complete chain once, whatever the table names twice
+  always_comb begin
+    append_rec[0] = free_late_rec;
+    append_rec[1] = free_notice_rec[6:0];
+    append_rec[2] = free_notice_rec[13:7];
+    append[0] = free_late_valid & ~late_current & chain_held[append_rec[0]];
+    append[1] = free_notice_valid[0] & chain_held[append_rec[1]] & ~(append[0] & (append_rec[0] == append_rec[1]));
+    append[2] = free_notice_valid[1] & chain_held[append_rec[2]] & ~(append[0] & (append_rec[0] == append_rec[2]))
+              & ~(append[1] & (append_rec[1] == append_rec[2]));
+  end
+
+  // Update the list: take one block, give back the current chain, append freed chains
+  always_comb begin
+    head_after = list_head;
+    tail_after = list_tail;
+    count_after = list_count;
+    free_after = free_blocks;
+    link_write = 4'h0;
+    for (int w = 0; w < 4; w++) begin
+      link_from[w] = 7'd0;
+      link_to[w] = 7'd0;
+    end
+    if (block_take || block_step) begin
+      head_after = block_next[list_head];
+      count_after = count_after - 8'd1;
+    end
+    if (block_take) begin
+      free_after = free_after - {2'd0, needed};
+    end
+    if (give_back) begin
+      if (count_after == 8'd0) begin
+        tail_after = write_index[8:2];
+      end else begin
+        link_write[0] = 1'b1;
+        link_from[0] = write_index[8:2];
+        link_to[0] = head_after;
+      end
+      head_after = cur_first;
+      count_after = count_after + {2'd0, cur_popped};
+      free_after = free_after + {2'd0, cur_blocks};
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (append[k]) begin
+        if (count_after == 8'd0) begin
+          head_after = append_rec[k];
+        end else begin
+          link_write[k + 1] = 1'b1;
+          link_from[k + 1] = tail_after;
+          link_to[k + 1] = append_rec[k];
+        end
+        tail_after = chain_last[append_rec[k]];
+        count_after = count_after + {3'd0, chain_size[append_rec[k]]} + 8'd1;
+        free_after = free_after + {3'd0, chain_size[append_rec[k]]} + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_head <= 7'd0;
+      list_tail <= 7'd127;
+      list_count <= 8'd128;
+      free_blocks <= 8'd128;
+      init_block <= 8'd0;
+      chain_held <= '0;
+      staging_empty <= 1'b0;
+    end else begin
+      list_head <= head_after;
+      list_tail <= tail_after;
+      list_count <= count_after;
+      free_blocks <= free_after;
+      staging_empty <= (free_blocks == 8'd128) & init_block[7];
+      if (!init_block[7]) begin
+        init_block <= init_block + 8'd1;
+      end
+      for (int i = 0; i < 128; i++) begin
+        if (prepare_end && !give_back && cur_first == 7'(i)) begin
+          chain_held[i] <= 1'b1;
+        end else if ((append[0] && append_rec[0] == 7'(i)) || (append[1] && append_rec[1] == 7'(i))
+                     || (append[2] && append_rec[2] == 7'(i))) begin
+          chain_held[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Link the blocks, first in order after a reset
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 128; i++) begin
+      if (!init_block[7] && init_block[6:0] == 7'(i)) begin
+        block_next[i] <= 7'(i + 1);
+      end
+      for (int w = 0; w < 4; w++) begin
+        if (link_write[w] && link_from[w] == 7'(i)) begin
+          block_next[i] <= link_to[w];
+        end
+      end
+    end
+  end
+
+  // Track the prepare being written
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cur_drop <= 1'b0;
+    end else if (block_take) begin
+      cur_drop <= 1'b0;
+    end else if (late_current) begin
+      cur_drop <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_take) begin
+      cur_first <= list_head;
+      cur_blocks <= needed;
+      cur_popped <= 6'd1;
+    end else if (block_step) begin
+      cur_popped <= cur_popped + 6'd1;
+    end
+    if (prepare_end && !give_back) begin
+      chain_last[cur_first] <= write_index[8:2];
+      chain_size[cur_first] <= 5'(cur_blocks - 6'd1);
+    end
+  end
+
+  assign chain_next = block_next[chain_block];
 
   // Build the message for the table
   logic         message_load;
@@ -403,7 +571,7 @@ module pce_deframer
     rx_beats_m1 <= head_beats_m1;
     rx_coef <= head_flit[HDR_COEF_HI:HDR_COEF_LO];
     rx_sender_rec <= head_flit[HDR_RECORD_HI:HDR_RECORD_LO];
-    rx_peer_start <= alloc_pointer;
+    rx_peer_start <= {1'b0, list_head, 2'd0};
     rx_peer_nospace <= ~fits;
     rx_notice_valid <= notice_valid & {16{~last_delta}};
     rx_notice_rec <= notice_rec;

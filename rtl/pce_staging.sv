@@ -37,6 +37,8 @@ module pce_staging (
   output logic          pr_req_ready,
   input  logic [8:0]    pr_req_start,
   input  logic [7:0]    pr_req_count,
+  output logic [6:0]    pr_block,
+  input  logic [6:0]    pr_block_next,
   output logic          pr_flit_valid,
   output logic [255:0]  pr_flit,
   input  logic          pr_flit_ready,
@@ -493,10 +495,13 @@ module pce_staging (
       pr_pointer   <= pr_pending_start;
       pr_remaining <= pr_pending_count;
     end else if (pr_read) begin
-      pr_pointer   <= pr_pointer + 9'd1;
+      pr_pointer   <= (pr_pointer[1:0] == 2'd3) ? {pr_block_next, 2'd0} : pr_pointer + 9'd1;
       pr_remaining <= pr_remaining - 8'd1;
     end
   end
+
+  // Follow the record's chain of four-beat blocks
+  assign pr_block = pr_pointer[8:2];
 
   // Drive the peer banks, writer first
   for (genvar b = 0; b < 2; b++) begin : g_peer_control

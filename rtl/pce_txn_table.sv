@@ -54,9 +54,12 @@ module pce_txn_table (
   input  logic         rx_resync_answer,
   input  logic         rx_crc_ok,
 
-  // peer staging ring, receive side
-  output logic [9:0]   peer_free_ptr,
-  output logic [7:0]   peer_free_slot,
+  // peer records freed, to the peer staging list
+  output logic [1:0]   free_notice_valid,
+  output logic [13:0]  free_notice_rec,
+  output logic         free_late_valid,
+  output logic [6:0]   free_late_rec,
+  input  logic         staging_empty,
 
   // answers to the framer
   output logic         ans_valid,
@@ -135,7 +138,6 @@ module pce_txn_table (
   localparam logic [2:0] P_CONFIRMED = 3'd3;
   localparam logic [2:0] P_REPLAY    = 3'd4;
   localparam logic [2:0] P_REPLAYING = 3'd5;
-  localparam logic [2:0] P_CLEAN     = 3'd6;
   localparam logic [2:0] P_NOTICED   = 3'd7;
 
   // Pipeline operations
@@ -214,9 +216,10 @@ module pce_txn_table (
   logic [127:0] local_noticed;
   logic [127:0] mirror_release;
   logic [6:0]   local_peer_rec [128];
-  logic [6:0]   local_mirror_slot [128];
-  logic [6:0]   mirror_beats [128];
-  logic [127:0] mirror_freed;
+  logic [4:0]   mirror_blocks [128];
+  logic [7:0]   peer_loc [128];
+  logic [127:0] peer_loc_way;
+  logic [127:0] peer_placed;
 
   // Ring pointers with wrap bit
   logic [7:0]   local_head;
@@ -224,16 +227,7 @@ module pce_txn_table (
   logic [7:0]   free_rec;
   logic [10:0]  free_ptr;
   logic [127:0] local_drained;
-  logic [6:0]   slot_beats [128];
-  logic [7:0]   slot_head;
-  logic [7:0]   slot_alloc;
-  logic [9:0]   slot_free_ptr;
-  logic [7:0]   mirror_head;
-  logic [7:0]   mirror_alloc;
-  logic [9:0]   mirror_alloc_ptr;
-  logic [9:0]   mirror_free_ptr;
-  logic [9:0]   mirror_free_delay [3];
-  logic [7:0]   mirror_head_delay [3];
+  logic [7:0]   mirror_used;
 
   // Sequence numbers and peer identity
   logic [31:0]  seq_last;
@@ -290,8 +284,6 @@ module pce_txn_table (
   state_write_t forward_b;
   state_write_t forward_older_a;
   state_write_t forward_older_b;
-  state_write_t forward_c;
-  state_write_t forward_older_c;
   logic [2:0]   apply_kind;
   logic [7:0]   apply_rec;
   logic         apply_seq_assign;
@@ -480,7 +472,6 @@ module pce_txn_table (
   logic [127:0] peer_is_free;
   logic [127:0] peer_is_confirmed;
   logic [127:0] peer_is_replay;
-  logic [127:0] peer_is_clean;
 
   always_comb begin
     for (int i = 0; i < 128; i++) begin
@@ -491,7 +482,6 @@ module pce_txn_table (
       peer_is_free[i]      = (peer_state[i] == P_FREE);
       peer_is_confirmed[i] = (peer_state[i] == P_CONFIRMED);
       peer_is_replay[i]    = (peer_state[i] == P_REPLAY);
-      peer_is_clean[i]     = (peer_state[i] == P_CLEAN);
     end
   end
 
@@ -510,7 +500,7 @@ module pce_txn_table (
   endfunction
 
   function automatic logic peer_live(input logic [2:0] state);
-    peer_live = (state != P_FREE) && (state != P_RESOLVE) && (state != P_CLEAN) && (state != P_NOTICED);
+    peer_live = (state != P_FREE) && (state != P_RESOLVE) && (state != P_NOTICED);
   endfunction
 
   // Pick the lowest set bit of a 128-bit vector
@@ -578,7 +568,6 @@ module pce_txn_table (
   logic         crc_now;
   logic         crc_ok;
   logic         crc_act;
-  logic         slot_ready;
   logic         bulk_now;
   logic         pipe_empty;
   logic         dn_local;
@@ -692,22 +681,6 @@ module pce_txn_table (
   // Delta CRC result of the latest prepare
   assign crc_act = crc_now & cur_pending & (cur_pending_id == prep_id);
 
-  // A prepare needs its slot's record cleaned first
-  // The slot check is registered, so that no 128-way mux sits in front of
-  // rx_ready. A slot only leaves the free state by an allocation, which
-  // clears the registered check for one cycle.
-  logic slot_free_now;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slot_free_now <= 1'b0;
-    end else begin
-      slot_free_now <= peer_is_free[slot_alloc[6:0]] & ~issue_prep;
-    end
-  end
-
-  assign slot_ready = rx_peer_nospace | slot_free_now;
-
   // Issue (DEC stage)
 
   logic [2:0]   lookup_writers;
@@ -743,16 +716,29 @@ module pce_txn_table (
   end
 
   // Keep room in both write queues for every operation in flight
-  // The check is registered and assumes one more queued write than the
-  // queue will hold, so that rx_ready does not wait for the pipeline count.
-  assign lookup_room = (4'(lookup_count) + 4'(lookup_writers)) <= 4'd1;
-  assign record_room = (4'(record_count) + 4'(record_writers)) <= 4'd1;
+  // The check is registered, so it counts the queue as it will stand next
+  // cycle with every write still to come, and rx_ready does not wait for the
+  // pipeline count. A local operation also leaves room for a received
+  // prepare behind it, so that prepares are taken as they arrive.
+  logic       lookup_drain;
+  logic       record_drain;
+  logic [3:0] lookup_owed;
+  logic [3:0] record_owed;
+  logic       local_room_ok;
+
+  assign lookup_owed = 4'(lookup_count) - 4'(lookup_drain) + 4'(lookup_writers) + 4'(writes_lookup(s4))
+                     + 4'(lookup_enqueue_clean);
+  assign record_owed = 4'(record_count) - 4'(record_drain) + 4'(record_writers) + 4'(writes_record(s4));
+  assign lookup_room = lookup_owed <= 4'd3;
+  assign record_room = record_owed <= 4'd3;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_room <= 1'b0;
+      local_room_ok <= 1'b0;
     end else begin
       issue_room <= lookup_room & record_room;
+      local_room_ok <= (lookup_owed <= 4'd2) & (record_owed <= 4'd2);
     end
   end
 
@@ -768,7 +754,7 @@ module pce_txn_table (
     rx_ready = 1'b0;
     if (rx_gate && !pair_more) begin
       if (rx_is_prepare) begin
-        rx_ready = issue_room & slot_ready & ~seen_valid & ~seed_valid;
+        rx_ready = issue_room & ~seen_valid & ~seed_valid;
       end else if (rx_is_resync) begin
         rx_ready = ~seen_valid & ~seed_valid;
       end else begin
@@ -781,7 +767,7 @@ module pce_txn_table (
 
   assign rx_take = rx_valid & rx_ready;
   // Take a prepare without the notice pair logic, which applies only to COMMIT
-  assign issue_prep = rx_valid & rx_is_prepare & rx_gate & issue_room & slot_ready & ~seen_valid & ~seed_valid;
+  assign issue_prep = rx_valid & rx_is_prepare & rx_gate & issue_room & ~seen_valid & ~seed_valid;
 
   // Local operations take the cycles that received prepares leave
   // A prepare waiting at the receive port blocks them even when it is not
@@ -799,7 +785,7 @@ module pce_txn_table (
   assign ready_drain_peer = ~drain_inflight & ~dq_valid & replay_cand_valid & loc_hit[LOC_REPLAY] & replay_cand_ready;
   assign ready_send = send_allowed & ~send_inflight & ~pp_full & send_cand_valid & loc_hit[LOC_SEND] & send_cand_ready;
   assign ready_insert = head_valid & ~head_wait & ~head_inflight & local_room;
-  assign local_go = ~rx_prepare_waiting & table_open & issue_room;
+  assign local_go = ~rx_prepare_waiting & table_open & local_room_ok;
 
   assign issue_drain_local = local_go & ready_drain_local;
   assign issue_drain_peer = local_go & ~ready_drain_local & ready_drain_peer;
@@ -815,7 +801,7 @@ module pce_txn_table (
 
   always_comb begin
     prep_op = '0;
-    prep_op.rec      = {1'b1, slot_alloc[6:0]};
+    prep_op.rec      = {1'b1, rx_peer_start[8:2]};
     prep_op.has_slot = ~rx_peer_nospace;
     prep_op.set      = stripe_set(rx_stripe);
     prep_op.tag      = rx_stripe[31:8];
@@ -1001,6 +987,23 @@ module pce_txn_table (
     end
   end
 
+  // Check that each peer entry is its record's present place
+  // A freed peer record is given again without cleaning its old entry, so an entry counts only where the
+  // record was last inserted. The entry written a cycle ago is always in place.
+  logic [3:2] placed3;
+  logic [3:2] placed4;
+
+  always_comb begin
+    for (int w = 2; w < 4; w++) begin
+      placed3[w] = last_patch3[w] || (peer_placed[entry3[w].rec[6:0]] && peer_loc[entry3[w].rec[6:0]] == s3.set
+                                      && peer_loc_way[entry3[w].rec[6:0]] == 1'(w - 2));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    placed4 <= placed3;
+  end
+
   // Find record writes that the record read missed
   always_comb begin
     patch_lo3 = '0;
@@ -1157,10 +1160,10 @@ module pce_txn_table (
         live_final[w] = entry_final[w].valid && !entry_final[w].rec[7] && local_live(state_final[w]);
         taken_final[w] = entry_final[w].valid && !entry_final[w].rec[7] && (state_final[w] != L_FREE);
       end else begin
-        live_final[w] = entry_final[w].valid && entry_final[w].rec[7] && peer_live(state_final[w][2:0]);
-        // A clean peer record's way is free once its notice has reached RES
-        taken_final[w] = entry_final[w].valid && entry_final[w].rec[7] && (state_final[w][2:0] != P_FREE)
-                       && (state_final[w][2:0] != P_CLEAN);
+        live_final[w] = entry_final[w].valid && entry_final[w].rec[7] && (last_patch[w] || placed4[w])
+                      && peer_live(state_final[w][2:0]);
+        taken_final[w] = entry_final[w].valid && entry_final[w].rec[7] && (last_patch[w] || placed4[w])
+                       && (state_final[w][2:0] != P_FREE);
       end
     end
   end
@@ -1246,7 +1249,6 @@ module pce_txn_table (
   record_write_t out_record;
   state_write_t  out_state_a;
   state_write_t  out_state_b;
-  state_write_t  out_state_c;
   logic          out_answer_en;
   logic [50:0]   out_answer;
   logic          out_pp_load;
@@ -1294,7 +1296,6 @@ module pce_txn_table (
     out_record_en = 1'b0;
     out_state_a = '0;
     out_state_b = '0;
-    out_state_c = '0;
     out_answer_en = 1'b0;
     out_answer = '0;
     out_pp_load = 1'b0;
@@ -1319,14 +1320,6 @@ module pce_txn_table (
           out_lookup.way = {1'b1, res_insert_way};
           out_lookup.data = '{valid: 1'b1, tag: s4.tag, rec: s4.rec, spare: 1'b0};
           out_record_en = 1'b1;
-
-          // The insert replaces a clean record's entry, which needs no cleaning
-          if (entry_final[{1'b1, res_insert_way}].valid && entry_final[{1'b1, res_insert_way}].rec[7]
-              && state_final[{1'b1, res_insert_way}][2:0] == P_CLEAN) begin
-            out_state_c.en = 1'b1;
-            out_state_c.rec = entry_final[{1'b1, res_insert_way}].rec;
-            out_state_c.state = {1'b0, P_FREE};
-          end
         end
         if (res_local_wait) begin
           out_state_b.en = 1'b1;
@@ -1395,8 +1388,6 @@ module pce_txn_table (
       forward_b <= '0;
       forward_older_a <= '0;
       forward_older_b <= '0;
-      forward_c <= '0;
-      forward_older_c <= '0;
       apply_kind <= OP_NONE;
       apply_seq_assign <= 1'b0;
       apply_insert_done <= 1'b0;
@@ -1405,8 +1396,6 @@ module pce_txn_table (
       forward_b <= out_state_b;
       forward_older_a <= forward_a;
       forward_older_b <= forward_b;
-      forward_c <= out_state_c;
-      forward_older_c <= forward_c;
       apply_kind <= s4.kind;
       apply_seq_assign <= out_seq_assign;
       apply_insert_done <= out_insert_done;
@@ -1416,21 +1405,17 @@ module pce_txn_table (
 
   // Lookup write queue and cleaning of freed records
 
-  logic          lookup_drain;
   lookup_write_t clean_write;
   logic          lookup_read;
 
   assign lookup_read = (s_decode.kind != OP_NONE);
   assign lookup_drain = ~sweep_active & ~lookup_read & (lookup_count != 3'd0);
   // Clean only while the queue keeps room for every write in flight
-  // A record whose entry an insert has just replaced is not cleaned
   // The issue stage counts as a writer, so that the check waits for no
   // issue decision
   assign lookup_enqueue_clean = clean_pick_valid & loc_hit[LOC_CLEAN] & ~writes_lookup(s4)
                               & ((4'(lookup_count) + 4'(writes_lookup(s_decode)) + 4'(writes_lookup(s1))
-                                  + 4'(writes_lookup(s2)) + 4'(writes_lookup(s3)) + 4'd1) <= 4'd3)
-                              & ~(forward_c.en & (forward_c.rec == clean_pick))
-                              & ~(forward_older_c.en & (forward_older_c.rec == clean_pick));
+                                  + 4'(writes_lookup(s2)) + 4'(writes_lookup(s3)) + 4'd1) <= 4'd3);
 
   always_comb begin
     clean_write.set = loc_set[LOC_CLEAN];
@@ -1504,8 +1489,6 @@ module pce_txn_table (
 
   // Record write queue
 
-  logic record_drain;
-
   assign record_drain = ~read_record2 & (record_count != 3'd0);
 
   always_ff @(posedge clk) begin
@@ -1540,7 +1523,7 @@ module pce_txn_table (
     record_wdata_hi = record_queue[0].hi;
   end
 
-  // Peer record and mirror slot arrays
+  // Peer record of each local record
 
   always_ff @(posedge clk) begin
     // Take the peer's record from every ACK
@@ -1548,15 +1531,6 @@ module pce_txn_table (
     // is left out of this write enable to keep it short.
     if (rx_answer_now && answer_ack && !answer_local_rec[7]) begin
       local_peer_rec[rx_answer_rec] <= answer_peer_rec[6:0];
-    end
-    if (pp_valid && pp_ready) begin
-      local_mirror_slot[pp_rec[6:0]] <= mirror_alloc[6:0];
-    end
-    // Write the next slot's beats whenever a header may leave
-    // The slot is free while the prepare fits, so the write enable need not
-    // wait for pp_ready.
-    if (pp_valid) begin
-      mirror_beats[mirror_alloc[6:0]] <= pp_beats_m1;
     end
   end
 
@@ -1752,26 +1726,23 @@ module pce_txn_table (
     logic       checked;
     logic       noticed;
     logic       settled;
-    logic       overwritten;
     logic       replayed;
-    logic       cleaned;
 
     // Decode every event from the registered state
-    allocated = issue_prep && !rx_peer_nospace && slot_alloc[6:0] == i;
+    allocated = issue_prep && !rx_peer_nospace && rx_peer_start[8:2] == i;
     decided = forward_a.en && forward_a.rec == {1'b1, i};
     checked = crc_act && cur_slot == i && (decided ? (forward_a.state[2:0] == P_PENDING) : (old == P_PENDING));
     noticed = rx_notice_any && rx_notice_hit[i] && old == P_CONFIRMED;
     settled = old == P_NOTICED
               && ((notice_line[2][7] && notice_line[2][6:0] == i)
                   || (notice_line[2][15] && notice_line[2][14:8] == i));
-    overwritten = forward_c.en && forward_c.rec == {1'b1, i};
     replayed = dn_peer && dn_rec[6:0] == i && old == P_REPLAYING;
-    cleaned = lookup_enqueue_clean && clean_pick == {1'b1, i};
 
     // Select the next state
+    // A record given again at once, while its notice still settles, takes the allocation.
     state = old;
     if (checked) begin
-      state = crc_ok ? P_CONFIRMED : P_CLEAN;
+      state = crc_ok ? P_CONFIRMED : P_FREE;
     end else if (decided) begin
       state = forward_a.state[2:0];
     end else if (allocated) begin
@@ -1779,8 +1750,6 @@ module pce_txn_table (
     end else if (noticed) begin
       state = P_NOTICED;
     end else if (settled || replayed) begin
-      state = P_CLEAN;
-    end else if (cleaned || overwritten) begin
       state = P_FREE;
     end
 
@@ -1790,7 +1759,7 @@ module pce_txn_table (
         state = P_REPLAY;
       end
       if (old == P_PENDING) begin
-        state = P_CLEAN;
+        state = P_FREE;
       end
     end
     peer_state_next = state;
@@ -2302,11 +2271,9 @@ module pce_txn_table (
   // Cleaning picker
 
   logic [7:0] clean_local_pick;
-  logic [7:0] clean_peer_pick;
 
   always_comb begin
     clean_local_pick = pick_lowest(local_is_clean);
-    clean_peer_pick = pick_lowest(peer_is_clean);
   end
 
   // Pick again a cycle after a clean, once the cleaned record is free
@@ -2315,122 +2282,114 @@ module pce_txn_table (
       clean_pick_valid <= 1'b0;
       clean_pick <= 8'd0;
     end else begin
-      clean_pick_valid <= (clean_local_pick[7] | clean_peer_pick[7]) & ~lookup_enqueue_clean;
-      clean_pick <= clean_peer_pick[7] ? {1'b1, clean_peer_pick[6:0]} : {1'b0, clean_local_pick[6:0]};
+      clean_pick_valid <= clean_local_pick[7] & ~lookup_enqueue_clean;
+      clean_pick <= {1'b0, clean_local_pick[6:0]};
     end
   end
 
-  // Peer staging ring, receive side
+  // Peer record places and frees
 
-  logic slot_step;
-
-  // Slots free in arrival order; the beats of each slot stay in flops so
-  // that the pointer follows a notice within a cycle
-  assign slot_step = (slot_head != slot_alloc)
-                   & (peer_is_free[slot_head[6:0]] | peer_is_clean[slot_head[6:0]]);
+  // Place a peer record where its prepare inserted it, a cycle after RES
+  logic       place_valid;
+  logic [7:0] place_set;
+  logic       place_way;
 
   always_ff @(posedge clk) begin
-    if (issue_prep && !rx_peer_nospace) begin
-      slot_beats[slot_alloc[6:0]] <= rx_beats_m1;
+    if (rst) begin
+      place_valid <= 1'b0;
+    end else begin
+      place_valid <= (s4.kind == OP_PREP) & res_insert;
     end
+    place_set <= s4.set;
+    place_way <= res_insert_way;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_head <= 8'd0;
-      slot_alloc <= 8'd0;
-      slot_free_ptr <= 10'd0;
+      peer_placed <= '0;
     end else begin
-      if (issue_prep && !rx_peer_nospace) begin
-        slot_alloc <= slot_alloc + 8'd1;
+      for (int i = 0; i < 128; i++) begin
+        if (issue_prep && !rx_peer_nospace && rx_peer_start[8:2] == 7'(i)) begin
+          peer_placed[i] <= 1'b0;
+        end else if (place_valid && apply_rec[6:0] == 7'(i)) begin
+          peer_placed[i] <= 1'b1;
+        end
       end
-      if (slot_step) begin
-        slot_head <= slot_head + 8'd1;
-        slot_free_ptr <= slot_free_ptr + 10'(slot_beats[slot_head[6:0]]) + 10'd1;
+    end
+    for (int i = 0; i < 128; i++) begin
+      if (place_valid && apply_rec[6:0] == 7'(i)) begin
+        peer_loc[i] <= place_set;
+        peer_loc_way[i] <= place_way;
       end
     end
   end
 
-  assign peer_free_ptr = slot_free_ptr;
-  assign peer_free_slot = slot_head;
+  // Free the staging of noticed records at once, and of refused or replayed ones a cycle after
+  // The later sources never meet in one cycle: a refusal at RES comes at least five cycles after the delta CRC
+  // result of the prepare ahead, and replays finish only after a failover or the peer's RESYNC, when no
+  // prepare is in the pipeline.
+  logic [1:0] notice_confirmed;
+  logic       refuse_free;
+
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      notice_confirmed[n] = rx_notice_any && notice_valid[n] && notice_rec[n][7]
+                          && peer_state[notice_rec[n][6:0]] == P_CONFIRMED;
+    end
+  end
+
+  assign refuse_free = (s4.kind == OP_PREP) & s4.has_slot & res_refuse;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_notice_valid <= 2'b00;
+      free_late_valid <= 1'b0;
+    end else begin
+      free_notice_valid <= notice_confirmed;
+      free_late_valid <= refuse_free | (crc_act & ~crc_ok) | (dn_peer & (peer_state[dn_rec[6:0]] == P_REPLAYING));
+    end
+    free_notice_rec <= {notice_rec[1][6:0], notice_rec[0][6:0]};
+    free_late_rec <= refuse_free ? s4.rec[6:0] : (crc_act ? cur_slot : dn_rec[6:0]);
+  end
+
   // No peer record held: every replay finished and peer staging empty
   // While a RESYNC's bulk pass waits, empty staging means that the pass finds no peer transaction to replay.
   always_ff @(posedge clk) begin
     if (rst) begin
       peer_idle <= 1'b0;
     end else begin
-      peer_idle <= (slot_head == slot_alloc) & ~failover_pending & (resync_pending | pipe_empty);
+      peer_idle <= staging_empty & ~failover_pending & (resync_pending | pipe_empty);
     end
   end
 
-  // Mirror of the peer's staging ring
+  // Mirror of the peer's staging blocks
 
   logic [7:0]  release_pick_next;
-  logic        release_slot_valid;
-  logic [6:0]  release_slot;
-  logic [9:0]  mirror_used;
-  logic [7:0]  mirror_slots_used;
+  logic [5:0]  send_blocks;
 
   assign release_pick_next = pick_lowest(mirror_release);
+  assign send_blocks = {1'b0, pp_beats_m1[6:2]} + 6'd1;
 
-  // The mirror frees space four cycles late, because the receiver frees a
-  // notice's space only when the flit carrying it has been decoded. The
-  // released slot is registered before its freed bit is set, so the delay
-  // line is one stage shorter.
+  // Count the blocks of every sent prepare until its refusal or its notice counts as sent
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || bulk_resync) begin
       release_pick_valid <= 1'b0;
-      release_slot_valid <= 1'b0;
       release_pick <= 7'd0;
-      mirror_head <= 8'd0;
-      mirror_alloc <= 8'd0;
-      mirror_alloc_ptr <= 10'd0;
-      mirror_free_ptr <= 10'd0;
-      mirror_freed <= '0;
-      for (int i = 0; i < 3; i++) begin
-        mirror_free_delay[i] <= 10'd0;
-        mirror_head_delay[i] <= 8'd0;
-      end
-    end else if (bulk_resync) begin
-      release_pick_valid <= 1'b0;
-      release_slot_valid <= 1'b0;
-      mirror_head <= 8'd0;
-      mirror_alloc <= 8'd0;
-      mirror_alloc_ptr <= 10'd0;
-      mirror_free_ptr <= 10'd0;
-      mirror_freed <= '0;
-      for (int i = 0; i < 3; i++) begin
-        mirror_free_delay[i] <= 10'd0;
-        mirror_head_delay[i] <= 8'd0;
-      end
+      mirror_used <= 8'd0;
     end else begin
       release_pick_valid <= release_pick_next[7] & ~(release_pick_valid & release_pick == release_pick_next[6:0]);
       release_pick <= release_pick_next[6:0];
-      release_slot_valid <= release_pick_valid;
-      release_slot <= local_mirror_slot[release_pick];
-      if (release_slot_valid) begin
-        mirror_freed[release_slot] <= 1'b1;
-      end
-      if (pp_valid && pp_ready) begin
-        mirror_alloc <= mirror_alloc + 8'd1;
-        mirror_alloc_ptr <= mirror_alloc_ptr + 10'(pp_beats_m1) + 10'd1;
-        mirror_freed[mirror_alloc[6:0]] <= 1'b0;
-      end
-      if (mirror_head != mirror_alloc && mirror_freed[mirror_head[6:0]]) begin
-        mirror_head <= mirror_head + 8'd1;
-        mirror_free_ptr <= mirror_free_ptr + 10'(mirror_beats[mirror_head[6:0]]) + 10'd1;
-      end
-      mirror_free_delay[0] <= mirror_free_ptr;
-      mirror_head_delay[0] <= mirror_head;
-      for (int i = 1; i < 3; i++) begin
-        mirror_free_delay[i] <= mirror_free_delay[i - 1];
-        mirror_head_delay[i] <= mirror_head_delay[i - 1];
-      end
+      mirror_used <= mirror_used + ((pp_valid && pp_ready) ? {2'd0, send_blocks} : 8'd0)
+                   - (release_pick_valid ? {3'd0, mirror_blocks[release_pick]} + 8'd1 : 8'd0);
     end
   end
 
-  assign mirror_used = mirror_alloc_ptr - mirror_free_delay[2];
-  assign mirror_slots_used = mirror_alloc - mirror_head_delay[2];
+  // Keep each record's blocks while a header may leave
+  always_ff @(posedge clk) begin
+    if (pp_valid) begin
+      mirror_blocks[pp_rec[6:0]] <= pp_beats_m1[6:2];
+    end
+  end
 
   // Prepare register
 
@@ -2462,7 +2421,7 @@ module pce_txn_table (
         pp_full <= 1'b0;
       end
       pp_settled <= pp_full & ~(pp_valid & pp_ready) & ~out_pp_load;
-      pp_fits <= ((11'(mirror_used) + 11'(pp_beats_m1) + 11'd1) <= 11'd512) && (mirror_slots_used < 8'd128);
+      pp_fits <= (9'(mirror_used) + 9'(send_blocks)) <= 9'd128;
       pp_allowed <= send_allowed & ~resync_pending & ~failover_pending;
     end
   end

@@ -5,10 +5,10 @@ module pce_tb;
 
   import pce_tb_pkg::*;
 
-  localparam int MAX_UPDATES = 128;
+  localparam int MAX_UPDATES = 400;
   localparam int POOL_SIZE = 64;
   localparam int RX_BUFFER = 16;
-  localparam int PEER_STAGING = 512;
+  localparam int PEER_BLOCKS = 128;
   localparam int ANSWER_LIMIT = 11;
 
   // Register indices
@@ -150,6 +150,7 @@ module pce_tb;
 
   // Run settings and results
   string test;
+  string cases;
   int unsigned seed;
   real period_ns;
   real ring_phase_ns;
@@ -561,8 +562,8 @@ module pce_tb;
     $readmemh("tests/cases/pool_q.hex", pool_q);
     $readmemh("tests/cases/coefficients.hex", coefficients);
     $readmemh("tests/cases/vectors.hex", vectors);
-    $readmemh({"tests/cases/", test, "_local.hex"}, local_case);
-    $readmemh({"tests/cases/", test, "_peer.hex"}, peer_case);
+    $readmemh({"tests/cases/", cases, "_local.hex"}, local_case);
+    $readmemh({"tests/cases/", cases, "_peer.hex"}, peer_case);
     local_count = int'(local_case[0][319:288]);
     peer_count = int'(peer_case[0][319:288]);
     resync_offset = local_case[0][287:256];
@@ -978,27 +979,28 @@ module pce_tb;
     peer_log_numeric.push_back(numeric_value);
   endfunction
 
-  // Staging rings
+  // Peer staging as the sender counts it, in blocks of four beats freed in any order
+  function automatic int blocks_of(input int beats);
+    return (beats + 3) / 4;
+  endfunction
+
   function automatic int engine_ring_used();
     int used;
     used = 0;
     for (int i = 0; i < engine_ring_beats.size(); i++) begin
-      used += engine_ring_beats[i];
+      used += blocks_of(engine_ring_beats[i]);
     end
     return used;
   endfunction
 
   function automatic void engine_ring_free(input int p);
     for (int i = 0; i < engine_ring_p.size(); i++) begin
-      if (engine_ring_p[i] == p && !engine_ring_freed[i]) begin
-        engine_ring_freed[i] = 1'b1;
+      if (engine_ring_p[i] == p) begin
+        engine_ring_p.delete(i);
+        engine_ring_beats.delete(i);
+        engine_ring_freed.delete(i);
         break;
       end
-    end
-    while (engine_ring_p.size() > 0 && engine_ring_freed[0]) begin
-      void'(engine_ring_p.pop_front());
-      void'(engine_ring_beats.pop_front());
-      void'(engine_ring_freed.pop_front());
     end
   endfunction
 
@@ -1006,30 +1008,19 @@ module pce_tb;
     int used;
     used = 0;
     for (int i = 0; i < bench_ring_beats.size(); i++) begin
-      used += bench_ring_beats[i];
+      used += blocks_of(bench_ring_beats[i]);
     end
     return used;
   endfunction
 
   function automatic void bench_ring_free(input int u, input logic refused);
-    int last;
-    last = bench_ring_u.size() - 1;
-    if (refused && last >= 0 && bench_ring_u[last] == u && !bench_ring_freed[last]) begin
-      void'(bench_ring_u.pop_back());
-      void'(bench_ring_beats.pop_back());
-      void'(bench_ring_freed.pop_back());
-      return;
-    end
     for (int i = 0; i < bench_ring_u.size(); i++) begin
-      if (bench_ring_u[i] == u && !bench_ring_freed[i]) begin
-        bench_ring_freed[i] = 1'b1;
+      if (bench_ring_u[i] == u) begin
+        bench_ring_u.delete(i);
+        bench_ring_beats.delete(i);
+        bench_ring_freed.delete(i);
         break;
       end
-    end
-    while (bench_ring_u.size() > 0 && bench_ring_freed[0]) begin
-      void'(bench_ring_u.pop_front());
-      void'(bench_ring_beats.pop_front());
-      void'(bench_ring_freed.pop_front());
     end
   endfunction
 
@@ -1342,7 +1333,7 @@ module pce_tb;
     int oldest;
     int beats;
     int same_set;
-    int recent_beats;
+    int recent_blocks;
     int rival;
     int earlier;
     int later;
@@ -1351,7 +1342,7 @@ module pce_tb;
     logic [31:0] seq;
     logic [31:0] expected;
     int mode;
-    recent_beats = 0;
+    recent_blocks = 0;
     if (!crc_good(flit) || flit[223:220] != KIND_HEADER) begin
       fail($sformatf("engine data flit with bad CRC or kind %0d where a header was due", flit[223:220]));
       return;
@@ -1524,7 +1515,7 @@ module pce_tb;
                        record));
       end
       if (i != u && notice_recent(i)) begin
-        recent_beats += line_beats(local_line(i));
+        recent_blocks += blocks_of(line_beats(local_line(i)));
       end
     end
     if (same_set >= 2) begin
@@ -1536,9 +1527,9 @@ module pce_tb;
         fail($sformatf("local update %0d sent before the commit notice of acknowledged peer prepare %0d", u, p));
       end
     end
-    if (bench_ring_used() + recent_beats + beats > PEER_STAGING) begin
-      fail($sformatf("local update %0d sent with %0d beats while the peer's staging has %0d free", u, beats,
-                     PEER_STAGING - bench_ring_used() - recent_beats));
+    if (bench_ring_used() + recent_blocks + blocks_of(beats) > PEER_BLOCKS) begin
+      fail($sformatf("local update %0d sent with %0d beats while the peer's staging has %0d blocks free", u, beats,
+                     PEER_BLOCKS - bench_ring_used() - recent_blocks));
     end
     if (trace) begin
       $display("cycle %0d: engine prepare of local update %0d, seq %08h, record %0d, notices %0d %0d", cycle - 1, u, seq,
@@ -1819,7 +1810,7 @@ module pce_tb;
   function automatic logic can_send(input int p);
     logic [319:0] line;
     int same_set;
-    int recent_beats;
+    int recent_blocks;
     if (pp_state[p] != P_READY || !peer_send_enable || cycle < pp_send_at[p]) begin
       return 1'b0;
     end
@@ -1846,13 +1837,13 @@ module pce_tb;
         return 1'b0;
       end
     end
-    recent_beats = 0;
+    recent_blocks = 0;
     for (int i = 0; i < peer_count; i++) begin
       if (peer_notice_recent(i)) begin
-        recent_beats += line_beats(peer_line(i));
+        recent_blocks += blocks_of(line_beats(peer_line(i)));
       end
     end
-    return engine_ring_used() + recent_beats + line_beats(line) <= PEER_STAGING;
+    return engine_ring_used() + recent_blocks + blocks_of(line_beats(line)) <= PEER_BLOCKS;
   endfunction
 
   function automatic int select_prepare();
@@ -3958,6 +3949,288 @@ module pce_tb;
     check_counters("mixed");
   endtask
 
+  // Build an update line of the bench's own, with the fields the model writes
+  function automatic logic [319:0] built_line(input logic [31:0] stripe, input int beats, input logic [7:0] tag);
+    logic [319:0] line;
+    logic [255:0] fields;
+    logic [31:0] crc;
+    int coef_index;
+    coef_index = random_range(0, 7);
+    fields = descriptor(stripe, coefficients[coef_index], 7'(beats - 1), tag);
+    line = '0;
+    line[319:288] = stripe;
+    line[287:280] = coefficients[coef_index];
+    line[278:272] = 7'(beats - 1);
+    line[271:264] = tag;
+    line[263:256] = 8'(random_range(0, POOL_SIZE - 1));
+    line[255:248] = 8'(2 * random_range(0, POOL_SIZE / 2 - 1) + 1);
+    line[247:240] = 8'(coef_index);
+    line[175:168] = 8'(SEQ_FREE);
+    line[135:72] = fields[63:0];
+    crc = CRC_INIT;
+    for (int k = 0; k < 2 * beats; k++) begin
+      crc = crc_flit(crc, delta_of(line, k));
+    end
+    line[239:208] = crc;
+    return line;
+  endfunction
+
+  // A random stripe in the given lookup set
+  function automatic logic [31:0] stripe_in_set(input logic [7:0] set);
+    logic [31:0] stripe;
+    stripe[31:8] = 24'(random_word());
+    stripe[7:0] = set ^ stripe[31:24] ^ stripe[23:16] ^ stripe[15:8];
+    return stripe;
+  endfunction
+
+  function automatic void add_built_peer(input logic [31:0] stripe, input int beats, input logic [7:0] tag);
+    peer_case[peer_count + 1] = built_line(stripe, beats, tag);
+    peer_count++;
+  endfunction
+
+  // Free a held peer prepare by a COMMIT flit, then send the next prepare exactly three flits behind it
+  task automatic notice_then_prepare(input int held, input int next);
+    link_item_t item;
+    pp_hold_notice[held] = 1'b1;
+    pp_notice_at[held] = -2;
+    item = '0;
+    item.ctrl = 1'b1;
+    item.kind = ITEM_COMMIT;
+    item.flit = commit_flit(16'h0001, {8'(pp_answer_record[held]), 120'd0});
+    raw_queue.push_back(item);
+    item.flit = commit_flit(16'h0000, 128'd0);
+    for (int i = 0; i < 3; i++) begin
+      raw_queue.push_back(item);
+    end
+    pp_measure[next] = 1'b1;
+    pp_force[next] = 1'b1;
+    release_peer(next);
+    `PCE_WAIT(pp_state[next] != P_READY && pp_state[next] != P_SENDING && pp_state[next] != P_SENT, 2000,
+              $sformatf("answer to peer prepare %0d", next))
+    if (pp_header_cycle[next] - pp_notice_cycle[held] > 4) begin
+      fail($sformatf("peer prepare %0d arrived %0d cycles after the notice, not three flits behind it", next,
+                     pp_header_cycle[next] - pp_notice_cycle[held]));
+    end
+  endtask
+
+  // Commit every held peer prepare
+  function automatic void release_held();
+    for (int p = 0; p < peer_count; p++) begin
+      if (pp_state[p] == P_ACKED) begin
+        pp_hold_notice[p] = 1'b0;
+        pp_notice_at[p] = cycle + random_range(1, 20);
+      end
+    end
+  endfunction
+
+  // Run peer_space: a prepare three flits behind the notice that frees the staging, record or way it needs
+  task automatic run_peer_space();
+    int first;
+    answer_delay_max = 2;
+    north_ready_percent = 100;
+    credit_budget = 64;
+    credit_delay = 2;
+    link_depth = 1;
+    piggy_percent = 0;
+    local_count = 0;
+    peer_count = 0;
+
+    // Staging: four 4 KB prepares fill it, the oldest is freed and a 100-beat prepare follows
+    for (int p = 0; p < 4; p++) begin
+      add_built_peer(stripe_in_set(8'(p)), 128, 8'(p));
+    end
+    add_built_peer(stripe_in_set(8'd4), 100, 8'd0);
+
+    // Records: 128 one-beat prepares hold every peer record, the oldest is freed and another follows
+    first = peer_count;
+    for (int p = 0; p < 128; p++) begin
+      add_built_peer(stripe_in_set(8'(p)), 1, 8'(p));
+    end
+    add_built_peer(stripe_in_set(8'd200), 1, 8'd0);
+
+    // Lookup way: two prepares hold both peer ways of a set, one is freed and a third stripe of the set follows
+    add_built_peer(stripe_in_set(8'h12), 1, 8'd0);
+    add_built_peer(stripe_in_set(8'h12), 1, 8'd1);
+    add_built_peer(stripe_in_set(8'h12), 1, 8'd2);
+    bring_up(32'h308);
+
+    note("staging: four 4 KB prepares held");
+    for (int p = 0; p < 4; p++) begin
+      pp_hold_notice[p] = 1'b1;
+      release_peer(p);
+    end
+    `PCE_WAIT(pp_state[0] == P_ACKED && pp_state[1] == P_ACKED && pp_state[2] == P_ACKED && pp_state[3] == P_ACKED,
+              3000, "four 4 KB peer prepares acknowledged")
+    notice_then_prepare(0, 4);
+    release_held();
+    wait_quiet(3000, "staging case");
+
+    note("records: 128 one-beat prepares held");
+    for (int p = first; p < first + 128; p++) begin
+      pp_hold_notice[p] = 1'b1;
+      release_peer(p);
+    end
+    `PCE_WAIT(pp_state[first + 127] == P_ACKED, 3000, "128 one-beat peer prepares acknowledged")
+    notice_then_prepare(first, first + 128);
+    release_held();
+    wait_quiet(3000, "record case");
+
+    note("lookup way: both peer ways of one set held");
+    for (int p = first + 129; p < first + 131; p++) begin
+      pp_hold_notice[p] = 1'b1;
+      release_peer(p);
+    end
+    `PCE_WAIT(pp_state[first + 129] == P_ACKED && pp_state[first + 130] == P_ACKED, 3000,
+              "two peer prepares of one set acknowledged")
+    notice_then_prepare(first + 129, first + 131);
+    release_held();
+    wait_quiet(3000, "lookup way case");
+    check_counters("peer space");
+  endtask
+
+  // Run peer_order: peer records and staging freed out of order
+  task automatic run_peer_order();
+    int held;
+    int first;
+    int freed;
+    answer_delay_max = 2;
+    north_ready_percent = 100;
+    credit_budget = 64;
+    credit_delay = 2;
+    notice_delay_min = 1;
+    notice_delay_max = 20;
+    local_count = 0;
+    peer_count = 0;
+
+    // One transaction held while 260 others, of one and four beats, come and go every 20 cycles
+    add_built_peer(stripe_in_set(8'd0), 1, 8'd127);
+    for (int p = 1; p <= 260; p++) begin
+      add_built_peer(stripe_in_set(8'(1 + p % 255)), p % 2 == 0 ? 4 : 1, 8'(p % 127));
+    end
+
+    // Every peer record held, then the youngest freed and a prepare 2,000 cycles later
+    first = peer_count;
+    for (int p = 0; p < 129; p++) begin
+      add_built_peer(stripe_in_set(8'(p)), 1, 8'(p % 128));
+    end
+    bring_up(32'h308);
+
+    note("one peer transaction held while 260 others pass");
+    pp_hold_notice[0] = 1'b1;
+    release_peer(0);
+    `PCE_WAIT(pp_state[0] == P_ACKED, 400, "held peer prepare acknowledged")
+    for (int p = 1; p <= 260; p++) begin
+      pp_send_at[p] = cycle + 20 * p;
+      release_peer(p);
+    end
+    `PCE_WAIT(pp_state[260] == P_DONE, 20 * 260 + 2000, "260 peer prepares committed")
+    release_held();
+    wait_quiet(3000, "held peer transaction");
+
+    note("every peer record held, the youngest freed");
+    for (int p = first; p < first + 128; p++) begin
+      pp_hold_notice[p] = 1'b1;
+      release_peer(p);
+    end
+    `PCE_WAIT(pp_state[first + 127] == P_ACKED, 3000, "128 one-beat peer prepares acknowledged")
+    freed = first + 127;
+    for (int p = first; p < first + 128; p++) begin
+      if (pp_answer_record[p] == 255) begin
+        freed = p;
+      end
+    end
+    note($sformatf("freeing peer prepare %0d, engine record %0d", freed, pp_answer_record[freed]));
+    pp_hold_notice[freed] = 1'b0;
+    pp_notice_at[freed] = cycle;
+    `PCE_WAIT(pp_state[freed] == P_DONE, 400, "notice of the youngest peer prepare")
+    tick(2000);
+    pp_tag_swap(first + 128, freed);
+    pp_measure[first + 128] = 1'b1;
+    release_peer(first + 128);
+    `PCE_WAIT(pp_state[first + 128] != P_READY && pp_state[first + 128] != P_SENDING
+              && pp_state[first + 128] != P_SENT, 2000, "answer to the prepare after the quiet time")
+    release_held();
+    wait_quiet(3000, "every peer record held");
+    check_counters("peer order");
+  endtask
+
+  // Give a prepare the sender's record of a finished one, which the peer may use again
+  function automatic void pp_tag_swap(input int p, input int done);
+    peer_case[p + 1] = built_line(line_stripe(peer_line(p)), line_beats(peer_line(p)), line_tag(peer_line(done)));
+  endfunction
+
+  // Run one_beat: one-beat peer prepares back to back, with local updates among them
+  task automatic run_one_beat();
+    int starved;
+    int starved_max;
+    int wait_max;
+    answer_delay_max = 2;
+    north_ready_percent = 100;
+    credit_budget = 64;
+    credit_delay = 2;
+    notice_delay_min = 1;
+    notice_delay_max = 20;
+    done_delay_max = 4;
+    commit_flits = 1'b0;
+    piggy_percent = 100;
+    link_depth = 4;
+    local_count = 0;
+    peer_count = 0;
+    for (int p = 0; p < 300; p++) begin
+      add_built_peer(32'(random_word()), 1, 8'(p % 128));
+    end
+    for (int u = 0; u < 5; u++) begin
+      local_case[u + 1] = built_line(32'(random_word()), 1, 8'(u));
+      local_count++;
+    end
+    bring_up(32'h308);
+
+    note("300 one-beat peer prepares back to back");
+    for (int p = 0; p < peer_count; p++) begin
+      pp_measure[p] = 1'b1;
+      release_peer(p);
+    end
+    starved = 0;
+    starved_max = 0;
+    for (int c = 0; c < 1200 && !finished; c++) begin
+      if (c == 500) begin
+        note("five one-beat local updates");
+        for (int u = 0; u < local_count; u++) begin
+          write_local(u);
+        end
+      end
+      tick(1);
+      // Count the cycles in which the link holds flits for want of a receive credit
+      if (link_queue.size() > 0 && rx_credit == 0) begin
+        starved++;
+        starved_max = starved > starved_max ? starved : starved_max;
+      end else begin
+        starved = 0;
+      end
+    end
+    // Let the last notices leave in COMMIT flits once no header follows
+    commit_flits = 1'b1;
+    wait_quiet(6000, "one-beat traffic");
+    if (starved_max > 4) begin
+      fail($sformatf("the link waited %0d cycles in a row for a receive credit", starved_max));
+    end
+    wait_max = 0;
+    for (int u = 0; u < local_count; u++) begin
+      note($sformatf("local update %0d: last beat in cycle %0d, prepare sent in cycle %0d", u, lu_arrive[u],
+                     lu_header[u]));
+      if (lu_header[u] - lu_arrive[u] > wait_max) begin
+        wait_max = int'(lu_header[u] - lu_arrive[u]);
+      end
+    end
+    note($sformatf("local prepares left at most %0d cycles after their beat, answers at most %0d cycles after %s",
+                   wait_max, latency_max, "the last flit"));
+    note($sformatf("the link waited at most %0d cycles in a row for a receive credit", starved_max));
+    if (wait_max > 150) begin
+      fail($sformatf("a local prepare waited %0d cycles under the peer's one-beat stream", wait_max));
+    end
+    check_counters("one beat");
+  endtask
+
   // Settings, clocks and the chosen run
   initial begin
     clear_state();
@@ -3973,6 +4246,11 @@ module pce_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     trace = $test$plusargs("trace");
+    // Runs that build their own updates take the node IDs from the mixed run's files
+    cases = test;
+    if (test == "peer_space" || test == "peer_order" || test == "one_beat") begin
+      cases = "mixed";
+    end
     random_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
     if (random_state == 0) begin
       random_state = 1;
@@ -4015,6 +4293,9 @@ module pce_tb;
         "resets": run_resets();
         "resync": run_resync();
         "mixed": run_mixed();
+        "peer_space": run_peer_space();
+        "peer_order": run_peer_order();
+        "one_beat": run_one_beat();
         default: fail($sformatf("no run named %s", test));
       endcase
     end
