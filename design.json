@@ -72,7 +72,10 @@
       "+test=resets",
       "+test=resets +seed=2",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=54"
+      "+test=mixed +seed=54",
+      "+test=peer_space",
+      "+test=peer_order",
+      "+test=one_beat"
     ]
   },
   "spec": "doc/specification.rst",
