@@ -72,10 +72,7 @@
       "+test=resets",
       "+test=resets +seed=2",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=54",
-      "+test=peer_space",
-      "+test=peer_order",
-      "+test=one_beat"
+      "+test=mixed +seed=54"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,7 +5,7 @@ module pce_tb;
 
   import pce_tb_pkg::*;
 
-  localparam int MAX_UPDATES = 400;
+  localparam int MAX_UPDATES = 512;
   localparam int POOL_SIZE = 64;
   localparam int RX_BUFFER = 16;
   localparam int PEER_BLOCKS = 128;
@@ -150,7 +150,6 @@ module pce_tb;
 
   // Run settings and results
   string test;
-  string cases;
   int unsigned seed;
   real period_ns;
   real ring_phase_ns;
@@ -562,8 +561,8 @@ module pce_tb;
     $readmemh("tests/cases/pool_q.hex", pool_q);
     $readmemh("tests/cases/coefficients.hex", coefficients);
     $readmemh("tests/cases/vectors.hex", vectors);
-    $readmemh({"tests/cases/", cases, "_local.hex"}, local_case);
-    $readmemh({"tests/cases/", cases, "_peer.hex"}, peer_case);
+    $readmemh({"tests/cases/", test, "_local.hex"}, local_case);
+    $readmemh({"tests/cases/", test, "_peer.hex"}, peer_case);
     local_count = int'(local_case[0][319:288]);
     peer_count = int'(peer_case[0][319:288]);
     resync_offset = local_case[0][287:256];
@@ -3010,6 +3009,7 @@ module pce_tb;
       done_hold = 1'b0;
       wait_quiet(1000, $sformatf("notice released %0d cycles after the peer prepare", k));
     end
+    peer_space_phase();
     check_counters("latency");
   endtask
 
@@ -3058,6 +3058,7 @@ module pce_tb;
       lu_hold_answer[u] = 1'b0;
     end
     wait_quiet(4000, "updates after local staging was full");
+    one_beat_phase();
     check_counters("both ways");
   endtask
 
@@ -3314,6 +3315,7 @@ module pce_tb;
     pp_hold_notice[83] = 1'b0;
     pp_hold_notice[84] = 1'b0;
     wait_quiet(2000, "case P3");
+    peer_order_phase();
     check_counters("storm");
   endtask
 
@@ -4023,17 +4025,14 @@ module pce_tb;
     end
   endfunction
 
-  // Run peer_space: a prepare three flits behind the notice that frees the staging, record or way it needs
-  task automatic run_peer_space();
+  // Peer prepares three flits behind the notice that frees the staging, record or way they need
+  // The bench's own prepares follow the case file's, on an idle engine.
+  task automatic peer_space_phase();
+    int base;
     int first;
-    answer_delay_max = 2;
-    north_ready_percent = 100;
-    credit_budget = 64;
-    credit_delay = 2;
     link_depth = 1;
     piggy_percent = 0;
-    local_count = 0;
-    peer_count = 0;
+    base = peer_count;
 
     // Staging: four 4 KB prepares fill it, the oldest is freed and a 100-beat prepare follows
     for (int p = 0; p < 4; p++) begin
@@ -4052,16 +4051,15 @@ module pce_tb;
     add_built_peer(stripe_in_set(8'h12), 1, 8'd0);
     add_built_peer(stripe_in_set(8'h12), 1, 8'd1);
     add_built_peer(stripe_in_set(8'h12), 1, 8'd2);
-    bring_up(32'h308);
 
     note("staging: four 4 KB prepares held");
-    for (int p = 0; p < 4; p++) begin
+    for (int p = base; p < base + 4; p++) begin
       pp_hold_notice[p] = 1'b1;
       release_peer(p);
     end
-    `PCE_WAIT(pp_state[0] == P_ACKED && pp_state[1] == P_ACKED && pp_state[2] == P_ACKED && pp_state[3] == P_ACKED,
-              3000, "four 4 KB peer prepares acknowledged")
-    notice_then_prepare(0, 4);
+    `PCE_WAIT(pp_state[base] == P_ACKED && pp_state[base + 1] == P_ACKED && pp_state[base + 2] == P_ACKED
+              && pp_state[base + 3] == P_ACKED, 3000, "four 4 KB peer prepares acknowledged")
+    notice_then_prepare(base, base + 4);
     release_held();
     wait_quiet(3000, "staging case");
 
@@ -4085,22 +4083,16 @@ module pce_tb;
     notice_then_prepare(first + 129, first + 131);
     release_held();
     wait_quiet(3000, "lookup way case");
-    check_counters("peer space");
   endtask
 
-  // Run peer_order: peer records and staging freed out of order
-  task automatic run_peer_order();
-    int held;
+  // Peer records and staging freed out of order
+  task automatic peer_order_phase();
+    int base;
     int first;
     int freed;
-    answer_delay_max = 2;
-    north_ready_percent = 100;
-    credit_budget = 64;
-    credit_delay = 2;
     notice_delay_min = 1;
     notice_delay_max = 20;
-    local_count = 0;
-    peer_count = 0;
+    base = peer_count;
 
     // One transaction held while 260 others, of one and four beats, come and go every 20 cycles
     add_built_peer(stripe_in_set(8'd0), 1, 8'd127);
@@ -4108,22 +4100,22 @@ module pce_tb;
       add_built_peer(stripe_in_set(8'(1 + p % 255)), p % 2 == 0 ? 4 : 1, 8'(p % 127));
     end
 
+
     // Every peer record held, then the youngest freed and a prepare 2,000 cycles later
     first = peer_count;
     for (int p = 0; p < 129; p++) begin
       add_built_peer(stripe_in_set(8'(p)), 1, 8'(p % 128));
     end
-    bring_up(32'h308);
 
     note("one peer transaction held while 260 others pass");
-    pp_hold_notice[0] = 1'b1;
-    release_peer(0);
-    `PCE_WAIT(pp_state[0] == P_ACKED, 400, "held peer prepare acknowledged")
+    pp_hold_notice[base] = 1'b1;
+    release_peer(base);
+    `PCE_WAIT(pp_state[base] == P_ACKED, 400, "held peer prepare acknowledged")
     for (int p = 1; p <= 260; p++) begin
-      pp_send_at[p] = cycle + 20 * p;
-      release_peer(p);
+      pp_send_at[base + p] = cycle + 20 * p;
+      release_peer(base + p);
     end
-    `PCE_WAIT(pp_state[260] == P_DONE, 20 * 260 + 2000, "260 peer prepares committed")
+    `PCE_WAIT(pp_state[base + 260] == P_DONE, 20 * 260 + 2000, "260 peer prepares committed")
     release_held();
     wait_quiet(3000, "held peer transaction");
 
@@ -4151,7 +4143,6 @@ module pce_tb;
               && pp_state[first + 128] != P_SENT, 2000, "answer to the prepare after the quiet time")
     release_held();
     wait_quiet(3000, "every peer record held");
-    check_counters("peer order");
   endtask
 
   // Give a prepare the sender's record of a finished one, which the peer may use again
@@ -4159,34 +4150,32 @@ module pce_tb;
     peer_case[p + 1] = built_line(line_stripe(peer_line(p)), line_beats(peer_line(p)), line_tag(peer_line(done)));
   endfunction
 
-  // Run one_beat: one-beat peer prepares back to back, with local updates among them
-  task automatic run_one_beat();
+  // One-beat peer prepares back to back at the link rate, with five local updates among them
+  task automatic one_beat_phase();
+    int base;
+    int local_base;
     int starved;
     int starved_max;
     int wait_max;
-    answer_delay_max = 2;
-    north_ready_percent = 100;
-    credit_budget = 64;
-    credit_delay = 2;
     notice_delay_min = 1;
     notice_delay_max = 20;
     done_delay_max = 4;
     commit_flits = 1'b0;
     piggy_percent = 100;
     link_depth = 4;
-    local_count = 0;
-    peer_count = 0;
+    base = peer_count;
+    local_base = local_count;
     for (int p = 0; p < 300; p++) begin
       add_built_peer(32'(random_word()), 1, 8'(p % 128));
     end
     for (int u = 0; u < 5; u++) begin
-      local_case[u + 1] = built_line(32'(random_word()), 1, 8'(u));
+      local_case[local_count + 1] = built_line(32'(random_word()), 1, 8'(u));
       local_count++;
     end
-    bring_up(32'h308);
+    latency_max = 0;
 
     note("300 one-beat peer prepares back to back");
-    for (int p = 0; p < peer_count; p++) begin
+    for (int p = base; p < peer_count; p++) begin
       pp_measure[p] = 1'b1;
       release_peer(p);
     end
@@ -4195,7 +4184,7 @@ module pce_tb;
     for (int c = 0; c < 1200 && !finished; c++) begin
       if (c == 500) begin
         note("five one-beat local updates");
-        for (int u = 0; u < local_count; u++) begin
+        for (int u = local_base; u < local_count; u++) begin
           write_local(u);
         end
       end
@@ -4215,7 +4204,7 @@ module pce_tb;
       fail($sformatf("the link waited %0d cycles in a row for a receive credit", starved_max));
     end
     wait_max = 0;
-    for (int u = 0; u < local_count; u++) begin
+    for (int u = local_base; u < local_count; u++) begin
       note($sformatf("local update %0d: last beat in cycle %0d, prepare sent in cycle %0d", u, lu_arrive[u],
                      lu_header[u]));
       if (lu_header[u] - lu_arrive[u] > wait_max) begin
@@ -4228,7 +4217,6 @@ module pce_tb;
     if (wait_max > 150) begin
       fail($sformatf("a local prepare waited %0d cycles under the peer's one-beat stream", wait_max));
     end
-    check_counters("one beat");
   endtask
 
   // Settings, clocks and the chosen run
@@ -4246,11 +4234,6 @@ module pce_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     trace = $test$plusargs("trace");
-    // Runs that build their own updates take the node IDs from the mixed run's files
-    cases = test;
-    if (test == "peer_space" || test == "peer_order" || test == "one_beat") begin
-      cases = "mixed";
-    end
     random_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
     if (random_state == 0) begin
       random_state = 1;
@@ -4293,9 +4276,6 @@ module pce_tb;
         "resets": run_resets();
         "resync": run_resync();
         "mixed": run_mixed();
-        "peer_space": run_peer_space();
-        "peer_order": run_peer_order();
-        "one_beat": run_one_beat();
         default: fail($sformatf("no run named %s", test));
       endcase
     end
