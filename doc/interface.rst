@@ -360,8 +360,14 @@ Records 0 to 127 hold local transactions and records 128 to 255 hold peer
 transactions. A local update becomes a transaction once all its beats have
 arrived. It gets a sequence number one more than the larger of the last local
 sequence number and the last one seen from the peer, then its prepare is sent
-as soon as it fits in the peer's staging (512 beats), the link has credit and
+as soon as it fits in the peer's staging, the link has credit and
 no transaction of the same stripe is outstanding.
+
+The peer's staging is counted in blocks. It holds 128 blocks of four beats,
+and a prepare of b beats takes b/4 blocks, rounded up. The sender counts the
+blocks of every prepare it has sent until the prepare's NACK arrives or its
+commit notice counts as sent, in whatever order that happens, and sends a
+prepare only when its blocks fit in the rest.
 
 A received prepare is decided by the resolver against the lock that the engine
 holds for its stripe:

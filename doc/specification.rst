@@ -60,7 +60,8 @@ Units
    * - Link framer
      - ``pce_framer``, ``pce_deframer``
      - Transmit arbitration, header and control CRC, credits, east port
-       registers, parsing, CRC checks, peer staging writes, credit return
+       registers, parsing, CRC checks, peer staging writes and free list,
+       credit return
    * - Commit
      - ``pce_commit``
      - Drain of local deltas to the north port, ``pu_done`` handling, commit
@@ -141,7 +142,10 @@ queued writes' sets are compared at LK and registered, so that the record
 address at HIT waits only for the tag compare. A
 matching tag counts as a hit, and a way reserved by a pending insert counts as
 taken. RES forwards its state change to the operation behind it, so two
-prepares to one stripe in consecutive cycles are decided in order.
+prepares to one stripe in consecutive cycles are decided in order. An
+operation is issued only while both write queues can take every write still
+to come, and a local operation also leaves room for one received prepare, so
+received prepares are taken as they arrive.
 
 The delta CRC of a prepare is known two cycles after its last flit is in the
 input register and acts at DEC a cycle later. For the shortest prepare (a
@@ -212,6 +216,13 @@ P delta times the member coefficient, which the record keeps. Its flit f is in
 bank f mod 2, row f div 2. It has one writer (the deframer, which never
 stalls) and, only after a failover or the peer's RESYNC, one reader.
 
+Peer staging is divided into 128 blocks of four beats, kept by the deframer
+on a linked free list. A prepare takes its blocks from the head of the list
+as its P deltas arrive, and its first block names its peer record (128 plus
+the block). A freed record's chain goes back to the tail of the list whole,
+so space freed in any order can be used at once. The reader follows the
+chain.
+
 Record format
 ~~~~~~~~~~~~~
 
@@ -231,8 +242,8 @@ tag give back the whole stripe.
    * - 41:10
      - Sequence number
    * - 51:42
-     - Staging start, as a flit index in local staging, or as a beat index
-       with its wrap bit in peer staging
+     - Staging start, as a flit index in local staging, or as the first beat
+       of the record's first block in peer staging
    * - 58:52
      - Length, beats minus 1
    * - 66:59
@@ -248,8 +259,8 @@ tag give back the whole stripe.
 Owner, state and lock bits of all 256 records live in a flop array beside the
 table. A commit notice releases the stripe lock at DEC, and the
 resolver reads the current state without waiting for the record macro's port.
-The notice's record and lookup way return to the free pool only at RES, where
-it queues the write-back that invalidates the entry.
+The notice's lookup way returns to the free pool only at RES, and its record
+and staging blocks two cycles after DEC.
 
 Lookup format
 ~~~~~~~~~~~~~
@@ -274,13 +285,13 @@ S[15:8] ^ S[7:0], and the tag is S[31:8]. For example, stripes 0x00000012 and
 
 Ways 0 and 1 of every set hold local entries and ways 2 and 3 peer entries. A
 hit counts only if its record is allocated in the free-record bitmap, which
-keeps a stale entry harmless. A peer way never holds such an entry when an
-operation reads it. A peer record becomes free only in the cycle that queues
-the write invalidating its entry, after an insert has replaced that entry, or
-when the resolver refuses the prepare that allocated it, which wrote no entry.
-An update on a stripe whose peer transaction was refused or has ended
-therefore finds no peer lock there, and a peer prepare to that stripe is
-decided as if the stripe had never held one.
+keeps a stale entry harmless. A peer entry is not cleaned when its record is
+freed, because the record can be given to the next prepare at once. Flops
+beside the table keep the set and way where each peer record was last
+inserted, and a peer entry counts only there. An update on a stripe whose
+peer transaction was refused or has ended therefore finds no peer lock there,
+and a peer prepare to that stripe is decided as if the stripe had never held
+one.
 
 Link protocol
 -------------
@@ -322,8 +333,9 @@ Admission limits
 
 Each engine holds at most 128 local transactions (records 0 to 127) and at most
 2 local entries in any lookup set (ways 0 and 1). It counts the peer's free
-staging beats from the prepares it has sent, those refused and the notices it
-has sent, and sends a prepare only when it fits. A conforming peer therefore
+staging blocks, as given in :doc:`interface` (Transactions), from the
+prepares it has sent, those refused and the notices it has sent, and sends a
+prepare only when its blocks fit. A conforming peer therefore
 never runs out of records, ways or staging. The receiver still never
 back-pressures the link. A prepare that finds no room is consumed, discarded
 and answered with NACK (no space), so commit notices never wait behind data
@@ -379,13 +391,13 @@ M1 to M7 and P1 to P3 are listed in Protocol models.
 1. Records 0 to 127 are local and 128 to 255 are peer records. Lookup ways 0
    and 1 hold local entries, ways 2 and 3 peer entries. At most one local and
    one peer transaction exist for a stripe.
-2. The receiver allocates peer staging in arrival order for every prepare
-   header that fits, and frees an allocation by commit notice in any order. Its
-   free pointer passes over consecutive freed allocations. A prepare refused
-   by the resolver (busy, lost) or by its delta CRC frees its allocation at
-   once, in place, like a notice. The sender keeps an exact mirror of this
-   ring, since the receiver's allocation order is the sender's order of sent
-   prepares, so a conforming sender never gets NACK (no space).
+2. The receiver gives every prepare header that fits its blocks of peer
+   staging, and the first block names the peer record. A commit notice, or a
+   refusal by the resolver (busy, lost) or by the delta CRC, frees the record
+   and its blocks in any order, for the next prepare. A prepare refused while
+   its delta flits still arrive frees its blocks after its last flit. The
+   sender counts blocks as the receiver takes and frees them, so a conforming
+   sender never gets NACK (no space).
 3. An acknowledged local transaction starts its drain once it holds its stripe
    lock, in acknowledgment order. The local staging free pointer passes over
    consecutive fully drained allocations, and the drain stream realigns its
@@ -398,17 +410,18 @@ M1 to M7 and P1 to P3 are listed in Protocol models.
    wait behind it. Only the way and record need the three flits (rule 5).
    Holding the lock and staging share as long is a simplification.
 5. In the table pipeline a commit notice releases the stripe lock at DEC. Its
-   record and lookup way return to the free pool only at RES, where it queues
-   the write-back that invalidates the entry, so a prepare ahead of it in the
-   pipeline cannot take that way (case P1). A prepare that reaches HIT before
-   then sees the way as taken, which is why the sender leaves three flits
-   between the notice and a prepare that needs that way or record (case P2).
-   A prepare sent closer gets NACK (no space).
+   lookup way returns to the free pool only at RES, so a prepare ahead of it
+   in the pipeline cannot take that way (case P1). Its record and staging
+   blocks return two cycles after DEC, in time for the deframer's fit check
+   of a header three flits behind the notice. A prepare that reaches HIT
+   before the notice's RES sees the way as taken, which is why the sender
+   leaves three flits between the notice and a prepare that needs that way,
+   record or staging (case P2). A prepare sent closer gets NACK (no space).
 6. Within one prepare header the receiver applies the commit notices first,
    then the piggybacked answer, then the prepare.
 7. A NACK (lost or busy) may arrive while the sender is still sending that
    prepare's delta flits. The sender finishes the prepare, gives back the
-   prepare's entry in its mirror of peer staging when the NACK arrives, and
+   prepare's blocks in its count of peer staging when the NACK arrives, and
    treats the prepare as unsent after its last flit (case M1).
 8. Every RESYNC request carries an 8-bit request number, a count of core
    resets kept by the ring side and a count of requests since the last core
@@ -422,7 +435,7 @@ M1 to M7 and P1 to P3 are listed in Protocol models.
    It returns its own transactions whose drain has not started to unsent, to
    be prepared again with new sequence numbers, lets draining ones finish
    without a commit notice, drops its queued notices and answers, and restarts
-   its mirror of the peer's staging. It sends the RESYNC answer before any
+   its count of the peer's staging. It sends the RESYNC answer before any
    other flit, and only once every replay has had its ``pu_done`` and peer
    staging is empty, because the reset engine restarts with every lock and
    all of that staging counted free (case M5). The answer carries the larger of the engine's last local
@@ -516,8 +529,8 @@ failover while the peer is alive, three or more faults in one run, and resets
 or deaths with two stripes. Its parity path applies a whole update atomically,
 not each beat. It refuses a prepare at the resolver without allocating peer
 staging and gives back the newest allocation on a delta CRC failure, where the
-design frees a refused allocation in place (rule 2). Both leave the sender's
-mirror equal to the receiver's ring.
+design frees a refused prepare's blocks to its free list (rule 2). Both leave
+the sender's count equal to the receiver's.
 
 The pipeline model leaves out sequence numbers (a peer prepare operation
 carries whether it wins the compare), the HDR, SEL and TX stages (answers are
@@ -777,7 +790,7 @@ A peer allocation is held from its header until its commit notice arrives.
 That is 256 cycles to receive, 8 to answer, L to the sender, 257 to drain, the
 parity path's delay d to ``pu_done``, up to 257 waiting for the next header,
 and L back, about 780 + 2L + d cycles. Peer staging holds 4 updates of 128
-beats, which covers 4 x 257 = 1,028 cycles, so 2L + d must stay below about
+beats (32 blocks each), which covers 4 x 257 = 1,028 cycles, so 2L + d must stay below about
 245 cycles for the peer never to wait on space. Beyond that, the sender's
 count holds prepares back and the rate drops without any refusal.
 
@@ -968,14 +981,22 @@ require, and the self-checking testbench compares against it.
        headers, and gives the activity for power
    * - latency
      - Uncontended prepares of 1 and 128 beats, and one arriving during a
-       local prepare. Prints ``FIGURE prepare_ack_cycles N`` (at most 11)
+       local prepare. Prints ``FIGURE prepare_ack_cycles N`` (at most 11).
+       Prepares exactly three flits behind the notice that frees the staging,
+       the record or the lookup way they need get ACK
    * - both_ways
-     - Full load both ways, no NACK (no space), about 258 cycles per update
+     - Full load both ways, no NACK (no space), about 258 cycles per update.
+       Then 300 one-beat peer prepares at one every 3 cycles, with five local
+       updates among them: every answer within 11 cycles, no receive credit
+       held back, every local prepare sent
    * - crossing
      - Crossed prepares to one stripe: lower and equal sequence numbers,
        wrap, the winner's CRC failing, the loser's retry
    * - storm
-     - Small updates from both sides to one lookup set, no deadlock
+     - Small updates from both sides to one lookup set, no deadlock. Then
+       peer records and staging freed out of order: one peer transaction held
+       while 260 others of one and four beats pass, and every peer record
+       held with the youngest freed, all acknowledged
    * - errors
      - Delta CRC failure and resend, retry limit, header and control CRC
        failure

@@ -381,25 +381,38 @@ module pce_deframer
   end
 
   // Update the list: take one block, give back the current chain, append freed chains
+  // The list is empty before a step only if it held at most the block taken, and every step leaves it
+  // non-empty, so the selects wait for no count. The counts add in parallel.
+  logic       list_empty;
+  logic [4:0] append_size [3];
+  logic [7:0] freed_blocks;
+  logic       filled;
+
+  assign list_empty = (list_count == 8'd0) | ((list_count == 8'd1) & (block_take | block_step));
+
   always_comb begin
-    head_after = list_head;
+    for (int k = 0; k < 3; k++) begin
+      append_size[k] = chain_size[append_rec[k]];
+    end
+    freed_blocks = (append[0] ? {3'd0, append_size[0]} + 8'd1 : 8'd0)
+                 + (append[1] ? {3'd0, append_size[1]} + 8'd1 : 8'd0)
+                 + (append[2] ? {3'd0, append_size[2]} + 8'd1 : 8'd0);
+    count_after = list_count - 8'(block_take | block_step) + (give_back ? {2'd0, cur_popped} : 8'd0)
+                + freed_blocks;
+    free_after = free_blocks - (block_take ? {2'd0, needed} : 8'd0) + (give_back ? {2'd0, cur_blocks} : 8'd0)
+               + freed_blocks;
+  end
+
+  always_comb begin
+    head_after = (block_take || block_step) ? block_next[list_head] : list_head;
     tail_after = list_tail;
-    count_after = list_count;
-    free_after = free_blocks;
     link_write = 4'h0;
     for (int w = 0; w < 4; w++) begin
       link_from[w] = 7'd0;
       link_to[w] = 7'd0;
     end
-    if (block_take || block_step) begin
-      head_after = block_next[list_head];
-      count_after = count_after - 8'd1;
-    end
-    if (block_take) begin
-      free_after = free_after - {2'd0, needed};
-    end
     if (give_back) begin
-      if (count_after == 8'd0) begin
+      if (list_empty) begin
         tail_after = write_index[8:2];
       end else begin
         link_write[0] = 1'b1;
@@ -407,12 +420,11 @@ module pce_deframer
         link_to[0] = head_after;
       end
       head_after = cur_first;
-      count_after = count_after + {2'd0, cur_popped};
-      free_after = free_after + {2'd0, cur_blocks};
     end
+    filled = ~list_empty | give_back;
     for (int k = 0; k < 3; k++) begin
       if (append[k]) begin
-        if (count_after == 8'd0) begin
+        if (!filled) begin
           head_after = append_rec[k];
         end else begin
           link_write[k + 1] = 1'b1;
@@ -420,8 +432,7 @@ module pce_deframer
           link_to[k + 1] = append_rec[k];
         end
         tail_after = chain_last[append_rec[k]];
-        count_after = count_after + {3'd0, chain_size[append_rec[k]]} + 8'd1;
-        free_after = free_after + {3'd0, chain_size[append_rec[k]]} + 8'd1;
+        filled = 1'b1;
       end
     end
   end

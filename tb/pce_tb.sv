@@ -259,7 +259,7 @@ module pce_tb;
   logic [31:0] peer_last_seq;
   logic peer_last_set;
 
-  // Staging rings: the engine's peer staging as the sender counts it, and the peer's own
+  // Staging counts: the engine's peer staging as the sender counts it, and the peer's own
   int engine_ring_p [$];
   int engine_ring_beats [$];
   logic engine_ring_freed [$];
