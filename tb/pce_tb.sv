@@ -4157,6 +4157,7 @@ module pce_tb;
     int starved;
     int starved_max;
     int wait_max;
+    longint stream_end;
     notice_delay_min = 1;
     notice_delay_max = 20;
     done_delay_max = 4;
@@ -4200,23 +4201,27 @@ module pce_tb;
     // Let the last notices leave in COMMIT flits once no header follows
     commit_flits = 1'b1;
     wait_quiet(6000, "one-beat traffic");
-    if (starved_max > 4) begin
-      fail($sformatf("the link waited %0d cycles in a row for a receive credit", starved_max));
+    if (starved_max > 0) begin
+      fail($sformatf("the link held flits for want of a receive credit, %0d cycles in a row", starved_max));
+    end
+    // Every local prepare must leave while the peer's stream still runs
+    stream_end = 0;
+    for (int p = base; p < peer_count; p++) begin
+      stream_end = pp_header_cycle[p] > stream_end ? pp_header_cycle[p] : stream_end;
     end
     wait_max = 0;
     for (int u = local_base; u < local_count; u++) begin
       note($sformatf("local update %0d: last beat in cycle %0d, prepare sent in cycle %0d", u, lu_arrive[u],
                      lu_header[u]));
-      if (lu_header[u] - lu_arrive[u] > wait_max) begin
-        wait_max = int'(lu_header[u] - lu_arrive[u]);
+      wait_max = lu_header[u] - lu_arrive[u] > wait_max ? int'(lu_header[u] - lu_arrive[u]) : wait_max;
+      if (lu_header[u] < 0 || lu_header[u] > stream_end) begin
+        fail($sformatf("local update %0d was prepared in cycle %0d, after the peer's stream ended in cycle %0d", u,
+                       lu_header[u], stream_end));
       end
     end
     note($sformatf("local prepares left at most %0d cycles after their beat, answers at most %0d cycles after %s",
                    wait_max, latency_max, "the last flit"));
     note($sformatf("the link waited at most %0d cycles in a row for a receive credit", starved_max));
-    if (wait_max > 150) begin
-      fail($sformatf("a local prepare waited %0d cycles under the peer's one-beat stream", wait_max));
-    end
   endtask
 
   // Settings, clocks and the chosen run
