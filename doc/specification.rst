@@ -260,7 +260,7 @@ Owner, state and lock bits of all 256 records live in a flop array beside the
 table. A commit notice releases the stripe lock at DEC, and the
 resolver reads the current state without waiting for the record macro's port.
 The notice's lookup way returns to the free pool only at RES, and its record
-and staging blocks two cycles after DEC.
+and staging blocks at the end of DEC.
 
 Lookup format
 ~~~~~~~~~~~~~
@@ -412,8 +412,8 @@ M1 to M7 and P1 to P3 are listed in Protocol models.
 5. In the table pipeline a commit notice releases the stripe lock at DEC. Its
    lookup way returns to the free pool only at RES, so a prepare ahead of it
    in the pipeline cannot take that way (case P1). Its record and staging
-   blocks return two cycles after DEC, in time for the deframer's fit check
-   of a header three flits behind the notice. A prepare that reaches HIT
+   blocks return at the end of DEC, in time for the deframer's fit check of
+   a header three flits behind the notice. A prepare that reaches HIT
    before the notice's RES sees the way as taken, which is why the sender
    leaves three flits between the notice and a prepare that needs that way,
    record or staging (case P2). A prepare sent closer gets NACK (no space).

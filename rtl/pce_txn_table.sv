@@ -2324,17 +2324,18 @@ module pce_txn_table (
     end
   end
 
-  // Free the staging of noticed records at once, and of refused or replayed ones a cycle after
-  // The later sources never meet in one cycle: a refusal at RES comes at least five cycles after the delta CRC
-  // result of the prepare ahead, and replays finish only after a failover or the peer's RESYNC, when no
-  // prepare is in the pipeline.
+  // Free the staging of noticed records from their take, and of refused or replayed ones a cycle after
+  // A noticed record's blocks are back on the list at the end of its DEC cycle, so a header right behind the
+  // three flits that follow the notice finds them. The later sources never meet in one cycle: a refusal at RES
+  // comes at least five cycles after the delta CRC result of the prepare ahead, and replays finish only after
+  // a failover or the peer's RESYNC, when no prepare is in the pipeline.
   logic [1:0] notice_confirmed;
   logic       refuse_free;
 
   always_comb begin
     for (int n = 0; n < 2; n++) begin
-      notice_confirmed[n] = rx_notice_any && notice_valid[n] && notice_rec[n][7]
-                          && peer_state[notice_rec[n][6:0]] == P_CONFIRMED;
+      notice_confirmed[n] = notice_port && pair_valid[n] && pair_rec[n][7]
+                          && peer_state[pair_rec[n][6:0]] == P_CONFIRMED;
     end
   end
 
@@ -2348,7 +2349,7 @@ module pce_txn_table (
       free_notice_valid <= notice_confirmed;
       free_late_valid <= refuse_free | (crc_act & ~crc_ok) | (dn_peer & (peer_state[dn_rec[6:0]] == P_REPLAYING));
     end
-    free_notice_rec <= {notice_rec[1][6:0], notice_rec[0][6:0]};
+    free_notice_rec <= {pair_rec[1][6:0], pair_rec[0][6:0]};
     free_late_rec <= refuse_free ? s4.rec[6:0] : (crc_act ? cur_slot : dn_rec[6:0]);
   end
 

@@ -4030,6 +4030,8 @@ module pce_tb;
   task automatic peer_space_phase();
     int base;
     int first;
+    int refused;
+    int held_local;
     link_depth = 1;
     piggy_percent = 0;
     base = peer_count;
@@ -4062,6 +4064,44 @@ module pce_tb;
     notice_then_prepare(base, base + 4);
     release_held();
     wait_quiet(3000, "staging case");
+
+    // A prepare that takes the last free blocks is refused while it arrives, and the next one needs them all
+    note("staging: a refused prepare gives its blocks back at its last flit");
+    local_case[local_count + 1] = built_line(stripe_in_set(8'd40), 1, 8'd0);
+    held_local = local_count;
+    local_count++;
+    refused = peer_count;
+    for (int p = 0; p < 3; p++) begin
+      add_built_peer(stripe_in_set(8'(41 + p)), 128, 8'(p));
+    end
+    add_built_peer(line_stripe(local_line(held_local)), 128, 8'd3);
+    peer_case[peer_count][167:160] = 8'h80 | 8'(REASON_BUSY);
+    add_built_peer(stripe_in_set(8'd44), 128, 8'd4);
+    done_hold = 1'b1;
+    write_local(held_local);
+    `PCE_WAIT(lu_drain[held_local] == 2, 2000, "local update drained with its pu_done held")
+    for (int p = refused; p < refused + 3; p++) begin
+      pp_hold_notice[p] = 1'b1;
+      release_peer(p);
+    end
+    `PCE_WAIT(pp_state[refused] == P_ACKED && pp_state[refused + 1] == P_ACKED && pp_state[refused + 2] == P_ACKED, 3000,
+              "three 4 KB peer prepares acknowledged")
+    pp_force[refused + 3] = 1'b1;
+    release_peer(refused + 3);
+    `PCE_WAIT(pp_state[refused + 3] == P_SENDING, 400, "prepare to the locked stripe under way")
+    pp_force[refused + 4] = 1'b1;
+    pp_measure[refused + 4] = 1'b1;
+    release_peer(refused + 4);
+    `PCE_WAIT(pp_state[refused + 4] != P_READY && pp_state[refused + 4] != P_SENDING && pp_state[refused + 4] != P_SENT,
+              2000, "answer to the prepare behind the refused one")
+    if (pp_header_cycle[refused + 4] != pp_last_cycle[refused + 3] + 1) begin
+      fail($sformatf("peer prepare %0d arrived %0d cycles after the refused prepare's last flit, not right behind it",
+                     refused + 4, pp_header_cycle[refused + 4] - pp_last_cycle[refused + 3]));
+    end
+    pp_force[refused + 3] = 1'b0;
+    done_hold = 1'b0;
+    release_held();
+    wait_quiet(3000, "refused prepare case");
 
     note("records: 128 one-beat prepares held");
     for (int p = first; p < first + 128; p++) begin
