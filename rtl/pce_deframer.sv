@@ -276,7 +276,6 @@ module pce_deframer
   logic [6:0]   list_tail;
   logic [7:0]   list_count;
   logic [7:0]   free_blocks;
-  logic [7:0]   init_block;
   logic [6:0]   cur_first;
   logic [5:0]   cur_blocks;
   logic [5:0]   cur_popped;
@@ -289,7 +288,7 @@ module pce_deframer
 
   assign head_beats_m1 = head_flit[HDR_BEATS_HI:HDR_BEATS_LO];
   assign needed = {1'b0, head_beats_m1[6:2]} + 6'd1;
-  assign fits = init_block[7] & (free_blocks >= {2'd0, needed});
+  assign fits = free_blocks >= {2'd0, needed};
 
   // Advance the delta CRC
   logic [31:0] delta_crc_next;
@@ -443,7 +442,6 @@ module pce_deframer
       list_tail <= 7'd127;
       list_count <= 8'd128;
       free_blocks <= 8'd128;
-      init_block <= 8'd0;
       chain_held <= '0;
       staging_empty <= 1'b0;
     end else begin
@@ -451,10 +449,7 @@ module pce_deframer
       list_tail <= tail_after;
       list_count <= count_after;
       free_blocks <= free_after;
-      staging_empty <= (free_blocks == 8'd128) & init_block[7];
-      if (!init_block[7]) begin
-        init_block <= init_block + 8'd1;
-      end
+      staging_empty <= free_blocks == 8'd128;
       for (int i = 0; i < 128; i++) begin
         if (prepare_end && !give_back && cur_first == 7'(i)) begin
           chain_held[i] <= 1'b1;
@@ -466,15 +461,16 @@ module pce_deframer
     end
   end
 
-  // Link the blocks, first in order after a reset
+  // Link the blocks, in order after a reset
   always_ff @(posedge clk) begin
     for (int i = 0; i < 128; i++) begin
-      if (!init_block[7] && init_block[6:0] == 7'(i)) begin
+      if (rst) begin
         block_next[i] <= 7'(i + 1);
-      end
-      for (int w = 0; w < 4; w++) begin
-        if (link_write[w] && link_from[w] == 7'(i)) begin
-          block_next[i] <= link_to[w];
+      end else begin
+        for (int w = 0; w < 4; w++) begin
+          if (link_write[w] && link_from[w] == 7'(i)) begin
+            block_next[i] <= link_to[w];
+          end
         end
       end
     end

@@ -4209,10 +4209,13 @@ module pce_tb;
     for (int p = 0; p < 300; p++) begin
       add_built_peer(32'(random_word()), 1, 8'(p % 128));
     end
+    // The last local update meets a peer transaction of its stripe, held until 100 cycles after the write
     for (int u = 0; u < 5; u++) begin
-      local_case[local_count + 1] = built_line(32'(random_word()), 1, 8'(u));
+      local_case[local_count + 1] = built_line(u < 4 ? 32'(random_word()) : line_stripe(peer_line(base + 150)), 1,
+                                               8'(u));
       local_count++;
     end
+    pp_hold_notice[base + 150] = 1'b1;
     latency_max = 0;
 
     note("300 one-beat peer prepares back to back");
@@ -4228,6 +4231,10 @@ module pce_tb;
         for (int u = local_base; u < local_count; u++) begin
           write_local(u);
         end
+      end
+      if (c == 600) begin
+        pp_hold_notice[base + 150] = 1'b0;
+        pp_notice_at[base + 150] = cycle;
       end
       tick(1);
       // Count the cycles in which the link holds flits for want of a receive credit
