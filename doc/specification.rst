@@ -407,8 +407,8 @@ M1 to M7 and P1 to P3 are listed in Protocol models.
    share of the peer staging count until its commit notice counts as sent,
    three flits after the flit that carried it. A second local update to the
    stripe waits at the head of the local queue until then, and later updates
-   wait behind it. Only the way and record need the three flits (rule 5).
-   Holding the lock and staging share as long is a simplification.
+   wait behind it. Only the way, record and staging share need the three
+   flits (rule 5). Holding the lock as long is a simplification.
 5. In the table pipeline a commit notice releases the stripe lock at DEC. Its
    lookup way returns to the free pool only at RES, so a prepare ahead of it
    in the pipeline cannot take that way (case P1). Its record and staging
@@ -790,8 +790,8 @@ A peer allocation is held from its header until its commit notice arrives.
 That is 256 cycles to receive, 8 to answer, L to the sender, 257 to drain, the
 parity path's delay d to ``pu_done``, up to 257 waiting for the next header,
 and L back, about 780 + 2L + d cycles. Peer staging holds 4 updates of 128
-beats (32 blocks each), which covers 4 x 257 = 1,028 cycles, so 2L + d must stay below about
-245 cycles for the peer never to wait on space. Beyond that, the sender's
+beats (32 blocks each), which covers 4 x 257 = 1,028 cycles, so 2L + d must
+stay below about 245 cycles for the peer never to wait on space. Beyond that, the sender's
 count holds prepares back and the rate drops without any refusal.
 
 Records limit small updates. A one-beat prepare takes 3 link cycles, so 128
@@ -983,7 +983,9 @@ require, and the self-checking testbench compares against it.
      - Uncontended prepares of 1 and 128 beats, and one arriving during a
        local prepare. Prints ``FIGURE prepare_ack_cycles N`` (at most 11).
        Prepares exactly three flits behind the notice that frees the staging,
-       the record or the lookup way they need get ACK
+       the record or the lookup way they need get ACK, and so does a 4 KB
+       prepare right behind one refused while it arrives, whose blocks it
+       needs
    * - both_ways
      - Full load both ways, no NACK (no space), about 258 cycles per update.
        Then 300 one-beat peer prepares at one every 3 cycles, with five local
