@@ -989,7 +989,7 @@ require, and the self-checking testbench compares against it.
    * - both_ways
      - Full load both ways, no NACK (no space), about 258 cycles per update.
        Then 300 one-beat peer prepares at one every 3 cycles, with five local
-       updates among them, one on the stripe of a held peer transaction:
+       updates among them, the first on the stripe of a held peer transaction:
        every answer within 11 cycles, no flit waiting for a receive credit,
        and every local prepare sent while the stream runs
    * - crossing

@@ -2300,8 +2300,10 @@ module pce_txn_table (
     end else begin
       place_valid <= (s4.kind == OP_PREP) & res_insert;
     end
-    place_set <= s4.set;
-    place_way <= res_insert_way;
+    if (s4.kind == OP_PREP) begin
+      place_set <= s4.set;
+      place_way <= res_insert_way;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -4209,9 +4209,9 @@ module pce_tb;
     for (int p = 0; p < 300; p++) begin
       add_built_peer(32'(random_word()), 1, 8'(p % 128));
     end
-    // The last local update meets a peer transaction of its stripe, held until 100 cycles after the write
+    // The first local update meets a peer transaction of its stripe, held until 100 cycles after the write
     for (int u = 0; u < 5; u++) begin
-      local_case[local_count + 1] = built_line(u < 4 ? 32'(random_word()) : line_stripe(peer_line(base + 150)), 1,
+      local_case[local_count + 1] = built_line(u > 0 ? 32'(random_word()) : line_stripe(peer_line(base + 150)), 1,
                                                8'(u));
       local_count++;
     end
