@@ -371,9 +371,15 @@ counter. The counter takes the number of the RESYNC answer (see Resets and
 readiness), and then holds the larger of the last local sequence number and
 the largest number seen in the peer's prepare headers, refused ones included.
 "Larger" and "largest" are meant in serial arithmetic on 32 bits. The prepare
-is sent as soon as it fits in the peer's staging (512 beats), the link has
+is sent as soon as it fits in the peer's staging, the link has
 credit and no transaction of the same stripe is outstanding. Of the prepares
 that can be sent, the one whose update arrived first is sent first.
+
+The peer's staging is counted in blocks. It holds 128 blocks of four beats,
+and a prepare of b beats takes b/4 blocks, rounded up. The sender counts the
+blocks of every prepare it has sent until the prepare's NACK arrives or its
+commit notice counts as sent, in whatever order that happens, and sends a
+prepare only when its blocks fit in the rest.
 
 A received prepare is decided by the resolver against the lock that the engine
 holds for its stripe:
