@@ -5,7 +5,7 @@ module pce_tb;
 
   import pce_tb_pkg::*;
 
-  localparam int MAX_UPDATES = 512;
+  localparam int MAX_UPDATES = 1152;
   localparam int POOL_SIZE = 64;
   localparam int RX_BUFFER = 16;
   localparam int PEER_BLOCKS = 128;
@@ -3932,7 +3932,83 @@ module pce_tb;
     replay_after_new_node(8'h3C);
     // Commit notices that fall due between a RESYNC request and its bulk pass
     resync_notices();
+    replay_every_record();
   endtask
+
+  function automatic logic peers_acked(input int first, input int count);
+    for (int p = first; p < first + count; p++) begin
+      if (pp_state[p] != P_ACKED) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Every peer record held and acknowledged, some freed, then the peer restarts and each held one must be
+  // replayed exactly once
+  // Round k keeps the records whose index is k or less modulo 8, so that every record is at some time the
+  // highest one held among eight neighbours, starting with all 128 held.
+  task automatic replay_every_record();
+    int base;
+    int missing;
+    int kept;
+    logic [127:0] records;
+    north_ready_percent = 100;
+    for (int k = 7; k >= 0 && !finished; k--) begin
+      base = peer_count;
+      for (int p = 0; p < 128; p++) begin
+        add_built_peer(stripe_in_set(8'(p)), 1, 8'(p));
+      end
+      for (int p = base; p < base + 128; p++) begin
+        pp_hold_notice[p] = 1'b1;
+        release_peer(p);
+      end
+      `PCE_WAIT(peers_acked(base, 128), 3000, "128 peer prepares acknowledged")
+      records = '0;
+      for (int p = base; p < base + 128; p++) begin
+        if (pp_state[p] == P_ACKED && pp_answer_record[p] >= 128) begin
+          records[pp_answer_record[p] - 128] = 1'b1;
+        end
+      end
+      if (records != '1) begin
+        fail($sformatf("128 acknowledged peer prepares hold only %0d peer records", $countones(records)));
+      end
+
+      // Free the records above k modulo 8
+      kept = 0;
+      for (int p = base; p < base + 128; p++) begin
+        if (pp_answer_record[p] % 8 > k) begin
+          pp_hold_notice[p] = 1'b0;
+          pp_notice_at[p] = cycle;
+        end else begin
+          kept++;
+        end
+      end
+      `PCE_WAIT(peers_noticed(base, 128, k), 2000, "notices of the freed peer records")
+      note($sformatf("%0d peer records held and acknowledged, the peer restarts", kept));
+      peer_resync_request(peer_node);
+      `PCE_WAIT(!bench_wait_resync, 4000, $sformatf("RESYNC answer after %0d replays", kept))
+      missing = 0;
+      for (int p = base; p < base + 128; p++) begin
+        if (pp_replay_ok[p] && (!pp_replayed[p] || !pp_replay_done[p])) begin
+          missing++;
+          fail($sformatf("acknowledged peer prepare %0d in record %0d was not replayed", p, pp_answer_record[p]));
+        end
+      end
+      note($sformatf("%0d of %0d held peer transactions replayed", kept - missing, kept));
+      wait_quiet(3000, "replays of the held peer records");
+    end
+  endtask
+
+  // Every record above k modulo 8 has had its notice
+  function automatic logic peers_noticed(input int first, input int count, input int k);
+    for (int p = first; p < first + count; p++) begin
+      if (pp_answer_record[p] % 8 > k && pp_state[p] != P_DONE) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
 
   // Let pu_done of a drained local update arrive k cycles after the peer's RESYNC request is on the link,
   // optionally with the last beat of one-beat local update w d cycles ahead of the request, so that the table
@@ -4951,11 +5027,45 @@ module pce_tb;
     tick(2000);
     pp_tag_swap(first + 128, freed);
     pp_measure[first + 128] = 1'b1;
+    pp_hold_notice[first + 128] = 1'b1;
     release_peer(first + 128);
     `PCE_WAIT(pp_state[first + 128] != P_READY && pp_state[first + 128] != P_SENDING
               && pp_state[first + 128] != P_SENT, 2000, "answer to the prepare after the quiet time")
+    held_stripe_updates(first, first + 128);
     release_held();
     wait_quiet(3000, "every peer record held");
+  endtask
+
+  // One local update to the stripe of each held peer transaction, each notice sent once its update waits
+  // The updates wait at the head of the local queue in turn, so each held record's lookup place is tried
+  // after later prepares have been placed.
+  task automatic held_stripe_updates(input int low, input int high);
+    int held [$];
+    int updates [$];
+    for (int p = low; p <= high; p++) begin
+      if (pp_state[p] == P_ACKED && pp_hold_notice[p]) begin
+        held.push_back(p);
+        local_case[local_count + 1] = built_line(line_stripe(peer_line(p)), 1, 8'(p));
+        updates.push_back(local_count);
+        local_count++;
+      end
+    end
+    note($sformatf("%0d local updates to the stripes of held peer transactions", held.size()));
+    for (int i = 0; i < updates.size(); i++) begin
+      write_local(updates[i]);
+    end
+    for (int i = 0; i < held.size() && !finished; i++) begin
+      tick(40);
+      if (lu_sends[updates[i]] != 0) begin
+        fail($sformatf("local update %0d was sent while peer record %0d held its stripe", updates[i],
+                       pp_answer_record[held[i]]));
+      end
+      pp_hold_notice[held[i]] = 1'b0;
+      pp_notice_at[held[i]] = cycle;
+      `PCE_WAIT(lu_sends[updates[i]] > 0, 600, $sformatf("local update %0d after the notice of peer record %0d",
+                                                          updates[i], pp_answer_record[held[i]]))
+    end
+    wait_quiet(3000, "local updates to the held stripes");
   endtask
 
   // Give a prepare the sender's record of a finished one, which the peer may use again
