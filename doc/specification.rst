@@ -1025,7 +1025,9 @@ require, and the self-checking testbench compares against it.
        updates of 1 to 3 beats one way, first sends in arrival order. Then
        peer records and staging freed out of order: one peer transaction held
        while 260 others of one and four beats pass, and every peer record
-       held with the youngest freed, all acknowledged
+       held with the youngest freed, all acknowledged. Then a local update to
+       the stripe of each of the 128 held peer transactions, each sent only
+       after that transaction's notice
    * - errors
      - Delta CRC failure and resend, retry limit, header and control CRC
        failure
@@ -1043,7 +1045,10 @@ require, and the self-checking testbench compares against it.
        the answer. A peer prepare refused as busy, with the RESYNC request
        1 to 8 cycles behind it, gets no answer after the RESYNC answer. The
        peer restarts under a new node ID, and the replays of its acknowledged
-       transactions carry the node ID of their headers
+       transactions carry the node ID of their headers. A ``pu_done`` up to 8
+       cycles after a RESYNC request sends no commit notice after the
+       request. With all 128 peer records acknowledged and then 0 to 112 of
+       them freed, a RESYNC request replays each held transaction once
    * - resets
      - Each reset alone in mid-traffic, both together, at the minimum lengths, from a
        random start, in each cycle of a handshake, the first access after
