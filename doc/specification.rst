@@ -1057,7 +1057,10 @@ require, and the self-checking testbench compares against it.
        prepared under. Both cores are reset together twice, with crossed
        requests and traffic both ways, and no key repeats on the north port.
        Both resets come twice before the peer answers, and the answer to the
-       first request does not end the wait
+       first request does not end the wait. ``lnk_ready`` falls during 4 KB
+       prepares (a ring reset alone, NODE written 0, ``lnk_up`` low across the
+       fall, swept across a header), with no flit while it is 0 and each cut
+       prepare finished once
    * - mixed
      - Random traffic both ways with overlapping stripes, two seeds
 
