@@ -544,6 +544,60 @@ module pce_txn_table (
     pick_lowest = {group_any != 16'd0, group, low};
   endfunction
 
+  // Pick the lowest set bit of eight
+  function automatic logic [2:0] pick_lowest8(input logic [7:0] bits);
+    pick_lowest8[0] = ~bits[0] & (bits[1] | (~bits[2] & bits[3]) | (~bits[2] & ~bits[4] & bits[5])
+                    | (~bits[2] & ~bits[4] & ~bits[6] & bits[7]));
+    pick_lowest8[1] = ~bits[0] & ~bits[1] & ((bits[2] | bits[3]) | (~bits[4] & ~bits[5] & (bits[6] | bits[7])));
+    pick_lowest8[2] = ~(|bits[3:0]);
+  endfunction
+
+  // Pick the first set bit of a 128-bit vector in ring order from start
+  // Returns valid, whether the bit lies at or above start, and its index.
+  // The group of start is searched twice: its bits from start on come first,
+  // and its bits below start last, through the plain group pick.
+  function automatic logic [8:0] pick_from(input logic [127:0] vector, input logic [6:0] start);
+    logic [15:0] group_any;
+    logic [2:0]  group_low [16];
+    logic [7:0]  edge_bits;
+    logic        edge_any;
+    logic [2:0]  edge_low;
+    logic [15:0] upper_any;
+    logic [15:0] upper_first;
+    logic [15:0] lower_first;
+    logic [15:0] group_first;
+    logic        upper;
+    logic [3:0]  group;
+    logic [2:0]  low;
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |vector[8 * g +: 8];
+      group_low[g] = pick_lowest8(vector[8 * g +: 8]);
+    end
+
+    // Search the start's own group from start on
+    edge_bits = vector[8 * start[6:3] +: 8] & (8'hff << start[2:0]);
+    edge_any = |edge_bits;
+    edge_low = pick_lowest8(edge_bits);
+
+    // Pick the first group above the start's group, else the first of all
+    upper_any = group_any & ~((16'd2 << start[6:3]) - 16'd1);
+    upper_first = upper_any & ~(upper_any - 16'd1);
+    lower_first = group_any & ~(group_any - 16'd1);
+    upper = edge_any | (upper_any != 16'd0);
+    group_first = (upper_any != 16'd0) ? upper_first : lower_first;
+    group = 4'd0;
+    low = 3'd0;
+    for (int g = 0; g < 16; g++) begin
+      group = group | ({4{group_first[g]}} & 4'(g));
+      low = low | ({3{group_first[g]}} & group_low[g]);
+    end
+    if (edge_any) begin
+      group = start[6:3];
+      low = edge_low;
+    end
+    pick_from = {group_any != 16'd0, upper, group, low};
+  endfunction
+
   // Received message decode (DEC stage actions in flops)
 
   logic         rx_take;
@@ -2012,14 +2066,15 @@ module pce_txn_table (
   // local_alloc then hold local staging in arrival order, which the staging
   // free pointer and the send order rely on. An insert at RES or a cycle
   // after it has not yet moved local_alloc, so the search then starts behind
-  // its record.
+  // its record. The search runs over the whole ring and the pick is then
+  // checked against free_rec. No record in the window holds staging, so the
+  // free records need no other mask.
   logic [6:0]   alloc_start;
   logic         alloc_bounded;
-  logic [127:0] alloc_open;
-  logic [127:0] alloc_upper;
-  logic [127:0] alloc_lower;
-  logic [7:0]   alloc_upper_pick;
-  logic [7:0]   alloc_lower_pick;
+  logic [8:0]   alloc_pick;
+  logic         alloc_wraps;
+  logic         alloc_below_free;
+  logic         alloc_inside;
 
   always_comb begin
     if (s4.kind == OP_INSERT) begin
@@ -2032,53 +2087,30 @@ module pce_txn_table (
       alloc_start = local_alloc[6:0];
       alloc_bounded = (free_rec != local_alloc);
     end
-    alloc_open = local_is_free & ~local_staged;
-    for (int i = 0; i < 128; i++) begin
-      alloc_upper[i] = alloc_open[i] & (7'(i) >= alloc_start);
-      alloc_lower[i] = alloc_open[i] & (7'(i) < alloc_start);
-      if (alloc_bounded) begin
-        if (alloc_start < free_rec[6:0]) begin
-          alloc_upper[i] = alloc_upper[i] & (7'(i) < free_rec[6:0]);
-          alloc_lower[i] = 1'b0;
-        end else if (alloc_start > free_rec[6:0]) begin
-          alloc_lower[i] = alloc_lower[i] & (7'(i) < free_rec[6:0]);
-        end else begin
-          alloc_upper[i] = 1'b0;
-          alloc_lower[i] = 1'b0;
-        end
-      end
-    end
   end
 
-  assign alloc_upper_pick = pick_lowest(alloc_upper);
-  assign alloc_lower_pick = pick_lowest(alloc_lower);
+  assign alloc_pick = pick_from(local_is_free, alloc_start);
+
+  // Keep the pick inside the ring window from the start up to free_rec
+  assign alloc_wraps = (alloc_start > free_rec[6:0]);
+  assign alloc_below_free = (alloc_pick[6:0] < free_rec[6:0]);
+  assign alloc_inside = ~alloc_bounded | (alloc_pick[7] & alloc_wraps) | ((alloc_pick[7] ^ alloc_wraps) & alloc_below_free);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       local_room <= 1'b0;
     end else begin
-      local_room <= alloc_upper_pick[7] | alloc_lower_pick[7];
+      local_room <= alloc_pick[8] & alloc_inside;
     end
-    alloc_rec <= alloc_upper_pick[7] ? alloc_upper_pick[6:0] : alloc_lower_pick[6:0];
+    alloc_rec <= alloc_pick[6:0];
   end
 
   // Pick the oldest ready transaction to send
   // Ready records hold undrained staging, so they lie between free_rec and
   // local_alloc in arrival order.
-  logic [127:0] send_open;
-  logic [127:0] send_upper;
-  logic [7:0]   send_upper_pick;
-  logic [7:0]   send_lower_pick;
+  logic [8:0]   send_first;
 
-  always_comb begin
-    send_open = local_is_ready & ~send_inflight_mask;
-    for (int i = 0; i < 128; i++) begin
-      send_upper[i] = send_open[i] & (7'(i) >= free_rec[6:0]);
-    end
-  end
-
-  assign send_upper_pick = pick_lowest(send_upper);
-  assign send_lower_pick = pick_lowest(send_open & ~send_upper);
+  assign send_first = pick_from(local_is_ready & ~send_inflight_mask, free_rec[6:0]);
 
   assign send_inflight_mask = send_inflight ? (128'd1 << send_inflight_rec) : 128'd0;
 
@@ -2122,7 +2154,7 @@ module pce_txn_table (
       end
 
       // Pick a ready transaction to send, past the one in flight
-      {send_pick_valid, send_pick} <= send_upper_pick[7] ? send_upper_pick : send_lower_pick;
+      {send_pick_valid, send_pick} <= {send_first[8], send_first[6:0]};
       send_cand_valid <= send_pick_valid;
       send_cand <= send_pick;
       send_cand_ready <= (local_state_next(send_pick, local_state[send_pick]) == L_READY);
