@@ -575,14 +575,21 @@ module pce_txn_table (
     end
 
     // Search the start's own group from start on
-    edge_bits = vector[8 * start[6:3] +: 8] & (8'hff << start[2:0]);
+    edge_bits = vector[8 * start[6:3] +: 8];
+    for (int i = 0; i < 8; i++) begin
+      edge_bits[i] = edge_bits[i] & (3'(i) >= start[2:0]);
+    end
     edge_any = |edge_bits;
     edge_low = pick_lowest8(edge_bits);
 
     // Pick the first group above the start's group, else the first of all
-    upper_any = group_any & ~((16'd2 << start[6:3]) - 16'd1);
-    upper_first = upper_any & ~(upper_any - 16'd1);
-    lower_first = group_any & ~(group_any - 16'd1);
+    for (int g = 0; g < 16; g++) begin
+      upper_any[g] = group_any[g] & (4'(g) > start[6:3]);
+    end
+    for (int g = 0; g < 16; g++) begin
+      upper_first[g] = upper_any[g] & ~(|(upper_any & ((16'd1 << g) - 16'd1)));
+      lower_first[g] = group_any[g] & ~(|(group_any & ((16'd1 << g) - 16'd1)));
+    end
     upper = edge_any | (upper_any != 16'd0);
     group_first = (upper_any != 16'd0) ? upper_first : lower_first;
     group = 4'd0;
