@@ -559,9 +559,9 @@ module pce_txn_table (
   function automatic logic [8:0] pick_from(input logic [127:0] vector, input logic [6:0] start);
     logic [15:0] group_any;
     logic [2:0]  group_low [16];
-    logic [7:0]  edge_bits;
-    logic        edge_any;
-    logic [2:0]  edge_low;
+    logic [7:0]  start_bits;
+    logic        start_any;
+    logic [2:0]  start_low;
     logic [15:0] upper_any;
     logic [15:0] upper_first;
     logic [15:0] lower_first;
@@ -569,18 +569,20 @@ module pce_txn_table (
     logic        upper;
     logic [3:0]  group;
     logic [2:0]  low;
+
+    // Find each group's lowest bit
     for (int g = 0; g < 16; g++) begin
       group_any[g] = |vector[8 * g +: 8];
       group_low[g] = pick_lowest8(vector[8 * g +: 8]);
     end
 
     // Search the start's own group from start on
-    edge_bits = vector[8 * start[6:3] +: 8];
+    start_bits = vector[8 * start[6:3] +: 8];
     for (int i = 0; i < 8; i++) begin
-      edge_bits[i] = edge_bits[i] & (3'(i) >= start[2:0]);
+      start_bits[i] = start_bits[i] & (3'(i) >= start[2:0]);
     end
-    edge_any = |edge_bits;
-    edge_low = pick_lowest8(edge_bits);
+    start_any = |start_bits;
+    start_low = pick_lowest8(start_bits);
 
     // Pick the first group above the start's group, else the first of all
     for (int g = 0; g < 16; g++) begin
@@ -590,7 +592,7 @@ module pce_txn_table (
       upper_first[g] = upper_any[g] & ~(|(upper_any & ((16'd1 << g) - 16'd1)));
       lower_first[g] = group_any[g] & ~(|(group_any & ((16'd1 << g) - 16'd1)));
     end
-    upper = edge_any | (upper_any != 16'd0);
+    upper = start_any | (upper_any != 16'd0);
     group_first = (upper_any != 16'd0) ? upper_first : lower_first;
     group = 4'd0;
     low = 3'd0;
@@ -598,9 +600,11 @@ module pce_txn_table (
       group = group | ({4{group_first[g]}} & 4'(g));
       low = low | ({3{group_first[g]}} & group_low[g]);
     end
-    if (edge_any) begin
+
+    // Take the start's group first when it has a bit from start on
+    if (start_any) begin
       group = start[6:3];
-      low = edge_low;
+      low = start_low;
     end
     pick_from = {group_any != 16'd0, upper, group, low};
   endfunction
