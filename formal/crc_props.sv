@@ -12,8 +12,6 @@ module crc_props (
   input logic [12:0] forward_older_a,
   input logic [12:0] forward_b,
   input logic [12:0] forward_older_b,
-  input logic [12:0] forward_c,
-  input logic [12:0] forward_older_c,
   input logic [2:0]  peer_state [128],
   input logic        replay_cand_ready,
   input logic [6:0]  replay_cand,
@@ -21,8 +19,8 @@ module crc_props (
   input logic [14:0] stage_kind,
   input logic [39:0] stage_rec,
   input logic [4:0]  stage_slot,
-  input logic        slot_free_now,
-  input logic [7:0]  slot_alloc
+  input logic        allocate,
+  input logic [6:0]  allocate_rec
 );
 
   localparam logic [2:0] P_FREE      = 3'd0;
@@ -30,6 +28,7 @@ module crc_props (
   localparam logic [2:0] P_PENDING   = 3'd2;
   localparam logic [2:0] P_REPLAY    = 3'd4;
   localparam logic [2:0] P_REPLAYING = 3'd5;
+  localparam logic [2:0] P_NOTICED   = 3'd7;
   localparam logic [2:0] OP_PREP     = 3'd1;
   localparam logic [2:0] OP_INSERT   = 3'd2;
   localparam logic [2:0] OP_SEND     = 3'd3;
@@ -45,6 +44,15 @@ module crc_props (
   always_comb begin
     if (!initialized) begin
       assume (rst);
+    end
+  end
+
+  // Name only a free or noticed record in a prepare
+  // The deframer gives a prepare the staging of a record only once the table has freed it, which it does as the
+  // record turns free or noticed.
+  always_comb begin
+    if (allocate) begin
+      assume (peer_state[allocate_rec] == P_FREE || peer_state[allocate_rec] == P_NOTICED);
     end
   end
 
@@ -78,11 +86,6 @@ module crc_props (
     wait_shape = !write[12] || (!write[11] && write[3:0] == 4'd2);
   endfunction
 
-  // Check an overwrite: a peer record to free
-  function automatic logic free_shape(input logic [12:0] write);
-    free_shape = !write[12] || (write[11] && write[3:0] == 4'd0);
-  endfunction
-
   assign forward_peer_shape = peer_shape({forward_en, forward_rec, forward_state});
 
   assign forward_pending = forward_en && forward_rec == {1'b1, cur_slot} && forward_state[2:0] == P_PENDING;
@@ -102,8 +105,6 @@ module crc_props (
       forward_older_a_shape: assert (peer_shape(forward_older_a));
       forward_b_shape: assert (wait_shape(forward_b));
       forward_older_b_shape: assert (wait_shape(forward_older_b));
-      forward_c_shape: assert (free_shape(forward_c));
-      forward_older_c_shape: assert (free_shape(forward_older_c));
       forward_a_record: assert (!(forward_en && forward_rec[7])
                                 || peer_state[forward_rec[6:0]] == (forward_state[2:0] == P_REPLAYING ? P_REPLAY
                                                                                                       : P_RESOLVE));
@@ -122,9 +123,6 @@ module crc_props (
           assert (!(kind[s] == OP_PREP && slot[s] && kind[t] == OP_PREP && slot[t]) || rec[s] != rec[t]);
         end
       end
-
-      // Check the registered slot check
-      slot_free: assert (!slot_free_now || peer_state[slot_alloc[6:0]] == P_FREE);
     end
   end
 
@@ -142,8 +140,6 @@ bind pce_txn_table crc_props check (
   .forward_older_a   (forward_older_a),
   .forward_b         (forward_b),
   .forward_older_b   (forward_older_b),
-  .forward_c         (forward_c),
-  .forward_older_c   (forward_older_c),
   .peer_state        (peer_state),
   .replay_cand_ready (replay_cand_ready),
   .replay_cand       (replay_cand),
@@ -151,6 +147,6 @@ bind pce_txn_table crc_props check (
   .stage_kind        ({s4.kind, s3.kind, s2.kind, s1.kind, s_decode.kind}),
   .stage_rec         ({s4.rec, s3.rec, s2.rec, s1.rec, s_decode.rec}),
   .stage_slot        ({s4.has_slot, s3.has_slot, s2.has_slot, s1.has_slot, s_decode.has_slot}),
-  .slot_free_now     (slot_free_now),
-  .slot_alloc        (slot_alloc)
+  .allocate          (issue_prep & ~rx_peer_nospace),
+  .allocate_rec      (rx_peer_start[8:2])
 );

@@ -5,7 +5,7 @@ module link_miter (
   input  logic rst,
   input  logic cfg_valid,
   input  logic [7:0] cfg_node_id,
-  input  logic [3:0] cfg_resync_epoch,
+  input  logic [7:0] cfg_epoch,
   input  logic cmd_failover,
   input  logic cmd_clear_counters,
   input  logic sweep_done,
@@ -13,6 +13,7 @@ module link_miter (
   input  logic peer_idle,
   input  logic retry_exceeded,
   input  logic protocol_error,
+  input  logic counter_started,
   input  logic rx_empty,
   input  logic ev_head_crc_error,
   input  logic ev_protocol_error,
@@ -22,7 +23,7 @@ module link_miter (
   input  logic ev_resync_request,
   input  logic ev_resync_answer,
   input  logic [7:0] ev_resync_node,
-  input  logic [7:0] ev_resync_number,
+  input  logic [11:0] ev_resync_number,
   input  logic dq_valid,
   input  logic [7:0] dq_rec,
   input  logic dq_replay,
@@ -70,8 +71,8 @@ module link_miter (
   input  logic [255:0] tx_flit
 );
 
-  localparam int OUTPUTS = 61;
-  localparam int REGISTERS = 138;
+  localparam int OUTPUTS = 63;
+  localparam int REGISTERS = 142;
 
   // Gold outputs
   logic gold_sweep_start;
@@ -81,6 +82,8 @@ module link_miter (
   logic gold_mode_resync_wait;
   logic gold_mode_fatal;
   logic gold_mode_conflict;
+  logic gold_restart_load;
+  logic [7:0] gold_restart_epoch;
   logic gold_lnk_ready;
   logic gold_link_ready;
   logic gold_abandon;
@@ -88,8 +91,8 @@ module link_miter (
   logic gold_resync_hold;
   logic gold_rs_valid;
   logic gold_rs_answer;
-  logic [7:0] gold_rs_number;
-  logic [7:0] gold_request_number;
+  logic [11:0] gold_rs_number;
+  logic [11:0] gold_request_number;
   logic gold_accept_enable;
   logic gold_dq_ready;
   logic gold_dr_req_valid;
@@ -127,6 +130,7 @@ module link_miter (
   logic [3:0] gold_ns_valid;
   logic [31:0] gold_ns_local_rec;
   logic [31:0] gold_ns_peer_rec;
+  logic gold_tx_staged;
   logic gold_tx_abandoned;
   logic gold_tx_req_valid;
   logic [9:0] gold_tx_req_start;
@@ -145,6 +149,8 @@ module link_miter (
   logic gate_mode_resync_wait;
   logic gate_mode_fatal;
   logic gate_mode_conflict;
+  logic gate_restart_load;
+  logic [7:0] gate_restart_epoch;
   logic gate_lnk_ready;
   logic gate_link_ready;
   logic gate_abandon;
@@ -152,8 +158,8 @@ module link_miter (
   logic gate_resync_hold;
   logic gate_rs_valid;
   logic gate_rs_answer;
-  logic [7:0] gate_rs_number;
-  logic [7:0] gate_request_number;
+  logic [11:0] gate_rs_number;
+  logic [11:0] gate_request_number;
   logic gate_accept_enable;
   logic gate_dq_ready;
   logic gate_dr_req_valid;
@@ -191,6 +197,7 @@ module link_miter (
   logic [3:0] gate_ns_valid;
   logic [31:0] gate_ns_local_rec;
   logic [31:0] gate_ns_peer_rec;
+  logic gate_tx_staged;
   logic gate_tx_abandoned;
   logic gate_tx_req_valid;
   logic [9:0] gate_tx_req_start;
@@ -206,7 +213,7 @@ module link_miter (
     .rst (rst),
     .cfg_valid (cfg_valid),
     .cfg_node_id (cfg_node_id),
-    .cfg_resync_epoch (cfg_resync_epoch),
+    .cfg_epoch (cfg_epoch),
     .cmd_failover (cmd_failover),
     .cmd_clear_counters (cmd_clear_counters),
     .sweep_start (gold_sweep_start),
@@ -221,9 +228,13 @@ module link_miter (
     .mode_resync_wait (gold_mode_resync_wait),
     .mode_fatal (gold_mode_fatal),
     .mode_conflict (gold_mode_conflict),
+    .restart_load (gold_restart_load),
+    .restart_epoch (gold_restart_epoch),
+    .counter_started (counter_started),
     .lnk_ready (gold_lnk_ready),
     .link_ready (gold_link_ready),
     .rx_empty (rx_empty),
+    .tx_staged (gold_tx_staged),
     .abandon (gold_abandon),
     .stop_prepares (gold_stop_prepares),
     .resync_hold (gold_resync_hold),
@@ -303,6 +314,7 @@ module link_miter (
     .lnk_tx_ctrl (gold_lnk_tx_ctrl),
     .lnk_tx_flit (gold_lnk_tx_flit),
     .link_ready (gold_link_ready),
+    .tx_staged (gold_tx_staged),
     .node_id (cfg_node_id),
     .notice_threshold (notice_threshold),
     .solo (gold_mode_solo),
@@ -356,7 +368,7 @@ module link_miter (
     .rst (rst),
     .cfg_valid (cfg_valid),
     .cfg_node_id (cfg_node_id),
-    .cfg_resync_epoch (cfg_resync_epoch),
+    .cfg_epoch (cfg_epoch),
     .cmd_failover (cmd_failover),
     .cmd_clear_counters (cmd_clear_counters),
     .sweep_start (gate_sweep_start),
@@ -371,9 +383,13 @@ module link_miter (
     .mode_resync_wait (gate_mode_resync_wait),
     .mode_fatal (gate_mode_fatal),
     .mode_conflict (gate_mode_conflict),
+    .restart_load (gate_restart_load),
+    .restart_epoch (gate_restart_epoch),
+    .counter_started (counter_started),
     .lnk_ready (gate_lnk_ready),
     .link_ready (gate_link_ready),
     .rx_empty (rx_empty),
+    .tx_staged (gate_tx_staged),
     .abandon (gate_abandon),
     .stop_prepares (gate_stop_prepares),
     .resync_hold (gate_resync_hold),
@@ -453,6 +469,7 @@ module link_miter (
     .lnk_tx_ctrl (gate_lnk_tx_ctrl),
     .lnk_tx_flit (gate_lnk_tx_flit),
     .link_ready (gate_link_ready),
+    .tx_staged (gate_tx_staged),
     .node_id (cfg_node_id),
     .notice_threshold (notice_threshold),
     .solo (gate_mode_solo),
@@ -583,6 +600,8 @@ module link_miter (
   assign output_same[58] = (gold_ev_prepare_sent == gate_ev_prepare_sent);
   assign output_same[59] = (gold_ev_ack_sent == gate_ev_ack_sent);
   assign output_same[60] = (gold_ev_nack_sent == gate_ev_nack_sent);
+  assign output_same[61] = (gold_restart_load == gate_restart_load);
+  assign output_same[62] = (gold_restart_epoch == gate_restart_epoch);
 
   // Compare every register of the two copies
   logic [REGISTERS-1:0] register_same;
@@ -725,6 +744,10 @@ module link_miter (
   assign register_same[135] = (gold_framer.sent_rec[1] == gate_framer.sent_rec[1]);
   assign register_same[136] = (gold_framer.sent_valid[2] == gate_framer.sent_valid[2]);
   assign register_same[137] = (gold_framer.sent_rec[2] == gate_framer.sent_rec[2]);
+  assign register_same[138] = (gold_commit.epoch_fixed == gate_commit.epoch_fixed);
+  assign register_same[139] = (gold_commit.lnk_ready == gate_commit.lnk_ready);
+  assign register_same[140] = (gold_commit.restart_epoch == gate_commit.restart_epoch);
+  assign register_same[141] = (gold_commit.restart_load == gate_commit.restart_load);
 
   always_comb begin
     if (!initialized) begin

@@ -12,6 +12,8 @@ module table_miter (
   input  logic mode_conflict,
   input  logic failover,
   input  logic resync_request,
+  input  logic restart_load,
+  input  logic [7:0] restart_epoch,
   input  logic sweep_start,
   input  logic upd_valid,
   input  logic [31:0] upd_stripe,
@@ -40,6 +42,8 @@ module table_miter (
   input  logic [7:0] rx_ans_peer_rec,
   input  logic rx_resync_answer,
   input  logic rx_crc_ok,
+  input  logic notice_settled,
+  input  logic staging_empty,
   input  logic ans_ready,
   input  logic pp_ready,
   input  logic nq_ready,
@@ -54,9 +58,10 @@ module table_miter (
   input  logic [7:0] drained_rec
 );
 
-  localparam int OUTPUTS = 39;
+  localparam int OUTPUTS = 42;
 
   // Gold outputs
+  logic gold_counter_started;
   logic gold_sweep_done;
   logic gold_bulk_busy;
   logic gold_peer_idle;
@@ -64,8 +69,10 @@ module table_miter (
   logic gold_protocol_error;
   logic gold_upd_ready;
   logic gold_rx_ready;
-  logic [9:0] gold_peer_free_ptr;
-  logic [7:0] gold_peer_free_slot;
+  logic [1:0] gold_free_notice_valid;
+  logic [13:0] gold_free_notice_rec;
+  logic gold_free_late_valid;
+  logic [6:0] gold_free_late_rec;
   logic gold_ans_valid;
   logic gold_ans_ack;
   logic [1:0] gold_ans_reason;
@@ -98,6 +105,7 @@ module table_miter (
   logic [10:0] gold_local_free_ptr;
 
   // Gate outputs
+  logic gate_counter_started;
   logic gate_sweep_done;
   logic gate_bulk_busy;
   logic gate_peer_idle;
@@ -105,8 +113,10 @@ module table_miter (
   logic gate_protocol_error;
   logic gate_upd_ready;
   logic gate_rx_ready;
-  logic [9:0] gate_peer_free_ptr;
-  logic [7:0] gate_peer_free_slot;
+  logic [1:0] gate_free_notice_valid;
+  logic [13:0] gate_free_notice_rec;
+  logic gate_free_late_valid;
+  logic [6:0] gate_free_late_rec;
   logic gate_ans_valid;
   logic gate_ans_ack;
   logic [1:0] gate_ans_reason;
@@ -150,6 +160,9 @@ module table_miter (
     .mode_conflict (mode_conflict),
     .failover (failover),
     .resync_request (resync_request),
+    .restart_load (restart_load),
+    .restart_epoch (restart_epoch),
+    .counter_started (gold_counter_started),
     .sweep_start (sweep_start),
     .sweep_done (gold_sweep_done),
     .bulk_busy (gold_bulk_busy),
@@ -185,8 +198,12 @@ module table_miter (
     .rx_ans_peer_rec (rx_ans_peer_rec),
     .rx_resync_answer (rx_resync_answer),
     .rx_crc_ok (rx_crc_ok),
-    .peer_free_ptr (gold_peer_free_ptr),
-    .peer_free_slot (gold_peer_free_slot),
+    .notice_settled (notice_settled),
+    .free_notice_valid (gold_free_notice_valid),
+    .free_notice_rec (gold_free_notice_rec),
+    .free_late_valid (gold_free_late_valid),
+    .free_late_rec (gold_free_late_rec),
+    .staging_empty (staging_empty),
     .ans_valid (gold_ans_valid),
     .ans_ready (ans_ready),
     .ans_ack (gold_ans_ack),
@@ -243,6 +260,9 @@ module table_miter (
     .mode_conflict (mode_conflict),
     .failover (failover),
     .resync_request (resync_request),
+    .restart_load (restart_load),
+    .restart_epoch (restart_epoch),
+    .counter_started (gate_counter_started),
     .sweep_start (sweep_start),
     .sweep_done (gate_sweep_done),
     .bulk_busy (gate_bulk_busy),
@@ -278,8 +298,12 @@ module table_miter (
     .rx_ans_peer_rec (rx_ans_peer_rec),
     .rx_resync_answer (rx_resync_answer),
     .rx_crc_ok (rx_crc_ok),
-    .peer_free_ptr (gate_peer_free_ptr),
-    .peer_free_slot (gate_peer_free_slot),
+    .notice_settled (notice_settled),
+    .free_notice_valid (gate_free_notice_valid),
+    .free_notice_rec (gate_free_notice_rec),
+    .free_late_valid (gate_free_late_valid),
+    .free_late_rec (gate_free_late_rec),
+    .staging_empty (staging_empty),
     .ans_valid (gate_ans_valid),
     .ans_ready (ans_ready),
     .ans_ack (gate_ans_ack),
@@ -347,45 +371,48 @@ module table_miter (
   // Compare the outputs
   logic [OUTPUTS-1:0] output_same;
 
-  assign output_same[0] = (gold_sweep_done == gate_sweep_done);
-  assign output_same[1] = (gold_bulk_busy == gate_bulk_busy);
-  assign output_same[2] = (gold_peer_idle == gate_peer_idle);
-  assign output_same[3] = (gold_retry_exceeded == gate_retry_exceeded);
-  assign output_same[4] = (gold_protocol_error == gate_protocol_error);
-  assign output_same[5] = (gold_upd_ready == gate_upd_ready);
-  assign output_same[6] = (gold_rx_ready == gate_rx_ready);
-  assign output_same[7] = (gold_peer_free_ptr == gate_peer_free_ptr);
-  assign output_same[8] = (gold_peer_free_slot == gate_peer_free_slot);
-  assign output_same[9] = (gold_ans_valid == gate_ans_valid);
-  assign output_same[10] = (gold_ans_ack == gate_ans_ack);
-  assign output_same[11] = (gold_ans_reason == gate_ans_reason);
-  assign output_same[12] = (gold_ans_seq == gate_ans_seq);
-  assign output_same[13] = (gold_ans_peer_rec == gate_ans_peer_rec);
-  assign output_same[14] = (gold_ans_local_rec == gate_ans_local_rec);
-  assign output_same[15] = (gold_pp_valid == gate_pp_valid);
-  assign output_same[16] = (gold_pp_rec == gate_pp_rec);
-  assign output_same[17] = (gold_pp_stripe == gate_pp_stripe);
-  assign output_same[18] = (gold_pp_seq == gate_pp_seq);
-  assign output_same[19] = (gold_pp_beats_m1 == gate_pp_beats_m1);
-  assign output_same[20] = (gold_pp_coef == gate_pp_coef);
-  assign output_same[21] = (gold_pp_dcrc == gate_pp_dcrc);
-  assign output_same[22] = (gold_pp_start == gate_pp_start);
-  assign output_same[23] = (gold_nq_valid == gate_nq_valid);
-  assign output_same[24] = (gold_nq_peer_rec == gate_nq_peer_rec);
-  assign output_same[25] = (gold_nq_local_rec == gate_nq_local_rec);
-  assign output_same[26] = (gold_last_seq == gate_last_seq);
-  assign output_same[27] = (gold_dq_valid == gate_dq_valid);
-  assign output_same[28] = (gold_dq_rec == gate_dq_rec);
-  assign output_same[29] = (gold_dq_replay == gate_dq_replay);
-  assign output_same[30] = (gold_dq_stripe == gate_dq_stripe);
-  assign output_same[31] = (gold_dq_coef == gate_dq_coef);
-  assign output_same[32] = (gold_dq_beats_m1 == gate_dq_beats_m1);
-  assign output_same[33] = (gold_dq_tag == gate_dq_tag);
-  assign output_same[34] = (gold_dq_node == gate_dq_node);
-  assign output_same[35] = (gold_dq_seq == gate_dq_seq);
-  assign output_same[36] = (gold_dq_peer_start == gate_dq_peer_start);
-  assign output_same[37] = (gold_dq_start == gate_dq_start);
-  assign output_same[38] = (gold_local_free_ptr == gate_local_free_ptr);
+  assign output_same[0] = (gold_counter_started == gate_counter_started);
+  assign output_same[1] = (gold_sweep_done == gate_sweep_done);
+  assign output_same[2] = (gold_bulk_busy == gate_bulk_busy);
+  assign output_same[3] = (gold_peer_idle == gate_peer_idle);
+  assign output_same[4] = (gold_retry_exceeded == gate_retry_exceeded);
+  assign output_same[5] = (gold_protocol_error == gate_protocol_error);
+  assign output_same[6] = (gold_upd_ready == gate_upd_ready);
+  assign output_same[7] = (gold_rx_ready == gate_rx_ready);
+  assign output_same[8] = (gold_free_notice_valid == gate_free_notice_valid);
+  assign output_same[9] = (gold_free_notice_rec == gate_free_notice_rec);
+  assign output_same[10] = (gold_free_late_valid == gate_free_late_valid);
+  assign output_same[11] = (gold_free_late_rec == gate_free_late_rec);
+  assign output_same[12] = (gold_ans_valid == gate_ans_valid);
+  assign output_same[13] = (gold_ans_ack == gate_ans_ack);
+  assign output_same[14] = (gold_ans_reason == gate_ans_reason);
+  assign output_same[15] = (gold_ans_seq == gate_ans_seq);
+  assign output_same[16] = (gold_ans_peer_rec == gate_ans_peer_rec);
+  assign output_same[17] = (gold_ans_local_rec == gate_ans_local_rec);
+  assign output_same[18] = (gold_pp_valid == gate_pp_valid);
+  assign output_same[19] = (gold_pp_rec == gate_pp_rec);
+  assign output_same[20] = (gold_pp_stripe == gate_pp_stripe);
+  assign output_same[21] = (gold_pp_seq == gate_pp_seq);
+  assign output_same[22] = (gold_pp_beats_m1 == gate_pp_beats_m1);
+  assign output_same[23] = (gold_pp_coef == gate_pp_coef);
+  assign output_same[24] = (gold_pp_dcrc == gate_pp_dcrc);
+  assign output_same[25] = (gold_pp_start == gate_pp_start);
+  assign output_same[26] = (gold_nq_valid == gate_nq_valid);
+  assign output_same[27] = (gold_nq_peer_rec == gate_nq_peer_rec);
+  assign output_same[28] = (gold_nq_local_rec == gate_nq_local_rec);
+  assign output_same[29] = (gold_last_seq == gate_last_seq);
+  assign output_same[30] = (gold_dq_valid == gate_dq_valid);
+  assign output_same[31] = (gold_dq_rec == gate_dq_rec);
+  assign output_same[32] = (gold_dq_replay == gate_dq_replay);
+  assign output_same[33] = (gold_dq_stripe == gate_dq_stripe);
+  assign output_same[34] = (gold_dq_coef == gate_dq_coef);
+  assign output_same[35] = (gold_dq_beats_m1 == gate_dq_beats_m1);
+  assign output_same[36] = (gold_dq_tag == gate_dq_tag);
+  assign output_same[37] = (gold_dq_node == gate_dq_node);
+  assign output_same[38] = (gold_dq_seq == gate_dq_seq);
+  assign output_same[39] = (gold_dq_peer_start == gate_dq_peer_start);
+  assign output_same[40] = (gold_dq_start == gate_dq_start);
+  assign output_same[41] = (gold_local_free_ptr == gate_local_free_ptr);
 
   for (genvar i = 0; i < OUTPUTS; i++) begin : g_output
     always_comb begin
