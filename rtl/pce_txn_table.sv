@@ -982,24 +982,46 @@ module pce_txn_table (
   entry_t       entry2 [4];
   logic [3:0]   queue_set_match2;
   logic         drained_set_match2;
+  logic [3:0]   queue_live2;
+  logic [3:0]   queue_tag_match2;
+  logic         drained_tag_match2;
   logic [1:0]   tag_equal2;
   logic [7:0]   read_rec2;
   logic         read_record2;
 
+  // Patch each way with the latest queued write to its set
+  // The patch and its tag compare come from flags made at LK, and the lookup
+  // data with its own compare enters at the last select, so that no chain of
+  // selects or compares sits in front of the record macros' address.
+  entry_t       read_entry2 [4];
+  entry_t       patch_entry2 [4];
+  logic [3:0]   patch_valid2;
+  logic [1:0]   patch_equal2;
+
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      entry2[w] = entry_t'(lookup_rdata[w]);
+      patch_valid2[w] = 1'b0;
+      patch_entry2[w] = lookup_drained.data;
+      if (w < 2) begin
+        patch_equal2[w] = drained_tag_match2;
+      end
       if (lookup_drained_valid && drained_set_match2 && lookup_drained.way == 2'(w)) begin
-        entry2[w] = lookup_drained.data;
+        patch_valid2[w] = 1'b1;
       end
       for (int q = 0; q < 4; q++) begin
-        if (3'(q) < lookup_count && queue_set_match2[q] && lookup_queue[q].way == 2'(w)) begin
-          entry2[w] = lookup_queue[q].data;
+        if (queue_live2[q] && queue_set_match2[q] && lookup_queue[q].way == 2'(w)) begin
+          patch_valid2[w] = 1'b1;
+          patch_entry2[w] = lookup_queue[q].data;
+          if (w < 2) begin
+            patch_equal2[w] = queue_tag_match2[q];
+          end
         end
       end
+      read_entry2[w] = entry_t'(lookup_rdata[w]);
+      entry2[w] = patch_valid2[w] ? patch_entry2[w] : read_entry2[w];
     end
     for (int w = 0; w < 2; w++) begin
-      tag_equal2[w] = entry2[w].valid && (entry2[w].tag == s2.tag);
+      tag_equal2[w] = patch_valid2[w] ? patch_equal2[w] : (read_entry2[w].valid && (read_entry2[w].tag == s2.tag));
     end
   end
 
@@ -1546,6 +1568,45 @@ module pce_txn_table (
       end
     end
     drained_set_match2 <= lookup_queue[0].set == s1.set;
+  end
+
+  // Mark the slots that hold a write and the words that match LK's tag
+  // These follow the count and the queue's own selects, so HIT reads them in
+  // place of the count compare and the tag compare of the queued words. Every
+  // lookup write carries the tag of its operation at RES.
+  logic [3:0] queue_tag_now;
+  logic       lookup_write;
+
+  assign lookup_write = out_lookup_en | lookup_enqueue_clean;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      queue_tag_now[q] = lookup_queue[q].data.valid && (lookup_queue[q].data.tag == s1.tag);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_live2 <= 4'd0;
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        if (lookup_drain) begin
+          queue_live2[q] <= (lookup_count > 3'(q + 1)) | (lookup_write & (lookup_count == 3'(q + 1)));
+        end else begin
+          queue_live2[q] <= (lookup_count > 3'(q)) | (lookup_write & (lookup_count == 3'(q)));
+        end
+      end
+    end
+    for (int q = 0; q < 4; q++) begin
+      if (lookup_drain ? (lookup_count == 3'(q + 1)) : (lookup_count == 3'(q))) begin
+        queue_tag_match2[q] <= out_lookup_en & (s4.tag == s1.tag);
+      end else if (lookup_drain && q < 3) begin
+        queue_tag_match2[q] <= queue_tag_now[(q + 1) % 4];
+      end else begin
+        queue_tag_match2[q] <= queue_tag_now[q];
+      end
+    end
+    drained_tag_match2 <= queue_tag_now[0];
   end
 
   // Drive the lookup macros: sweep, read, or one queued write
