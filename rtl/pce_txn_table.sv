@@ -779,12 +779,12 @@ module pce_txn_table (
     writes_record = (op.kind == OP_PREP) || (op.kind == OP_INSERT) || (op.kind == OP_SEND);
   endfunction
 
-  // Count the writers that stay in flight next cycle
+  // Count the writers behind the issue stage
   always_comb begin
-    lookup_writers = 3'(writes_lookup(s0)) + 3'(writes_lookup(s_decode)) + 3'(writes_lookup(s1))
-                   + 3'(writes_lookup(s2)) + 3'(writes_lookup(s3));
-    record_writers = 3'(writes_record(s0)) + 3'(writes_record(s_decode)) + 3'(writes_record(s1))
-                   + 3'(writes_record(s2)) + 3'(writes_record(s3));
+    lookup_writers = 3'(writes_lookup(s_decode)) + 3'(writes_lookup(s1)) + 3'(writes_lookup(s2))
+                   + 3'(writes_lookup(s3));
+    record_writers = 3'(writes_record(s_decode)) + 3'(writes_record(s1)) + 3'(writes_record(s2))
+                   + 3'(writes_record(s3));
   end
 
   // Keep room in both write queues for every operation in flight
@@ -792,17 +792,41 @@ module pce_txn_table (
   // cycle with every write still to come, and rx_ready does not wait for the
   // pipeline count. A local operation also leaves room for a received
   // prepare behind it, so that prepares are taken as they arrive.
+  // The issue stage's own write and the clean are taken last. The registered
+  // stages' count is compared with each limit first, and these two only pick
+  // among the compares, so the issue decision meets no adder.
   logic       lookup_drain;
   logic       record_drain;
   logic [3:0] lookup_owed;
   logic [3:0] record_owed;
+  logic [1:0] lookup_late;
+  logic       lookup_tight;
+  logic       record_tight;
   logic       local_room_ok;
 
-  assign lookup_owed = 4'(lookup_count) - 4'(lookup_drain) + 4'(lookup_writers) + 4'(writes_lookup(s4))
-                     + 4'(lookup_enqueue_clean);
+  assign lookup_owed = 4'(lookup_count) - 4'(lookup_drain) + 4'(lookup_writers) + 4'(writes_lookup(s4));
   assign record_owed = 4'(record_count) - 4'(record_drain) + 4'(record_writers) + 4'(writes_record(s4));
-  assign lookup_room = lookup_owed <= 4'd3;
-  assign record_room = record_owed <= 4'd3;
+  assign lookup_late = 2'(writes_lookup(s0)) + 2'(lookup_enqueue_clean);
+
+  // Compare the queues as they will stand with the limits of both checks
+  always_comb begin
+    case (lookup_late)
+      2'd0: begin
+        lookup_room = lookup_owed <= 4'd3;
+        lookup_tight = lookup_owed <= 4'd2;
+      end
+      2'd1: begin
+        lookup_room = lookup_owed <= 4'd2;
+        lookup_tight = lookup_owed <= 4'd1;
+      end
+      default: begin
+        lookup_room = lookup_owed <= 4'd1;
+        lookup_tight = lookup_owed == 4'd0;
+      end
+    endcase
+    record_room = writes_record(s0) ? (record_owed <= 4'd2) : (record_owed <= 4'd3);
+    record_tight = writes_record(s0) ? (record_owed <= 4'd1) : (record_owed <= 4'd2);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -810,7 +834,7 @@ module pce_txn_table (
       local_room_ok <= 1'b0;
     end else begin
       issue_room <= lookup_room & record_room;
-      local_room_ok <= (lookup_owed <= 4'd2) & (record_owed <= 4'd2);
+      local_room_ok <= lookup_tight & record_tight;
     end
   end
 
