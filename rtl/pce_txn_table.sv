@@ -2357,6 +2357,8 @@ module pce_txn_table (
   logic       free_skip;
   logic       free_step_valid;
   logic [6:0] free_step_beats;
+  logic       free_staged;
+  logic [6:0] free_rec_after;
 
   // Pass drained allocations in allocation order
   // The step is registered before the add, so that the 128-way mux of the
@@ -2394,8 +2396,25 @@ module pce_txn_table (
 
   assign free_step = (free_rec != local_alloc) & local_drained[free_rec[6:0]] & ~free_step_valid & loc_hit[LOC_FREE];
 
+  // Keep the staged bit of the record at the free pointer in a flag
+  // The flag follows the pointer's step and the insert that sets the bit, so
+  // the locator's request waits for no 128-way select. A step never clears
+  // the record after it.
+  assign free_rec_after = free_rec[6:0] + 7'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_staged <= 1'b0;
+    end else if (free_step || free_skip) begin
+      free_staged <= (apply_insert_done && apply_rec == {1'b0, free_rec_after})
+                   | local_staged[free_rec_after];
+    end else begin
+      free_staged <= (apply_insert_done && apply_rec == {1'b0, free_rec[6:0]}) | free_staged;
+    end
+  end
+
   // Step over a record that an earlier pass left held
-  assign free_skip = (free_rec != local_alloc) & ~local_staged[free_rec[6:0]];
+  assign free_skip = (free_rec != local_alloc) & ~free_staged;
   assign local_free_ptr = free_ptr;
 
   // Record locator
@@ -2406,7 +2425,7 @@ module pce_txn_table (
     loc_want_rec[LOC_DRAIN] = {1'b0, drain_head};
     loc_want[LOC_SEND] = send_cand_valid;
     loc_want_rec[LOC_SEND] = {1'b0, send_cand};
-    loc_want[LOC_FREE] = (free_rec != local_alloc) & local_staged[free_rec[6:0]];
+    loc_want[LOC_FREE] = (free_rec != local_alloc) & free_staged;
     loc_want_rec[LOC_FREE] = {1'b0, free_rec[6:0]};
     loc_want[LOC_CLEAN] = clean_pick_valid;
     loc_want_rec[LOC_CLEAN] = clean_pick;
