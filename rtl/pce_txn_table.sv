@@ -2750,10 +2750,18 @@ module pce_txn_table (
         end
       end else if (notice_pick_valid && local_is_done[notice_pick] && !local_noticed[notice_pick]) begin
         nq_valid <= 1'b1;
-        nq_local_index <= notice_pick;
-        nq_peer_index <= local_peer_rec[notice_pick];
         notice_pick_valid <= 1'b0;
       end
+    end
+  end
+
+  // Load the notice's records whenever the register is empty
+  // They are read only with nq_valid, so the load waits for no state check
+  // of the pick.
+  always_ff @(posedge clk) begin
+    if (!nq_valid) begin
+      nq_local_index <= notice_pick;
+      nq_peer_index <= local_peer_rec[notice_pick];
     end
   end
 
