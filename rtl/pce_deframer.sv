@@ -182,9 +182,18 @@ module pce_deframer
   );
 
   // Compute the zero-start flit CRC on the way into the head register
+  // Both sources get their own CRC and the fill count selects the result, so
+  // that the count's select drives 32 bits instead of the 256 data bits in
+  // front of the XOR trees.
+  logic [31:0] buffer_crc;
+  logic [31:0] input_crc;
+
+  assign buffer_crc = pce_pkg::crc32_flit(32'h0, buffer[0][255:0]);
+  assign input_crc = pce_pkg::crc32_flit(32'h0, in_entry[255:0]);
+
   always_ff @(posedge head_clock) begin
     {head_ctrl, head_flit} <= head_next;
-    head_crc <= pce_pkg::crc32_flit(32'h0, head_next[255:0]);
+    head_crc <= (count != 5'd0) ? buffer_crc : input_crc;
   end
 
   assign rx_empty = ~in_valid & (count == 5'd0) & ~head_valid;
