@@ -100,7 +100,11 @@ module pce_framer
   logic [4:0]  notice_write;
   logic [4:0]  notice_read;
   logic [5:0]  notice_count;
-  logic [2:0]  notice_pop;
+  logic [5:0]  notice_pushed;
+  logic [2:0]  notice_first_two;
+  logic [2:0]  notice_first_four;
+  logic        notice_pop_commit;
+  logic        notice_pop_header;
   logic        notice_flush;
   logic [15:0] notice_head [4];
 
@@ -143,8 +147,10 @@ module pce_framer
       if (nq_valid && nq_ready) begin
         notice_write <= notice_write + 5'd1;
       end
-      notice_read <= notice_read + 5'(notice_pop);
-      notice_count <= notice_count + 6'(nq_valid && nq_ready) - 6'(notice_pop);
+      notice_read <= notice_pop_commit ? notice_read + 5'(notice_first_four)
+                   : (notice_pop_header ? notice_read + 5'(notice_first_two) : notice_read);
+      notice_count <= notice_pop_commit ? notice_pushed - 6'(notice_first_four)
+                    : (notice_pop_header ? notice_pushed - 6'(notice_first_two) : notice_pushed);
     end
   end
 
@@ -310,7 +316,14 @@ module pce_framer
 
   assign notice_take = can_send ? notice_field : 4'h0;
 
-  assign notice_pop = 3'(notice_take[0]) + 3'(notice_take[1]) + 3'(notice_take[2]) + 3'(notice_take[3]);
+  // Count the notices taken from sums made ahead of the send decision
+  // A commit flit takes up to four and a header up to two, so the read
+  // pointer and the count only pick among sums of registers.
+  assign notice_pushed = notice_count + 6'(nq_valid && nq_ready);
+  assign notice_first_two = (notice_count >= 6'd2) ? 3'd2 : 3'(notice_count);
+  assign notice_first_four = (notice_count >= 6'd4) ? 3'd4 : 3'(notice_count);
+  assign notice_pop_commit = can_send & pick_commit;
+  assign notice_pop_header = can_send & pick_header;
 
   // Track the delta flits of the prepare being sent
   always_ff @(posedge clk) begin
