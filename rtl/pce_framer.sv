@@ -175,6 +175,8 @@ module pce_framer
   logic       header_go;
   logic       stale;
   logic [9:0] discard_left;
+  logic [9:0] discard_next;
+  logic       discard_none;
   logic       discard_pop;
 
   assign request_load = pp_valid & ~requested & ~tx_req_valid & ~abandon;
@@ -182,11 +184,24 @@ module pce_framer
   // Drop a read whose prepare the table withdrew; flits already requested are popped unsent
   assign stale = requested & ~pp_valid & ~abandon;
 
+  // Count the flits still to discard
+  // The empty count has a flag of its own, so that the header's send check
+  // waits for no compare of the count.
+  always_comb begin
+    discard_next = discard_left;
+    if (stale && (!tx_req_valid || tx_req_ready)) begin
+      discard_next = discard_left + 10'(tx_req_count) - 10'(discard_pop);
+    end else if (discard_pop) begin
+      discard_next = discard_left - 10'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || abandon) begin
       requested <= 1'b0;
       tx_req_valid <= 1'b0;
       discard_left <= 10'd0;
+      discard_none <= 1'b1;
     end else begin
       if (header_go || stale) begin
         requested <= 1'b0;
@@ -198,15 +213,12 @@ module pce_framer
       end else if (tx_req_ready || stale) begin
         tx_req_valid <= 1'b0;
       end
-      if (stale && (!tx_req_valid || tx_req_ready)) begin
-        discard_left <= discard_left + 10'(tx_req_count) - 10'(discard_pop);
-      end else if (discard_pop) begin
-        discard_left <= discard_left - 10'd1;
-      end
+      discard_left <= discard_next;
+      discard_none <= (discard_next == 10'd0);
     end
   end
 
-  assign discard_pop = ~in_prepare & (discard_left != 10'd0) & tx_flit_valid;
+  assign discard_pop = ~in_prepare & ~discard_none & tx_flit_valid;
 
   always_ff @(posedge clk) begin
     if (request_load) begin
@@ -239,7 +251,7 @@ module pce_framer
   assign stage_free = ~stage_valid | up;
   // Stop sending on a node ID of 0 a cycle ahead of link_ready, so that no flit chosen then carries that node ID
   assign can_send = link_ready & (node_id != 8'd0) & up & (credits != 8'd0) & stage_free & ~solo;
-  assign header_ready = ~in_prepare & pp_valid & ~stop_prepares & ~abandon & (discard_left == 10'd0)
+  assign header_ready = ~in_prepare & pp_valid & ~stop_prepares & ~abandon & discard_none
                       & (requested | request_load);
   assign delta_ready = in_prepare & tx_flit_valid & ~abandon;
   assign commit_due = (notice_count != 6'd0) & (notice_count >= {1'b0, notice_threshold});
@@ -260,29 +272,16 @@ module pce_framer
 
   // Pick the next flit ahead of the link check
   // The flit body follows the pick alone, and the credit and link state only
-  // decide whether it is sent, so they stay out of the body's selects.
-  always_comb begin
-    pick_answer = 1'b0;
-    pick_resync = 1'b0;
-    pick_commit = 1'b0;
-    pick_header = 1'b0;
-    pick_delta = 1'b0;
-    if (resync_first) begin
-      pick_resync = 1'b1;
-    end else if (!resync_hold) begin
-      if (ans_valid && !with_answer) begin
-        pick_answer = 1'b1;
-      end else if (rs_valid) begin
-        pick_resync = 1'b1;
-      end else if (commit_due || commit_idle) begin
-        pick_commit = 1'b1;
-      end else if (header_ready) begin
-        pick_header = 1'b1;
-      end else if (delta_ready) begin
-        pick_delta = 1'b1;
-      end
-    end
-  end
+  // decide whether it is sent, so they stay out of the body's selects. The
+  // order is a RESYNC answer, an answer alone, a RESYNC request, a COMMIT
+  // flit, a header and a delta flit. Each pick is decoded flat instead of
+  // down the order, because a ready header rules out the commit fill and
+  // takes a waiting answer along, which leaves no chain to wait for.
+  assign pick_resync = resync_first | (~resync_hold & ~ans_valid & rs_valid);
+  assign pick_answer = ~resync_first & ~resync_hold & ans_valid & ~with_answer;
+  assign pick_commit = ~resync_hold & ~rs_valid & ~ans_valid & (commit_due | commit_idle);
+  assign pick_header = ~resync_hold & ~rs_valid & ~commit_due & header_ready;
+  assign pick_delta = ~resync_hold & ~rs_valid & ~ans_valid & ~commit_due & ~header_ready & delta_ready;
 
   assign send_answer = can_send & pick_answer;
   assign send_resync = can_send & pick_resync;
