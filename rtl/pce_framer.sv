@@ -501,10 +501,16 @@ module pce_framer
       end
       sent_rec[1] <= sent_rec[0];
       sent_rec[2] <= sent_rec[1];
-      for (int k = 0; k < 4; k++) begin
-        ns_local_index[7*k +: 7] <= sent_rec[2][14*k +: 7];
-        ns_peer_index[7*k +: 7] <= sent_rec[2][14*k + 7 +: 7];
-      end
+    end
+  end
+
+  // Copy the oldest sent records every cycle
+  // They are read only with ns_valid, which rises only on a send, so the copy
+  // needs no send enable.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      ns_local_index[7*k +: 7] <= sent_rec[2][14*k +: 7];
+      ns_peer_index[7*k +: 7] <= sent_rec[2][14*k + 7 +: 7];
     end
   end
 
