@@ -623,6 +623,7 @@ module pce_txn_table (
   logic [7:0]   answer_peer_rec;
   logic [6:0]   rx_answer_rec;
   logic         rx_answer_sent;
+  logic         answer_sent;
   logic         rx_answer_good;
   logic         notice_port;
   logic         rx_notice_any;
@@ -685,7 +686,7 @@ module pce_txn_table (
   end
 
   assign rx_answer_rec  = answer_local_rec[6:0];
-  assign rx_answer_sent = (local_state[rx_answer_rec] == L_SENT) & ~answer_local_rec[7];
+  assign rx_answer_sent = answer_sent & ~answer_local_rec[7];
   assign rx_answer_good = rx_answer_now & rx_answer_sent;
 
   // Take received commit notices two a cycle
@@ -1800,6 +1801,18 @@ module pce_txn_table (
     end
     local_state_next = state;
   endfunction
+
+  // Check the answered record's state a cycle ahead
+  // The answer's record is registered from the deframer's, so its state is
+  // taken from the next-state logic now, and the answer's effects wait for
+  // no 128-way select.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      answer_sent <= 1'b0;
+    end else begin
+      answer_sent <= (local_state_next(rx_ans_local_rec[6:0], local_state[rx_ans_local_rec[6:0]]) == L_SENT);
+    end
+  end
 
   // New sequence numbers after RESYNC
   always_comb begin
