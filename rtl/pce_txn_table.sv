@@ -623,6 +623,7 @@ module pce_txn_table (
   logic [7:0]   answer_peer_rec;
   logic [6:0]   rx_answer_rec;
   logic         rx_answer_sent;
+  logic         answer_sent;
   logic         rx_answer_good;
   logic         notice_port;
   logic         rx_notice_any;
@@ -685,7 +686,7 @@ module pce_txn_table (
   end
 
   assign rx_answer_rec  = answer_local_rec[6:0];
-  assign rx_answer_sent = (local_state[rx_answer_rec] == L_SENT) & ~answer_local_rec[7];
+  assign rx_answer_sent = answer_sent & ~answer_local_rec[7];
   assign rx_answer_good = rx_answer_now & rx_answer_sent;
 
   // Take received commit notices two a cycle
@@ -779,12 +780,12 @@ module pce_txn_table (
     writes_record = (op.kind == OP_PREP) || (op.kind == OP_INSERT) || (op.kind == OP_SEND);
   endfunction
 
-  // Count the writers that stay in flight next cycle
+  // Count the writers behind the issue stage
   always_comb begin
-    lookup_writers = 3'(writes_lookup(s0)) + 3'(writes_lookup(s_decode)) + 3'(writes_lookup(s1))
-                   + 3'(writes_lookup(s2)) + 3'(writes_lookup(s3));
-    record_writers = 3'(writes_record(s0)) + 3'(writes_record(s_decode)) + 3'(writes_record(s1))
-                   + 3'(writes_record(s2)) + 3'(writes_record(s3));
+    lookup_writers = 3'(writes_lookup(s_decode)) + 3'(writes_lookup(s1)) + 3'(writes_lookup(s2))
+                   + 3'(writes_lookup(s3));
+    record_writers = 3'(writes_record(s_decode)) + 3'(writes_record(s1)) + 3'(writes_record(s2))
+                   + 3'(writes_record(s3));
   end
 
   // Keep room in both write queues for every operation in flight
@@ -792,17 +793,41 @@ module pce_txn_table (
   // cycle with every write still to come, and rx_ready does not wait for the
   // pipeline count. A local operation also leaves room for a received
   // prepare behind it, so that prepares are taken as they arrive.
+  // The issue stage's own write and the clean are taken last. The registered
+  // stages' count is compared with each limit first, and these two only pick
+  // among the compares, so the issue decision meets no adder.
   logic       lookup_drain;
   logic       record_drain;
   logic [3:0] lookup_owed;
   logic [3:0] record_owed;
+  logic [1:0] lookup_late;
+  logic       lookup_tight;
+  logic       record_tight;
   logic       local_room_ok;
 
-  assign lookup_owed = 4'(lookup_count) - 4'(lookup_drain) + 4'(lookup_writers) + 4'(writes_lookup(s4))
-                     + 4'(lookup_enqueue_clean);
+  assign lookup_owed = 4'(lookup_count) - 4'(lookup_drain) + 4'(lookup_writers) + 4'(writes_lookup(s4));
   assign record_owed = 4'(record_count) - 4'(record_drain) + 4'(record_writers) + 4'(writes_record(s4));
-  assign lookup_room = lookup_owed <= 4'd3;
-  assign record_room = record_owed <= 4'd3;
+  assign lookup_late = 2'(writes_lookup(s0)) + 2'(lookup_enqueue_clean);
+
+  // Compare the queues as they will stand with the limits of both checks
+  always_comb begin
+    case (lookup_late)
+      2'd0: begin
+        lookup_room = lookup_owed <= 4'd3;
+        lookup_tight = lookup_owed <= 4'd2;
+      end
+      2'd1: begin
+        lookup_room = lookup_owed <= 4'd2;
+        lookup_tight = lookup_owed <= 4'd1;
+      end
+      default: begin
+        lookup_room = lookup_owed <= 4'd1;
+        lookup_tight = lookup_owed == 4'd0;
+      end
+    endcase
+    record_room = writes_record(s0) ? (record_owed <= 4'd2) : (record_owed <= 4'd3);
+    record_tight = writes_record(s0) ? (record_owed <= 4'd1) : (record_owed <= 4'd2);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -810,7 +835,7 @@ module pce_txn_table (
       local_room_ok <= 1'b0;
     end else begin
       issue_room <= lookup_room & record_room;
-      local_room_ok <= (lookup_owed <= 4'd2) & (record_owed <= 4'd2);
+      local_room_ok <= lookup_tight & record_tight;
     end
   end
 
@@ -982,24 +1007,46 @@ module pce_txn_table (
   entry_t       entry2 [4];
   logic [3:0]   queue_set_match2;
   logic         drained_set_match2;
+  logic [3:0]   queue_live2;
+  logic [3:0]   queue_tag_match2;
+  logic         drained_tag_match2;
   logic [1:0]   tag_equal2;
   logic [7:0]   read_rec2;
   logic         read_record2;
 
+  // Patch each way with the latest queued write to its set
+  // The patch and its tag compare come from flags made at LK, and the lookup
+  // data with its own compare enters at the last select, so that no chain of
+  // selects or compares sits in front of the record macros' address.
+  entry_t       read_entry2 [4];
+  entry_t       patch_entry2 [4];
+  logic [3:0]   patch_valid2;
+  logic [1:0]   patch_equal2;
+
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      entry2[w] = entry_t'(lookup_rdata[w]);
+      patch_valid2[w] = 1'b0;
+      patch_entry2[w] = lookup_drained.data;
+      if (w < 2) begin
+        patch_equal2[w] = drained_tag_match2;
+      end
       if (lookup_drained_valid && drained_set_match2 && lookup_drained.way == 2'(w)) begin
-        entry2[w] = lookup_drained.data;
+        patch_valid2[w] = 1'b1;
       end
       for (int q = 0; q < 4; q++) begin
-        if (3'(q) < lookup_count && queue_set_match2[q] && lookup_queue[q].way == 2'(w)) begin
-          entry2[w] = lookup_queue[q].data;
+        if (queue_live2[q] && queue_set_match2[q] && lookup_queue[q].way == 2'(w)) begin
+          patch_valid2[w] = 1'b1;
+          patch_entry2[w] = lookup_queue[q].data;
+          if (w < 2) begin
+            patch_equal2[w] = queue_tag_match2[q];
+          end
         end
       end
+      read_entry2[w] = entry_t'(lookup_rdata[w]);
+      entry2[w] = patch_valid2[w] ? patch_entry2[w] : read_entry2[w];
     end
     for (int w = 0; w < 2; w++) begin
-      tag_equal2[w] = entry2[w].valid && (entry2[w].tag == s2.tag);
+      tag_equal2[w] = patch_valid2[w] ? patch_equal2[w] : (read_entry2[w].valid && (read_entry2[w].tag == s2.tag));
     end
   end
 
@@ -1548,6 +1595,45 @@ module pce_txn_table (
     drained_set_match2 <= lookup_queue[0].set == s1.set;
   end
 
+  // Mark the slots that hold a write and the words that match LK's tag
+  // These follow the count and the queue's own selects, so HIT reads them in
+  // place of the count compare and the tag compare of the queued words. Every
+  // lookup write carries the tag of its operation at RES.
+  logic [3:0] queue_tag_now;
+  logic       lookup_write;
+
+  assign lookup_write = out_lookup_en | lookup_enqueue_clean;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      queue_tag_now[q] = lookup_queue[q].data.valid && (lookup_queue[q].data.tag == s1.tag);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_live2 <= 4'd0;
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        if (lookup_drain) begin
+          queue_live2[q] <= (lookup_count > 3'(q + 1)) | (lookup_write & (lookup_count == 3'(q + 1)));
+        end else begin
+          queue_live2[q] <= (lookup_count > 3'(q)) | (lookup_write & (lookup_count == 3'(q)));
+        end
+      end
+    end
+    for (int q = 0; q < 4; q++) begin
+      if (lookup_drain ? (lookup_count == 3'(q + 1)) : (lookup_count == 3'(q))) begin
+        queue_tag_match2[q] <= out_lookup_en & (s4.tag == s1.tag);
+      end else if (lookup_drain && q < 3) begin
+        queue_tag_match2[q] <= queue_tag_now[(q + 1) % 4];
+      end else begin
+        queue_tag_match2[q] <= queue_tag_now[q];
+      end
+    end
+    drained_tag_match2 <= queue_tag_now[0];
+  end
+
   // Drive the lookup macros: sweep, read, or one queued write
   // Every input comes from flops, since the read is made at DEC.
   always_comb begin
@@ -1715,6 +1801,18 @@ module pce_txn_table (
     end
     local_state_next = state;
   endfunction
+
+  // Check the answered record's state a cycle ahead
+  // The answer's record is registered from the deframer's, so its state is
+  // taken from the next-state logic now, and the answer's effects wait for
+  // no 128-way select.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      answer_sent <= 1'b0;
+    end else begin
+      answer_sent <= (local_state_next(rx_ans_local_rec[6:0], local_state[rx_ans_local_rec[6:0]]) == L_SENT);
+    end
+  end
 
   // New sequence numbers after RESYNC
   always_comb begin
@@ -2272,6 +2370,8 @@ module pce_txn_table (
   logic       free_skip;
   logic       free_step_valid;
   logic [6:0] free_step_beats;
+  logic       free_staged;
+  logic [6:0] free_rec_after;
 
   // Pass drained allocations in allocation order
   // The step is registered before the add, so that the 128-way mux of the
@@ -2309,8 +2409,25 @@ module pce_txn_table (
 
   assign free_step = (free_rec != local_alloc) & local_drained[free_rec[6:0]] & ~free_step_valid & loc_hit[LOC_FREE];
 
+  // Keep the staged bit of the record at the free pointer in a flag
+  // The flag follows the pointer's step and the insert that sets the bit, so
+  // the locator's request waits for no 128-way select. A step never clears
+  // the record after it.
+  assign free_rec_after = free_rec[6:0] + 7'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_staged <= 1'b0;
+    end else if (free_step || free_skip) begin
+      free_staged <= (apply_insert_done && apply_rec == {1'b0, free_rec_after})
+                   | local_staged[free_rec_after];
+    end else begin
+      free_staged <= (apply_insert_done && apply_rec == {1'b0, free_rec[6:0]}) | free_staged;
+    end
+  end
+
   // Step over a record that an earlier pass left held
-  assign free_skip = (free_rec != local_alloc) & ~local_staged[free_rec[6:0]];
+  assign free_skip = (free_rec != local_alloc) & ~free_staged;
   assign local_free_ptr = free_ptr;
 
   // Record locator
@@ -2321,7 +2438,7 @@ module pce_txn_table (
     loc_want_rec[LOC_DRAIN] = {1'b0, drain_head};
     loc_want[LOC_SEND] = send_cand_valid;
     loc_want_rec[LOC_SEND] = {1'b0, send_cand};
-    loc_want[LOC_FREE] = (free_rec != local_alloc) & local_staged[free_rec[6:0]];
+    loc_want[LOC_FREE] = (free_rec != local_alloc) & free_staged;
     loc_want_rec[LOC_FREE] = {1'b0, free_rec[6:0]};
     loc_want[LOC_CLEAN] = clean_pick_valid;
     loc_want_rec[LOC_CLEAN] = clean_pick;
@@ -2646,10 +2763,18 @@ module pce_txn_table (
         end
       end else if (notice_pick_valid && local_is_done[notice_pick] && !local_noticed[notice_pick]) begin
         nq_valid <= 1'b1;
-        nq_local_index <= notice_pick;
-        nq_peer_index <= local_peer_rec[notice_pick];
         notice_pick_valid <= 1'b0;
       end
+    end
+  end
+
+  // Load the notice's records whenever the register is empty
+  // They are read only with nq_valid, so the load waits for no state check
+  // of the pick.
+  always_ff @(posedge clk) begin
+    if (!nq_valid) begin
+      nq_local_index <= notice_pick;
+      nq_peer_index <= local_peer_rec[notice_pick];
     end
   end
 
