@@ -266,21 +266,53 @@ module pce_deframer
   assign answer_stray = is_resync & head_flit[RESYNC_ANSWER] & ~resync_wait;
 
   // Peer staging blocks
-  // Peer staging is 128 blocks of four beats. A prepare takes its blocks from the head of a linked free list,
-  // and its first block names its peer record (128 + block). A freed record's chain goes back to the tail
-  // whole, so space freed in any order can be used at once.
+  // Peer staging is 128 blocks of four beats. A prepare links the blocks that it takes into a chain, and its
+  // first block names its peer record (128 + block). A freed chain joins the free chains whole, named by its
+  // first block, so space freed in any order can be used at once. Blocks are taken from one source chain
+  // until its end, then from the lowest free chain. After a reset the source is every block in order.
   logic [6:0]   block_next [128];
-  logic [6:0]   chain_last [128];
   logic [4:0]   chain_size [128];
   logic [127:0] chain_held;
-  logic [6:0]   list_head;
-  logic [6:0]   list_tail;
-  logic [7:0]   list_count;
+  logic [127:0] chain_free;
+  logic [6:0]   source_block;
+  logic         source_valid;
+  logic         source_fresh;
+  logic [6:0]   pick_block;
+  logic         pick_valid;
   logic [7:0]   free_blocks;
   logic [6:0]   cur_first;
   logic [5:0]   cur_blocks;
-  logic [5:0]   cur_popped;
   logic         cur_drop;
+
+  // Pick the lowest set bit of 128 through the first non-empty group of 8, to keep the priority chains short
+  function automatic logic [6:0] lowest_block(input logic [127:0] vector);
+    logic [15:0] group_any;
+    logic [15:0] group_first;
+    logic [7:0]  group_bits;
+    logic [7:0]  bit_first;
+    logic [3:0]  group;
+    logic [2:0]  low;
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |vector[8 * g +: 8];
+    end
+    for (int g = 0; g < 16; g++) begin
+      group_first[g] = group_any[g] & ~|(group_any & ((16'd1 << g) - 16'd1));
+    end
+    group = 4'd0;
+    group_bits = 8'd0;
+    for (int g = 0; g < 16; g++) begin
+      group = group | ({4{group_first[g]}} & 4'(g));
+      group_bits = group_bits | ({8{group_first[g]}} & vector[8 * g +: 8]);
+    end
+    for (int b = 0; b < 8; b++) begin
+      bit_first[b] = group_bits[b] & ~|(group_bits & ((8'd1 << b) - 8'd1));
+    end
+    low = 3'd0;
+    for (int b = 0; b < 8; b++) begin
+      low = low | ({3{bit_first[b]}} & 3'(b));
+    end
+    lowest_block = {group, low};
+  endfunction
 
   // Fit the prepare against the free blocks
   logic [6:0] head_beats_m1;
@@ -322,7 +354,7 @@ module pce_deframer
       flits_left <= {head_beats_m1, 1'b1};
       next_is_q <= 1'b0;
       write_ok <= fits;
-      write_index <= {list_head, 2'd0};
+      write_index <= {new_block, 2'd0};
       delta_crc <= 32'hFFFFFFFF;
       expected_crc <= head_flit[HDR_DCRC_HI:HDR_DCRC_LO];
     end else if (head_act && is_delta) begin
@@ -331,7 +363,7 @@ module pce_deframer
       delta_crc <= delta_crc_next;
       // Stay on the last block after the last P delta, where the chain ends
       if (block_step) begin
-        write_index <= {list_head, 2'd0};
+        write_index <= {new_block, 2'd0};
       end else if (!next_is_q && flits_left != 8'd1) begin
         write_index <= write_index + 9'd1;
       end
@@ -345,22 +377,15 @@ module pce_deframer
   assign pw_flit = head_flit;
 
   // Take, give back and free peer staging blocks
-  // A prepare refused while its flits still arrive, or abandoned, gives its blocks back to the head of the
-  // list when it ends. A complete chain passes to its record, and the table's notice or refusal frees it.
+  // A prepare refused while its flits still arrive, or abandoned, gives its chain back to the free chains
+  // when it ends. A complete chain passes to its record, and the table's notice or refusal frees it.
   logic        block_take;
   logic        block_step;
   logic        late_current;
   logic        prepare_end;
   logic        give_back;
-  logic [2:0]  append;
-  logic [6:0]  append_rec [3];
-  logic [6:0]  head_after;
-  logic [6:0]  tail_after;
-  logic [7:0]  count_after;
-  logic [7:0]  free_after;
-  logic [3:0]  link_write;
-  logic [6:0]  link_from [4];
-  logic [6:0]  link_to [4];
+  logic [2:0]  release_valid;
+  logic [6:0]  release_rec [3];
 
   assign block_take = good_header & fits;
   assign block_step = pw_valid & (write_index[1:0] == 2'd3) & (flits_left != 8'd1);
@@ -371,109 +396,115 @@ module pce_deframer
 
   // Free each complete chain once, whatever the table names twice
   always_comb begin
-    append_rec[0] = free_late_rec;
-    append_rec[1] = free_notice_rec[6:0];
-    append_rec[2] = free_notice_rec[13:7];
-    append[0] = free_late_valid & ~late_current & chain_held[append_rec[0]];
-    append[1] = free_notice_valid[0] & chain_held[append_rec[1]] & ~(append[0] & (append_rec[0] == append_rec[1]));
-    append[2] = free_notice_valid[1] & chain_held[append_rec[2]] & ~(append[0] & (append_rec[0] == append_rec[2]))
-              & ~(append[1] & (append_rec[1] == append_rec[2]));
+    release_rec[0] = free_late_rec;
+    release_rec[1] = free_notice_rec[6:0];
+    release_rec[2] = free_notice_rec[13:7];
+    release_valid[0] = free_late_valid & ~late_current & chain_held[release_rec[0]];
+    release_valid[1] = free_notice_valid[0] & chain_held[release_rec[1]]
+                     & ~(release_valid[0] & (release_rec[0] == release_rec[1]));
+    release_valid[2] = free_notice_valid[1] & chain_held[release_rec[2]]
+                     & ~(release_valid[0] & (release_rec[0] == release_rec[2]))
+                     & ~(release_valid[1] & (release_rec[1] == release_rec[2]));
   end
 
-  // Update the list: take one block, give back the current chain, append freed chains
-  // The list is empty before a step only if it held at most the block taken, and every step leaves it
-  // non-empty, so the selects wait for no count. The counts add in parallel.
-  logic       list_empty;
-  logic [4:0] append_size [3];
+  // Count the free blocks, with freed chains at once
   logic [7:0] freed_blocks;
-  logic       filled;
-
-  assign list_empty = (list_count == 8'd0) | ((list_count == 8'd1) & (block_take | block_step));
+  logic [7:0] free_after;
 
   always_comb begin
+    freed_blocks = 8'd0;
     for (int k = 0; k < 3; k++) begin
-      append_size[k] = chain_size[append_rec[k]];
+      if (release_valid[k]) begin
+        freed_blocks = freed_blocks + {3'd0, chain_size[release_rec[k]]} + 8'd1;
+      end
     end
-    freed_blocks = (append[0] ? {3'd0, append_size[0]} + 8'd1 : 8'd0)
-                 + (append[1] ? {3'd0, append_size[1]} + 8'd1 : 8'd0)
-                 + (append[2] ? {3'd0, append_size[2]} + 8'd1 : 8'd0);
-    count_after = list_count - 8'(block_take | block_step) + (give_back ? {2'd0, cur_popped} : 8'd0)
-                + freed_blocks;
     free_after = free_blocks - (block_take ? {2'd0, needed} : 8'd0) + (give_back ? {2'd0, cur_blocks} : 8'd0)
                + freed_blocks;
   end
 
+  // Find the block that the next take gets
+  // Every free block is in the source chain or in a free chain, and the pick covers every free chain, so a
+  // take that fits always finds a block here. A chain ends at a block that links to itself.
+  logic       new_fresh;
+  logic [6:0] new_block;
+  logic [6:0] new_link;
+  logic [6:0] new_after;
+  logic       new_last;
+  logic       pick_used;
+
+  assign new_fresh = source_valid & source_fresh;
+  assign new_block = source_valid ? source_block : pick_block;
+  assign new_link = block_next[new_block];
+  assign new_after = new_fresh ? new_block + 7'd1 : new_link;
+  assign new_last = new_fresh ? (new_block == 7'd127) : (new_link == new_block);
+  assign pick_used = ~source_valid & pick_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      source_block <= 7'd0;
+      source_valid <= 1'b1;
+      source_fresh <= 1'b1;
+    end else if (block_take || block_step) begin
+      source_block <= new_after;
+      source_valid <= ~new_last;
+      source_fresh <= new_fresh;
+    end else if (pick_used) begin
+      source_block <= pick_block;
+      source_valid <= 1'b1;
+      source_fresh <= 1'b0;
+    end
+  end
+
+  // Keep the free chains and pick the lowest a cycle ahead
+  logic [127:0] free_next;
+
   always_comb begin
-    head_after = (block_take || block_step) ? block_next[list_head] : list_head;
-    tail_after = list_tail;
-    link_write = 4'h0;
-    for (int w = 0; w < 4; w++) begin
-      link_from[w] = 7'd0;
-      link_to[w] = 7'd0;
+    free_next = chain_free;
+    if (pick_used) begin
+      free_next[pick_block] = 1'b0;
     end
     if (give_back) begin
-      if (list_empty) begin
-        tail_after = write_index[8:2];
-      end else begin
-        link_write[0] = 1'b1;
-        link_from[0] = write_index[8:2];
-        link_to[0] = head_after;
-      end
-      head_after = cur_first;
+      free_next[cur_first] = 1'b1;
     end
-    filled = ~list_empty | give_back;
     for (int k = 0; k < 3; k++) begin
-      if (append[k]) begin
-        if (!filled) begin
-          head_after = append_rec[k];
-        end else begin
-          link_write[k + 1] = 1'b1;
-          link_from[k + 1] = tail_after;
-          link_to[k + 1] = append_rec[k];
-        end
-        tail_after = chain_last[append_rec[k]];
-        filled = 1'b1;
+      if (release_valid[k]) begin
+        free_next[release_rec[k]] = 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      list_head <= 7'd0;
-      list_tail <= 7'd127;
-      list_count <= 8'd128;
+      chain_free <= '0;
+      pick_valid <= 1'b0;
+      pick_block <= 7'd0;
       free_blocks <= 8'd128;
       chain_held <= '0;
       staging_empty <= 1'b0;
     end else begin
-      list_head <= head_after;
-      list_tail <= tail_after;
-      list_count <= count_after;
+      chain_free <= free_next;
+      pick_valid <= free_next != 128'd0;
+      pick_block <= lowest_block(free_next);
       free_blocks <= free_after;
       staging_empty <= free_blocks == 8'd128;
       for (int i = 0; i < 128; i++) begin
         if (prepare_end && !give_back && cur_first == 7'(i)) begin
           chain_held[i] <= 1'b1;
-        end else if ((append[0] && append_rec[0] == 7'(i)) || (append[1] && append_rec[1] == 7'(i))
-                     || (append[2] && append_rec[2] == 7'(i))) begin
+        end else if ((release_valid[0] && release_rec[0] == 7'(i)) || (release_valid[1] && release_rec[1] == 7'(i))
+                     || (release_valid[2] && release_rec[2] == 7'(i))) begin
           chain_held[i] <= 1'b0;
         end
       end
     end
   end
 
-  // Link the blocks, in order after a reset
+  // Link each taken block behind the one before, and end the chain on its last block
+  // Links need no reset, because blocks are taken in order after a reset and a link is read only once written.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 128; i++) begin
-      if (rst) begin
-        block_next[i] <= 7'(i + 1);
-      end else begin
-        for (int w = 0; w < 4; w++) begin
-          if (link_write[w] && link_from[w] == 7'(i)) begin
-            block_next[i] <= link_to[w];
-          end
-        end
-      end
+    if (block_step) begin
+      block_next[write_index[8:2]] <= new_block;
+    end else if (prepare_end) begin
+      block_next[write_index[8:2]] <= write_index[8:2];
     end
   end
 
@@ -490,14 +521,10 @@ module pce_deframer
 
   always_ff @(posedge clk) begin
     if (block_take) begin
-      cur_first <= list_head;
+      cur_first <= new_block;
       cur_blocks <= needed;
-      cur_popped <= 6'd1;
-    end else if (block_step) begin
-      cur_popped <= cur_popped + 6'd1;
     end
     if (prepare_end && !give_back) begin
-      chain_last[cur_first] <= write_index[8:2];
       chain_size[cur_first] <= 5'(cur_blocks - 6'd1);
     end
   end
@@ -602,7 +629,7 @@ module pce_deframer
     rx_beats_m1 <= head_beats_m1;
     rx_coef <= head_flit[HDR_COEF_HI:HDR_COEF_LO];
     rx_sender_rec <= head_flit[HDR_RECORD_HI:HDR_RECORD_LO];
-    rx_peer_start <= {1'b0, list_head, 2'd0};
+    rx_peer_start <= {1'b0, new_block, 2'd0};
     rx_peer_nospace <= ~fits;
     rx_notice_valid <= notice_valid & {16{~last_delta}};
     rx_notice_rec <= notice_rec;
