@@ -219,12 +219,12 @@ P delta times the member coefficient, which the record keeps. Its flit f is in
 bank f mod 2, row f div 2. It has one writer (the deframer, which never
 stalls) and, only after a failover or the peer's RESYNC, one reader.
 
-Peer staging is divided into 128 blocks of four beats, kept by the deframer
-on a linked free list. A prepare takes its blocks from the head of the list
-as its P deltas arrive, and its first block names its peer record (128 plus
-the block). A freed record's chain goes back to the tail of the list whole,
-so space freed in any order can be used at once. The reader follows the
-chain.
+Peer staging is divided into 128 blocks of four beats. A prepare links the
+blocks that it takes into a chain as its P deltas arrive, and its first block
+names its peer record (128 plus the block). A freed record's chain joins the
+deframer's free chains whole, so space freed in any order can be used at
+once. Blocks are taken from one free chain until it ends, then from the
+lowest-numbered free chain. The reader follows the chain.
 
 Record format
 ~~~~~~~~~~~~~
