@@ -439,19 +439,32 @@ module pce_deframer
   assign new_last = new_fresh ? (new_block == 7'd127) : (new_link == new_block);
   assign pick_used = ~source_valid & pick_valid;
 
+  // Take a chain given back as the source when no other is free, or make it a free chain a cycle later
+  // The late join keeps the link's ready out of the pick. Takes are at least two cycles apart, so a source
+  // that ends on the first take after the give-back finds the chain picked for the next.
+  logic give_late;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       source_block <= 7'd0;
       source_valid <= 1'b1;
       source_fresh <= 1'b1;
-    end else if (block_take || block_step) begin
-      source_block <= new_after;
-      source_valid <= ~new_last;
-      source_fresh <= new_fresh;
-    end else if (pick_used) begin
-      source_block <= pick_block;
-      source_valid <= 1'b1;
-      source_fresh <= 1'b0;
+      give_late <= 1'b0;
+    end else begin
+      if (block_take || block_step) begin
+        source_block <= new_after;
+        source_valid <= ~new_last;
+        source_fresh <= new_fresh;
+      end else if (pick_used) begin
+        source_block <= pick_block;
+        source_valid <= 1'b1;
+        source_fresh <= 1'b0;
+      end else if (give_back && !source_valid) begin
+        source_block <= cur_first;
+        source_valid <= 1'b1;
+        source_fresh <= 1'b0;
+      end
+      give_late <= give_back & (source_valid | pick_valid);
     end
   end
 
@@ -463,7 +476,7 @@ module pce_deframer
     if (pick_used) begin
       free_next[pick_block] = 1'b0;
     end
-    if (give_back) begin
+    if (give_late) begin
       free_next[cur_first] = 1'b1;
     end
     for (int k = 0; k < 3; k++) begin
