@@ -412,71 +412,66 @@ module pce_deframer
   logic [7:0] free_after;
 
   always_comb begin
-    freed_blocks = 8'd0;
-    for (int k = 0; k < 3; k++) begin
-      if (release_valid[k]) begin
-        freed_blocks = freed_blocks + {3'd0, chain_size[release_rec[k]]} + 8'd1;
-      end
-    end
+    freed_blocks = (release_valid[0] ? {3'd0, chain_size[release_rec[0]]} + 8'd1 : 8'd0)
+                 + (release_valid[1] ? {3'd0, chain_size[release_rec[1]]} + 8'd1 : 8'd0)
+                 + (release_valid[2] ? {3'd0, chain_size[release_rec[2]]} + 8'd1 : 8'd0);
     free_after = free_blocks - (block_take ? {2'd0, needed} : 8'd0) + (give_back ? {2'd0, cur_blocks} : 8'd0)
                + freed_blocks;
   end
 
   // Find the block that the next take gets
-  // Every free block is in the source chain or in a free chain, and the pick covers every free chain, so a
-  // take that fits always finds a block here. A chain ends at a block that links to itself.
+  // Every free block is in the source chain or in a free chain. The pick covers the free chains as they
+  // stood a cycle ago, which keeps this cycle's frees out of the pick, and a chain freed a cycle ago stands
+  // in when the pick finds none. Takes are at least two cycles apart, so a take that fits always finds a
+  // block here. A chain ends at a block that links to itself.
   logic       new_fresh;
   logic [6:0] new_block;
   logic [6:0] new_link;
   logic [6:0] new_after;
   logic       new_last;
+  logic       recent_valid;
+  logic [6:0] recent_block;
   logic       pick_used;
+  logic       recent_used;
 
   assign new_fresh = source_valid & source_fresh;
-  assign new_block = source_valid ? source_block : pick_block;
+  assign new_block = source_valid ? source_block : (pick_valid ? pick_block : recent_block);
   assign new_link = block_next[new_block];
   assign new_after = new_fresh ? new_block + 7'd1 : new_link;
   assign new_last = new_fresh ? (new_block == 7'd127) : (new_link == new_block);
   assign pick_used = ~source_valid & pick_valid;
-
-  // Take a chain given back as the source when no other is free, or make it a free chain a cycle later
-  // The late join keeps the link's ready out of the pick. Takes are at least two cycles apart, so a source
-  // that ends on the first take after the give-back finds the chain picked for the next.
-  logic give_late;
+  assign recent_used = ~source_valid & ~pick_valid & recent_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       source_block <= 7'd0;
       source_valid <= 1'b1;
       source_fresh <= 1'b1;
-      give_late <= 1'b0;
-    end else begin
-      if (block_take || block_step) begin
-        source_block <= new_after;
-        source_valid <= ~new_last;
-        source_fresh <= new_fresh;
-      end else if (pick_used) begin
-        source_block <= pick_block;
-        source_valid <= 1'b1;
-        source_fresh <= 1'b0;
-      end else if (give_back && !source_valid) begin
-        source_block <= cur_first;
-        source_valid <= 1'b1;
-        source_fresh <= 1'b0;
-      end
-      give_late <= give_back & (source_valid | pick_valid);
+    end else if (block_take || block_step) begin
+      source_block <= new_after;
+      source_valid <= ~new_last;
+      source_fresh <= new_fresh;
+    end else if (pick_used || recent_used) begin
+      source_block <= new_block;
+      source_valid <= 1'b1;
+      source_fresh <= 1'b0;
     end
   end
 
-  // Keep the free chains and pick the lowest a cycle ahead
+  // Keep the free chains, and pick the lowest of those kept from the last cycle
+  logic [127:0] free_kept;
   logic [127:0] free_next;
 
   always_comb begin
-    free_next = chain_free;
+    free_kept = chain_free;
     if (pick_used) begin
-      free_next[pick_block] = 1'b0;
+      free_kept[pick_block] = 1'b0;
     end
-    if (give_late) begin
+    if (recent_used) begin
+      free_kept[recent_block] = 1'b0;
+    end
+    free_next = free_kept;
+    if (give_back) begin
       free_next[cur_first] = 1'b1;
     end
     for (int k = 0; k < 3; k++) begin
@@ -491,13 +486,15 @@ module pce_deframer
       chain_free <= '0;
       pick_valid <= 1'b0;
       pick_block <= 7'd0;
+      recent_valid <= 1'b0;
       free_blocks <= 8'd128;
       chain_held <= '0;
       staging_empty <= 1'b0;
     end else begin
       chain_free <= free_next;
-      pick_valid <= free_next != 128'd0;
-      pick_block <= lowest_block(free_next);
+      pick_valid <= free_kept != 128'd0;
+      pick_block <= lowest_block(free_kept);
+      recent_valid <= give_back | (release_valid != 3'b000);
       free_blocks <= free_after;
       staging_empty <= free_blocks == 8'd128;
       for (int i = 0; i < 128; i++) begin
@@ -508,6 +505,18 @@ module pce_deframer
           chain_held[i] <= 1'b0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (give_back) begin
+      recent_block <= cur_first;
+    end else if (release_valid[0]) begin
+      recent_block <= release_rec[0];
+    end else if (release_valid[1]) begin
+      recent_block <= release_rec[1];
+    end else begin
+      recent_block <= release_rec[2];
     end
   end
 
