@@ -3530,6 +3530,7 @@ module pce_tb;
     wait_quiet(2000, "case P3");
     send_order_case();
     peer_order_phase();
+    staging_refill_check("storm");
     check_counters("storm");
   endtask
 
@@ -3932,6 +3933,7 @@ module pce_tb;
     replay_after_new_node(8'h3C);
     // Commit notices that fall due between a RESYNC request and its bulk pass
     resync_notices();
+    staging_refill_check("resync");
   endtask
 
   // Let pu_done of a drained local update arrive k cycles after the peer's RESYNC request is on the link,
@@ -4896,6 +4898,24 @@ module pce_tb;
     notice_then_prepare(first + 129, first + 131);
     release_held();
     wait_quiet(3000, "lookup way case");
+  endtask
+
+  // Hold four 4 KB peer prepares at once, which fit only if every block freed before has come back
+  task automatic staging_refill_check(input string name);
+    int base;
+    base = peer_count;
+    for (int p = 0; p < 4; p++) begin
+      add_built_peer(stripe_in_set(8'(60 + p)), 128, 8'(p));
+    end
+    note($sformatf("%s: four 4 KB prepares held after the traffic", name));
+    for (int p = base; p < base + 4; p++) begin
+      pp_hold_notice[p] = 1'b1;
+      release_peer(p);
+    end
+    `PCE_WAIT(pp_state[base] == P_ACKED && pp_state[base + 1] == P_ACKED && pp_state[base + 2] == P_ACKED
+              && pp_state[base + 3] == P_ACKED, 3000, $sformatf("%s: four 4 KB peer prepares acknowledged", name))
+    release_held();
+    wait_quiet(3000, "staging refill");
   endtask
 
   // Peer records and staging freed out of order
