@@ -223,8 +223,8 @@ Peer staging is divided into 128 blocks of four beats. A prepare links the
 blocks that it takes into a chain as its P deltas arrive, and its first block
 names its peer record (128 plus the block). A freed record's chain joins the
 deframer's free chains whole, so space freed in any order can be used at
-once. Blocks are taken from one free chain until it ends, then from the
-lowest-numbered free chain. The reader follows the chain.
+once. Blocks are taken from one free chain until it ends, and then from
+another. The reader follows the chain.
 
 Record format
 ~~~~~~~~~~~~~
