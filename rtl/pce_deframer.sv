@@ -269,7 +269,7 @@ module pce_deframer
   // Peer staging is 128 blocks of four beats. A prepare links the blocks that it takes into a chain, and its
   // first block names its peer record (128 + block). A freed chain joins the free chains whole, named by its
   // first block, so space freed in any order can be used at once. Blocks are taken from one source chain
-  // until its end, then from the lowest free chain. After a reset the source is every block in order.
+  // until its end, then from another free chain. After a reset the source is every block in order.
   logic [6:0]   block_next [128];
   logic [4:0]   chain_size [128];
   logic [127:0] chain_held;
@@ -508,6 +508,7 @@ module pce_deframer
     end
   end
 
+  // Keep a chain freed this cycle for the stand-in
   always_ff @(posedge clk) begin
     if (give_back) begin
       recent_block <= cur_first;

@@ -3530,7 +3530,7 @@ module pce_tb;
     wait_quiet(2000, "case P3");
     send_order_case();
     peer_order_phase();
-    staging_refill_check("storm");
+    staging_refill_check("storm", 1'b0);
     check_counters("storm");
   endtask
 
@@ -3933,7 +3933,7 @@ module pce_tb;
     replay_after_new_node(8'h3C);
     // Commit notices that fall due between a RESYNC request and its bulk pass
     resync_notices();
-    staging_refill_check("resync");
+    staging_refill_check("resync", 1'b1);
   endtask
 
   // Let pu_done of a drained local update arrive k cycles after the peer's RESYNC request is on the link,
@@ -4900,9 +4900,43 @@ module pce_tb;
     wait_quiet(3000, "lookup way case");
   endtask
 
+  // Count the peer prepares from first on that are acknowledged, or whose replay is done
+  function automatic int peer_acked(input int first, input int count);
+    peer_acked = 0;
+    for (int p = first; p < first + count; p++) begin
+      peer_acked += (pp_state[p] == P_ACKED) ? 1 : 0;
+    end
+  endfunction
+
+  function automatic int peer_replayed(input int first, input int count);
+    peer_replayed = 0;
+    for (int p = first; p < first + count; p++) begin
+      peer_replayed += pp_replay_done[p] ? 1 : 0;
+    end
+  endfunction
+
   // Hold four 4 KB peer prepares at once, which fit only if every block freed before has come back
-  task automatic staging_refill_check(input string name);
+  // With replay set, 32 one-beat prepares are held first and then replayed and freed by the peer's RESYNC request,
+  // so that the blocks come back by replay in any order.
+  task automatic staging_refill_check(input string name, input bit replay);
     int base;
+    if (replay) begin
+      base = peer_count;
+      for (int p = 0; p < 32; p++) begin
+        add_built_peer(stripe_in_set(8'(100 + p)), 1, 8'(p));
+      end
+      note($sformatf("%s: 32 one-beat prepares held, then replayed on the peer's RESYNC request", name));
+      for (int p = base; p < base + 32; p++) begin
+        pp_hold_notice[p] = 1'b1;
+        release_peer(p);
+      end
+      `PCE_WAIT(peer_acked(base, 32) == 32, 3000, $sformatf("%s: 32 one-beat peer prepares acknowledged", name))
+      north_ready_percent = 100;
+      peer_resync_request(peer_node);
+      `PCE_WAIT(!bench_wait_resync, 6000, $sformatf("%s: RESYNC answer after the replays", name))
+      `PCE_WAIT(peer_replayed(base, 32) == 32, 1000, $sformatf("%s: 32 replays done", name))
+      wait_quiet(3000, "replays before the staging refill");
+    end
     base = peer_count;
     for (int p = 0; p < 4; p++) begin
       add_built_peer(stripe_in_set(8'(60 + p)), 128, 8'(p));
@@ -4912,8 +4946,7 @@ module pce_tb;
       pp_hold_notice[p] = 1'b1;
       release_peer(p);
     end
-    `PCE_WAIT(pp_state[base] == P_ACKED && pp_state[base + 1] == P_ACKED && pp_state[base + 2] == P_ACKED
-              && pp_state[base + 3] == P_ACKED, 3000, $sformatf("%s: four 4 KB peer prepares acknowledged", name))
+    `PCE_WAIT(peer_acked(base, 4) == 4, 3000, $sformatf("%s: four 4 KB peer prepares acknowledged", name))
     release_held();
     wait_quiet(3000, "staging refill");
   endtask
