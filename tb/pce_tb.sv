@@ -4916,25 +4916,25 @@ module pce_tb;
   endfunction
 
   // Hold four 4 KB peer prepares at once, which fit only if every block freed before has come back
-  // With replay set, 32 one-beat prepares are held first and then replayed and freed by the peer's RESYNC request,
-  // so that the blocks come back by replay in any order.
+  // With replay set, 128 one-beat prepares hold every peer record first and are then replayed and freed by the
+  // peer's RESYNC request, so that every record's blocks come back by replay.
   task automatic staging_refill_check(input string name, input bit replay);
     int base;
     if (replay) begin
       base = peer_count;
-      for (int p = 0; p < 32; p++) begin
+      for (int p = 0; p < 128; p++) begin
         add_built_peer(stripe_in_set(8'(100 + p)), 1, 8'(p));
       end
-      note($sformatf("%s: 32 one-beat prepares held, then replayed on the peer's RESYNC request", name));
-      for (int p = base; p < base + 32; p++) begin
+      note($sformatf("%s: 128 one-beat prepares held, then replayed on the peer's RESYNC request", name));
+      for (int p = base; p < base + 128; p++) begin
         pp_hold_notice[p] = 1'b1;
         release_peer(p);
       end
-      `PCE_WAIT(peer_acked(base, 32) == 32, 3000, $sformatf("%s: 32 one-beat peer prepares acknowledged", name))
+      `PCE_WAIT(peer_acked(base, 128) == 128, 3000, $sformatf("%s: 128 one-beat peer prepares acknowledged", name))
       north_ready_percent = 100;
       peer_resync_request(peer_node);
       `PCE_WAIT(!bench_wait_resync, 6000, $sformatf("%s: RESYNC answer after the replays", name))
-      `PCE_WAIT(peer_replayed(base, 32) == 32, 1000, $sformatf("%s: 32 replays done", name))
+      `PCE_WAIT(peer_replayed(base, 128) == 128, 1000, $sformatf("%s: 128 replays done", name))
       wait_quiet(3000, "replays before the staging refill");
     end
     base = peer_count;
