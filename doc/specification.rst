@@ -1025,7 +1025,8 @@ require, and the self-checking testbench compares against it.
        updates of 1 to 3 beats one way, first sends in arrival order. Then
        peer records and staging freed out of order: one peer transaction held
        while 260 others of one and four beats pass, and every peer record
-       held with the youngest freed, all acknowledged
+       held with the youngest freed, all acknowledged. Four 4 KB prepares
+       held at once after all of it get ACK
    * - errors
      - Delta CRC failure and resend, retry limit, header and control CRC
        failure
@@ -1043,7 +1044,9 @@ require, and the self-checking testbench compares against it.
        the answer. A peer prepare refused as busy, with the RESYNC request
        1 to 8 cycles behind it, gets no answer after the RESYNC answer. The
        peer restarts under a new node ID, and the replays of its acknowledged
-       transactions carry the node ID of their headers
+       transactions carry the node ID of their headers. Every peer record
+       held, replayed on a RESYNC request and freed leaves room for four 4 KB
+       prepares held at once
    * - resets
      - Each reset alone in mid-traffic, both together, at the minimum lengths, from a
        random start, in each cycle of a handshake, the first access after
