@@ -219,12 +219,12 @@ P delta times the member coefficient, which the record keeps. Its flit f is in
 bank f mod 2, row f div 2. It has one writer (the deframer, which never
 stalls) and, only after a failover or the peer's RESYNC, one reader.
 
-Peer staging is divided into 128 blocks of four beats, kept by the deframer
-on a linked free list. A prepare takes its blocks from the head of the list
-as its P deltas arrive, and its first block names its peer record (128 plus
-the block). A freed record's chain goes back to the tail of the list whole,
-so space freed in any order can be used at once. The reader follows the
-chain.
+Peer staging is divided into 128 blocks of four beats. A prepare links the
+blocks that it takes into a chain as its P deltas arrive, and its first block
+names its peer record (128 plus the block). A freed record's chain joins the
+deframer's free chains whole, so space freed in any order can be used at
+once. Blocks are taken from one free chain until it ends, and then from
+another. The reader follows the chain.
 
 Record format
 ~~~~~~~~~~~~~
@@ -1027,7 +1027,8 @@ require, and the self-checking testbench compares against it.
        while 260 others of one and four beats pass, and every peer record
        held with the youngest freed, all acknowledged. Then a local update to
        the stripe of each of the 128 held peer transactions, each sent only
-       after that transaction's notice
+       after that transaction's notice, and four 4 KB prepares held at once
+       after all of it get ACK
    * - errors
      - Delta CRC failure and resend, retry limit, header and control CRC
        failure
@@ -1048,7 +1049,9 @@ require, and the self-checking testbench compares against it.
        transactions carry the node ID of their headers. A ``pu_done`` up to 8
        cycles after a RESYNC request sends no commit notice after the
        request. With all 128 peer records acknowledged and then 0 to 112 of
-       them freed, a RESYNC request replays each held transaction once
+       them freed, a RESYNC request replays each held transaction once, and
+       every peer record held, replayed and freed leaves room for four 4 KB
+       prepares held at once
    * - resets
      - Each reset alone in mid-traffic, both together, at the minimum lengths, from a
        random start, in each cycle of a handshake, the first access after

@@ -5,7 +5,7 @@ module pce_tb;
 
   import pce_tb_pkg::*;
 
-  localparam int MAX_UPDATES = 1152;
+  localparam int MAX_UPDATES = 1536;
   localparam int POOL_SIZE = 64;
   localparam int RX_BUFFER = 16;
   localparam int PEER_BLOCKS = 128;
@@ -3530,6 +3530,7 @@ module pce_tb;
     wait_quiet(2000, "case P3");
     send_order_case();
     peer_order_phase();
+    staging_refill_check("storm", 1'b0);
     check_counters("storm");
   endtask
 
@@ -3933,6 +3934,7 @@ module pce_tb;
     // Commit notices that fall due between a RESYNC request and its bulk pass
     resync_notices();
     replay_every_record();
+    staging_refill_check("resync", 1'b1);
   endtask
 
   function automatic logic peers_acked(input int first, input int count);
@@ -4972,6 +4974,57 @@ module pce_tb;
     notice_then_prepare(first + 129, first + 131);
     release_held();
     wait_quiet(3000, "lookup way case");
+  endtask
+
+  // Count the peer prepares from first on that are acknowledged, or whose replay is done
+  function automatic int peer_acked(input int first, input int count);
+    peer_acked = 0;
+    for (int p = first; p < first + count; p++) begin
+      peer_acked += (pp_state[p] == P_ACKED) ? 1 : 0;
+    end
+  endfunction
+
+  function automatic int peer_replayed(input int first, input int count);
+    peer_replayed = 0;
+    for (int p = first; p < first + count; p++) begin
+      peer_replayed += pp_replay_done[p] ? 1 : 0;
+    end
+  endfunction
+
+  // Hold four 4 KB peer prepares at once, which fit only if every block freed before has come back
+  // With replay set, 128 one-beat prepares hold every peer record first and are then replayed and freed by the
+  // peer's RESYNC request, so that every record's blocks come back by replay.
+  task automatic staging_refill_check(input string name, input bit replay);
+    int base;
+    if (replay) begin
+      base = peer_count;
+      for (int p = 0; p < 128; p++) begin
+        add_built_peer(stripe_in_set(8'(100 + p)), 1, 8'(p));
+      end
+      note($sformatf("%s: 128 one-beat prepares held, then replayed on the peer's RESYNC request", name));
+      for (int p = base; p < base + 128; p++) begin
+        pp_hold_notice[p] = 1'b1;
+        release_peer(p);
+      end
+      `PCE_WAIT(peer_acked(base, 128) == 128, 3000, $sformatf("%s: 128 one-beat peer prepares acknowledged", name))
+      north_ready_percent = 100;
+      peer_resync_request(peer_node);
+      `PCE_WAIT(!bench_wait_resync, 6000, $sformatf("%s: RESYNC answer after the replays", name))
+      `PCE_WAIT(peer_replayed(base, 128) == 128, 1000, $sformatf("%s: 128 replays done", name))
+      wait_quiet(3000, "replays before the staging refill");
+    end
+    base = peer_count;
+    for (int p = 0; p < 4; p++) begin
+      add_built_peer(stripe_in_set(8'(60 + p)), 128, 8'(p));
+    end
+    note($sformatf("%s: four 4 KB prepares held after the traffic", name));
+    for (int p = base; p < base + 4; p++) begin
+      pp_hold_notice[p] = 1'b1;
+      release_peer(p);
+    end
+    `PCE_WAIT(peer_acked(base, 4) == 4, 3000, $sformatf("%s: four 4 KB peer prepares acknowledged", name))
+    release_held();
+    wait_quiet(3000, "staging refill");
   endtask
 
   // Peer records and staging freed out of order
