@@ -204,13 +204,13 @@ stage's repair, setup at SS reads -24.8 ps at the record macro's address
 034 -9.8 ps at this point. The project's clock report script, run by hand
 on the routed parasitics at SS, reads:
 
-=============================== ======= ======= ======= ========
-Routed, before the repair, SS   Earliest Mean   Latest  Spread
-=============================== ======= ======= ======= ========
-Flops                           281.6   313.9   366.2   84.6
-SRAM clock pins                 282.7           317.8
-Port registers of ``clk``               311.3   341.6   30.3
-=============================== ======= ======= ======= ========
+=============================== ======== ======= ======= ========
+Routed, before the repair, SS   Earliest Mean    Latest  Spread
+=============================== ======== ======= ======= ========
+Flops                           281.6    313.9   366.2   84.6
+SRAM clock pins                 282.7            317.8
+Port registers of ``clk``                311.3   341.6   30.3
+=============================== ======== ======= ======= ========
 
 The port register spread is 30.3 ps against 52.1 ps for run 036 and 74.2
 ps for run 034 by the same script (the sign-off read 68.4 ps on run 034,

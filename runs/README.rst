@@ -47,6 +47,7 @@ Run   Record                          Stage        WNS (ps)  TNS (ns)   Hold (ps
 035   `035-live-proof.rst`_           RTL          n/a       n/a        n/a          n/a       n/a   n/a
 036   `036-tree-split.rst`_           global route 23.0      0          -51.9        0         n/a   n/a
 037   `036-tree-split.rst`_           routed       -24.8     n/a        n/a          0         0     n/a
+038   `038-protocol-repairs.rst`_     placement    -165.0    -58.76     9.4          not run   n/a   40,955
 ===== =============================== ============ ========= ========== ============ ========= ===== =============
 
 From run 012 on, WNS, TNS and hold are those after the clock tree stage's
@@ -84,6 +85,9 @@ flow of ``d8159ca`` on the same placement, read +5.7 ps and -26.1 ps of hold
 at global route; its row gives the routed and extracted setup at SS before
 the hold stage's repair and the router's markers, and it stopped in the
 hold stage with its session.
+Run 038 gives placed figures as run 010 does, on the head's RTL and the
+frozen outline, and its area is the synthesized Liberty area of the cells
+plus the macros.
 
 Area is cells and macros. Runs 001 and 004 give the synthesized Liberty
 area, runs 002, 003, 005, 006, 008 and 010 the placed cell area (no taps)
@@ -125,3 +129,4 @@ plus 19,758 um2 of macros.
 .. _034-forward-flags-flow.rst: 034-forward-flags-flow.rst
 .. _035-live-proof.rst: 035-live-proof.rst
 .. _036-tree-split.rst: 036-tree-split.rst
+.. _038-protocol-repairs.rst: 038-protocol-repairs.rst
