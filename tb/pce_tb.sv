@@ -3379,6 +3379,7 @@ module pce_tb;
     pp_hold_notice[peer_count - 1] = 1'b0;
     wait_quiet(3000, "local update after the peer's commit notice");
     busy_retry_case();
+    send_past_held_case();
     check_counters("crossing");
   endtask
 
@@ -4774,6 +4775,130 @@ module pce_tb;
     end
     early_busy = 1'b0;
     wait_quiet(2000, "busy retries");
+  endtask
+
+  // Add one-beat updates of the bench's own to random stripes, with no modelled sequence number
+  function automatic int add_plain_local(input int count);
+    for (int u = local_count; u < local_count + count; u++) begin
+      local_case[u + 1] = built_line(random_word(), 1, 8'(u));
+    end
+    local_count += count;
+    note($sformatf("local updates %0d to %0d of 1 beat added", local_count - count, local_count - 1));
+    return local_count - count;
+  endfunction
+
+  // Send the oldest sendable update past unsent ones held by the peer's stripe locks
+  // An update to a held stripe keeps the free pointer at its record, and one-beat updates fill the ring from
+  // there up to record 8. The quick updates then take records 9 and 11, each with only held or finished
+  // records below it in its group of eight, and must leave while the two holders still wait.
+  task automatic send_past_held_case();
+    int next;
+    int lead;
+    int fill;
+    int first;
+    int held [2];
+    int quick [2];
+    int peer [2];
+    int sent_base;
+    int arrived_base;
+    int sent [$];
+    int arrived [$];
+
+    // Move the next record out of records 8 to 15
+    next = (int'(lu_record[arrival[arrival.size() - 1]][6:0]) + 1) % 128;
+    lead = (next >= 8 && next < 16) ? 16 - next : 0;
+    if (lead > 0) begin
+      first = add_plain_local(lead);
+      for (int u = first; u < local_count; u++) begin
+        write_local(u);
+      end
+      wait_quiet(3000, "updates ahead of the held ones");
+    end
+    next = (next + lead) % 128;
+    fill = (136 - next) % 128;
+    sent_base = first_order.size();
+    arrived_base = arrival.size();
+
+    // Hold two stripes by acknowledged peer transactions
+    for (int i = 0; i < 2; i++) begin
+      peer[i] = derive_peer(stripe_in_set(8'(8'h31 + i)));
+      pp_hold_notice[peer[i]] = 1'b1;
+      release_peer(peer[i]);
+      `PCE_WAIT(pp_state[peer[i]] == P_ACKED, 1000, $sformatf("peer update %0d acknowledged", peer[i]))
+    end
+
+    // Hold the free pointer at the first update to a held stripe
+    held[0] = add_plain_local(1);
+    shape_local(held[0], line_stripe(peer_line(peer[0])), 1);
+    write_local(held[0]);
+    `PCE_WAIT(lu_state[held[0]] == L_QUEUED, 1000, "update to the first held stripe queued")
+
+    // Fill the records up to record 8
+    first = add_plain_local(fill);
+    for (int u = first; u < local_count; u++) begin
+      write_local(u);
+    end
+    `PCE_WAIT(lu_state[local_count - 1] == L_NOTICED, 40 * fill + 2000, "updates filling the ring up to record 8")
+    note($sformatf("update %0d waits at record %0d, %0d updates fill the ring up to record %0d", held[0], next,
+                   fill, lu_record[local_count - 1]));
+
+    // Send an update at record 9 past the held one
+    quick[0] = add_plain_local(1);
+    write_local(quick[0]);
+    `PCE_WAIT(lu_sends[quick[0]] != 0, 1000, $sformatf("update %0d sent while update %0d waits for its stripe",
+                                                       quick[0], held[0]))
+
+    // Hold record 10 and send an update at record 11
+    held[1] = add_plain_local(1);
+    shape_local(held[1], line_stripe(peer_line(peer[1])), 1);
+    write_local(held[1]);
+    `PCE_WAIT(lu_state[held[1]] == L_QUEUED, 1000, "update to the second held stripe queued")
+    quick[1] = add_plain_local(1);
+    write_local(quick[1]);
+    `PCE_WAIT(lu_sends[quick[1]] != 0, 1000,
+              $sformatf("update %0d sent while updates %0d and %0d wait for their stripes", quick[1], held[0], held[1]))
+    for (int i = 0; i < 2; i++) begin
+      if (lu_sends[held[i]] != 0) begin
+        fail($sformatf("update %0d sent while the peer's transaction holds its stripe", held[i]));
+      end
+    end
+
+    // Release the stripes and let every update commit
+    for (int i = 0; i < 2; i++) begin
+      pp_hold_notice[peer[i]] = 1'b0;
+    end
+    wait_quiet(3000, "updates behind the held stripes");
+    for (int u = held[0]; u < local_count; u++) begin
+      if (lu_state[u] != L_NOTICED || lu_drain[u] != 2 || (lu_sends[u] != 1 && u != held[0] && u != held[1])) begin
+        fail($sformatf("update %0d: state %0d, %0d sends, drain %0d", u, lu_state[u], lu_sends[u], lu_drain[u]));
+        break;
+      end
+    end
+
+    // Check the records taken in ring order
+    if (lu_record[held[0]] != 8'(next) || lu_record[quick[0]] != 8'd9 || lu_record[held[1]] != 8'd10 ||
+        lu_record[quick[1]] != 8'd11) begin
+      fail($sformatf("updates %0d, %0d, %0d and %0d took records %0d, %0d, %0d and %0d, not %0d, 9, 10 and 11",
+                     held[0], quick[0], held[1], quick[1], lu_record[held[0]], lu_record[quick[0]],
+                     lu_record[held[1]], lu_record[quick[1]], next));
+    end
+
+    // Compare first sends with arrival order, the two held updates aside
+    for (int i = sent_base; i < first_order.size(); i++) begin
+      if (first_order[i] != held[0] && first_order[i] != held[1]) begin
+        sent.push_back(first_order[i]);
+      end
+    end
+    for (int i = arrived_base; i < arrival.size(); i++) begin
+      if (arrival[i] != held[0] && arrival[i] != held[1]) begin
+        arrived.push_back(arrival[i]);
+      end
+    end
+    if (sent != arrived) begin
+      fail($sformatf("%0d first sends past the held updates differ from arrival order of %0d updates", sent.size(),
+                     arrived.size()));
+    end
+    note($sformatf("%0d updates sent past two held ones in arrival order and committed", sent.size()));
   endtask
 
   // Write 150 updates of 1 to 3 beats to random stripes back to back, first sends in arrival order
