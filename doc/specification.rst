@@ -1019,7 +1019,9 @@ require, and the self-checking testbench compares against it.
      - Crossed prepares to one stripe: lower and equal sequence numbers,
        wrap, the winner's CRC failing, the loser's retry. A local prepare
        refused as busy inside the three flits behind the peer's notice, with
-       no later notice, sent again and committed
+       no later notice, sent again and committed. Local updates at records 9
+       and 11 sent while an older one waits for its stripe at an earlier
+       record
    * - storm
      - Small updates from both sides to one lookup set, no deadlock, then 150
        updates of 1 to 3 beats one way, first sends in arrival order. Then
