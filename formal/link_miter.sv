@@ -72,7 +72,7 @@ module link_miter (
 );
 
   localparam int OUTPUTS = 63;
-  localparam int REGISTERS = 142;
+  localparam int REGISTERS = 143;
 
   // Gold outputs
   logic gold_sweep_start;
@@ -748,6 +748,7 @@ module link_miter (
   assign register_same[139] = (gold_commit.lnk_ready == gate_commit.lnk_ready);
   assign register_same[140] = (gold_commit.restart_epoch == gate_commit.restart_epoch);
   assign register_same[141] = (gold_commit.restart_load == gate_commit.restart_load);
+  assign register_same[142] = (gold_framer.discard_none == gate_framer.discard_none);
 
   always_comb begin
     if (!initialized) begin
