@@ -113,8 +113,10 @@ module pce_framer
   // notice taken in between would leave after the RESYNC answer.
   assign nq_ready = (notice_count != 6'(NOTICE_DEPTH)) & ~resync_hold;
 
+  // Write the free slot whenever a notice waits and the queue has room
+  // A notice held back stays beyond the count, so the RESYNC hold keeps out of the banks' enables.
   always_ff @(posedge clk) begin
-    if (nq_valid && nq_ready) begin
+    if (nq_valid && notice_count != 6'(NOTICE_DEPTH)) begin
       notice_bank[notice_write[1:0]][notice_write[4:2]] <= {nq_peer_rec[6:0], nq_local_rec[6:0]};
     end
   end
@@ -254,7 +256,6 @@ module pce_framer
   assign header_ready = ~in_prepare & pp_valid & ~stop_prepares & ~abandon & discard_none
                       & (requested | request_load);
   assign delta_ready = in_prepare & tx_flit_valid & ~abandon;
-  assign commit_due = (notice_count != 6'd0) & (notice_count >= {1'b0, notice_threshold});
   assign with_answer = ans_valid & header_ready & ~rs_valid & ~commit_due;
 
   // Fill idle slots with COMMIT flits while sent notices wait for three more flits
@@ -323,6 +324,23 @@ module pce_framer
   assign notice_first_four = (notice_count >= 6'd4) ? 3'd4 : 3'(notice_count);
   assign notice_pop_commit = can_send & pick_commit;
   assign notice_pop_header = can_send & pick_header;
+
+  // Register the commit flit's due check from the next count
+  // The pick and the send decision, with pp_ready and the table's record
+  // states behind them, then wait for no compare with the threshold. A new
+  // threshold takes effect a cycle after it reaches the core.
+  function automatic logic notice_due(input logic [5:0] count);
+    notice_due = (count != 6'd0) & (count >= {1'b0, notice_threshold});
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst || notice_flush) begin
+      commit_due <= 1'b0;
+    end else begin
+      commit_due <= notice_pop_commit ? notice_due(notice_pushed - 6'(notice_first_four))
+                  : (notice_pop_header ? notice_due(notice_pushed - 6'(notice_first_two)) : notice_due(notice_pushed));
+    end
+  end
 
   // Track the delta flits of the prepare being sent
   always_ff @(posedge clk) begin

@@ -2840,6 +2840,15 @@ module pce_txn_table (
     end
   end
 
-  assign bulk_busy = resync_pending | failover_pending;
+  // Keep a copy of the bulk flags for the framer's hold
+  // The copy follows the flags' next values, so the framer's picks start at a flop of their own instead of
+  // resync_pending and its loads in the table.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bulk_busy <= 1'b0;
+    end else begin
+      bulk_busy <= resync_request | (resync_pending & ~bulk_resync) | failover | (failover_pending & ~bulk_failover);
+    end
+  end
 
 endmodule
