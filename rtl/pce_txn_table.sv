@@ -1421,9 +1421,17 @@ module pce_txn_table (
     endcase
   end
 
+  // Prepare the lookup write of both kinds that make one
+  // As with the record word, the decision only marks it valid, so the queue
+  // and lookup_last take the word by the kind alone.
+  always_comb begin
+    out_lookup.set = s4.set;
+    out_lookup.way = (s4.kind == OP_PREP) ? {1'b1, res_insert_way} : {1'b0, ~local_way_free4[0]};
+    out_lookup.data = '{valid: 1'b1, tag: s4.tag, rec: s4.rec, spare: 1'b0};
+  end
+
   always_comb begin
     out_lookup_en = 1'b0;
-    out_lookup = '0;
     out_record_en = 1'b0;
     out_state_a = '0;
     out_state_b = '0;
@@ -1447,9 +1455,6 @@ module pce_txn_table (
         end
         if (res_insert) begin
           out_lookup_en = 1'b1;
-          out_lookup.set = s4.set;
-          out_lookup.way = {1'b1, res_insert_way};
-          out_lookup.data = '{valid: 1'b1, tag: s4.tag, rec: s4.rec, spare: 1'b0};
           out_record_en = 1'b1;
         end
         if (res_local_wait) begin
@@ -1464,9 +1469,6 @@ module pce_txn_table (
           out_insert_done = 1'b1;
           out_seq_assign = 1'b1;
           out_lookup_en = 1'b1;
-          out_lookup.set = s4.set;
-          out_lookup.way = {1'b0, ~local_way_free4[0]};
-          out_lookup.data = '{valid: 1'b1, tag: s4.tag, rec: s4.rec, spare: 1'b0};
           out_record_en = 1'b1;
           out_state_a.en = 1'b1;
           out_state_a.rec = s4.rec;
@@ -1565,14 +1567,14 @@ module pce_txn_table (
       // then stays beyond the count; the decisions only count the write.
       for (int q = 0; q < 4; q++) begin
         if (lookup_drain ? (lookup_count == 3'(q + 1)) : (lookup_count == 3'(q))) begin
-          lookup_queue[q] <= out_lookup_en ? out_lookup : clean_write;
+          lookup_queue[q] <= writes_lookup(s4) ? out_lookup : clean_write;
         end else if (lookup_drain && q < 3) begin
           lookup_queue[q] <= lookup_queue[(q + 1) % 4];
         end
       end
       lookup_count <= lookup_count - 3'(lookup_drain) + 3'(out_lookup_en | lookup_enqueue_clean);
       lookup_last_valid <= out_lookup_en | lookup_enqueue_clean;
-      lookup_last <= out_lookup_en ? out_lookup : clean_write;
+      lookup_last <= writes_lookup(s4) ? out_lookup : clean_write;
       lookup_drained_valid <= lookup_drain;
       lookup_drained <= lookup_queue[0];
     end
@@ -1585,7 +1587,7 @@ module pce_txn_table (
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
       if (lookup_drain ? (lookup_count == 3'(q + 1)) : (lookup_count == 3'(q))) begin
-        queue_set_match2[q] <= out_lookup_en ? (out_lookup.set == s1.set) : (clean_write.set == s1.set);
+        queue_set_match2[q] <= writes_lookup(s4) ? (out_lookup.set == s1.set) : (clean_write.set == s1.set);
       end else if (lookup_drain && q < 3) begin
         queue_set_match2[q] <= lookup_queue[(q + 1) % 4].set == s1.set;
       end else begin
@@ -1624,7 +1626,7 @@ module pce_txn_table (
     end
     for (int q = 0; q < 4; q++) begin
       if (lookup_drain ? (lookup_count == 3'(q + 1)) : (lookup_count == 3'(q))) begin
-        queue_tag_match2[q] <= out_lookup_en & (s4.tag == s1.tag);
+        queue_tag_match2[q] <= writes_lookup(s4) & (s4.tag == s1.tag);
       end else if (lookup_drain && q < 3) begin
         queue_tag_match2[q] <= queue_tag_now[(q + 1) % 4];
       end else begin
