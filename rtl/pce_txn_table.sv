@@ -1445,9 +1445,11 @@ module pce_txn_table (
     out_seq_assign = 1'b0;
     case (s4.kind)
       OP_PREP: begin
-        out_answer_en = res_refuse | res_confirm;
-        out_answer = {res_confirm, res_confirm ? 2'd0 : res_reason, s4.seq, s4.aux,
-                      res_confirm ? s4.rec : 8'd0};
+        // A known CRC result either confirms or refuses, so the answer waits for no confirm term
+        out_answer_en = res_refuse | res_crc_known;
+        // Queue the reason and record as they stand, since the framer sends the reason of a NACK and the record of
+        // an ACK only
+        out_answer = {res_confirm, res_reason, s4.seq, s4.aux, s4.rec};
         if (s4.has_slot) begin
           out_state_a.en = 1'b1;
           out_state_a.rec = s4.rec;
@@ -2011,11 +2013,10 @@ module pce_txn_table (
     end else begin
       logic [2:0] write;
       logic [3:0] count;
-      write = answer_write;
-      count = answer_count;
+      write = answer_write + 3'(crc_answer_en);
+      count = answer_count + 4'(crc_answer_en) - 4'(ans_valid && ans_ready);
       if (ans_valid && ans_ready) begin
         answer_read <= answer_read + 3'd1;
-        count = count - 4'd1;
       end
       // Write the free slots, decoded from the pointer alone
       // A CRC answer takes the first free slot and the RES answer the one
@@ -2028,10 +2029,10 @@ module pce_txn_table (
           answer_queue[k] <= out_answer;
         end
       end
-      write = write + 3'(out_answer_en) + 3'(crc_answer_en);
-      count = count + 4'(out_answer_en) + 4'(crc_answer_en);
-      answer_write <= write;
-      answer_count <= count;
+      // Step the pointer and count by the RES answer last
+      // The decision arrives late, so it only picks between two sums.
+      answer_write <= out_answer_en ? write + 3'd1 : write;
+      answer_count <= out_answer_en ? count + 4'd1 : count;
 
       // Drop queued answers at RESYNC
       if (bulk_resync) begin
