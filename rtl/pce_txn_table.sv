@@ -2628,6 +2628,7 @@ module pce_txn_table (
 
   logic [7:0]  release_pick_next;
   logic [5:0]  send_blocks;
+  logic [5:0]  release_blocks;
 
   assign release_pick_next = pick_lowest(mirror_release);
   assign send_blocks = {1'b0, pp_beats_m1[6:2]} + 6'd1;
@@ -2642,7 +2643,44 @@ module pce_txn_table (
       release_pick_valid <= release_pick_next[7] & ~(release_pick_valid & release_pick == release_pick_next[6:0]);
       release_pick <= release_pick_next[6:0];
       mirror_used <= mirror_used + ((pp_valid && pp_ready) ? {2'd0, send_blocks} : 8'd0)
-                   - (release_pick_valid ? {3'd0, mirror_blocks[release_pick]} + 8'd1 : 8'd0);
+                   - (release_pick_valid ? {2'd0, release_blocks} : 8'd0);
+    end
+  end
+
+  // Read the next release's blocks with the pick
+  // The count then waits for no 128-way select behind release_pick. The
+  // lowest release is found in each group of eight and among the groups in
+  // parallel, and its blocks are ORed out one-hot. A header that may leave
+  // now writes its record's blocks, so they are read through.
+  logic [127:0] release_first;
+  logic [15:0]  release_group_any;
+  logic [15:0]  release_group_first;
+  logic [4:0]   release_read;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      release_group_any[g] = |mirror_release[8 * g +: 8];
+    end
+    release_read = 5'd0;
+    for (int g = 0; g < 16; g++) begin
+      logic [4:0] group_blocks;
+      release_group_first[g] = release_group_any[g] & ~(|(release_group_any & ((16'd1 << g) - 16'd1)));
+      group_blocks = 5'd0;
+      for (int j = 0; j < 8; j++) begin
+        logic own_first;
+        own_first = mirror_release[8 * g + j] & ~(|(mirror_release[8 * g +: 8] & ((8'd1 << j) - 8'd1)));
+        release_first[8 * g + j] = release_group_first[g] & own_first;
+        group_blocks = group_blocks | ({5{own_first}} & mirror_blocks[8 * g + j]);
+      end
+      release_read = release_read | ({5{release_group_first[g]}} & group_blocks);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pp_valid && release_first[pp_rec[6:0]]) begin
+      release_blocks <= {1'b0, pp_beats_m1[6:2]} + 6'd1;
+    end else begin
+      release_blocks <= {1'b0, release_read} + 6'd1;
     end
   end
 
