@@ -532,10 +532,12 @@ module pce_deframer
 
   // Link each taken block behind the one before, and end the chain on its last block
   // Links need no reset, because blocks are taken in order after a reset and a link is read only once written.
+  // The block being written links to itself in every cycle without a step, so the chain's end waits for no
+  // CRC check of a control flit that ends the prepare. Its old link was read when it was taken.
   always_ff @(posedge clk) begin
     if (block_step) begin
       block_next[write_index[8:2]] <= new_block;
-    end else if (prepare_end) begin
+    end else if (in_prepare && write_ok) begin
       block_next[write_index[8:2]] <= write_index[8:2];
     end
   end
