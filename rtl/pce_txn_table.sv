@@ -1421,9 +1421,17 @@ module pce_txn_table (
     endcase
   end
 
+  // Prepare the lookup write of both kinds that make one
+  // As with the record word, the decision only marks it valid, so the queue
+  // and lookup_last take the word by the kind alone.
+  always_comb begin
+    out_lookup.set = s4.set;
+    out_lookup.way = (s4.kind == OP_PREP) ? {1'b1, res_insert_way} : {1'b0, ~local_way_free4[0]};
+    out_lookup.data = '{valid: 1'b1, tag: s4.tag, rec: s4.rec, spare: 1'b0};
+  end
+
   always_comb begin
     out_lookup_en = 1'b0;
-    out_lookup = '0;
     out_record_en = 1'b0;
     out_state_a = '0;
     out_state_b = '0;
@@ -1437,9 +1445,11 @@ module pce_txn_table (
     out_seq_assign = 1'b0;
     case (s4.kind)
       OP_PREP: begin
-        out_answer_en = res_refuse | res_confirm;
-        out_answer = {res_confirm, res_confirm ? 2'd0 : res_reason, s4.seq, s4.aux,
-                      res_confirm ? s4.rec : 8'd0};
+        // A known CRC result either confirms or refuses, so the answer waits for no confirm term
+        out_answer_en = res_refuse | res_crc_known;
+        // Queue the reason and record as they stand, since the framer sends the reason of a NACK and the record of
+        // an ACK only
+        out_answer = {res_confirm, res_reason, s4.seq, s4.aux, s4.rec};
         if (s4.has_slot) begin
           out_state_a.en = 1'b1;
           out_state_a.rec = s4.rec;
@@ -1447,9 +1457,6 @@ module pce_txn_table (
         end
         if (res_insert) begin
           out_lookup_en = 1'b1;
-          out_lookup.set = s4.set;
-          out_lookup.way = {1'b1, res_insert_way};
-          out_lookup.data = '{valid: 1'b1, tag: s4.tag, rec: s4.rec, spare: 1'b0};
           out_record_en = 1'b1;
         end
         if (res_local_wait) begin
@@ -1464,9 +1471,6 @@ module pce_txn_table (
           out_insert_done = 1'b1;
           out_seq_assign = 1'b1;
           out_lookup_en = 1'b1;
-          out_lookup.set = s4.set;
-          out_lookup.way = {1'b0, ~local_way_free4[0]};
-          out_lookup.data = '{valid: 1'b1, tag: s4.tag, rec: s4.rec, spare: 1'b0};
           out_record_en = 1'b1;
           out_state_a.en = 1'b1;
           out_state_a.rec = s4.rec;
@@ -1565,14 +1569,14 @@ module pce_txn_table (
       // then stays beyond the count; the decisions only count the write.
       for (int q = 0; q < 4; q++) begin
         if (lookup_drain ? (lookup_count == 3'(q + 1)) : (lookup_count == 3'(q))) begin
-          lookup_queue[q] <= out_lookup_en ? out_lookup : clean_write;
+          lookup_queue[q] <= writes_lookup(s4) ? out_lookup : clean_write;
         end else if (lookup_drain && q < 3) begin
           lookup_queue[q] <= lookup_queue[(q + 1) % 4];
         end
       end
       lookup_count <= lookup_count - 3'(lookup_drain) + 3'(out_lookup_en | lookup_enqueue_clean);
       lookup_last_valid <= out_lookup_en | lookup_enqueue_clean;
-      lookup_last <= out_lookup_en ? out_lookup : clean_write;
+      lookup_last <= writes_lookup(s4) ? out_lookup : clean_write;
       lookup_drained_valid <= lookup_drain;
       lookup_drained <= lookup_queue[0];
     end
@@ -1585,7 +1589,7 @@ module pce_txn_table (
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
       if (lookup_drain ? (lookup_count == 3'(q + 1)) : (lookup_count == 3'(q))) begin
-        queue_set_match2[q] <= out_lookup_en ? (out_lookup.set == s1.set) : (clean_write.set == s1.set);
+        queue_set_match2[q] <= writes_lookup(s4) ? (out_lookup.set == s1.set) : (clean_write.set == s1.set);
       end else if (lookup_drain && q < 3) begin
         queue_set_match2[q] <= lookup_queue[(q + 1) % 4].set == s1.set;
       end else begin
@@ -1624,7 +1628,7 @@ module pce_txn_table (
     end
     for (int q = 0; q < 4; q++) begin
       if (lookup_drain ? (lookup_count == 3'(q + 1)) : (lookup_count == 3'(q))) begin
-        queue_tag_match2[q] <= out_lookup_en & (s4.tag == s1.tag);
+        queue_tag_match2[q] <= writes_lookup(s4) & (s4.tag == s1.tag);
       end else if (lookup_drain && q < 3) begin
         queue_tag_match2[q] <= queue_tag_now[(q + 1) % 4];
       end else begin
@@ -2009,11 +2013,10 @@ module pce_txn_table (
     end else begin
       logic [2:0] write;
       logic [3:0] count;
-      write = answer_write;
-      count = answer_count;
+      write = answer_write + 3'(crc_answer_en);
+      count = answer_count + 4'(crc_answer_en) - 4'(ans_valid && ans_ready);
       if (ans_valid && ans_ready) begin
         answer_read <= answer_read + 3'd1;
-        count = count - 4'd1;
       end
       // Write the free slots, decoded from the pointer alone
       // A CRC answer takes the first free slot and the RES answer the one
@@ -2026,10 +2029,10 @@ module pce_txn_table (
           answer_queue[k] <= out_answer;
         end
       end
-      write = write + 3'(out_answer_en) + 3'(crc_answer_en);
-      count = count + 4'(out_answer_en) + 4'(crc_answer_en);
-      answer_write <= write;
-      answer_count <= count;
+      // Step the pointer and count by the RES answer last
+      // The decision arrives late, so it only picks between two sums.
+      answer_write <= out_answer_en ? write + 3'd1 : write;
+      answer_count <= out_answer_en ? count + 4'd1 : count;
 
       // Drop queued answers at RESYNC
       if (bulk_resync) begin
@@ -2625,6 +2628,7 @@ module pce_txn_table (
 
   logic [7:0]  release_pick_next;
   logic [5:0]  send_blocks;
+  logic [5:0]  release_blocks;
 
   assign release_pick_next = pick_lowest(mirror_release);
   assign send_blocks = {1'b0, pp_beats_m1[6:2]} + 6'd1;
@@ -2639,7 +2643,44 @@ module pce_txn_table (
       release_pick_valid <= release_pick_next[7] & ~(release_pick_valid & release_pick == release_pick_next[6:0]);
       release_pick <= release_pick_next[6:0];
       mirror_used <= mirror_used + ((pp_valid && pp_ready) ? {2'd0, send_blocks} : 8'd0)
-                   - (release_pick_valid ? {3'd0, mirror_blocks[release_pick]} + 8'd1 : 8'd0);
+                   - (release_pick_valid ? {2'd0, release_blocks} : 8'd0);
+    end
+  end
+
+  // Read the next release's blocks with the pick
+  // The count then waits for no 128-way select behind release_pick. The
+  // lowest release is found in each group of eight and among the groups in
+  // parallel, and its blocks are ORed out one-hot. A header that may leave
+  // now writes its record's blocks, so they are read through.
+  logic [127:0] release_first;
+  logic [15:0]  release_group_any;
+  logic [15:0]  release_group_first;
+  logic [4:0]   release_read;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      release_group_any[g] = |mirror_release[8 * g +: 8];
+    end
+    release_read = 5'd0;
+    for (int g = 0; g < 16; g++) begin
+      logic [4:0] group_blocks;
+      release_group_first[g] = release_group_any[g] & ~(|(release_group_any & ((16'd1 << g) - 16'd1)));
+      group_blocks = 5'd0;
+      for (int j = 0; j < 8; j++) begin
+        logic own_first;
+        own_first = mirror_release[8 * g + j] & ~(|(mirror_release[8 * g +: 8] & ((8'd1 << j) - 8'd1)));
+        release_first[8 * g + j] = release_group_first[g] & own_first;
+        group_blocks = group_blocks | ({5{own_first}} & mirror_blocks[8 * g + j]);
+      end
+      release_read = release_read | ({5{release_group_first[g]}} & group_blocks);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pp_valid && release_first[pp_rec[6:0]]) begin
+      release_blocks <= {1'b0, pp_beats_m1[6:2]} + 6'd1;
+    end else begin
+      release_blocks <= {1'b0, release_read} + 6'd1;
     end
   end
 
@@ -2840,6 +2881,15 @@ module pce_txn_table (
     end
   end
 
-  assign bulk_busy = resync_pending | failover_pending;
+  // Keep a copy of the bulk flags for the framer's hold
+  // The copy follows the flags' next values, so the framer's picks start at a flop of their own instead of
+  // resync_pending and its loads in the table.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bulk_busy <= 1'b0;
+    end else begin
+      bulk_busy <= resync_request | (resync_pending & ~bulk_resync) | failover | (failover_pending & ~bulk_failover);
+    end
+  end
 
 endmodule
