@@ -72,7 +72,7 @@ module link_miter (
 );
 
   localparam int OUTPUTS = 63;
-  localparam int REGISTERS = 143;
+  localparam int REGISTERS = 144;
 
   // Gold outputs
   logic gold_sweep_start;
@@ -749,6 +749,7 @@ module link_miter (
   assign register_same[140] = (gold_commit.restart_epoch == gate_commit.restart_epoch);
   assign register_same[141] = (gold_commit.restart_load == gate_commit.restart_load);
   assign register_same[142] = (gold_framer.discard_none == gate_framer.discard_none);
+  assign register_same[143] = (gold_framer.commit_due == gate_framer.commit_due);
 
   always_comb begin
     if (!initialized) begin
