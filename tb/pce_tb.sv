@@ -585,6 +585,12 @@ module pce_tb;
         peer_case[peer_count + 1 + i] = peer_case[sources[i] + 1];
       end
       peer_count += 5;
+    end else if (test == "errors") begin
+      $readmemh("tests/cases/latency_peer.hex", borrowed);
+      for (int i = 1; i <= 6; i++) begin
+        peer_case[peer_count + i] = borrowed[6 + i];
+      end
+      peer_count += 6;
     end
   endfunction
 
@@ -3555,6 +3561,43 @@ module pce_tb;
       fail($sformatf("local update 0 sent %0d times, expected 2", lu_sends[0]));
     end
     check_counters("delta CRC cases");
+
+    // Six one-beat peer prepares while lnk_up is low, two with a bad delta CRC
+    // The engine can send no answer, so more than three wait at once and the later prepares wait in its receive
+    // buffer. Each send must still get exactly one answer once the link is back.
+    begin
+      int first;
+      int delivered_count;
+      first = added_peer;
+      lnk_up = 1'b0;
+      tick(4);
+      for (int p = first; p < first + 6; p++) begin
+        release_peer(p);
+        if (p == first + 2 || p == first + 3) begin
+          pp_corrupt_next[p] = 1'b1;
+          pp_expect[p] = 8'h80 | int'(REASON_CRC);
+          pp_expect_model[p] = 1'b1;
+        end
+      end
+      tick(300);
+      delivered_count = 0;
+      for (int p = first; p < first + 6; p++) begin
+        delivered_count += pp_state[p] == P_SENT;
+      end
+      note($sformatf("answer backlog: %0d peer prepares received while lnk_up was low", delivered_count));
+      if (delivered_count < 5) begin
+        fail($sformatf("answer backlog: only %0d peer prepares arrived while lnk_up was low", delivered_count));
+      end
+      lnk_up = 1'b1;
+      wait_quiet(3000, "answers queued while lnk_up was low");
+      for (int p = first; p < first + 6; p++) begin
+        if (pp_state[p] != P_DONE || pp_sends[p] != ((p == first + 2 || p == first + 3) ? 2 : 1)) begin
+          fail($sformatf("answer backlog: peer prepare %0d sent %0d times, left in state %0d", p, pp_sends[p],
+                         pp_state[p]));
+        end
+      end
+      check_counters("answer backlog");
+    end
 
     // Retry limit 2: three sends, then the fatal integrity error
     lu_crc_nacks[1] = 100;
