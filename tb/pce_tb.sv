@@ -591,6 +591,9 @@ module pce_tb;
         peer_case[peer_count + i] = borrowed[6 + i];
       end
       peer_count += 6;
+      $readmemh("tests/cases/latency_local.hex", borrowed);
+      local_case[local_count + 1] = borrowed[2];
+      local_count += 1;
     end
   endfunction
 
@@ -3563,14 +3566,15 @@ module pce_tb;
     check_counters("delta CRC cases");
 
     // Six one-beat peer prepares while lnk_up is low, two with a bad delta CRC
-    // The engine can send no answer, so more than three wait at once and the later prepares wait in its receive
-    // buffer. Each send must still get exactly one answer once the link is back.
+    // The engine can send no answer, so more than three wait at once, and a local prepare waits behind them
+    // for a header to carry one. Each send must still get exactly one answer once the link is back.
     begin
       int first;
       int delivered_count;
       first = added_peer;
       lnk_up = 1'b0;
       tick(4);
+      write_local(added_local);
       for (int p = first; p < first + 6; p++) begin
         release_peer(p);
         if (p == first + 2 || p == first + 3) begin
@@ -3595,6 +3599,10 @@ module pce_tb;
           fail($sformatf("answer backlog: peer prepare %0d sent %0d times, left in state %0d", p, pp_sends[p],
                          pp_state[p]));
         end
+      end
+      if (lu_sends[added_local] != 1 || lu_state[added_local] != L_NOTICED) begin
+        fail($sformatf("answer backlog: local update %0d sent %0d times, left in state %0d", added_local,
+                       lu_sends[added_local], lu_state[added_local]));
       end
       check_counters("answer backlog");
     end
