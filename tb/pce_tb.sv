@@ -560,9 +560,10 @@ module pce_tb;
     return !field[50] && field[49:48] == code[1:0];
   endfunction
 
-  // Add the updates that the last parts of two runs need beyond their own case lines
+  // Add the updates that parts of three runs need beyond their own case lines
   // The resets run borrows sixteen 4 KB updates of the workload run, with free sequence numbers. The resync run
-  // repeats 33 of its one-beat local updates and five of its peer prepares.
+  // repeats 33 of its one-beat local updates and five of its peer prepares. The errors run borrows six one-beat
+  // peer prepares and a one-beat local update of the latency run.
   function automatic void add_case_lines();
     logic [319:0] borrowed [MAX_UPDATES + 1];
     int sources [5];
