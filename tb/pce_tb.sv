@@ -560,9 +560,10 @@ module pce_tb;
     return !field[50] && field[49:48] == code[1:0];
   endfunction
 
-  // Add the updates that the last parts of two runs need beyond their own case lines
+  // Add the updates that parts of three runs need beyond their own case lines
   // The resets run borrows sixteen 4 KB updates of the workload run, with free sequence numbers. The resync run
-  // repeats 33 of its one-beat local updates and five of its peer prepares.
+  // repeats 33 of its one-beat local updates and five of its peer prepares. The errors run borrows six one-beat
+  // peer prepares and a one-beat local update of the latency run.
   function automatic void add_case_lines();
     logic [319:0] borrowed [MAX_UPDATES + 1];
     int sources [5];
@@ -585,6 +586,15 @@ module pce_tb;
         peer_case[peer_count + 1 + i] = peer_case[sources[i] + 1];
       end
       peer_count += 5;
+    end else if (test == "errors") begin
+      $readmemh("tests/cases/latency_peer.hex", borrowed);
+      for (int i = 1; i <= 6; i++) begin
+        peer_case[peer_count + i] = borrowed[6 + i];
+      end
+      peer_count += 6;
+      $readmemh("tests/cases/latency_local.hex", borrowed);
+      local_case[local_count + 1] = borrowed[2];
+      local_count += 1;
     end
   endfunction
 
@@ -3555,6 +3565,48 @@ module pce_tb;
       fail($sformatf("local update 0 sent %0d times, expected 2", lu_sends[0]));
     end
     check_counters("delta CRC cases");
+
+    // Six one-beat peer prepares while lnk_up is low, two with a bad delta CRC
+    // The engine can send no answer, so more than three wait at once, and a local prepare waits behind them
+    // for a header to carry one. Each send must still get exactly one answer once the link is back.
+    begin
+      int first;
+      int delivered_count;
+      first = added_peer;
+      lnk_up = 1'b0;
+      tick(4);
+      write_local(added_local);
+      for (int p = first; p < first + 6; p++) begin
+        release_peer(p);
+        if (p == first + 2 || p == first + 3) begin
+          pp_corrupt_next[p] = 1'b1;
+          pp_expect[p] = 8'h80 | int'(REASON_CRC);
+          pp_expect_model[p] = 1'b1;
+        end
+      end
+      tick(300);
+      delivered_count = 0;
+      for (int p = first; p < first + 6; p++) begin
+        delivered_count += pp_state[p] == P_SENT;
+      end
+      note($sformatf("answer backlog: %0d peer prepares received while lnk_up was low", delivered_count));
+      if (delivered_count < 5) begin
+        fail($sformatf("answer backlog: only %0d peer prepares arrived while lnk_up was low", delivered_count));
+      end
+      lnk_up = 1'b1;
+      wait_quiet(3000, "answers queued while lnk_up was low");
+      for (int p = first; p < first + 6; p++) begin
+        if (pp_state[p] != P_DONE || pp_sends[p] != ((p == first + 2 || p == first + 3) ? 2 : 1)) begin
+          fail($sformatf("answer backlog: peer prepare %0d sent %0d times, left in state %0d", p, pp_sends[p],
+                         pp_state[p]));
+        end
+      end
+      if (lu_sends[added_local] != 1 || lu_state[added_local] != L_NOTICED) begin
+        fail($sformatf("answer backlog: local update %0d sent %0d times, left in state %0d", added_local,
+                       lu_sends[added_local], lu_state[added_local]));
+      end
+      check_counters("answer backlog");
+    end
 
     // Retry limit 2: three sends, then the fatal integrity error
     lu_crc_nacks[1] = 100;
