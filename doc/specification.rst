@@ -1033,7 +1033,8 @@ require, and the self-checking testbench compares against it.
        after all of it get ACK
    * - errors
      - Delta CRC failure and resend, retry limit, header and control CRC
-       failure
+       failure. Six peer prepares, two with a bad delta CRC, answered while
+       ``lnk_up`` is low, so five answers wait at once, each sent once
    * - failover
      - Failover in mid-traffic with transactions in every state, drained P
        and rebuilt Q, solo mode after a core reset

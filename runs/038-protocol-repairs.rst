@@ -65,8 +65,32 @@ groups of eight, and shortens the paths of the trial (HIT slot flags and
 the staged bit at the free pointer registered, room checks from compares
 made ahead, the head CRC for both head sources, flat picks in the framer).
 Its placement still has 1,261 endpoints short, led by the local record
-states (336, from the configuration), the framer's notice banks (258, from
-``resync_pending``) and the table's RES-stage queues (from ``s4``).
+states (336, from the configuration through the framer's notice threshold
+compare), the framer's notice banks (258, from ``resync_pending``) and the
+table's RES-stage queues (from ``s4``). ``8f326f6`` shortens those: the
+commit-due check is registered from the next notice count (a new notice
+threshold acts a cycle later, which no document times), the table keeps a
+copy of the bulk flags for the framer, the notice banks write whenever a
+notice waits, lookup words are built from the operation kind alone,
+answers are queued as they stand, the next release's block count is read
+ahead, and a written staging block links to itself. Every run prints what
+it printed before; only a placement shows the gain.
+
+Run 038
+-------
+
+``make signoff FLOW_THREADS=8`` in a clone of ``88c3276`` (before
+``8f326f6``) began at 22:21 UTC. After the tree and its repair::
+
+   After the tree, corner slow, setup
+   clk                                   -58.4
+   After the tree, corner slow, hold
+   clk                                    25.9
+   Hold buffers: 20820, 1517.8 um2
+
+with TNS -383.1 ps (run 034: +1.6 ps at this point). 193,622 cells stand
+after the tree. The global router needed extra iterations to remove
+overflow, which run 034 did not.
 
 The outline check reads the head's utilization against the frozen core::
 

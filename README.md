@@ -13,7 +13,7 @@ OpenROAD-flow-scripts synthesis followed by the project's own Tcl stages.
 ![Routed layout of run 034, on the RTL before the protocol repairs (M7 and M9 shown): the staging SRAM pairs and the table's SRAM column](runs/034-routed.png)
 
 The block is **not signed off**, and the head's RTL has no finished layout.
-The head (`{HEAD}`) mends nine faults at the block's ports that bench
+The head (`8f326f6`) mends nine faults at the block's ports that bench
 cases written from the documents showed: flits on the link after
 `lnk_ready` fell, a `pu_tag` origin taken at drain time, a commit notice
 after a RESYNC answer, NACK (no space) to a conforming peer, a write path
@@ -86,7 +86,7 @@ figure is an estimate.
 
 ## What is closed and what is open
 
-Closed on the head's RTL (`{HEAD}`):
+Closed on the head's RTL (`8f326f6`):
 
 - The nine port faults, each with its case in an existing bench run
   (the sign-off's bench takes at most 12 runs), failing before and passing
@@ -105,7 +105,13 @@ Closed on the head's RTL (`{HEAD}`):
   and tags the RESYNC request number; received prepares are taken at full
   rate.
 - `make test` (lock, design, bench, coverage and mutants): {TESTLINE}
-- `make proofs` and `make differences` on the head's RTL: {PROOFS}
+- `make proofs` and `make differences` on the head's RTL: every proof passes and every bad
+  case fails: the drain, delta CRC and forwarding proofs in one `make
+  proofs` run at `32952cc`, whose link proof then failed on the framer's
+  new commit-due register, which its miter lacked; with that register
+  compared (`cb2ba8c`) the link proof passes and its bad case fails, run by
+  SymbiYosys alone. Both searches of `make differences` find their
+  counterexample (steps 5 and 12).
 - The floorplan on the frozen outline, and `make check-floorplan`'s
   comparison of the placed die with the locked goals (its bad case widens
   the die by a site and fails on it, run 038's record).
@@ -163,7 +169,15 @@ Open (each with its figure in `signoff/pending`):
 - Size: 180,573 cells on run 034's layout and 165,287 synthesized cells on
   the head against the planned 50,000, with `Q_LANES` at its lower bound
   of 16.
-- Surviving mutants on the head's RTL (`make test`): {SURVIVORS} `make
+- Surviving mutants on the head's RTL (`make test`): five survivors. Four stand where
+  earlier draws left them: the RESYNC answer term (`pce_commit.sv:269`),
+  the delta CRC's forwarded state (`pce_txn_table.sv:1922`), the drain flag
+  term (line 2250) and the locator's client order (line 2467). The fifth,
+  bit 2 of the answer count (line 2035), came with the last path changes
+  of `8f326f6`; {ANSWERCASE} The survivors that the
+  repairs brought before (a peer record's replay pick, one record's lookup
+  place, the late free of a chain, the ring search's lowest-bit pick) are
+  caught by the cases named in run 038's record. `make
   proofs` proves that three of them change nothing: the drain flag term
   (`pce_txn_table.sv:2247`) and the delta CRC's forwarded state (line 1918)
   by k-induction on the table with free SRAM outputs, and the commit unit's
