@@ -79,6 +79,9 @@ it printed before; only a placement shows the gain.
 Run 038
 -------
 
+.. image:: 038-placed.png
+   :alt: Run 038's placement of 88c3276 on the frozen outline (cells and the 18 macros)
+
 ``make signoff FLOW_THREADS=8`` in a clone of ``88c3276`` (before
 ``8f326f6``) began at 22:21 UTC. After the tree and its repair::
 
@@ -89,8 +92,18 @@ Run 038
    Hold buffers: 20820, 1517.8 um2
 
 with TNS -383.1 ps (run 034: +1.6 ps at this point). 193,622 cells stand
-after the tree. The global router needed extra iterations to remove
-overflow, which run 034 did not.
+after the tree. The global router needed 13 extra iterations to remove
+overflow, which run 034 did not, and ended with none (M3 at 65.9% of its
+resources). The route stage's first repair pass::
+
+   After the first repair at global route, corner slow, setup
+   clk                                   -62.7
+   After the first repair at global route, corner fast, hold
+   clk                                   -51.6
+
+with TNS -1.2 ns, from -145.4 ps over 1,819 endpoints before it (run 034:
++18.6 ps after its first pass). The second pass was running at this
+record's landing.
 
 The outline check reads the head's utilization against the frozen core::
 
@@ -136,3 +149,41 @@ resync run now replays every peer record in eight rounds and ends with
 four 4 KB prepares that fit only if every freed block came back; the
 storm run sends a local update to each of 128 held peer stripes. Each
 catches its mutant.
+
+Placement of the head's RTL in CI
+---------------------------------
+
+CI from a fresh clone of ``32952cc`` (the RTL of ``8f326f6``) placed the
+head's RTL at 8 threads. Global placement's second timing-driven pass
+raised the target density and then spread the cells::
+
+   [INFO GPL-0110] Timing-driven: new target density: 0.6267348
+         400 |   0.1927 |  1.485076e+06 |   +5.86% |  1.28e-05 |
+         490 |   0.0997 |  3.192160e+06 |          |  3.52e-04 |
+   legalized HPWL        3401509.3 u
+
+against 1,693,787 um legalized in run 038's placement of ``88c3276``. The
+placed design read WNS -1,108.2 ps and TNS -730.7 ns with 5,783 endpoints
+short, among them 1,099 staging entries that no repair touched, on paths
+made mostly of wire buffers (``u_framer.notice_read[2]`` to
+``u_framer.stage_flit[182]``: 2,030 ps of arrival, 16 of the 25 cells after
+its start flop are buffers). ``make place FLOW_THREADS=4`` on the same RTL in a clone
+gave the same HPWL at every iteration, up to 3.19 million um at iteration
+490, so the spread follows from the netlist and the place stage's
+settings, not from the thread count. The place stage's global placement
+settings are to be judged before the head's layout.
+
+Mutants
+-------
+
+The sign-off's mutants check on ``8f326f6`` left bit 2 of the answer
+count (``pce_txn_table.sv:2035``) alive. The errors run now holds
+``lnk_up`` low while six one-beat peer prepares, two with a bad delta CRC,
+and a local update arrive, so that five answers wait at once; with the
+mutant it fails::
+
+   ERROR cycle 4824: answer backlog: peer prepare 5 sent 1 times, left in state 3
+
+The survivors left are those of earlier draws (``pce_commit.sv:269`` and
+``pce_txn_table.sv`` lines 1922, 2250 and 2467), and ``make proofs`` and
+``make differences`` were run on the head's RTL (README).

@@ -13,7 +13,7 @@ OpenROAD-flow-scripts synthesis followed by the project's own Tcl stages.
 ![Routed layout of run 034, on the RTL before the protocol repairs (M7 and M9 shown): the staging SRAM pairs and the table's SRAM column](runs/034-routed.png)
 
 The block is **not signed off**, and the head's RTL has no finished layout.
-The head (`8f326f6`) mends nine faults at the block's ports that bench
+The head's RTL (`8f326f6`) mends nine faults at the block's ports that bench
 cases written from the documents showed: flits on the link after
 `lnk_ready` fell, a `pu_tag` origin taken at drain time, a commit notice
 after a RESYNC answer, NACK (no space) to a conforming peer, a write path
@@ -30,9 +30,17 @@ The repaired RTL synthesizes to 165,287 cells, 21,196.6 um2, a starting
 utilization of 56.53% on the frozen core against the 54% target, so the
 outline target misses (`signoff/pending`, `pce_outline_utilization`); most
 of the growth is the peer staging in blocks on a free list. Run 038, `make
-signoff` from a clone of `88c3276`, began at 22:21 UTC and {RUN038}.
+signoff` from a clone of `88c3276`, began at 22:21 UTC and reached global route with no
+overflow after 13 extra iterations, which run 034 did not need. After the
+tree it read -58.4 ps of setup at SS and TNS -383 ps (run 034: +1.6 ps),
+and the route stage's first repair pass at global route took setup at SS
+from -145.4 ps to -62.7 ps (TNS -1.2 ns; run 034: +18.6 ps); its second
+pass was running at this landing.
 The flow takes about 5 1/2 hours at 8 threads and the whole sign-off about
-1 3/4 hours (run 034), so the head's layout and sign-off are open.
+1 3/4 hours (run 034), so the head's layout and sign-off are open. CI's
+placement of the head's RTL (`8f326f6`, the paths shortened after run
+038 began) spread its cells to twice the wire length in global placement
+and read WNS -1,108.2 ps (see Open).
 
 The last finished layout, run 034, is of the RTL before the repairs
 (`32f95ec`); the figures in the table below are that RTL's where the row
@@ -63,7 +71,7 @@ figure is an estimate.
 | Peer prepare to ACK or NACK | at most 11 cycles | 9 at the head (run 034: 9); 9 cycles for one-beat prepares every 3 cycles | `make test` at the head, `bench` |
 | Peer RESYNC request to its answer, no peer transaction held | at most 11 cycles (specification) | within 11 in all 33 cases of the sweeps at the head's RTL (run 031); 12 to 15 cycles in 10 of them with run 029's RTL | run 031, bench run `resync` |
 | Both directions at full load | stated | 258.4 local, 257.9 peer at the head (run 034 the same) | `make test` at the head, `bench` |
-| Placed setup at SS (trial goal) | WNS no worse than -50 ps | **misses** at the head: -165.0 ps, TNS -58.8 ns with ideal clocks (run 038); run 025, the RTL of run 034: -163.8 ps, TNS -513.9 ps, then +9.1 ps after the tree | run 038, `make place` |
+| Placed setup at SS (trial goal) | WNS no worse than -50 ps | **misses**: -165.0 ps, TNS -58.8 ns with ideal clocks on `88c3276` (run 038); the head's RTL (`8f326f6`) read -1,108.2 ps, TNS -730.7 ns in CI's placement, whose global placement doubled the wire length; a placement at 4 threads gave the same figures at every iteration; run 025, the RTL of run 034: -163.8 ps, TNS -513.9 ps | run 038, CI, `make place` |
 | Routed setup, 1.0 GHz | slack at least 0 | +15.6 ps at SS in `func` (`u_txn_table.s3[112]` to `u_txn_table.new_seq4`); TT, FF and `shift` pass (run 029: +5.0 ps) | run 034 sign-off, `slack` |
 | Routed hold, every corner and mode | slack at least 0 | passes; worst +6.0 ps at FF (`u_ingress.port_old[30]` to `u_ingress.tail[87]`; run 029: +0.7 ps) | run 034 sign-off, `slack` |
 | Clock slew | at most 60 ps | 51.4 ps at TT, the corner of the limit (run 029: 52.5 ps) | run 034 sign-off, `clocks` |
@@ -104,7 +112,10 @@ Closed on the head's RTL (`8f326f6`):
   forward by the firmware after a ring reset) starts the sequence counter
   and tags the RESYNC request number; received prepares are taken at full
   rate.
-- `make test` (lock, design, bench, coverage and mutants): {TESTLINE}
+- `make test` (lock, design, bench, coverage and mutants): passes at `7214c41`, the head's
+  RTL and bench: lock, design, bench (the 4 KB update in 257 cycles, a
+  prepare answered in 9), coverage (99.7% of lines, 99.0% of branches) and
+  mutants, with the four survivors listed under weaknesses.
 - `make proofs` and `make differences` on the head's RTL: every proof passes and every bad
   case fails: the drain, delta CRC and forwarding proofs in one `make
   proofs` run at `32952cc`, whose link proof then failed on the framer's
@@ -137,13 +148,31 @@ one whole run of the sign-off command with the bench of `345fa98`:
   the outline of that time), hold-buffer area, SLVT share, scan chains, scan
   shift simulation, the four-state reset check, and clock insertion at FF.
 - `make signoff` from a clean checkout (runs 030 and 034).
-- CI (`.ci/run`) {CI}
+- CI (`.ci/run`) passed from a fresh clone of `32952cc` (the head's RTL;
+  the later commits change the errors run of the bench, the link miter and
+  documents) with an empty HOME, in 43.2 minutes beside run 038: `make
+  test` passed and `make check-floorplan` ended OPEN on the listed
+  utilization miss. From `00385dd` it passed in 37.8 minutes.
 
 Open (each with its figure in `signoff/pending`):
 
-- The head's layout and whole sign-off: run 038 {RUN038SHORT}. Nothing of
+- The head's layout and whole sign-off: run 038 (the RTL of `88c3276`, before the path
+  changes of `8f326f6`) was in the route stage's second repair pass at this
+  landing (-62.7 ps of setup at SS after the first), and goes on only while
+  its session lasts. Nothing of
   the head has been routed, so every layout figure below is run 034's, of
   the earlier RTL.
+- Placement of the head's RTL: in CI's `make place` (8 threads) the second
+  timing-driven pass of global placement raised the target density to
+  0.627 and then spread the cells until the wire length had doubled (1.49 to
+  3.19 million um at iteration 490), and the placed design read WNS
+  -1,108.2 ps and TNS -730.7 ns, with paths made of wire buffers across the
+  die. Run 038's placement of `88c3276` did not spread (1.69 million um).
+  A placement of the same RTL at 4 threads in a clone did the same, with
+  the same wire length at every iteration, so the spread follows from the
+  netlist and the place stage's settings, not from the thread count. At 56.53% utilization the place stage stands near that edge;
+  its global placement settings are the next thing to judge, before the
+  head's layout.
 - Outline: 56.53% starting utilization on the frozen core against 54%
   (`make check-floorplan` prints the item as failing and ends OPEN, since
   the miss is listed; the outline target of `make targets` fails). What
@@ -169,15 +198,15 @@ Open (each with its figure in `signoff/pending`):
 - Size: 180,573 cells on run 034's layout and 165,287 synthesized cells on
   the head against the planned 50,000, with `Q_LANES` at its lower bound
   of 16.
-- Surviving mutants on the head's RTL (`make test`): five survivors. Four stand where
-  earlier draws left them: the RESYNC answer term (`pce_commit.sv:269`),
-  the delta CRC's forwarded state (`pce_txn_table.sv:1922`), the drain flag
-  term (line 2250) and the locator's client order (line 2467). The fifth,
-  bit 2 of the answer count (line 2035), came with the last path changes
-  of `8f326f6`; {ANSWERCASE} The survivors that the
-  repairs brought before (a peer record's replay pick, one record's lookup
-  place, the late free of a chain, the ring search's lowest-bit pick) are
-  caught by the cases named in run 038's record. `make
+- Surviving mutants on the head's RTL (`make test`): four, where earlier
+  draws left them: the RESYNC answer term (`pce_commit.sv:269`), the delta
+  CRC's forwarded state (`pce_txn_table.sv:1922`), the drain flag term (line
+  2250) and the locator's client order (line 2467). Bit 2 of the answer
+  count (line 2035), which survived a draw on the last path changes, is
+  caught by the errors run's answer backlog case, and the survivors that
+  the repairs brought before (a peer record's replay pick, one record's
+  lookup place, the late free of a chain, the ring search's lowest-bit
+  pick) by the cases named in run 038's record. `make
   proofs` proves that three of them change nothing: the drain flag term
   (`pce_txn_table.sv:2247`) and the delta CRC's forwarded state (line 1918)
   by k-induction on the table with free SRAM outputs, and the commit unit's
@@ -221,7 +250,10 @@ Open (each with its figure in `signoff/pending`):
   (`formal/sram_free.sv`, `formal/sram_model.sv`) each repeat the
   wrappers' port lists. `formal/formal.mk` patches sources at line
   numbers, which every RTL change moves; a stale number fails the patch
-  step.
+  step. The bench's added cases repeat their hold-and-release steps
+  in places (`duplicates` lists `tb/pce_tb.sv` 5125-5134 against
+  5141-5150), and the deframer's and table's port lists repeat the shape
+  of each other's.
 - `flow/hold_eco.tcl` does not take up the wires of a cell whose pins the
   repair swapped (one cell in each of run 026's rounds; the routing and lvs
   checks passed), which `flow/close_eco.tcl` does, and the two scripts
@@ -292,7 +324,7 @@ Verilator, Icarus Verilog and KLayout; `rumur` (Debian package) for
 | `make model` | Both Murphi models with rumur |
 | `make proofs` | SymbiYosys proofs that three mutants the bench leaves alive change nothing and that the registered forwarding flags equal their compares (`formal/`), each after its bad case fails; outside CI, about 25 minutes |
 | `make differences` | SymbiYosys searches that find the first difference of two other surviving mutants |
-| `make ci` | What `.ci/run` runs, about 25 minutes on 8 threads |
+| `make ci` | What `.ci/run` runs, about 40 minutes on 8 threads beside a layout run |
 
 `build/` is a link to a folder under `/var/cache` on a development machine;
 a fresh checkout creates it as a plain folder. Each stage is redone when the
