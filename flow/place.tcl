@@ -48,7 +48,9 @@ remove_buffers
 buffer_ports -inputs -outputs
 
 # Place the cells, timing driven
-global_placement -timing_driven -density 0.60
+# A target density of 0.60 sat too close to the 56.5% starting utilization of the frozen outline: once the
+# timing-driven repair raised it to 0.627, the placer spread the cells to twice the wire length (run 038).
+global_placement -timing_driven -density 0.65
 
 # Stitch the scan chains by location
 source flow/stitch.tcl

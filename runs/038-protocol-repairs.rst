@@ -170,8 +170,19 @@ made mostly of wire buffers (``u_framer.notice_read[2]`` to
 its start flop are buffers). ``make place FLOW_THREADS=4`` on the same RTL in a clone
 gave the same HPWL at every iteration, up to 3.19 million um at iteration
 490, so the spread follows from the netlist and the place stage's
-settings, not from the thread count. The place stage's global placement
-settings are to be judged before the head's layout.
+settings, not from the thread count. The same clone with the target
+density of ``global_placement`` raised from 0.60 to 0.65 placed without
+the spread::
+
+   [INFO GPL-0110] Timing-driven: new target density: 0.67602193
+         440 |   0.1038 |  1.364699e+06 |   -0.16% |  6.20e-05 |
+   legalized HPWL        1494864.5 u
+   wns max -179.6
+   tns max -12135.0
+
+(the worst endpoint a scan input, ``u_deframer.block_next[54][4]/SI``),
+against TNS -58.8 ns for run 038's placement of ``88c3276`` at 0.60.
+``flow/place.tcl`` takes 0.65. Nothing after placement has run with it.
 
 Mutants
 -------

@@ -40,7 +40,8 @@ The flow takes about 5 1/2 hours at 8 threads and the whole sign-off about
 1 3/4 hours (run 034), so the head's layout and sign-off are open. CI's
 placement of the head's RTL (`8f326f6`, the paths shortened after run
 038 began) spread its cells to twice the wire length in global placement
-and read WNS -1,108.2 ps (see Open).
+and read WNS -1,108.2 ps; with the placer's target density at 0.65 it
+places at -179.6 ps and TNS -12.1 ns (see Open).
 
 The last finished layout, run 034, is of the RTL before the repairs
 (`32f95ec`); the figures in the table below are that RTL's where the row
@@ -71,7 +72,7 @@ figure is an estimate.
 | Peer prepare to ACK or NACK | at most 11 cycles | 9 at the head (run 034: 9); 9 cycles for one-beat prepares every 3 cycles | `make test` at the head, `bench` |
 | Peer RESYNC request to its answer, no peer transaction held | at most 11 cycles (specification) | within 11 in all 33 cases of the sweeps at the head's RTL (run 031); 12 to 15 cycles in 10 of them with run 029's RTL | run 031, bench run `resync` |
 | Both directions at full load | stated | 258.4 local, 257.9 peer at the head (run 034 the same) | `make test` at the head, `bench` |
-| Placed setup at SS (trial goal) | WNS no worse than -50 ps | **misses**: -165.0 ps, TNS -58.8 ns with ideal clocks on `88c3276` (run 038); the head's RTL (`8f326f6`) read -1,108.2 ps, TNS -730.7 ns in CI's placement, whose global placement doubled the wire length; a placement at 4 threads gave the same figures at every iteration; run 025, the RTL of run 034: -163.8 ps, TNS -513.9 ps | run 038, CI, `make place` |
+| Placed setup at SS (trial goal) | WNS no worse than -50 ps | **misses** at the head: -179.6 ps (a scan input), TNS -12.1 ns with ideal clocks, the head's RTL and flow (`make place` at 4 threads in a clone); at the placer's former density of 0.60 the same RTL read -1,108.2 ps, TNS -730.7 ns (CI), and `88c3276` -165.0 ps, TNS -58.8 ns (run 038); run 025, the RTL of run 034: -163.8 ps, TNS -513.9 ps | run 038's record |
 | Routed setup, 1.0 GHz | slack at least 0 | +15.6 ps at SS in `func` (`u_txn_table.s3[112]` to `u_txn_table.new_seq4`); TT, FF and `shift` pass (run 029: +5.0 ps) | run 034 sign-off, `slack` |
 | Routed hold, every corner and mode | slack at least 0 | passes; worst +6.0 ps at FF (`u_ingress.port_old[30]` to `u_ingress.tail[87]`; run 029: +0.7 ps) | run 034 sign-off, `slack` |
 | Clock slew | at most 60 ps | 51.4 ps at TT, the corner of the limit (run 029: 52.5 ps) | run 034 sign-off, `clocks` |
@@ -152,7 +153,9 @@ one whole run of the sign-off command with the bench of `345fa98`:
   the later commits change the errors run of the bench, the link miter and
   documents) with an empty HOME, in 43.2 minutes beside run 038: `make
   test` passed and `make check-floorplan` ended OPEN on the listed
-  utilization miss. From `00385dd` it passed in 37.8 minutes.
+  utilization miss. From `00385dd` it passed in 37.8 minutes. The
+  placer's density change that came after (`flow/place.tcl`) has been
+  through `make place` in a clone but not through CI.
 
 Open (each with its figure in `signoff/pending`):
 
@@ -170,9 +173,11 @@ Open (each with its figure in `signoff/pending`):
   die. Run 038's placement of `88c3276` did not spread (1.69 million um).
   A placement of the same RTL at 4 threads in a clone did the same, with
   the same wire length at every iteration, so the spread follows from the
-  netlist and the place stage's settings, not from the thread count. At 56.53% utilization the place stage stands near that edge;
-  its global placement settings are the next thing to judge, before the
-  head's layout.
+  netlist and the place stage's settings, not from the thread count.
+  With the placer's target density raised from 0.60 to 0.65 the same RTL
+  placed without the spread (1.49 million um, WNS -179.6 ps at a scan
+  input, TNS -12.1 ns), and `flow/place.tcl` takes 0.65; no stage after
+  placement has run with it.
 - Outline: 56.53% starting utilization on the frozen core against 54%
   (`make check-floorplan` prints the item as failing and ends OPEN, since
   the miss is listed; the outline target of `make targets` fails). What
