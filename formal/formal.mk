@@ -55,24 +55,24 @@ sources:
 	  --replace "module pce_commit" "module pce_commit_mutant" \
 	  --replace-at 269 "~request_sent" "~1'b0"
 	$(PATCH) $(TABLE) $(SOURCE)/pce_txn_table_short_sweep.sv \
-	  --replace-at 2846 "8'd255" "8'd0"
+	  --replace-at 2851 "8'd255" "8'd0"
 	$(PATCH) $(TABLE) $(SOURCE)/pce_txn_table_drain_bad.sv \
-	  --replace-at 2264 "s4.kind == OP_DRAIN" "s3.kind == OP_DRAIN" \
-	  --replace-at 2846 "8'd255" "8'd0"
+	  --replace-at 2266 "s4.kind == OP_DRAIN" "s3.kind == OP_DRAIN" \
+	  --replace-at 2851 "8'd255" "8'd0"
 	$(PATCH) $(TABLE) $(SOURCE)/pce_txn_table_forward_bad.sv \
-	  --replace-at 1594 "lookup_queue[(q + 1) % 4].set" "lookup_queue[q].set" \
-	  --replace-at 2846 "8'd255" "8'd0"
+	  --replace-at 1595 "lookup_queue[(q + 1) % 4].set" "lookup_queue[q].set" \
+	  --replace-at 2851 "8'd255" "8'd0"
 	$(PATCH) $(TABLE) $(SOURCE)/pce_txn_table_crc_bad.sv \
-	  --replace-at 1456 ": {1'b0, P_PENDING})" ": {1'b0, P_CONFIRMED})" \
-	  --replace-at 2846 "8'd255" "8'd0"
+	  --replace-at 1457 ": {1'b0, P_PENDING})" ": {1'b0, P_CONFIRMED})" \
+	  --replace-at 2851 "8'd255" "8'd0"
 	$(PATCH) $(TABLE) $(SOURCE)/mutant_idle.sv \
 	  --replace "module pce_txn_table (" "module pce_txn_table_mutant (" \
 	  --replace-at 843 "(s_decode.kind == OP_NONE) & ~rx_answer_now" "1'b1" \
-	  --replace-at 2846 "8'd255" "8'd0"
+	  --replace-at 2851 "8'd255" "8'd0"
 	$(PATCH) $(TABLE) $(SOURCE)/mutant_locator.sv \
 	  --replace "module pce_txn_table (" "module pce_txn_table_mutant (" \
-	  --replace-at 2467 "loc_stage_client[1] == 3'(c)" "loc_stage_client[1] != 3'(c)" \
-	  --replace-at 2846 "8'd255" "8'd0"
+	  --replace-at 2472 "loc_stage_client[1] == 3'(c)" "loc_stage_client[1] != 3'(c)" \
+	  --replace-at 2851 "8'd255" "8'd0"
 
 clean:
 	rm -rf $(FORMAL)

@@ -196,7 +196,8 @@ def next_sequence(last_local, last_peer):
 
 
 def local_wins(local_seq, local_node, peer_seq, peer_node):
-    if local_seq == peer_seq:
+    # Numbers equal or exactly 2^31 apart, where serial order is undefined, fall to the node IDs
+    if (local_seq ^ peer_seq) & 0x7FFFFFFF == 0:
         return local_node < peer_node
     return serial_less(local_seq, peer_seq)
 
@@ -823,7 +824,8 @@ def self_check():
         element = gf_mul(element, 2)
         if element == 1 and power != 255:
             raise SystemExit("model: 2 is not a generator of GF(2^8)")
-    if not local_wins(0xFFFFFFFE, 1, 0x00000001, 2) or local_wins(0, 1, 0x80000010, 2):
+    if not local_wins(0xFFFFFFFE, 1, 0x00000001, 2) or local_wins(0, 1, 0x80000010, 2) \
+            or not local_wins(0, 1, 0x80000000, 2) or local_wins(0x80000000, 2, 0, 1):
         raise SystemExit("model: serial comparison wrong")
 
 

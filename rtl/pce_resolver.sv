@@ -55,7 +55,8 @@ module pce_resolver (
   // registers the node compare (peer node below own node), so only the
   // number read from the record macro is compared here.
   assign diff_read = rx_seq - local_seq_read;
-  assign peer_lower_read = (rx_seq == local_seq_read) ? node_lower : diff_read[31];
+  // Numbers equal or exactly 2^31 apart, where serial order is undefined, fall to the node compare
+  assign peer_lower_read = (rx_seq[30:0] == local_seq_read[30:0]) ? node_lower : diff_read[31];
   assign peer_lower = local_seq_patched ? patch_lower : peer_lower_read;
 
   // Classify the local lock

@@ -1181,11 +1181,12 @@ module pce_txn_table (
   end
 
   // Peer below the local number in serial order, ties broken by node
+  // Numbers exactly 2^31 apart, where serial order is undefined, count as a tie.
   function automatic logic peer_lower_than(input logic [31:0] peer_seq, input logic [31:0] local_seq,
                                            input logic node_lower);
     logic [31:0] diff;
     diff = peer_seq - local_seq;
-    peer_lower_than = (peer_seq == local_seq) ? node_lower : diff[31];
+    peer_lower_than = (peer_seq[30:0] == local_seq[30:0]) ? node_lower : diff[31];
   endfunction
 
   // The last record write carries the deciding operation's own number for a
@@ -2096,10 +2097,11 @@ module pce_txn_table (
       seen_above <= 3'd0;
       counter_started <= 1'b0;
     end else begin
-      seen_valid <= issue_prep;
+      // Take the larger of the counter and a peer prepare's or the RESYNC answer's number
+      seen_valid <= issue_prep | (rx_take & rx_is_resync & rx_resync_answer);
 
-      // Seed the counter from the RESYNC answer, or from the restart epoch before the link comes up
-      seed_valid <= (rx_take & rx_is_resync & rx_resync_answer) | restart_load;
+      // Seed the counter from the restart epoch before the link comes up
+      seed_valid <= restart_load;
       seen_seq <= restart_load ? {restart_epoch, 24'd0} : rx_seq;
       seen_plus_one <= restart_load ? {restart_epoch, 24'd1} : rx_seq + 32'd1;
       counter_started <= counter_started | (seen_apply & seen_apply_seed);
@@ -2288,9 +2290,12 @@ module pce_txn_table (
         replay_cand_valid <= 1'b0;
       end
 
-      // Restart the local ring's sending order after a bulk action
+      // Pick again from the states after a bulk action
       if (bulk_now) begin
+        send_pick_valid <= 1'b0;
         send_cand_valid <= 1'b0;
+        replay_pick_valid <= 1'b0;
+        replay_cand_valid <= 1'b0;
       end
     end
   end

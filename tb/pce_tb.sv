@@ -318,6 +318,13 @@ module pce_tb;
   logic [63:0] north_last_tag;
   longint done_due [$];
   string key_seen [logic [39:0]];
+  // The engine's largest own number so far, and at its last core reset; numbers after a reset must lie above
+  logic [31:0] engine_own_last;
+  logic engine_own_set;
+  logic [31:0] reset_own_bound;
+  logic reset_bound_set;
+  // A RESYNC answer number that the peer gives in place of its model counter
+  logic [31:0] silent_counter;
   logic [7:0] done_record [$];
   int done_u [$];
   int done_p [$];
@@ -816,6 +823,11 @@ module pce_tb;
     west_hold_until = 0;
     peer_dead = 1'b0;
     link_frozen = 1'b0;
+    engine_own_last = '0;
+    engine_own_set = 1'b0;
+    reset_own_bound = '0;
+    reset_bound_set = 1'b0;
+    silent_counter = '0;
     bench_wait_resync = 1'b0;
     engine_wait_resync = 1'b1;
     auto_resync_answer = 1'b1;
@@ -958,11 +970,16 @@ module pce_tb;
     return previous < 0 || (lu_sends[previous] > 0 && !lu_relaxed[previous]);
   endfunction
 
+  // The counter after the engine's RESYNC exchange: the answer where it lies above the restarted counter
+  function automatic logic [31:0] counter_after_resync();
+    return serial_less(engine_resync_seq, engine_answer_seq) ? engine_answer_seq : engine_resync_seq;
+  endfunction
+
   function automatic logic [31:0] previous_seq(input int u);
     int previous;
     logic [31:0] last;
     previous = previous_arrival(u);
-    last = previous < 0 ? engine_resync_seq : lu_seq[previous];
+    last = (previous < 0 || lu_arrive[previous] < engine_request_cycle) ? counter_after_resync() : lu_seq[previous];
     // An update prepared again after a peer's RESYNC takes a new number, which the counter holds once that
     // prepare's header has left ahead of this update's arrival
     for (int r = 0; r < local_count; r++) begin
@@ -1543,10 +1560,10 @@ module pce_tb;
         fail($sformatf("local update %0d has sequence number %08h, not below %08h of the later update %0d", u,
                        seq, lu_seq[later], later));
       end
-      // Compare with the answer, which seeds the engine's counter after its core reset
-      if (!answer_checked && !serial_less(engine_answer_seq, seq)) begin
-        fail($sformatf("local update %0d has sequence number %08h, not above %08h of the RESYNC answer", u, seq,
-                       engine_answer_seq));
+      // Compare with the counter after the RESYNC exchange, the larger of the answer and the restarted counter
+      if (!answer_checked && !serial_less(counter_after_resync(), seq)) begin
+        fail($sformatf("local update %0d has sequence number %08h, not above %08h, the larger of the RESYNC answer %08h and the restarted counter",
+                       u, seq, counter_after_resync(), engine_answer_seq));
       end
       answer_checked = 1'b1;
       if (mode == SEQ_FROM_RESYNC || mode == SEQ_ABSOLUTE) begin
@@ -1562,6 +1579,7 @@ module pce_tb;
                        u, seq, previous_seq(u)));
       end
       engine_last_local = serial_max(engine_last_local, seq);
+      own_number(u, seq);
       lu_seq[u] = seq;
       first_sends.push_back(cycle - 1);
       first_order.push_back(u);
@@ -2427,6 +2445,9 @@ module pce_tb;
       pp_replayed[p] = 1'b1;
       north_p = p;
     end
+    if (north_u >= 0) begin
+      own_number(north_u, seq);
+    end
     // Keys must never repeat, or the parity path skips a later update as applied
     if (key_seen.exists({tag[59:52], seq})) begin
       fail($sformatf("key (origin %02h, sequence number %08h) repeats on the north port, first used %s", tag[59:52],
@@ -2989,7 +3010,19 @@ module pce_tb;
   endtask
 
   // Resets, asserted at any phase of either clock
+  // A local update's number must lie above every number the engine used before its last core reset
+  function automatic void own_number(input int u, input logic [31:0] seq);
+    if (reset_bound_set && !serial_less(reset_own_bound, seq)) begin
+      fail($sformatf("local update %0d has sequence number %08h, not above %08h, the engine's largest before its last core reset",
+                     u, seq, reset_own_bound));
+    end
+    engine_own_last = engine_own_set ? serial_max(engine_own_last, seq) : seq;
+    engine_own_set = 1'b1;
+  endfunction
+
   task automatic core_reset(input real length_ns);
+    reset_own_bound = engine_own_last;
+    reset_bound_set = engine_own_set;
     core_reset_begin();
     core_reset_active = 1'b1;
     core_resets_since_request++;
@@ -3108,6 +3141,9 @@ module pce_tb;
 
   // Failover: the peer falls silent and the firmware commands solo mode
   task automatic failover(input string what);
+    if (!peer_dead) begin
+      silent_counter = serial_max(peer_last_seq, engine_last_local);
+    end
     peer_dead = 1'b1;
     link_frozen = 1'b1;
     for (int p = 0; p < peer_count; p++) begin
@@ -3390,8 +3426,87 @@ module pce_tb;
     wait_quiet(3000, "local update after the peer's commit notice");
     busy_retry_case();
     send_past_held_case();
+    crossed_half_circle();
     check_counters("crossing");
   endtask
+
+  // Crossed prepares exactly 2^31 apart, where serial order is undefined: the lower node ID wins
+  task automatic crossed_half_circle();
+    int u;
+    int p;
+    logic [31:0] stripe;
+    stripe = stripe_in_set(8'h3c);
+    u = add_built_local(stripe, 1);
+    add_built_peer(stripe, 1, 8'h3c);
+    p = peer_count - 1;
+    write_local(u);
+    `PCE_WAIT(lu_state[u] >= L_SENDING, 1000, "local prepare for the pair 2^31 apart")
+    pp_cross_u[p] = u;
+    pp_force[p] = 1'b1;
+    pp_override[p] = 1'b1;
+    pp_seq_override[p] = lu_seq[u] ^ 32'h80000000;
+    release_peer(p);
+    wait_quiet(3000, "crossed pair 2^31 apart");
+    note($sformatf("crossed pair 2^31 apart: local %08h node %02h, peer %08h node %02h, local sent %0d times, peer %0d times",
+                   lu_seq[u], engine_node, pp_seq[p], peer_node, lu_sends[u], pp_sends[p]));
+    if (pp_seq[p] != (lu_seq[u] ^ 32'h80000000) || lu_sends[u] != 1 || pp_sends[p] < 2) begin
+      fail("the pair 2^31 apart was not decided by the node IDs");
+    end
+  endtask
+
+  // Sweep the peer's RESYNC request across the send of the older of two updates of different stripes, the
+  // older of three beats; the prepares that follow the answer leave in arrival order
+  task automatic resync_send_order();
+    int x;
+    int y;
+    int base;
+    int at_x;
+    int at_y;
+    int pairs;
+    longint target;
+    pairs = 0;
+    north_ready_percent = 100;
+    for (int d = 0; d < 24 + runtime_zero; d++) begin
+      x = add_built_local(stripe_in_set(8'(2 * d)), 3);
+      y = add_built_local(stripe_in_set(8'(2 * d + 1)), 1);
+      target = cycle + 40;
+      west_hold_until = target;
+      write_local(x);
+      write_local(y);
+      `PCE_WAIT(cycle >= target + d, 200, $sformatf("RESYNC request slot %0d", d))
+      peer_resync_request(peer_node);
+      `PCE_WAIT(!bench_wait_resync, 2000, $sformatf("RESYNC answer at slot %0d", d))
+      base = first_order.size();
+      wait_quiet(3000, $sformatf("prepares after the RESYNC at slot %0d", d));
+      at_x = -1;
+      at_y = -1;
+      for (int i = base; i < first_order.size(); i++) begin
+        if (first_order[i] == x && at_x < 0) begin
+          at_x = i;
+        end
+        if (first_order[i] == y && at_y < 0) begin
+          at_y = i;
+        end
+      end
+      if (at_x >= 0 && at_y >= 0) begin
+        pairs++;
+        if (at_y < at_x) begin
+          fail($sformatf("RESYNC request at slot %0d: update %0d sent before the older update %0d", d, y, x));
+        end
+      end
+    end
+    west_hold_until = 0;
+    note($sformatf("%0d of 24 RESYNC slots returned both updates to unsent", pairs));
+    if (pairs == 0) begin
+      fail("no RESYNC slot returned both updates to unsent");
+    end
+  endtask
+
+  function automatic int add_built_local(input logic [31:0] stripe, input int beats);
+    local_case[local_count + 1] = built_line(stripe, beats, 8'(local_count));
+    local_count++;
+    return local_count - 1;
+  endfunction
 
   // Run storm: small updates from both sides to one lookup set
   task automatic run_storm();
@@ -3766,6 +3881,42 @@ module pce_tb;
       write_local(u);
     end
     wait_quiet(2000, "writes in solo mode after the core reset");
+
+    // Rejoin: a core reset with the peer speaking again. The peer never saw the solo numbers and answers with
+    // the counter it held when it fell silent; the engine's new numbers must lie above its solo ones.
+    rejoin(silent_counter, 1'b0, "rejoin after solo mode");
+    for (int k = 0; k < 3; k++) begin
+      write_local(repeat_local(6 + k));
+    end
+    wait_quiet(3000, "writes after the rejoin");
+
+    // Answers far from the restarted counter in serial order: 2^31 - 16 below it, and exactly 2^31 from it
+    rejoin(32'h80000010, 1'b1, "answer 2^31 - 16 below the restarted counter");
+    write_local(repeat_local(9));
+    wait_quiet(3000, "a write after the far answer");
+    rejoin(32'h80000000, 1'b1, "answer 2^31 from the restarted counter");
+    write_local(repeat_local(10));
+    wait_quiet(3000, "a write after the answer 2^31 away");
+  endtask
+
+  // Core reset with the peer alive, answered with the given number or that offset from the request's counter
+  task automatic rejoin(input logic [31:0] value, input bit offset, input string what);
+    logic [31:0] answer;
+    peer_dead = 1'b0;
+    link_frozen = 1'b0;
+    auto_resync_answer = 1'b0;
+    core_reset(50.0);
+    configure(engine_node, 32'h308);
+    `PCE_WAIT(lnk_ready === 1'b1 && engine_request_seen && core_resets_since_request == 0, 3000,
+              {what, ": RESYNC request"})
+    answer = offset ? engine_resync_seq + value : value;
+    note($sformatf("%s: the request carries %08h, the peer answers %08h", what, engine_resync_seq, answer));
+    peer_last_seq = answer;
+    peer_last_set = 1'b1;
+    engine_answer_seq = answer;
+    resync_queue.push_back(resync_flit(1'b1, peer_node, answer, engine_request_number));
+    auto_resync_answer = 1'b1;
+    come_up(what);
   endtask
 
   // Run resync: the peer restarts, then claims the engine's node ID
@@ -3987,6 +4138,7 @@ module pce_tb;
     // Commit notices that fall due between a RESYNC request and its bulk pass
     resync_notices();
     replay_every_record();
+    resync_send_order();
     staging_refill_check("resync", 1'b1);
   endtask
 

@@ -186,7 +186,8 @@ package pce_tb_pkg;
 
   function automatic logic first_wins(input logic [31:0] first_seq, input logic [7:0] first_node,
                                       input logic [31:0] second_seq, input logic [7:0] second_node);
-    if (first_seq == second_seq) begin
+    // Numbers equal or exactly 2^31 apart, where serial order is undefined, fall to the node IDs
+    if (first_seq[30:0] == second_seq[30:0]) begin
       return first_node < second_node;
     end
     return serial_less(first_seq, second_seq);
