@@ -102,7 +102,9 @@ models found on the plan as reviewed. The runs are those of the testbench, the M
        lost framing, and a counter that could sit 2^31 from the peer's.
      - High
      - ``lnk_ready`` restarts credits, RESYNC treats the old transactions as
-       a failover and seeds the counter.
+       a failover, the counter restarts above the engine's own numbers and
+       takes the answer only above that, and the resolver decides numbers
+       exactly 2^31 apart by node ID.
      - resets, pce_messages.m
    * - 13
      - No reset clears the SRAMs, so a stale lookup entry made an update wait

@@ -367,10 +367,11 @@ before its prepare is sent. It takes a free local record, searching in ring
 order from the one after the record taken last (record 0 after a core reset)
 and stopping before the record of the oldest update whose local staging has
 not been freed. The number is one more than the engine's sequence
-counter. The counter takes the number of the RESYNC answer (see Resets and
-readiness), and then holds the larger of the last local sequence number and
-the largest number seen in the peer's prepare headers, refused ones included.
-"Larger" and "largest" are meant in serial arithmetic on 32 bits. The prepare
+counter. The counter holds the largest of the last local sequence number, the
+number of the last RESYNC answer (see Resets and readiness) and the numbers
+seen in the peer's prepare headers, refused ones included, in serial
+arithmetic on 32 bits: it takes a number only where the number lies above it,
+and keeps its value where the two are exactly 2^31 apart. The prepare
 is sent as soon as it fits in the peer's staging, the link has
 credit and no transaction of the same stripe is outstanding. Of the prepares
 that can be sent, the one whose update arrived first is sent first.
@@ -394,8 +395,9 @@ holds for its stripe:
      - ACK once the delta CRC is checked; the lock passes to the peer
    * - A local prepare sent but not answered
      - The lower (sequence number, node ID) wins, in serial arithmetic on 32
-       bits; a losing peer prepare gets NACK (lost), a losing local one is
-       marked lost and the peer's gets ACK once its delta CRC is checked
+       bits, where numbers exactly 2^31 apart count as equal; a losing peer
+       prepare gets NACK (lost), a losing local one is marked lost and the
+       peer's gets ACK once its delta CRC is checked
    * - A peer prepare whose delta CRC is pending
      - NACK (busy)
    * - A local transaction already acknowledged
@@ -416,7 +418,9 @@ first, then the answer, then the prepare.
 
 On ACK the local transaction's deltas are drained to the north port. On NACK
 (lost) it is sent again, with the same sequence number, once the winner's
-commit notice has freed the stripe. On NACK (CRC) it is sent again at once, up
+commit notice has freed the stripe, or, if the engine refused the winner for
+its delta CRC, as soon as a flit from the peer carries a commit notice or is
+the third flit after one. On NACK (CRC) it is sent again at once, up
 to the configured retry limit, after which the engine reports a fatal
 integrity error. On NACK (busy) it is sent again once three flits have
 arrived after the last flit from the peer that carried a commit notice, at
@@ -588,8 +592,8 @@ reset, and whenever bits 31:24 of the engine's last sequence number reach it
 it is raised to one above them, so it only moves forward in serial order on
 8 bits. The core takes its value once after each core reset, with the first
 non-zero node ID (or the failover command), and restarts its sequence counter
-at ``EPOCH`` times 2^24, above every number that either engine has used. The
-counter then takes the RESYNC answer's number as usual.
+at ``EPOCH`` times 2^24, above every number that it has used. The counter
+then takes the RESYNC answer's number as given in Transactions.
 
 After every ring reset, alone or with a core reset, the firmware must write
 ``EPOCH`` before it writes ``NODE`` or the failover command, with a value

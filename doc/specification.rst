@@ -312,11 +312,10 @@ of a stripe back. The sender computes the delta CRC at ingress, so a prepare
 leaves only after its whole update has arrived.
 
 The receiver decides every prepare with the resolver table in :doc:`interface`
-(Transactions). The sequence order is serial arithmetic on 32 bits, with the
-node ID breaking ties, and the lower pair wins. Both engines apply the same
-order to the same pair, so exactly one of two crossed prepares survives. The
-loser keeps its staging and its sequence number and is sent again once the
-winner's commit notice has freed the stripe.
+(Transactions), where the lower (sequence number, node ID) pair wins. Both
+engines apply the same order to the same pair, so exactly one of two crossed
+prepares survives. The loser keeps its staging and its sequence number and is
+sent again as given there.
 
 A lock that passes to a peer prepare is pending until the prepare's delta CRC
 is known. The CRC result then either confirms the lock and sends ACK, or
@@ -356,14 +355,20 @@ RESYNC
 A core reset loses every transaction, so the engine sends a RESYNC request
 before any prepare. The peer's actions and the drop rule while waiting are
 given in :doc:`interface` (Resets and readiness), and the reasons are in
-Decisions below. The answer's sequence number seeds the Lamport counter, so the
-restarted counter never sits 2^31 from the peer's, where serial order is
-undefined. Before the answer, the counter restarts at the restart epoch times
-2^24. The ring side keeps the epoch one above the top byte of the counter, and
-the peer's counter follows the engine's by far less than 2^24, so the restart
-lies above every number that either engine used before the reset. When both
-cores are reset together, each takes a restarted counter as its answer, and
-no (origin, sequence number) key repeats.
+Decisions below. After a core reset the counter restarts at the restart epoch
+times 2^24. The ring side keeps the epoch one above the top byte of the
+counter, so the restart lies above every number that the engine used before
+the reset, in solo mode too, where the peer saw none of them. The counter
+takes the answer's number only where it lies above the counter (interface,
+Transactions), so the answer can raise the counter but never set it below the
+restart. When both cores are reset
+together, each takes a restarted counter as its answer. The counter thus only
+moves forward, by less than 2^31 at a step, and an (origin, sequence number)
+key recurs only after the counter has passed all 2^32 numbers. After a long
+solo mode the two counters can lie far apart, even exactly 2^31, where serial
+order is undefined; the resolver counts numbers exactly 2^31 apart as equal,
+so the node ID decides and both engines still decide every crossing alike
+(interface, Transactions).
 
 The answer time is given in :doc:`interface` (Resets and readiness). The
 engine's bulk actions on the table must have taken effect before it decodes
@@ -508,18 +513,18 @@ file.
        numbers modulo 8 starting at 6 so that they wrap, request numbers
        modulo 4, up to 2 faults (a core reset of either engine or one
        controller death), 1 delta CRC failure
-     - 3,935,498
-     - 184 to 200 s, of which 23 s search and the rest liveness
+     - 3,641,928
+     - 187 s, of which 24 s search and the rest liveness
    * - Messages, two stripes
      - As above with 2 stripes, no reset or death, 1 delta CRC failure
      - 1,761,638
-     - 83 to 136 s
+     - 83 to 136 s (121 s in the last run)
    * - Table pipeline (``model/pce_table_pipeline.m``)
      - 1 lookup set with 4 ways, 3 stripes of that set (0x00000012,
        0x00001200, 0x00120000), 2 local and 2 peer records, write-back queue
        of 4, one operation or a bubble each cycle
      - 12,883,733
-     - 188 to 196 s
+     - 188 to 199 s
 
 The message model checks that no two transactions drain to parity on one
 stripe at once (a local drain or a peer replay, on either engine), that a
@@ -542,7 +547,9 @@ was seen to fail, losing a lock.
 The message model leaves out credits (a bounded in-order queue stands in),
 flit timing, lookup ways, local staging space, the beats inside a prepare (one
 header and one delta flit), the COMMIT threshold (a COMMIT flit may leave at
-any time), ring configuration, header and control CRC errors, the retry limit,
+any time), ring configuration, the restart epoch (a core reset restarts the
+counter at 0, and the RESYNC answer raises it where the answer lies above),
+header and control CRC errors, the retry limit,
 failover while the peer is alive, three or more faults in one run, and resets
 or deaths with two stripes. Its parity path applies a whole update atomically,
 not each beat. It refuses a prepare at the resolver without allocating peer
@@ -1021,7 +1028,8 @@ require, and the self-checking testbench compares against it.
        refused as busy inside the three flits behind the peer's notice, with
        no later notice, sent again and committed. Local updates at records 9
        and 11 sent while an older one waits for its stripe at an earlier
-       record
+       record. A crossed pair whose numbers are exactly 2^31 apart, won by
+       the lower node ID
    * - storm
      - Small updates from both sides to one lookup set, no deadlock, then 150
        updates of 1 to 3 beats one way, first sends in arrival order. Then
@@ -1037,7 +1045,11 @@ require, and the self-checking testbench compares against it.
        ``lnk_up`` is low, so five answers wait at once, each sent once
    * - failover
      - Failover in mid-traffic with transactions in every state, drained P
-       and rebuilt Q, solo mode after a core reset
+       and rebuilt Q, solo mode after a core reset. Then three core resets
+       with the peer back, answered with the peer's counter from before the
+       link loss, 2^31 - 16 below the restarted counter and exactly 2^31 from
+       it: every local number after a core reset lies above the engine's
+       numbers before it, and no key repeats on the north port
    * - resync
      - The peer restarts, then claims the engine's node ID. A stale ACK one
        to eight cycles behind a RESYNC request drains nothing, and its update
@@ -1054,7 +1066,9 @@ require, and the self-checking testbench compares against it.
        request. With all 128 peer records acknowledged and then 0 to 112 of
        them freed, a RESYNC request replays each held transaction once, and
        every peer record held, replayed and freed leaves room for four 4 KB
-       prepares held at once
+       prepares held at once. A peer RESYNC request swept over 24 cycles
+       across the send of the older of two local updates of different
+       stripes, and the prepares after the answer leave in arrival order
    * - resets
      - Each reset alone in mid-traffic, both together, at the minimum lengths, from a
        random start, in each cycle of a handshake, the first access after

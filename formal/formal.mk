@@ -12,13 +12,13 @@ FRAMER := rtl/pce_framer.sv
 .PHONY: proofs differences bounded sources clean
 
 proofs: sources
-	@echo "formal: drain issue (mutant at pce_txn_table.sv:2250)"
+	@echo "formal: drain issue (mutant at pce_txn_table.sv:2252)"
 	$(SBY) formal/drain.sby proof -d $(FORMAL)/drain_proof
 	$(SBY) formal/drain.sby bad -d $(FORMAL)/drain_bad
-	@echo "formal: delta CRC check (mutant at pce_txn_table.sv:1922)"
+	@echo "formal: delta CRC check (mutant at pce_txn_table.sv:1923)"
 	$(SBY) formal/crc.sby proof -d $(FORMAL)/crc_proof
 	$(SBY) formal/crc.sby bad -d $(FORMAL)/crc_bad
-	@echo "formal: forwarding set flags registered at LK (pce_txn_table.sv:1589)"
+	@echo "formal: forwarding set flags registered at LK (pce_txn_table.sv:1590)"
 	$(SBY) formal/forward.sby proof -d $(FORMAL)/forward_proof
 	$(SBY) formal/forward.sby bad -d $(FORMAL)/forward_bad
 	@echo "formal: RESYNC flit select (mutant at pce_commit.sv:269)"
@@ -32,13 +32,13 @@ differences: sources
 	@echo "formal: pipeline-empty term at the table ports (mutant at pce_txn_table.sv:843)"
 	-$(SBY) formal/table.sby idle -d $(FORMAL)/table_idle
 	grep -q "^FAIL" $(FORMAL)/table_idle/status
-	@echo "formal: first locator read that the client order changes (mutant at pce_txn_table.sv:2467)"
+	@echo "formal: first locator read that the client order changes (mutant at pce_txn_table.sv:2472)"
 	-$(SBY) formal/locator.sby -d $(FORMAL)/locator_short
 	grep -q "^FAIL" $(FORMAL)/locator_short/status
 
 # Search the table ports for the remaining mutants within 30 cycles
 bounded: sources
-	@echo "formal: locator client order at the table ports (mutant at pce_txn_table.sv:2467)"
+	@echo "formal: locator client order at the table ports (mutant at pce_txn_table.sv:2472)"
 	-$(SBY) formal/table.sby locator -d $(FORMAL)/table_locator
 	@cat $(FORMAL)/table_locator/status
 

@@ -142,12 +142,17 @@ var
 
 -- Serial arithmetic
 
+-- Serial order; numbers half the modulus apart are in no order and count as tied
 function seqLess(a: Seq; b: Seq): boolean;
 var distance: 0..SEQ_MODULUS - 1;
 begin
   distance := (b + SEQ_MODULUS - a) % SEQ_MODULUS;
-  assert distance != SEQ_MODULUS / 2 "sequence numbers half the modulus apart";
   return distance >= 1 & distance < SEQ_MODULUS / 2;
+end;
+
+function seqTied(a: Seq; b: Seq): boolean;
+begin
+  return a = b | (b + SEQ_MODULUS - a) % SEQ_MODULUS = SEQ_MODULUS / 2;
 end;
 
 function seqMax(a: Seq; b: Seq): Seq;
@@ -529,7 +534,7 @@ begin
       switch engine[n].local[l].state
       case L_SENDING, L_SENT:
         if seqLess(m.seq, engine[n].local[l].seq)
-           | (m.seq = engine[n].local[l].seq & 1 - n < n) then
+           | (seqTied(m.seq, engine[n].local[l].seq) & 1 - n < n) then
           engine[n].local[l].lostHere := true;
         else
           refuse := true;
@@ -894,7 +899,7 @@ ruleset n: Node do
         receiveRequest(n, m.requestCount);
         engine[n].needRequest := true;
       elsif m.kind = RESYNC_ANSWER & m.requestCount = ringRequestCount[n] then
-        engine[n].lastSeq := m.seq;
+        engine[n].lastSeq := seqMax(engine[n].lastSeq, m.seq);
         engine[n].mode := RUNNING;
         engine[n].needRequest := false;
       end;

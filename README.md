@@ -13,35 +13,34 @@ OpenROAD-flow-scripts synthesis followed by the project's own Tcl stages.
 ![Routed layout of run 034, on the RTL before the protocol repairs (M7 and M9 shown): the staging SRAM pairs and the table's SRAM column](runs/034-routed.png)
 
 The block is **not signed off**, and the head's RTL has no finished layout.
-The head's RTL (`8f326f6`) mends nine faults at the block's ports that bench
-cases written from the documents showed: flits on the link after
+The head's RTL (`a904533`) mends eleven faults at the block's ports that
+bench cases written from the documents showed: flits on the link after
 `lnk_ready` fell, a `pu_tag` origin taken at drain time, a commit notice
 after a RESYNC answer, NACK (no space) to a conforming peer, a write path
 stopped by one slow `pu_done`, a prepare refused as busy that waited for a
 notice that never came, sequence numbers and RESYNC request numbers that
 repeated after resets of both engines, a receiver that stalled under
-one-beat prepares, and first sends in record order. Each case failed on the
-RTL before the repairs and passes on the head (`runs/038-protocol-repairs.rst`).
-The floorplan is built on the frozen outline, die 224.100 x 333.990 um and
-core 219.780 x 329.670 um. `make test` passes on the head (design, bench,
-coverage and mutants; lock beside the locked copy).
+one-beat prepares, first sends in record order, sequence numbers used in
+solo mode given again after the rejoin, and a younger update sent first
+after a peer's RESYNC request. Each case failed on the RTL before its
+repair and passes on the head (`runs/038-protocol-repairs.rst`,
+`runs/039-counter-and-order.rst`). The floorplan is built on the frozen
+outline, die 224.100 x 333.990 um and core 219.780 x 329.670 um. `make
+test` passes on the head (design, bench, coverage and mutants; lock beside
+the locked copy).
 
-The repaired RTL synthesizes to 165,287 cells, 21,196.6 um2, a starting
-utilization of 56.53% on the frozen core against the 54% target, so the
+The head's RTL synthesizes to 166,090 cells, 21,274.1 um2, a starting
+utilization of 56.63% on the frozen core against the 54% target, so the
 outline target misses (`signoff/pending`, `pce_outline_utilization`); most
-of the growth is the peer staging in blocks on a free list. Run 038, `make
-signoff` from a clone of `88c3276`, began at 22:21 UTC and reached global route with no
-overflow after 13 extra iterations, which run 034 did not need. After the
-tree it read -58.4 ps of setup at SS and TNS -383 ps (run 034: +1.6 ps),
-and the route stage's first repair pass at global route took setup at SS
-from -145.4 ps to -62.7 ps (TNS -1.2 ns; run 034: +18.6 ps); its second
-pass was running at this landing.
+of the growth is the peer staging in blocks on a free list. Run 039, `make
+signoff FLOW_THREADS=8` from a clone of `a904533`, began at 03:29 UTC; it
+placed at WNS -172.1 ps and TNS -58.4 ns with ideal clocks (1.77 million
+um), in the range of run 038's placement of `88c3276` (-165.0 ps, TNS
+-58.8 ns), and was in its clock tree stage at this landing. Run 038 read
+-24.3 ps of setup at SS at global route after the route stage's two repair
+passes (run 034: +49.9 ps) and ended with its session in detailed routing.
 The flow takes about 5 1/2 hours at 8 threads and the whole sign-off about
-1 3/4 hours (run 034), so the head's layout and sign-off are open. CI's
-placement of the head's RTL (`8f326f6`, the paths shortened after run
-038 began) spread its cells to twice the wire length in global placement
-and read WNS -1,108.2 ps; with the placer's target density at 0.65 it
-places at -179.6 ps and TNS -12.1 ns (see Open).
+1 3/4 hours (run 034), so the head's layout and sign-off are open.
 
 The last finished layout, run 034, is of the RTL before the repairs
 (`32f95ec`); the figures in the table below are that RTL's where the row
@@ -72,7 +71,7 @@ figure is an estimate.
 | Peer prepare to ACK or NACK | at most 11 cycles | 9 at the head (run 034: 9); 9 cycles for one-beat prepares every 3 cycles | `make test` at the head, `bench` |
 | Peer RESYNC request to its answer, no peer transaction held | at most 11 cycles (specification) | within 11 in all 33 cases of the sweeps at the head's RTL (run 031); 12 to 15 cycles in 10 of them with run 029's RTL | run 031, bench run `resync` |
 | Both directions at full load | stated | 258.4 local, 257.9 peer at the head (run 034 the same) | `make test` at the head, `bench` |
-| Placed setup at SS (trial goal) | WNS no worse than -50 ps | **misses** at the head: -179.6 ps (a scan input), TNS -12.1 ns with ideal clocks, the head's RTL and flow (`make place` at 4 threads in a clone); at the placer's former density of 0.60 the same RTL read -1,108.2 ps, TNS -730.7 ns (CI), and `88c3276` -165.0 ps, TNS -58.8 ns (run 038); run 025, the RTL of run 034: -163.8 ps, TNS -513.9 ps | run 038's record |
+| Placed setup at SS (trial goal) | WNS no worse than -50 ps | **misses** at the head: -172.1 ps (the framer's `stage_flit[2]`), TNS -58.4 ns with ideal clocks (run 039); `8f326f6` -179.6 ps, TNS -12.1 ns (`make place` at 4 threads in a clone), and at the placer's former density of 0.60 -1,108.2 ps, TNS -730.7 ns (CI); `88c3276` -165.0 ps, TNS -58.8 ns (run 038); run 025, the RTL of run 034: -163.8 ps, TNS -513.9 ps | run 039's and run 038's records |
 | Routed setup, 1.0 GHz | slack at least 0 | +15.6 ps at SS in `func` (`u_txn_table.s3[112]` to `u_txn_table.new_seq4`); TT, FF and `shift` pass (run 029: +5.0 ps) | run 034 sign-off, `slack` |
 | Routed hold, every corner and mode | slack at least 0 | passes; worst +6.0 ps at FF (`u_ingress.port_old[30]` to `u_ingress.tail[87]`; run 029: +0.7 ps) | run 034 sign-off, `slack` |
 | Clock slew | at most 60 ps | 51.4 ps at TT, the corner of the limit (run 029: 52.5 ps) | run 034 sign-off, `clocks` |
@@ -81,8 +80,8 @@ figure is an estimate.
 | Skew at flops | at most 80 ps | 111.8 ps at SS, 98.4 ps at FF (run 029: 92.3 and 75.6 ps) | run 034, `make clock-report` |
 | Hold buffers | under 10% of cell area | 7.4% (24,850 buffers, 1,811.6 of 24,527.9 um2); run 029: 7.3% | run 034, `make targets` |
 | SLVT share | at most 25% of cells | 5.7% (10,295 of 180,573); run 029: 5.3% | run 034, `make targets` |
-| Outline | 1.5 times as tall as wide, 54% start | **misses** at the head: 56.53% on the frozen core 219.78 x 329.67 um; run 034 (before the freeze was built in): core 219.67 x 329.40 um, 54.01% | run 038 floorplan log; run 034, `make targets` |
-| Cells as placed | about 50,000 (locked bar 100,000) | 180,573 standard cells (3.61 times) on run 034; the head synthesizes to 165,287 (run 034's RTL: 148,920) | run 034, `make targets`; run 038 |
+| Outline | 1.5 times as tall as wide, 54% start | **misses** at the head: 56.63% on the frozen core 219.78 x 329.67 um (`88c3276`: 56.53%); run 034 (before the freeze was built in): core 219.67 x 329.40 um, 54.01% | run 039 floorplan log; run 034, `make targets` |
+| Cells as placed | about 50,000 (locked bar 100,000) | 180,573 standard cells (3.61 times) on run 034; the head synthesizes to 166,090 (run 034's RTL: 148,920) | run 034, `make targets`; run 039 |
 | Macros | 18 | 18 | run 034 |
 | Scan | 16 chains within 10% | 16 chains of 1,655 to 1,656 flops; every chain shifts in `make scan-sim` | run 034 |
 | Routed setup and hold, the flow's own extraction | slack at least 0 | +15.6 ps at SS, +1.5 ps of hold at FF (`finish` stage) | run 034 |
@@ -95,9 +94,9 @@ figure is an estimate.
 
 ## What is closed and what is open
 
-Closed on the head's RTL (`8f326f6`):
+Closed on the head's RTL (`a904533`):
 
-- The nine port faults, each with its case in an existing bench run
+- The eleven port faults, each with its case in an existing bench run
   (the sign-off's bench takes at most 12 runs), failing before and passing
   after (`runs/038-protocol-repairs.rst` names each case and its failing
   line): `lnk_ready` is held until the flits chosen before its fall have
@@ -112,18 +111,18 @@ Closed on the head's RTL (`8f326f6`):
   restart epoch (register `EPOCH`, kept by the ring side and written
   forward by the firmware after a ring reset) starts the sequence counter
   and tags the RESYNC request number; received prepares are taken at full
-  rate.
-- `make test` (lock, design, bench, coverage and mutants): passes at `7214c41`, the head's
+  rate; the counter takes the RESYNC answer only where it lies above it,
+  and the resolver decides numbers exactly 2^31 apart by node ID; the send
+  and replay picks made in a bulk cycle are dropped
+  (`runs/039-counter-and-order.rst`).
+- `make test` (lock, design, bench, coverage and mutants): passes at `a904533`, the head's
   RTL and bench: lock, design, bench (the 4 KB update in 257 cycles, a
   prepare answered in 9), coverage (99.7% of lines, 99.0% of branches) and
   mutants, with the four survivors listed under weaknesses.
-- `make proofs` and `make differences` on the head's RTL: every proof passes and every bad
-  case fails: the drain, delta CRC and forwarding proofs in one `make
-  proofs` run at `32952cc`, whose link proof then failed on the framer's
-  new commit-due register, which its miter lacked; with that register
-  compared (`cb2ba8c`) the link proof passes and its bad case fails, run by
-  SymbiYosys alone. Both searches of `make differences` find their
-  counterexample (steps 5 and 12).
+- `make proofs`, `make differences` and `make model` on the head's RTL
+  (`a904533`): every proof passes and every bad case fails, both searches
+  find their counterexample (steps 5 and 12), and the three Murphi runs
+  find no error.
 - The floorplan on the frozen outline, and `make check-floorplan`'s
   comparison of the placed die with the locked goals (its bad case widens
   the die by a site and fails on it, run 038's record).
@@ -149,22 +148,22 @@ one whole run of the sign-off command with the bench of `345fa98`:
   the outline of that time), hold-buffer area, SLVT share, scan chains, scan
   shift simulation, the four-state reset check, and clock insertion at FF.
 - `make signoff` from a clean checkout (runs 030 and 034).
-- CI (`.ci/run`) passed from a fresh clone of `32952cc` (the head's RTL;
-  the later commits change the errors run of the bench, the link miter and
-  documents) with an empty HOME, in 43.2 minutes beside run 038: `make
-  test` passed and `make check-floorplan` ended OPEN on the listed
-  utilization miss. From `00385dd` it passed in 37.8 minutes. The
-  placer's density change that came after (`flow/place.tcl`) has been
-  through `make place` in a clone but not through CI.
+- CI (`.ci/run`) passed from a fresh clone of `23e62c7` (the RTL before
+  the counter and send-order repairs, with the placer's density at 0.65)
+  with an empty HOME, in 43.5 minutes: `make test` passed, the placement
+  read WNS -179.6 ps and TNS -12.1 ns, and `make check-floorplan` ended
+  OPEN on the listed utilization miss. From `32952cc` it passed in 43.2
+  minutes beside run 038.
 
 Open (each with its figure in `signoff/pending`):
 
-- The head's layout and whole sign-off: run 038 (the RTL of `88c3276`, before the path
-  changes of `8f326f6`) was in the route stage's second repair pass at this
-  landing (-62.7 ps of setup at SS after the first), and goes on only while
-  its session lasts. Nothing of
-  the head has been routed, so every layout figure below is run 034's, of
-  the earlier RTL.
+- The head's layout and whole sign-off: run 039 (`make signoff` of
+  `a904533`) was in its clock tree stage at this landing. Run 038 (the RTL
+  of `88c3276`, before the path changes of `8f326f6` and the repairs of
+  `a904533`) read -24.3 ps of setup at SS at global route after both of
+  the route stage's repair passes and ended with its session in detailed
+  routing. Nothing of the head has been routed, so every layout figure
+  below is run 034's, of the earlier RTL.
 - Placement of the head's RTL: in CI's `make place` (8 threads) the second
   timing-driven pass of global placement raised the target density to
   0.627 and then spread the cells until the wire length had doubled (1.49 to
@@ -178,7 +177,7 @@ Open (each with its figure in `signoff/pending`):
   placed without the spread (1.49 million um, WNS -179.6 ps at a scan
   input, TNS -12.1 ns), and `flow/place.tcl` takes 0.65; no stage after
   placement has run with it.
-- Outline: 56.53% starting utilization on the frozen core against 54%
+- Outline: 56.63% starting utilization on the frozen core against 54%
   (`make check-floorplan` prints the item as failing and ends OPEN, since
   the miss is listed; the outline target of `make targets` fails). What
   limits it is the peer staging in blocks: its link array, free-chain
@@ -200,20 +199,20 @@ Open (each with its figure in `signoff/pending`):
   is the fourth, which run 037's routed tree read at 366.2 ps and 84.6 ps
   at SS before its repair. What limits insertion at SS is the depth of one
   tree from the south-edge root to about 26,000 flops of `clk`.
-- Size: 180,573 cells on run 034's layout and 165,287 synthesized cells on
+- Size: 180,573 cells on run 034's layout and 166,090 synthesized cells on
   the head against the planned 50,000, with `Q_LANES` at its lower bound
   of 16.
 - Surviving mutants on the head's RTL (`make test`): four, where earlier
   draws left them: the RESYNC answer term (`pce_commit.sv:269`), the delta
-  CRC's forwarded state (`pce_txn_table.sv:1922`), the drain flag term (line
-  2250) and the locator's client order (line 2467). Bit 2 of the answer
+  CRC's forwarded state (`pce_txn_table.sv:1923`), the drain flag term (line
+  2252) and the locator's client order (line 2472). Bit 2 of the answer
   count (line 2035), which survived a draw on the last path changes, is
   caught by the errors run's answer backlog case, and the survivors that
   the repairs brought before (a peer record's replay pick, one record's
   lookup place, the late free of a chain, the ring search's lowest-bit
   pick) by the cases named in run 038's record. `make
   proofs` proves that three of them change nothing: the drain flag term
-  (`pce_txn_table.sv:2247`) and the delta CRC's forwarded state (line 1918)
+  (`pce_txn_table.sv:2252`) and the delta CRC's forwarded state (line 1923)
   by k-induction on the table with free SRAM outputs, and the commit unit's
   RESYNC answer term (`pce_commit.sv:269`) by PDR on a miter of the commit
   unit and the framer. The delta CRC proof now assumes that a prepare names
@@ -223,7 +222,7 @@ Open (each with its figure in `signoff/pending`):
   meet but no proof shows. The link proof's bad case fails at step 2 on a
   register that shifts while reset is held, so it does not show the bad
   mutant's effect after reset (so on the earlier RTL as well). `make
-  differences` shows that the locator's client order (line 2464) changes
+  differences` shows that the locator's client order (line 2472) changes
   when a client's record read issues; it moves only end cycles, and the
   specification states no latency that it breaks. The proof of the free
   peer record at RES (`formal/live.sby`) was removed: the repaired table
@@ -244,7 +243,13 @@ Open (each with its figure in `signoff/pending`):
   storm run's held-stripe case cannot catch a lost lookup place on the
   record given last. `model/pce_ref.py` still builds 8-bit request numbers,
   and the Murphi message model still has the staging ring; neither models
-  the epoch or the blocks, so `make model` judges the earlier rules.
+  the epoch or the blocks, so `make model` judges the earlier rules, apart
+  from the counter's take of the RESYNC answer and the resolver's tie at
+  half the modulus, which the message model follows. The failover run's
+  check that every number after a core reset lies above the engine's
+  largest before it is stricter than the counter rule where an answer lies
+  nearly 2^31 above the restart: the counter then takes it and moves
+  forward by almost 2^31, and no bench case sends such an answer.
 - A stage's hash covers its command line with the thread count, so a
   target run with another `FLOW_THREADS` than the build's runs synthesis
   and the floorplan again and sets every later stage up to run again
@@ -275,7 +280,7 @@ Open (each with its figure in `signoff/pending`):
 
 RTL freeze is declared at commit `8259282`. From there on an RTL change needs
 a reason from a report, a review or a failing test, named in its commit
-message and in `runs/`. Four changes have been made since. The first,
+message and in `runs/`. Five changes have been made since. The first,
 `069b658`, whose reason is the `rtl` check's report (runs 022 and 023); it stores no register
 that could only ever hold a 1 without a reset (the notice's peer record top
 bit in the table, the framer's notice banks and sent notices, the record
@@ -295,7 +300,12 @@ pass (run 033). The fourth, after run 037, mends the nine port faults
 above; its reason is the bench cases, each of which failed on the RTL of
 `5867014` (`runs/038-protocol-repairs.rst`). The ports are unchanged; the
 register ring gains `EPOCH` (0x06), and the RESYNC flit's request number
-widens to 12 bits. `make test`'s groups pass on it.
+widens to 12 bits. `make test`'s groups pass on it. The fifth, `a904533`,
+mends the sequence counter's take of the RESYNC answer, the resolver's
+compare of numbers exactly 2^31 apart and the send pick across a bulk
+action; its reason is the bench cases of `runs/039-counter-and-order.rst`,
+which failed on the RTL of `23e62c7`. The ports and registers are
+unchanged, and `make test`'s groups pass on it.
 
 The frozen outline is the one that the RTL of `8259282` gave at 54%
 starting utilization with the synthesis of `2f44cfa`: die 224.100 x 333.990
@@ -304,7 +314,7 @@ builds that die and core whatever the netlist, and the locked limits hold
 the die as goals. Until the head, the floorplan followed the synthesized
 area, so runs 032 and 034 had other dies (224.370 x 334.530 um and 223.992
 x 333.720 um). On the frozen core the RTL of `5867014` starts at 53.94% and
-the head's at 56.53% (run 038).
+`88c3276` at 56.53% (run 038) and the head's at 56.63% (run 039).
 
 ## Using it
 
