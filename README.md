@@ -148,12 +148,12 @@ one whole run of the sign-off command with the bench of `345fa98`:
   the outline of that time), hold-buffer area, SLVT share, scan chains, scan
   shift simulation, the four-state reset check, and clock insertion at FF.
 - `make signoff` from a clean checkout (runs 030 and 034).
-- CI (`.ci/run`) passed from a fresh clone of `23e62c7` (the RTL before
-  the counter and send-order repairs, with the placer's density at 0.65)
-  with an empty HOME, in 43.5 minutes: `make test` passed, the placement
-  read WNS -179.6 ps and TNS -12.1 ns, and `make check-floorplan` ended
-  OPEN on the listed utilization miss. From `32952cc` it passed in 43.2
-  minutes beside run 038.
+- CI (`.ci/run`) passed from a fresh clone of `47c71b3` (the head's RTL,
+  flow and bench) with an empty HOME, in 34.8 minutes beside run 039: `make
+  test` passed, the placement read WNS -172.1 ps and TNS -58.4 ns as run
+  039's did, `make check-floorplan` ended OPEN on the listed utilization
+  miss (56.63%), and both reset checks did as they should. From `23e62c7`
+  it passed in 43.5 minutes (placement WNS -179.6 ps, TNS -12.1 ns).
 
 Open (each with its figure in `signoff/pending`):
 
