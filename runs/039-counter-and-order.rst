@@ -93,3 +93,60 @@ the staging unit's drain and transmit entries (``g_dr_entry``,
 ``g_tx_entry``), 118 the status handshake's held data and 97 the framer's
 stage. Global placement ended with the wire length rising from
 1.38 to 1.65 million um in its last 50 iterations (overflow 0.19 to 0.10).
+
+The placed picture (``runs/039-placed.png``, M4 and M9 with the cell
+outlines) shows the macro columns as in run 038's.
+
+Clock tree and global route
+---------------------------
+
+After the clock tree stage's repair (``cts.log``, propagated clocks, wires
+estimated from the placement)::
+
+   After the tree, corner slow, setup
+   clk                                     4.1
+   After the tree, corner fast, hold
+   clk                                    12.3
+   Hold buffers: 18399, 1341.3 um2
+
+Run 038 read -58.4 ps here and run 034 +1.6 ps. The tree's latency of
+``clk`` at SS spans 185.5 ps (an SRAM clock pin) to 373.3 ps (a flop), with
+estimated wires.
+
+Global routing ended with no overflow after 17 extra iterations (run 038:
+13), M3 at 67.98% and M2 at 47.37%, 2,657,360 um of global wire. The route
+stage's two repair passes (``route.log``)::
+
+   After the first repair at global route, corner slow, setup
+   clk                                  -188.7
+   At global route, corner slow, setup
+   clk                                   -39.8
+   At global route, corner fast, hold
+   clk                                  -105.0
+   tns max -118.2
+
+Run 038 read -24.3 ps after both passes and run 034 +49.9 ps. Hold is
+repaired later, on the routed layout's extracted parasitics.
+
+Stage times
+-----------
+
+At 8 threads, with nothing else running after CI ended at 04:27 UTC:
+synthesis 03:29 to 03:38 UTC, floorplan and placement to 03:49, the clock
+tree stage to 04:06, the route stage's global routing and repairs to 05:53
+(pin access 9 minutes, global routing 20 minutes, the two repair passes
+with their incremental routing the rest). Detailed routing began at 05:53;
+its first iteration had 59,579 violations at 30% at 07:07, and from about
+06:40 the router held 46 to 49 GB resident and up to 13 GB in swap on this
+47 GB machine, with 12 to 21 MB/s of paging at times.
+
+Detailed routing (``droute.log``)::
+
+   [INFO DRT-0199]   Number of violations = 77855.    (iteration 0, 47 minutes)
+   [INFO DRT-0199]   Number of violations = 15791.    (iteration 1, 53 minutes)
+   [INFO DRT-0199]   Number of violations = 13182.    (iteration 2, 34 minutes, 08:18 UTC)
+   peak = 47819.11 (MB)
+
+Run 034 read 55,575 after its first iteration and none after its fifth. The
+first iteration's markers are mostly end-of-line keep-out on M2 and M4 and
+spacing on M3, where global routing left M3 at 68%.

@@ -35,12 +35,18 @@ outline target misses (`signoff/pending`, `pce_outline_utilization`); most
 of the growth is the peer staging in blocks on a free list. Run 039, `make
 signoff FLOW_THREADS=8` from a clone of `a904533`, began at 03:29 UTC; it
 placed at WNS -172.1 ps and TNS -58.4 ns with ideal clocks (1.77 million
-um), in the range of run 038's placement of `88c3276` (-165.0 ps, TNS
--58.8 ns), and was in its clock tree stage at this landing. Run 038 read
--24.3 ps of setup at SS at global route after the route stage's two repair
-passes (run 034: +49.9 ps) and ended with its session in detailed routing.
-The flow takes about 5 1/2 hours at 8 threads and the whole sign-off about
-1 3/4 hours (run 034), so the head's layout and sign-off are open.
+um), read +4.1 ps of setup at SS after the clock tree (run 034: +1.6 ps),
+and at global route had no overflow and -39.8 ps of setup at SS after the
+route stage's two repair passes (TNS -118 ps; run 038: -24.3 ps, run 034:
++49.9 ps). Its detailed routing began at 05:53 UTC and stood at 13,182
+violations after its third iteration at 08:18 UTC (77,855 and 15,791
+after the first two; run 034: 55,575 after the first and none after the
+fifth), with the router at 46 to 49 GB resident and partly in swap on this
+47 GB machine. The repair rounds on the routed layout, GDS and the whole
+sign-off had not begun at this landing. At run 034's pace for the stages
+after detailed routing (2 hours 49 minutes) and for the sign-off (1 hour
+46 minutes), `make signoff` of this design takes longer than one session
+allows, so the head's layout and sign-off are open.
 
 The last finished layout, run 034, is of the RTL before the repairs
 (`32f95ec`); the figures in the table below are that RTL's where the row
@@ -158,7 +164,11 @@ one whole run of the sign-off command with the bench of `345fa98`:
 Open (each with its figure in `signoff/pending`):
 
 - The head's layout and whole sign-off: run 039 (`make signoff` of
-  `a904533`) was in its clock tree stage at this landing. Run 038 (the RTL
+  `a904533`) was in detailed routing at this landing, at 13,182 violations
+  after three iterations (`runs/039-counter-and-order.rst` gives each
+  stage's time). `make signoff` of this design, about 10 hours at 8
+  threads at run 039's pace, does not fit in one session of the machine
+  that builds it. Run 038 (the RTL
   of `88c3276`, before the path changes of `8f326f6` and the repairs of
   `a904533`) read -24.3 ps of setup at SS at global route after both of
   the route stage's repair passes and ended with its session in detailed
