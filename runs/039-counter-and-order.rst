@@ -148,5 +148,7 @@ Detailed routing (``droute.log``)::
    peak = 47819.11 (MB)
 
 Run 034 read 55,575 after its first iteration and none after its fifth. The
-first iteration's markers are mostly end-of-line keep-out on M2 and M4 and
-spacing on M3, where global routing left M3 at 68%.
+first iteration's markers are mostly on M2 (20,811 end-of-line keep-out,
+8,316 to recheck, 7,263 shorts) and M3 (5,371 spacing, 5,123 keep-out,
+3,295 shorts), where global routing left M3 at 68%; after the second
+iteration M2 keep-out (3,679) and M3 spacing (2,655) lead.

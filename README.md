@@ -167,7 +167,8 @@ Open (each with its figure in `signoff/pending`):
   `a904533`) was in detailed routing at this landing, at 13,182 violations
   after three iterations (`runs/039-counter-and-order.rst` gives each
   stage's time). `make signoff` of this design, about 10 hours at 8
-  threads at run 039's pace, does not fit in one session of the machine
+  threads (an estimate from run 039's stages so far and run 034's later
+  ones), does not fit in one session of the machine
   that builds it. Run 038 (the RTL
   of `88c3276`, before the path changes of `8f326f6` and the repairs of
   `a904533`) read -24.3 ps of setup at SS at global route after both of
