@@ -152,3 +152,46 @@ first iteration's markers are mostly on M2 (20,811 end-of-line keep-out,
 8,316 to recheck, 7,263 shorts) and M3 (5,371 spacing, 5,123 keep-out,
 3,295 shorts), where global routing left M3 at 68%; after the second
 iteration M2 keep-out (3,679) and M3 spacing (2,655) lead.
+
+Detailed routing ended at 09:55 UTC after 3 hours 50 minutes, at its 31st
+iteration (a guide tiles pass): the markers stayed between 95 and 143 from
+the 11th to the 18th, fell to 1 by the 22nd and held there until the
+31st. No antenna violation::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 2273033 um.
+   Total number of vias = 2416657.
+   [INFO ANT-0002] Found 0 net violations.
+
+That is 30% more wire than run 034's 1,746,064 um.
+
+Repair on the routed layout: the stop
+-------------------------------------
+
+The hold stage's first round read the routed layout's extracted parasitics
+(``hold_eco.log``)::
+
+   Routed, before the repair, corner slow, setup
+   clk                                  -139.1
+   Routed, before the repair, corner fast, hold
+   clk                                   -96.6
+   tns max -17405.5
+
+(run 034: -9.8 ps and -40.4 ps). The typical corner's clock slew was 94.9 ps
+at worst (limit 60 ps), on two clock gate clones' nets and one leaf
+buffer's, which the round split and upsized. The round's setup repair then
+stopped in its first pass, at 10:15 UTC::
+
+   0* | ... |  -89.608 |    -3704.8 |   -14692.8 |    850 | u_framer.stage_flit\[183\]$_DFF_P_/D
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: hold_eco.tcl, 354 GRT-0703
+   make: *** [flow/flow.mk:117: hold] Error 1
+
+so ``make signoff`` ended there: no repaired layout, GDS or sign-off. The
+same script ran through on run 034's routed layout. The error comes from the
+incremental global routing that ``repair_timing`` keeps up to date between
+``global_route -start_incremental`` and ``-end_incremental``: a net's route
+no longer reaches one of its pins after a move. Which move did it is not
+known yet; two trials of the round on the same ``routed.odb`` (one with
+``-verbose``, one with ``-skip_buffer_removal``) were started at 10:21 UTC
+in the clone, outside the flow.

@@ -48,7 +48,7 @@ Run   Record                          Stage        WNS (ps)  TNS (ns)   Hold (ps
 036   `036-tree-split.rst`_           global route 23.0      0          -51.9        0         n/a   n/a
 037   `036-tree-split.rst`_           routed       -24.8     n/a        n/a          0         0     n/a
 038   `038-protocol-repairs.rst`_     placement    -165.0    -58.76     9.4          not run   n/a   40,955
-039   `039-counter-and-order.rst`_    global route -39.8     -0.12      -105.0       0         n/a   41,033
+039   `039-counter-and-order.rst`_    routed       -139.1    -17.41     -96.6        0         0     41,033
 ===== =============================== ============ ========= ========== ============ ========= ===== =============
 
 From run 012 on, WNS, TNS and hold are those after the clock tree stage's
@@ -88,9 +88,11 @@ the hold stage's repair and the router's markers, and it stopped in the
 hold stage with its session.
 Run 038 gives placed figures as run 010 does, on the RTL of ``88c3276`` and
 the frozen outline, and its area is the synthesized Liberty area of the
-cells plus the macros. Run 039, on the RTL of ``a904533``, gives global-route
-figures as run 032 does (it placed at -172.1 ps, TNS -58.44 ns), with the
-synthesized area as run 038's.
+cells plus the macros. Run 039, on the RTL of ``a904533``, gives the routed
+and extracted setup at SS and hold at FF before the hold stage's repair,
+where it stopped, and the router's markers (it placed at -172.1 ps, TNS
+-58.44 ns, and read -39.8 ps at global route), with the synthesized area as
+run 038's.
 
 Area is cells and macros. Runs 001 and 004 give the synthesized Liberty
 area, runs 002, 003, 005, 006, 008 and 010 the placed cell area (no taps)

@@ -38,15 +38,15 @@ placed at WNS -172.1 ps and TNS -58.4 ns with ideal clocks (1.77 million
 um), read +4.1 ps of setup at SS after the clock tree (run 034: +1.6 ps),
 and at global route had no overflow and -39.8 ps of setup at SS after the
 route stage's two repair passes (TNS -118 ps; run 038: -24.3 ps, run 034:
-+49.9 ps). Its detailed routing began at 05:53 UTC and stood at 13,182
-violations after its third iteration at 08:18 UTC (77,855 and 15,791
-after the first two; run 034: 55,575 after the first and none after the
-fifth), with the router at 46 to 49 GB resident and partly in swap on this
-47 GB machine. The repair rounds on the routed layout, GDS and the whole
-sign-off had not begun at this landing. At run 034's pace for the stages
-after detailed routing (2 hours 49 minutes) and for the sign-off (1 hour
-46 minutes), `make signoff` of this design takes longer than one session
-allows, so the head's layout and sign-off are open.
++49.9 ps). Detailed routing took 3 hours 50 minutes, partly in swap on this
+47 GB machine, and ended with no violation and no antenna violation at
+2,273,033 um (run 034: 1,746,064 um). Routed and extracted, before any
+repair, the layout read -139.1 ps of setup at SS (TNS -17.4 ns) and -96.6
+ps of hold at FF. The hold stage's first round then stopped in its setup
+repair on `[ERROR GRT-0703] No segment was found in the routing that
+connects to the pin position`, so `make signoff` ended without a repaired
+layout, GDS or sign-off (`runs/039-counter-and-order.rst`). The head's
+layout and sign-off are open.
 
 The last finished layout, run 034, is of the RTL before the repairs
 (`32f95ec`); the figures in the table below are that RTL's where the row
@@ -164,12 +164,15 @@ one whole run of the sign-off command with the bench of `345fa98`:
 Open (each with its figure in `signoff/pending`):
 
 - The head's layout and whole sign-off: run 039 (`make signoff` of
-  `a904533`) was in detailed routing at this landing, at 13,182 violations
-  after three iterations (`runs/039-counter-and-order.rst` gives each
-  stage's time). `make signoff` of this design, about 10 hours at 8
-  threads (an estimate from run 039's stages so far and run 034's later
-  ones), does not fit in one session of the machine
-  that builds it. Run 038 (the RTL
+  `a904533`) routed with no violation but stopped in the hold stage's
+  first setup repair on GRT-0703 from the incremental global routing that
+  `repair_timing` keeps, which the same script did not meet on run 034's
+  layout; the move that leaves a net's route short of its pin is not
+  known yet. Even without the stop, `make signoff` of this design, about
+  10 hours at 8 threads (an estimate from run 039's stages up to detailed
+  routing and run 034's later ones), does not fit in one session of the
+  machine that builds it: detailed routing alone took 3 hours 50 minutes
+  with the router partly in swap. Run 038 (the RTL
   of `88c3276`, before the path changes of `8f326f6` and the repairs of
   `a904533`) read -24.3 ps of setup at SS at global route after both of
   the route stage's repair passes and ended with its session in detailed
