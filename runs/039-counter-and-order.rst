@@ -195,3 +195,18 @@ no longer reaches one of its pins after a move. Which move did it is not
 known yet; two trials of the round on the same ``routed.odb`` (one with
 ``-verbose``, one with ``-skip_buffer_removal``) were started at 10:21 UTC
 in the clone, outside the flow.
+
+The two trials, each at 4 threads on run 039's ``routed.odb`` and its
+``routed.spef``, with the round's script changed only in its setup repair:
+
+- with ``-verbose``, the repair stopped on the same GRT-0703 after about 50
+  iterations (WNS with the 5 ps margin -53.4 ps), having removed no buffer
+  by then (14 cells resized, 13 buffers inserted, 1 clone, 11 pin swaps),
+  so buffer removal is not what leaves the route short of its pin;
+- with ``-skip_buffer_removal``, the repair ran through (-89.6 ps to -21.7
+  ps at SS with the margin, 32 buffers, 383 cells resized), and the round's
+  hold repair reached +10.0 ps at its margin with 2,178 buffers; its
+  database was not routed.
+
+The second trial passing is a change of the repair's path, not a mend
+shown to remove the cause, and the flow is left as it is.

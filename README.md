@@ -168,7 +168,9 @@ Open (each with its figure in `signoff/pending`):
   first setup repair on GRT-0703 from the incremental global routing that
   `repair_timing` keeps, which the same script did not meet on run 034's
   layout; the move that leaves a net's route short of its pin is not
-  known yet. Even without the stop, `make signoff` of this design, about
+  known yet (a trial with `-verbose` met the error with no buffer removed;
+  one with `-skip_buffer_removal` ran through, which changes the repair's
+  path without showing the cause, so the flow is unchanged). Even without the stop, `make signoff` of this design, about
   10 hours at 8 threads (an estimate from run 039's stages up to detailed
   routing and run 034's later ones), does not fit in one session of the
   machine that builds it: detailed routing alone took 3 hours 50 minutes
