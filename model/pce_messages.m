@@ -155,9 +155,10 @@ begin
   return a = b | (b + SEQ_MODULUS - a) % SEQ_MODULUS = SEQ_MODULUS / 2;
 end;
 
+-- The counter's larger; of two numbers half the modulus apart, the one in the upper half
 function seqMax(a: Seq; b: Seq): Seq;
 begin
-  if seqLess(a, b) then
+  if seqLess(a, b) | (seqTied(a, b) & b >= SEQ_MODULUS / 2) then
     return b;
   end;
   return a;
@@ -737,6 +738,7 @@ ruleset n: Node do
     ringRequestCount[n] := (ringRequestCount[n] + 1) % REQUEST_COUNT_MODULUS;
     m := blankMessage(RESYNC_REQUEST);
     m.requestCount := ringRequestCount[n];
+    m.seq := engine[n].lastSeq;
     transmit(n, m);
     engine[n].needRequest := false;
   end;
@@ -896,6 +898,7 @@ ruleset n: Node do
     case SOLO:
     case WAITING:
       if m.kind = RESYNC_REQUEST then
+        engine[n].lastSeq := seqMax(engine[n].lastSeq, m.seq);
         receiveRequest(n, m.requestCount);
         engine[n].needRequest := true;
       elsif m.kind = RESYNC_ANSWER & m.requestCount = ringRequestCount[n] then
@@ -918,6 +921,7 @@ ruleset n: Node do
           end;
         end;
       case RESYNC_REQUEST:
+        engine[n].lastSeq := seqMax(engine[n].lastSeq, m.seq);
         receiveRequest(n, m.requestCount);
       case RESYNC_ANSWER:
         error "RESYNC answer while not waiting for one";

@@ -284,7 +284,6 @@ module pce #(
   logic [31:0]  rx_ans_seq;
   logic [7:0]   rx_ans_local_rec;
   logic [7:0]   rx_ans_peer_rec;
-  logic         rx_resync_answer;
   logic         rx_crc_ok;
   logic         notice_settled;
   logic [1:0]   free_notice_valid;
@@ -382,7 +381,6 @@ module pce #(
     .rx_ans_seq(rx_ans_seq),
     .rx_ans_local_rec(rx_ans_local_rec),
     .rx_ans_peer_rec(rx_ans_peer_rec),
-    .rx_resync_answer(rx_resync_answer),
     .rx_crc_ok(rx_crc_ok),
     .notice_settled(notice_settled),
     .free_notice_valid(free_notice_valid),
@@ -493,7 +491,6 @@ module pce #(
     .rx_ans_seq(rx_ans_seq),
     .rx_ans_local_rec(rx_ans_local_rec),
     .rx_ans_peer_rec(rx_ans_peer_rec),
-    .rx_resync_answer(rx_resync_answer),
     .rx_crc_ok(rx_crc_ok),
     .notice_settled(notice_settled),
     .free_notice_valid(free_notice_valid),

@@ -54,7 +54,6 @@ module pce_deframer
   output logic [31:0]  rx_ans_seq,
   output logic [7:0]   rx_ans_local_rec,
   output logic [7:0]   rx_ans_peer_rec,
-  output logic         rx_resync_answer,
   output logic         rx_crc_ok,
   output logic         notice_settled,
 
@@ -673,7 +672,6 @@ module pce_deframer
     rx_ans_seq <= head_flit[ANS_SEQ_HI:ANS_SEQ_LO];
     rx_ans_local_rec <= head_flit[ANS_SENDER_HI:ANS_SENDER_LO];
     rx_ans_peer_rec <= head_flit[ANS_ANSWERER_HI:ANS_ANSWERER_LO];
-    rx_resync_answer <= head_flit[RESYNC_ANSWER];
     rx_crc_ok <= delta_crc_next == expected_crc;
   end
 

@@ -54,7 +54,6 @@ module pce_txn_table (
   input  logic [31:0]  rx_ans_seq,
   input  logic [7:0]   rx_ans_local_rec,
   input  logic [7:0]   rx_ans_peer_rec,
-  input  logic         rx_resync_answer,
   input  logic         rx_crc_ok,
   input  logic         notice_settled,
 
@@ -2053,10 +2052,12 @@ module pce_txn_table (
   // counter and its next two values; the cycle after that only selects by
   // the assignments made meanwhile, so no subtraction follows RES. A peer
   // number is taken at most every other cycle (see rx_ready).
-  function automatic logic serial_above(input logic [31:0] a, input logic [31:0] b);
+  // Of two numbers exactly 2^31 apart the one with bit 31 set counts as the
+  // larger, so the same pair gives the same result at both engines.
+  function automatic logic counter_takes(input logic [31:0] a, input logic [31:0] b);
     logic [31:0] diff;
     diff = a - b;
-    serial_above = ~diff[31] & (diff != 32'd0);
+    counter_takes = (~diff[31] & (diff != 32'd0)) | ((diff == 32'h80000000) & a[31]);
   endfunction
 
   logic [31:0] seq_plus_two;
@@ -2097,8 +2098,8 @@ module pce_txn_table (
       seen_above <= 3'd0;
       counter_started <= 1'b0;
     end else begin
-      // Take the larger of the counter and a peer prepare's or the RESYNC answer's number
-      seen_valid <= issue_prep | (rx_take & rx_is_resync & rx_resync_answer);
+      // Take the larger of the counter and the number of a peer prepare, RESYNC request or RESYNC answer
+      seen_valid <= issue_prep | (rx_take & rx_is_resync);
 
       // Seed the counter from the restart epoch before the link comes up
       seed_valid <= restart_load;
@@ -2110,9 +2111,9 @@ module pce_txn_table (
       seen_apply <= seen_valid | seed_valid;
       seen_apply_seed <= seed_valid;
       seen_assigned <= out_seq_assign;
-      seen_above[0] <= serial_above(seen_seq, seq_last);
-      seen_above[1] <= serial_above(seen_seq, seq_plus_one);
-      seen_above[2] <= serial_above(seen_seq, seq_plus_two);
+      seen_above[0] <= counter_takes(seen_seq, seq_last);
+      seen_above[1] <= counter_takes(seen_seq, seq_plus_one);
+      seen_above[2] <= counter_takes(seen_seq, seq_plus_two);
       seen_value <= seen_seq;
       seen_value_plus_one <= seen_plus_one;
       seen_value_plus_two <= seen_plus_one + 32'd1;

@@ -970,9 +970,9 @@ module pce_tb;
     return previous < 0 || (lu_sends[previous] > 0 && !lu_relaxed[previous]);
   endfunction
 
-  // The counter after the engine's RESYNC exchange: the answer where it lies above the restarted counter
+  // The counter after the engine's RESYNC exchange: the larger of the answer and the restarted counter
   function automatic logic [31:0] counter_after_resync();
-    return serial_less(engine_resync_seq, engine_answer_seq) ? engine_answer_seq : engine_resync_seq;
+    return serial_max(engine_resync_seq, engine_answer_seq);
   endfunction
 
   function automatic logic [31:0] previous_seq(input int u);
@@ -1358,6 +1358,11 @@ module pce_tb;
     end
     // Keep what the peer saw before the core reset, not across a second request of the same reset
     if (!engine_request_seen || core_resets_since_request > 0) begin
+      // The restarted counter lies above every number the engine used before the reset
+      if (reset_bound_set && !serial_less(reset_own_bound, seq)) begin
+        fail($sformatf("RESYNC request carries %08h, not above %08h, the engine's largest before its last core reset",
+                       seq, reset_own_bound));
+      end
       engine_seen_before = engine_last_local;
       engine_request_cycle = cycle;
       engine_last_local = seq;
@@ -1416,8 +1421,8 @@ module pce_tb;
     engine_ring_freed.delete();
     engine_wait_resync = 1'b1;
     if (auto_resync_answer && !peer_dead) begin
-      // Answer with the peer's own counter: its last number and the last it saw from the engine
-      answer_seq = peer_last_set ? serial_max(peer_last_seq, engine_seen_before) : seq + resync_offset;
+      // Answer with the peer's own counter: its last number, the last it saw from the engine and the request's
+      answer_seq = serial_max(peer_last_set ? serial_max(peer_last_seq, engine_seen_before) : seq + resync_offset, seq);
       peer_last_seq = answer_seq;
       engine_answer_seq = answer_seq;
       peer_last_set = 1'b1;
@@ -1902,6 +1907,8 @@ module pce_tb;
         end else if (item.flit[219] && !engine_wait_resync) begin
           count_protocol++;
         end else if (!item.flit[219]) begin
+          // The engine's counter takes the request's number
+          log_peer_seq(item.flit[210:179]);
           request_delivered = cycle;
           replays_at_request = 1'b0;
           request_before_peer = engine_request_seen && core_resets_since_request == 0;
@@ -3012,7 +3019,9 @@ module pce_tb;
   // Resets, asserted at any phase of either clock
   // A local update's number must lie above every number the engine used before its last core reset
   function automatic void own_number(input int u, input logic [31:0] seq);
-    if (reset_bound_set && !serial_less(reset_own_bound, seq)) begin
+    // Where the RESYNC exchange carried the counter 2^31 or more past the largest number before the reset, serial
+    // order to that number is lost; the number is then checked against the counter after the exchange alone
+    if (reset_bound_set && serial_less(reset_own_bound, counter_after_resync()) && !serial_less(reset_own_bound, seq)) begin
       fail($sformatf("local update %0d has sequence number %08h, not above %08h, the engine's largest before its last core reset",
                      u, seq, reset_own_bound));
     end
@@ -3911,7 +3920,7 @@ module pce_tb;
               {what, ": RESYNC request"})
     answer = offset ? engine_resync_seq + value : value;
     note($sformatf("%s: the request carries %08h, the peer answers %08h", what, engine_resync_seq, answer));
-    peer_last_seq = answer;
+    peer_last_seq = serial_max(answer, engine_resync_seq);
     peer_last_set = 1'b1;
     engine_answer_seq = answer;
     resync_queue.push_back(resync_flit(1'b1, peer_node, answer, engine_request_number));

@@ -180,8 +180,10 @@ package pce_tb_pkg;
     return difference != 0 && !difference[31];
   endfunction
 
+  // The larger of two numbers as a sequence counter takes them (interface, Transactions): of two numbers exactly
+  // 2^31 apart, the one with bit 31 set
   function automatic logic [31:0] serial_max(input logic [31:0] a, input logic [31:0] b);
-    return serial_less(a, b) ? b : a;
+    return (serial_less(a, b) || (b - a == 32'h80000000 && b[31])) ? b : a;
   endfunction
 
   function automatic logic first_wins(input logic [31:0] first_seq, input logic [7:0] first_node,
