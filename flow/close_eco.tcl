@@ -52,8 +52,10 @@ foreach inst [$block getInsts] {
 }
 
 # Repair setup with a margin of 15 ps
+# Buffers are not removed, for the reason given at the hold stage's setup repair (flow/hold_eco.tcl): a removal
+# inside incremental global routing can stop the session with GRT-0703.
 report_checks -path_delay max -corner slow -group_path_count 10 -format end -digits 1
-repair_timing -setup -setup_margin 15 -repair_tns 100 -max_iterations 1000
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_iterations 1000 -skip_buffer_removal
 report_corner_slack "Routed, after the last setup repair"
 
 # Repair hold where the setup repair took it below zero, in the functional mode at both corners

@@ -349,9 +349,12 @@ repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup on the extracted parasitics
-# Run 017's layout read -30.5 ps at SS here, after +22.5 ps at global route.
+# Run 017's layout read -30.5 ps at SS here, after +22.5 ps at global route. Buffers are not removed: removing one
+# merges its two nets, whose routes incremental global routing then joins at the buffer's pin positions. On run
+# 039's layout this repair stopped in its first pass with GRT-0703 (no segment of a route ends at the pin
+# position), and with -skip_buffer_removal it ran through on the same layout (runs/039-counter-and-order.rst).
 report_checks -path_delay max -corner slow -group_path_count 3 -format end -digits 1
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 1000
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 1000 -skip_buffer_removal
 puts "Setup after repair"
 report_checks -path_delay max -corner slow -format slack_only -digits 1
 
