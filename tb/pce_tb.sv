@@ -323,6 +323,11 @@ module pce_tb;
   logic engine_own_set;
   logic [31:0] reset_own_bound;
   logic reset_bound_set;
+  // The last peer number that reached the engine before the peer's last RESYNC request
+  logic [31:0] peer_before_request;
+  logic peer_before_request_set;
+  // The engine's counter has moved 2^31 or more at a RESYNC exchange since its last request
+  logic own_far_step;
   // A RESYNC answer number that the peer gives in place of its model counter
   logic [31:0] silent_counter;
   logic [7:0] done_record [$];
@@ -827,6 +832,9 @@ module pce_tb;
     engine_own_set = 1'b0;
     reset_own_bound = '0;
     reset_bound_set = 1'b0;
+    peer_before_request = '0;
+    peer_before_request_set = 1'b0;
+    own_far_step = 1'b0;
     silent_counter = '0;
     bench_wait_resync = 1'b0;
     engine_wait_resync = 1'b1;
@@ -1322,8 +1330,10 @@ module pce_tb;
         fail($sformatf("RESYNC answer carries %08h, below the engine's last local number %08h", seq,
                        engine_last_local));
       end
-      if (peer_log_serial.size() > 0 && serial_less(seq, peer_log_serial[$])) begin
-        fail($sformatf("RESYNC answer carries %08h, below the last peer number %08h", seq, peer_log_serial[$]));
+      // The answer may leave before the counter has taken the request's number, so it is compared with the peer
+      // numbers before the request
+      if (peer_before_request_set && serial_less(seq, peer_before_request)) begin
+        fail($sformatf("RESYNC answer carries %08h, below the last peer number %08h", seq, peer_before_request));
       end
       note($sformatf("engine answered RESYNC, sequence number %08h", seq));
       if (!replays_at_request && request_delivered >= 0 && cycle - 1 - request_delivered > ANSWER_LIMIT) begin
@@ -1345,8 +1355,10 @@ module pce_tb;
     if (engine_request_seen && !ring_reset_since_request) begin
       // Each core reset adds one to the restart epoch, and the ring side may raise it further
       epoch_step = flit[178:171] - engine_request_number[11:4];
+      // A RESYNC exchange that carried the counter 2^31 on carries the epoch up to 130 on
       if (core_resets_since_request > 0 &&
-          (flit[170:167] != 4'd0 || epoch_step[7] || epoch_step < 8'(core_resets_since_request))) begin
+          (flit[170:167] != 4'd0 || (epoch_step[7] && !(own_far_step && epoch_step <= 8'd130)) ||
+           epoch_step < 8'(core_resets_since_request))) begin
         fail($sformatf("RESYNC request number %03h after %0d core resets, the last was %03h", flit[178:167],
                        core_resets_since_request, engine_request_number));
       end
@@ -1363,6 +1375,7 @@ module pce_tb;
         fail($sformatf("RESYNC request carries %08h, not above %08h, the engine's largest before its last core reset",
                        seq, reset_own_bound));
       end
+      own_far_step = 1'b0;
       engine_seen_before = engine_last_local;
       engine_request_cycle = cycle;
       engine_last_local = seq;
@@ -1908,6 +1921,10 @@ module pce_tb;
           count_protocol++;
         end else if (!item.flit[219]) begin
           // The engine's counter takes the request's number
+          peer_before_request_set = peer_log_serial.size() > 0;
+          if (peer_before_request_set) begin
+            peer_before_request = peer_log_serial[$];
+          end
           log_peer_seq(item.flit[210:179]);
           request_delivered = cycle;
           replays_at_request = 1'b0;
@@ -3025,7 +3042,15 @@ module pce_tb;
       fail($sformatf("local update %0d has sequence number %08h, not above %08h, the engine's largest before its last core reset",
                      u, seq, reset_own_bound));
     end
-    engine_own_last = engine_own_set ? serial_max(engine_own_last, seq) : seq;
+    // A number above the counter after a RESYNC exchange that carried the counter 2^31 or more past the engine's
+    // largest number becomes the largest
+    if (engine_own_set && !serial_less(engine_own_last, counter_after_resync()) &&
+        serial_less(counter_after_resync(), seq) && !serial_less(engine_own_last, seq)) begin
+      engine_own_last = seq;
+      own_far_step = 1'b1;
+    end else begin
+      engine_own_last = engine_own_set ? serial_max(engine_own_last, seq) : seq;
+    end
     engine_own_set = 1'b1;
   endfunction
 
@@ -3804,6 +3829,7 @@ module pce_tb;
 
   // Run failover: solo mode in mid-traffic with transactions in every state
   task automatic run_failover();
+    logic [31:0] kept;
     link_depth = 1;
     north_ready_percent = 100;
     done_delay_max = 4;
@@ -3906,6 +3932,34 @@ module pce_tb;
     rejoin(32'h80000000, 1'b1, "answer 2^31 from the restarted counter");
     write_local(repeat_local(10));
     wait_quiet(3000, "a write after the answer 2^31 away");
+
+    // Both resets together, with EPOCH written back as the value read after that step plus 2: EPOCH must have
+    // followed the counter's top byte across the step, so that the restart lies above the numbers given since
+    tick(100);
+    ring_read(REG_EPOCH, kept);
+    note($sformatf("EPOCH reads %02h after the step of 2^31", kept[7:0]));
+    fork
+      core_reset(50.0);
+      ring_reset(20.0);
+    join
+    restore_epoch(kept[7:0] + 8'd2);
+    configure(engine_node, 32'h308);
+    come_up("both resets after the step of 2^31");
+    write_local(repeat_local(11));
+    wait_quiet(3000, "a write after both resets that follow the step of 2^31");
+
+    // Solo mode after that step of 2^31, then a rejoin answered with the counter that the peer held when it fell
+    // silent: EPOCH must have followed the counter's top byte across the step, so that the restart lies above
+    // every number given since, the solo ones among them, and no key repeats on the north port
+    failover("failover after the step of 2^31");
+    wait_quiet(2000, "drain after the failover that follows the step of 2^31");
+    for (int k = 0; k < 2; k++) begin
+      write_local(repeat_local(6 + k));
+    end
+    wait_quiet(2000, "solo writes after the step of 2^31");
+    rejoin(silent_counter, 1'b0, "rejoin after the step of 2^31 and solo mode");
+    write_local(repeat_local(9));
+    wait_quiet(3000, "a write after the rejoin that follows the step of 2^31");
   endtask
 
   // Core reset with the peer alive, answered with the given number or that offset from the request's counter
@@ -3931,6 +3985,7 @@ module pce_tb;
   // Run resync: the peer restarts, then claims the engine's node ID
   task automatic run_resync();
     logic [7:0] own_node;
+    logic [31:0] far;
     link_item_t item;
     int stale;
     longint target;
@@ -4018,6 +4073,31 @@ module pce_tb;
     `PCE_WAIT(!bench_wait_resync, 600, "RESYNC answer after the conflict")
     wait_quiet(3000, "traffic after the conflict");
     status_expect(32'h1, 32'h0F, "conflict cleared");
+
+    // The peer restarts after running alone for about 2^31 numbers that the engine never saw: its restarted
+    // counter, 128 epochs above the top byte of the engine's, lies nearly 2^31 above the engine's counter. The
+    // engine's counter takes the request's number, so that the two counters are equal after the exchange; the
+    // engine's next numbers must lie above it, and no key may repeat while updates cross both ways.
+    far = serial_max(peer_last_seq, engine_last_local);
+    far = {far[31:24] + 8'd128, 24'd0};
+    peer_last_seq = far;
+    peer_resync_request(peer_node);
+    note($sformatf("peer's RESYNC request after a long solo mode carries %08h", far));
+    `PCE_WAIT(!bench_wait_resync, 600, "RESYNC answer to a request far above the engine's counter")
+    tick(100);
+    for (int u = 0; u < 2; u++) begin
+      write_local(repeat_local(4 + u));
+    end
+    wait_quiet(3000, "writes after a request far above the engine's counter");
+    release_peer(repeat_peer(3));
+    write_local(repeat_local(6));
+    wait_quiet(3000, "traffic both ways after a request far above the engine's counter");
+    for (int u = local_count - 3; u < local_count; u++) begin
+      if (!serial_less(far, lu_seq[u])) begin
+        fail($sformatf("local update %0d has sequence number %08h, not above the peer's RESYNC request %08h", u,
+                       lu_seq[u], far));
+      end
+    end
 
     // Send a stale ACK one to eight cycles behind the peer's RESYNC request, driven as a peer fault
     // The bulk actions take effect before the next received flit is decoded, so the ACK finds its update
@@ -4815,6 +4895,41 @@ module pce_tb;
       down_flits = 0;
     end
     check_counters("link fall");
+
+    // Both cores restart together after the peer's long solo mode carried its epoch 128 above the engine's, so
+    // that the two restarted counters lie exactly 2^31 apart. Each engine takes the other's request and answer,
+    // and both counters must end at the one with bit 31 set, whichever engine holds it.
+    for (int k = 0; k < 2; k++) begin
+      auto_resync_answer = 1'b0;
+      core_reset(50.0);
+      `PCE_WAIT(lnk_ready === 1'b1 && engine_wait_resync && engine_request_seen && core_resets_since_request == 0,
+                3000, "RESYNC request after both cores restarted")
+      // The restarted peer's counter is its restart, above every number it saw before
+      peer_last_seq = engine_resync_seq ^ 32'h80000000;
+      engine_seen_before = peer_last_seq;
+      if (peer_last_seq[31] != (k == 0)) begin
+        // Carry the engine's restarted counter to the other half for the second case
+        fail($sformatf("both cores restarted: the engine's request carries %08h, not in the half this case needs",
+                       engine_resync_seq));
+      end
+      note($sformatf("both cores restarted: the engine's request carries %08h, the peer's %08h", engine_resync_seq,
+                     peer_last_seq));
+      tick(10);
+      peer_resync_request(peer_node);
+      `PCE_WAIT(!bench_wait_resync, 600, "engine answer to the peer's request, both cores restarted")
+      auto_resync_answer = 1'b1;
+      come_up("both cores restarted 2^31 apart");
+      for (int u = 0; u < 2; u++) begin
+        write_local(repeat_local(24 + u));
+      end
+      wait_quiet(3000, "writes after both cores restarted 2^31 apart");
+      for (int u = local_count - 2; u < local_count; u++) begin
+        if (!serial_less(serial_max(engine_resync_seq, engine_resync_seq ^ 32'h80000000), lu_seq[u])) begin
+          fail($sformatf("local update %0d has sequence number %08h, not above both restarted counters %08h and %08h",
+                         u, lu_seq[u], engine_resync_seq, engine_resync_seq ^ 32'h80000000));
+        end
+      end
+    end
   endtask
 
   // Run mixed: random traffic both ways with overlapping stripes
