@@ -102,10 +102,11 @@ models found on the plan as reviewed. The runs are those of the testbench, the M
        lost framing, and a counter that could sit 2^31 from the peer's.
      - High
      - ``lnk_ready`` restarts credits, RESYNC treats the old transactions as
-       a failover, the counter restarts above the engine's own numbers and
-       takes the answer only above that, and the resolver decides numbers
-       exactly 2^31 apart by node ID.
-     - resets, pce_messages.m
+       a failover, the counter restarts above the engine's own numbers, both
+       counters take the larger of the request's and the answer's numbers
+       (of two exactly 2^31 apart, the one with bit 31 set), so they end
+       equal, and the resolver decides numbers exactly 2^31 apart by node ID.
+     - resets, failover, resync, pce_messages.m
    * - 13
      - No reset clears the SRAMs, so a stale lookup entry made an update wait
        for ever or matched another stripe.

@@ -368,10 +368,11 @@ order from the one after the record taken last (record 0 after a core reset)
 and stopping before the record of the oldest update whose local staging has
 not been freed. The number is one more than the engine's sequence
 counter. The counter holds the largest of the last local sequence number, the
-number of the last RESYNC answer (see Resets and readiness) and the numbers
-seen in the peer's prepare headers, refused ones included, in serial
-arithmetic on 32 bits: it takes a number only where the number lies above it,
-and keeps its value where the two are exactly 2^31 apart. The prepare
+numbers of the RESYNC requests and answers received (see Resets and
+readiness) and the numbers seen in the peer's prepare headers, refused ones
+included, in serial arithmetic on 32 bits: it takes a number where the number
+lies above it, and of two numbers exactly 2^31 apart it holds the one with bit
+31 set, so that both engines reach the same value. The prepare
 is sent as soon as it fits in the peer's staging, the link has
 credit and no transaction of the same stripe is outstanding. Of the prepares
 that can be sent, the one whose update arrived first is sent first.
@@ -408,7 +409,9 @@ holds for its stripe:
      - NACK (no space)
 
 A prepare whose delta CRC fails gets NACK (CRC) and the lock goes back to what
-it was. An uncontended prepare is answered at most 11 cycles after its last flit:
+it was, but a local update of the stripe that waited for the prepare waits on
+until a flit from the peer carries a commit notice or is the third flit after
+one. An uncontended prepare is answered at most 11 cycles after its last flit:
 the answer is on ``lnk_tx_*`` no later than cycle n + 11 when the last flit was
 on ``lnk_rx_*`` in cycle n, transmit credit permitting.
 An answer goes out as an ANSWER flit, or in the header of a prepare that
@@ -588,9 +591,9 @@ its own, it sends no prepare, answers every prepare with NACK (busy) and sets
 the node ID conflict status.
 
 The ``EPOCH`` register outlives a core reset. It rises by one at every core
-reset, and whenever bits 31:24 of the engine's last sequence number reach it
-it is raised to one above them, so it only moves forward in serial order on
-8 bits. The core takes its value once after each core reset, with the first
+reset, and whenever bits 31:24 of the engine's sequence counter lie 0 to 128
+above it on 8 bits it is raised to one above them, since a RESYNC exchange
+can carry the counter 2^31 forward. The core takes its value once after each core reset, with the first
 non-zero node ID (or the failover command), and restarts its sequence counter
 at ``EPOCH`` times 2^24, above every number that it has used. The counter
 then takes the RESYNC answer's number as given in Transactions.
@@ -635,9 +638,10 @@ other flit and only once every replay of the peer's transactions has had its
 ``pu_done`` and its peer staging is empty. With no peer transaction held, none
 received in part, pending or acknowledged, it answers within 11 cycles of the
 request's arrival on ``lnk_rx_*``, transmit credit permitting, and sends no
-other flit until the actions above have taken effect. The sequence number in
-a request changes nothing at its receiver, because the requesting engine has
-just been reset. An engine that receives a request while it waits for its own
+other flit until the actions above have taken effect. The receiver's counter
+takes the request's number, and the requester's takes the answer's, as given
+in Transactions, so the exchange leaves both counters equal; the answer can
+leave before the receiver's counter has taken the request's number. An engine that receives a request while it waits for its own
 answer handles and answers it the same way and then sends a new request. If
 an answer with its current number arrives before that new request has left,
 the engine accepts it and sends no new request.

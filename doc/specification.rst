@@ -358,17 +358,22 @@ given in :doc:`interface` (Resets and readiness), and the reasons are in
 Decisions below. After a core reset the counter restarts at the restart epoch
 times 2^24. The ring side keeps the epoch one above the top byte of the
 counter, so the restart lies above every number that the engine used before
-the reset, in solo mode too, where the peer saw none of them. The counter
-takes the answer's number only where it lies above the counter (interface,
-Transactions), so the answer can raise the counter but never set it below the
-restart. When both cores are reset
-together, each takes a restarted counter as its answer. The counter thus only
-moves forward, by less than 2^31 at a step, and an (origin, sequence number)
-key recurs only after the counter has passed all 2^32 numbers. After a long
-solo mode the two counters can lie far apart, even exactly 2^31, where serial
-order is undefined; the resolver counts numbers exactly 2^31 apart as equal,
-so the node ID decides and both engines still decide every crossing alike
-(interface, Transactions).
+the reset, in solo mode too, where the peer saw none of them. Each engine's
+counter takes the number of every RESYNC request and answer that it receives
+as it takes a peer prepare's (interface, Transactions): the larger in serial
+order, and of two numbers exactly 2^31 apart the one with bit 31 set, which
+both engines choose alike. A RESYNC exchange thus leaves the two counters
+equal, at the larger of the restarted counter and the other engine's, however
+far apart a long solo mode has carried them; when both cores are reset
+together, each takes the other's restarted counter. Between exchanges each
+counter stays within the numbers that the two engines have given and not yet
+seen from each other, and moves forward only by numbers given; a larger step
+comes only at an exchange or a restart, once each, and is at most 2^31. An
+(origin, sequence number) key therefore recurs only after the numbers given
+since it, with the steps of the exchanges and restarts between, have carried
+the counter through all 2^32 numbers. The resolver counts numbers exactly 2^31
+apart as equal, so the node ID decides and both engines still decide every
+crossing alike (interface, Transactions).
 
 The answer time is given in :doc:`interface` (Resets and readiness). The
 engine's bulk actions on the table must have taken effect before it decodes
@@ -548,7 +553,8 @@ The message model leaves out credits (a bounded in-order queue stands in),
 flit timing, lookup ways, local staging space, the beats inside a prepare (one
 header and one delta flit), the COMMIT threshold (a COMMIT flit may leave at
 any time), ring configuration, the restart epoch (a core reset restarts the
-counter at 0, and the RESYNC answer raises it where the answer lies above),
+counter at 0, and RESYNC requests and answers raise the counter as in the
+design),
 header and control CRC errors, the retry limit,
 failover while the peer is alive, three or more faults in one run, and resets
 or deaths with two stripes. Its parity path applies a whole update atomically,
@@ -1049,7 +1055,10 @@ require, and the self-checking testbench compares against it.
        with the peer back, answered with the peer's counter from before the
        link loss, 2^31 - 16 below the restarted counter and exactly 2^31 from
        it: every local number after a core reset lies above the engine's
-       numbers before it, and no key repeats on the north port
+       numbers before it, and no key repeats on the north port. After the
+       answer 2^31 away, which the counter takes, both resets with ``EPOCH``
+       written back as its value plus 2, then solo mode and a rejoin: each
+       restart lies above the numbers given since the step
    * - resync
      - The peer restarts, then claims the engine's node ID. A stale ACK one
        to eight cycles behind a RESYNC request drains nothing, and its update
@@ -1068,7 +1077,9 @@ require, and the self-checking testbench compares against it.
        every peer record held, replayed and freed leaves room for four 4 KB
        prepares held at once. A peer RESYNC request swept over 24 cycles
        across the send of the older of two local updates of different
-       stripes, and the prepares after the answer leave in arrival order
+       stripes, and the prepares after the answer leave in arrival order. A
+       peer request nearly 2^31 above the engine's counter, after which the
+       engine's numbers lie above the request's
    * - resets
      - Each reset alone in mid-traffic, both together, at the minimum lengths, from a
        random start, in each cycle of a handshake, the first access after
@@ -1080,7 +1091,9 @@ require, and the self-checking testbench compares against it.
        first request does not end the wait. ``lnk_ready`` falls during 4 KB
        prepares (a ring reset alone, NODE written 0, ``lnk_up`` low across the
        fall, swept across a header), with no flit while it is 0 and each cut
-       prepare finished once
+       prepare finished once. Both cores restart together with counters
+       exactly 2^31 apart, the engine's in either half, and its numbers after
+       the exchange lie above both
    * - mixed
      - Random traffic both ways with overlapping stripes, two seeds
 

@@ -188,7 +188,10 @@ def serial_less(a, b):
 
 
 def serial_max(a, b):
-    return b if serial_less(a, b) else a
+    # The larger as a sequence counter takes it: of two numbers exactly 2^31 apart, the one with bit 31 set
+    if serial_less(a, b) or ((b - a) & MASK32 == 0x80000000 and b & 0x80000000):
+        return b
+    return a
 
 
 def next_sequence(last_local, last_peer):
@@ -827,6 +830,10 @@ def self_check():
     if not local_wins(0xFFFFFFFE, 1, 0x00000001, 2) or local_wins(0, 1, 0x80000010, 2) \
             or not local_wins(0, 1, 0x80000000, 2) or local_wins(0x80000000, 2, 0, 1):
         raise SystemExit("model: serial comparison wrong")
+    if serial_max(0, 0x80000000) != 0x80000000 or serial_max(0x80000000, 0) != 0x80000000 \
+            or serial_max(0x7FFFFFFF, 0xFFFFFFFF) != 0xFFFFFFFF or serial_max(0xFFFFFFFF, 0x7FFFFFFF) != 0xFFFFFFFF \
+            or serial_max(0xFFFFFFF0, 0x10) != 0x10:
+        raise SystemExit("model: counter maximum wrong")
 
 
 def main():
