@@ -3829,7 +3829,6 @@ module pce_tb;
 
   // Run failover: solo mode in mid-traffic with transactions in every state
   task automatic run_failover();
-    logic [31:0] kept;
     link_depth = 1;
     north_ready_percent = 100;
     done_delay_max = 4;
@@ -3936,14 +3935,7 @@ module pce_tb;
     // Both resets together, with EPOCH written back as the value read after that step plus 2: EPOCH must have
     // followed the counter's top byte across the step, so that the restart lies above the numbers given since
     tick(100);
-    ring_read(REG_EPOCH, kept);
-    note($sformatf("EPOCH reads %02h after the step of 2^31", kept[7:0]));
-    fork
-      core_reset(50.0);
-      ring_reset(20.0);
-    join
-    restore_epoch(kept[7:0] + 8'd2);
-    configure(engine_node, 32'h308);
+    both_resets_epoch_kept();
     come_up("both resets after the step of 2^31");
     write_local(repeat_local(11));
     wait_quiet(3000, "a write after both resets that follow the step of 2^31");
@@ -4613,6 +4605,19 @@ module pce_tb;
     note($sformatf("EPOCH written back as %02h", value));
   endtask
 
+  // Both resets together, with EPOCH written back as the value read before them plus 2, then the configuration
+  task automatic both_resets_epoch_kept();
+    logic [31:0] kept;
+    ring_read(REG_EPOCH, kept);
+    note($sformatf("EPOCH reads %02h before both resets", kept[7:0]));
+    fork
+      core_reset(50.0);
+      ring_reset(20.0);
+    join
+    restore_epoch(kept[7:0] + 8'd2);
+    configure(engine_node, 32'h308);
+  endtask
+
   // Write a finished update of the case again, as a new update of the same stripe
   function automatic int repeat_local(input int u);
     local_case[local_count + 1] = local_case[u + 1];
@@ -4723,7 +4728,6 @@ module pce_tb;
 
   // Reset both domains twice before the peer answers; the answer to the first request must not end the wait
   task automatic stale_answer();
-    logic [31:0] kept;
     logic [11:0] first_request;
     int requests;
     int held [2];
@@ -4740,26 +4744,14 @@ module pce_tb;
 
     // Both resets; the peer holds its answer while it replays
     auto_resync_answer = 1'b0;
-    ring_read(REG_EPOCH, kept);
-    fork
-      core_reset(50.0);
-      ring_reset(20.0);
-    join
-    restore_epoch(kept[7:0] + 8'd2);
-    configure(engine_node, 32'h308);
+    both_resets_epoch_kept();
     `PCE_WAIT(lnk_ready === 1'b1 && engine_request_seen && core_resets_since_request == 0, 3000,
               "RESYNC request after the first resets")
     first_request = engine_request_number;
     requests = engine_requests;
 
     // Both resets again before the answer
-    ring_read(REG_EPOCH, kept);
-    fork
-      core_reset(50.0);
-      ring_reset(20.0);
-    join
-    restore_epoch(kept[7:0] + 8'd2);
-    configure(engine_node, 32'h308);
+    both_resets_epoch_kept();
     `PCE_WAIT(engine_requests > requests && core_resets_since_request == 0, 3000,
               "RESYNC request after the second resets")
     note($sformatf("requests %03h and %03h", first_request, engine_request_number));
