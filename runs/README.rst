@@ -49,6 +49,7 @@ Run   Record                          Stage        WNS (ps)  TNS (ns)   Hold (ps
 037   `036-tree-split.rst`_           routed       -24.8     n/a        n/a          0         0     n/a
 038   `038-protocol-repairs.rst`_     placement    -165.0    -58.76     9.4          not run   n/a   40,955
 039   `039-counter-and-order.rst`_    routed       -139.1    -17.41     -96.6        0         0     41,033
+040   `040-counter-exchange.rst`_     clock tree   9.0       0          12.9         not run   n/a   41,007
 ===== =============================== ============ ========= ========== ============ ========= ===== =============
 
 From run 012 on, WNS, TNS and hold are those after the clock tree stage's
@@ -92,7 +93,10 @@ cells plus the macros. Run 039, on the RTL of ``a904533``, gives the routed
 and extracted setup at SS and hold at FF before the hold stage's repair,
 where it stopped, and the router's markers (it placed at -172.1 ps, TNS
 -58.44 ns, and read -39.8 ps at global route), with the synthesized area as
-run 038's.
+run 038's. Run 040, on the RTL of ``01a3c6b``, gives the figures after the
+clock tree stage's repair, the last stage that it had ended at the time of
+this row (it placed at -116.2 ps, TNS -12.95 ns), with the synthesized area
+as run 038's.
 
 Area is cells and macros. Runs 001 and 004 give the synthesized Liberty
 area, runs 002, 003, 005, 006, 008 and 010 the placed cell area (no taps)
@@ -136,3 +140,4 @@ plus 19,758 um2 of macros.
 .. _036-tree-split.rst: 036-tree-split.rst
 .. _038-protocol-repairs.rst: 038-protocol-repairs.rst
 .. _039-counter-and-order.rst: 039-counter-and-order.rst
+.. _040-counter-exchange.rst: 040-counter-exchange.rst

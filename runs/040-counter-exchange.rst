@@ -1,0 +1,120 @@
+Counters left equal by the RESYNC exchange (run 040)
+===================================================
+
+Question
+--------
+
+With ``a904533`` the sequence counter took a RESYNC answer only where it
+lay above the counter and kept its value where the two were exactly 2^31
+apart, and the receiver of a RESYNC request left its counter as it was. After
+a long solo mode the two engines' counters could then stay exactly or nearly
+2^31 apart. Serial order on 32 bits is not transitive: with numbers crossing
+both ways, each just under 2^31 above the other engine's counter, a counter
+moved forward by almost 2^31 twice within a few updates and came back to
+numbers that its engine had given a few updates before, so a key (origin,
+sequence number) repeated at the parity path. The RTL change of ``01a3c6b``
+mends it, and run 040, ``make signoff FLOW_THREADS=8`` in a clone of
+``01a3c6b``, lays it out on the frozen outline.
+
+Cause and mend
+--------------
+
+``pce_txn_table.sv`` now takes the number of every RESYNC message that the
+table takes, request or answer, into the counter as it takes a peer
+prepare's (``seen_valid``), and its compare (``counter_takes``, in place of
+``serial_above``) takes a number that lies above the counter in serial order
+and, of two numbers exactly 2^31 apart, the one with bit 31 set. That choice
+depends on the two numbers only, so both engines make it alike. The
+requester's counter takes the answer and the receiver's the request, so the
+exchange leaves both at the larger of the restarted counter and the other
+engine's, however far apart they were, and when both cores are reset
+together each takes the other's restart. From then on each counter stays
+within the numbers that the engines have given and not yet seen from each
+other. The answer may leave before the receiver's counter has taken the
+request's number; the requester takes the larger of the two anyway, so the
+counters still end equal. The table's ``rx_resync_answer`` input, no longer
+read, was removed with the deframer's register and the miter's port.
+
+An exchange can now carry the counter 2^31 forward, which moves its top byte
+by up to 128. The ring side raised ``EPOCH`` only where the top byte plus
+one lay 1 to 127 above it, so after such a step the epoch stayed behind the
+counter until a core reset's stale status happened to raise it; both resets
+together, with the firmware writing back the value it had read plus 2,
+restarted the counter 2^31 below the numbers given after the step.
+``pce_regs.sv`` now raises the epoch where the top byte lies 0 to 128 above
+it.
+
+Bench cases
+-----------
+
+Built with Verilator from the RTL of ``173b5be`` (before the change) and the
+bench of ``fb0d601``, the first failing lines::
+
+   failover: ERROR cycle 6926: local update 17 has sequence number 08000001, not above 88000000, the larger of the RESYNC answer 88000000 and the restarted counter
+   resync:   ERROR cycle 3029: local update 115 has sequence number 00001013, not above the peer's RESYNC request 80000000
+   resets:   ERROR cycle 38213: local update 63 has sequence number 2f000001, not above af000000, the larger of the RESYNC answer af000000 and the restarted counter
+
+(the resets run with seed 2 fails on the same line at cycle 38592). With
+the table's change alone and the earlier epoch raise, the failover run's
+new step fails::
+
+   EPOCH reads 09 after the step of 2^31
+   ERROR cycle 7444: RESYNC request carries 0b000000, not above 88000001, the engine's largest before its last core reset
+   ERROR cycle 7805: key (origin 5a, sequence number 88000001) repeats on the north port, first used by local update 17
+
+With ``01a3c6b`` all twelve runs pass. The cases, in existing runs since the
+sign-off's bench takes at most 12: the failover run's answer exactly 2^31
+above the restarted counter, now taken, followed by both resets with
+``EPOCH`` written back as its value plus 2, then solo mode and a rejoin; the
+resync run's peer request nearly 2^31 above the engine's counter (a restart
+128 epochs above its top byte), after which the engine's numbers must lie
+above it while updates cross both ways; and at the end of the resets run,
+both cores restarted together with counters exactly 2^31 apart, the
+engine's in either half. The bench's peer answers with the larger of its
+counter and the request's number, its ``serial_max`` follows the counter
+rule, the bench checks that each restarted counter lies above the engine's
+numbers before the reset, and its own-number bound and request-number step
+follow a step of 2^31.
+
+``make test`` at ``fb0d601`` and again at ``858465c`` (RTL of ``01a3c6b``;
+``858465c`` gathers the bench's both-resets steps into one task) passes
+every group: coverage 99.7% of lines and 99.0% of branches, and four
+mutants survive, at ``pce_commit.sv:269`` and ``pce_txn_table.sv`` lines
+1922, 2253 and 2473, the same terms as before at the new line numbers.
+``make proofs`` (every proof passes and every bad case fails: drain at step
+19, delta CRC at step 9, forwarding at step 11, link at step 2), ``make
+differences`` (counterexamples at steps 5 and 12) and ``make model``
+(message model 3,590,516 states in 205 s, two stripes 1,761,638 in 145 s,
+table pipeline 12,883,733 in 210 s, no error) ran on the RTL of
+``01a3c6b``; the message model's counter takes RESYNC requests as well as
+answers, and its ``seqMax`` takes the upper half at half the modulus.
+
+Placement and clock tree
+------------------------
+
+Run 040 began at 11:43 UTC. Synthesis and placement (8 threads, placer
+target density 0.65)::
+
+   Synthesized cells: 165804, 21248.2 um2; macros: 19758.5 um2
+   Core: 219.780 x 329.670 um, aspect 1.5000, starting utilization 56.60%
+   [WARNING GPL-0324] Divergence detected between reported values. Overflow change: 0.0832706, HPWL increase: 27.1204%.
+   [WARNING GPL-0999] Revert to iter:  419 overflow: 0.146 HPWL: 1373228987
+   legalized HPWL        1498344.7 u
+   wns max -116.2
+   tns max -12954.9
+
+Global placement detected its divergence and went back to iteration 419,
+so the wire length stayed at 1.50 million um (run 039: 1.77 million, WNS
+-172.1 ps, TNS -58.4 ns). The placed picture is ``runs/040-placed.png`` (M4
+and M9 with the cell outlines).
+
+After the clock tree stage's repair (``cts.log``, propagated clocks, wires
+estimated from the placement)::
+
+   After the tree, corner slow, setup
+   clk                                     9.0
+   After the tree, corner fast, hold
+   clk                                    12.9
+   Hold buffers: 20997, 1530.7 um2
+
+Run 039 read +4.1 ps and +12.3 ps here, with 18,399 hold buffers.

@@ -13,7 +13,7 @@ OpenROAD-flow-scripts synthesis followed by the project's own Tcl stages.
 ![Routed layout of run 034, on the RTL before the protocol repairs (M7 and M9 shown): the staging SRAM pairs and the table's SRAM column](runs/034-routed.png)
 
 The block is **not signed off**, and the head's RTL has no finished layout.
-The head's RTL (`a904533`) mends eleven faults at the block's ports that
+The head's RTL (`01a3c6b`) mends twelve faults at the block's ports that
 bench cases written from the documents showed: flits on the link after
 `lnk_ready` fell, a `pu_tag` origin taken at drain time, a commit notice
 after a RESYNC answer, NACK (no space) to a conforming peer, a write path
@@ -21,32 +21,34 @@ stopped by one slow `pu_done`, a prepare refused as busy that waited for a
 notice that never came, sequence numbers and RESYNC request numbers that
 repeated after resets of both engines, a receiver that stalled under
 one-beat prepares, first sends in record order, sequence numbers used in
-solo mode given again after the rejoin, and a younger update sent first
-after a peer's RESYNC request. Each case failed on the RTL before its
-repair and passes on the head (`runs/038-protocol-repairs.rst`,
-`runs/039-counter-and-order.rst`). The floorplan is built on the frozen
+solo mode given again after the rejoin, a younger update sent first after a
+peer's RESYNC request, and sequence numbers given again a few updates later
+when a long solo mode had left the two engines' counters 2^31 apart. Each
+case failed on the RTL before its repair and passes on the head
+(`runs/038-protocol-repairs.rst`, `runs/039-counter-and-order.rst`,
+`runs/040-counter-exchange.rst`). The floorplan is built on the frozen
 outline, die 224.100 x 333.990 um and core 219.780 x 329.670 um. `make
 test` passes on the head (design, bench, coverage and mutants; lock beside
 the locked copy).
 
-The head's RTL synthesizes to 166,090 cells, 21,274.1 um2, a starting
-utilization of 56.63% on the frozen core against the 54% target, so the
-outline target misses (`signoff/pending`, `pce_outline_utilization`); most
-of the growth is the peer staging in blocks on a free list. Run 039, `make
-signoff FLOW_THREADS=8` from a clone of `a904533`, began at 03:29 UTC; it
-placed at WNS -172.1 ps and TNS -58.4 ns with ideal clocks (1.77 million
-um), read +4.1 ps of setup at SS after the clock tree (run 034: +1.6 ps),
-and at global route had no overflow and -39.8 ps of setup at SS after the
-route stage's two repair passes (TNS -118 ps; run 038: -24.3 ps, run 034:
-+49.9 ps). Detailed routing took 3 hours 50 minutes, partly in swap on this
-47 GB machine, and ended with no violation and no antenna violation at
-2,273,033 um (run 034: 1,746,064 um). Routed and extracted, before any
-repair, the layout read -139.1 ps of setup at SS (TNS -17.4 ns) and -96.6
-ps of hold at FF. The hold stage's first round then stopped in its setup
-repair on `[ERROR GRT-0703] No segment was found in the routing that
-connects to the pin position`, so `make signoff` ended without a repaired
-layout, GDS or sign-off (`runs/039-counter-and-order.rst`). The head's
-layout and sign-off are open.
+The head's RTL synthesizes to 165,804 cells, 21,248.2 um2, a starting utilization of
+56.60% on the frozen core against the 54% target, so the outline target
+misses (`signoff/pending`, `pce_outline_utilization`); most of the growth
+is the peer staging in blocks on a free list. Run 040, `make signoff
+FLOW_THREADS=8` from a clone of `01a3c6b`, began at 11:43 UTC: it placed
+at WNS -116.2 ps and TNS -13.0 ns with ideal clocks (1.50 million um; run
+039 of `a904533`: -172.1 ps, -58.4 ns, 1.77 million um) and read +9.0 ps of
+setup at SS and +12.9 ps of hold at FF after the clock tree
+(`runs/040-counter-exchange.rst`). At this commit run 040 is in the route stage's global routing. The hold and close
+stages' setup repairs remove no buffers since `e1d1842`: run 039's hold
+stage stopped in that repair on `[ERROR GRT-0703] No segment was found in
+the routing that connects to the pin position`, and the same repair with
+`-skip_buffer_removal` ran through on its layout. Run 040's clone was moved
+forward to `202b668` before its hold stage, with every input of the stages
+up to detailed routing unchanged. The head's layout and sign-off are open:
+`make signoff` of this design takes longer than one session of the machine
+that builds it (about 10 hours at 8 threads, an estimate from runs 039 and
+034), and each stage is kept once it has ended.
 
 The last finished layout, run 034, is of the RTL before the repairs
 (`32f95ec`); the figures in the table below are that RTL's where the row
@@ -77,7 +79,7 @@ figure is an estimate.
 | Peer prepare to ACK or NACK | at most 11 cycles | 9 at the head (run 034: 9); 9 cycles for one-beat prepares every 3 cycles | `make test` at the head, `bench` |
 | Peer RESYNC request to its answer, no peer transaction held | at most 11 cycles (specification) | within 11 in all 33 cases of the sweeps at the head's RTL (run 031); 12 to 15 cycles in 10 of them with run 029's RTL | run 031, bench run `resync` |
 | Both directions at full load | stated | 258.4 local, 257.9 peer at the head (run 034 the same) | `make test` at the head, `bench` |
-| Placed setup at SS (trial goal) | WNS no worse than -50 ps | **misses** at the head: -172.1 ps (the framer's `stage_flit[2]`), TNS -58.4 ns with ideal clocks (run 039); `8f326f6` -179.6 ps, TNS -12.1 ns (`make place` at 4 threads in a clone), and at the placer's former density of 0.60 -1,108.2 ps, TNS -730.7 ns (CI); `88c3276` -165.0 ps, TNS -58.8 ns (run 038); run 025, the RTL of run 034: -163.8 ps, TNS -513.9 ps | run 039's and run 038's records |
+| Placed setup at SS (trial goal) | WNS no worse than -50 ps | **misses** at the head: -116.2 ps, TNS -13.0 ns with ideal clocks (run 040); `a904533` -172.1 ps (the framer's `stage_flit[2]`), TNS -58.4 ns (run 039); `8f326f6` -179.6 ps, TNS -12.1 ns (`make place` at 4 threads in a clone), and at the placer's former density of 0.60 -1,108.2 ps, TNS -730.7 ns (CI); `88c3276` -165.0 ps, TNS -58.8 ns (run 038); run 025, the RTL of run 034: -163.8 ps, TNS -513.9 ps | run 040's, run 039's and run 038's records |
 | Routed setup, 1.0 GHz | slack at least 0 | +15.6 ps at SS in `func` (`u_txn_table.s3[112]` to `u_txn_table.new_seq4`); TT, FF and `shift` pass (run 029: +5.0 ps) | run 034 sign-off, `slack` |
 | Routed hold, every corner and mode | slack at least 0 | passes; worst +6.0 ps at FF (`u_ingress.port_old[30]` to `u_ingress.tail[87]`; run 029: +0.7 ps) | run 034 sign-off, `slack` |
 | Clock slew | at most 60 ps | 51.4 ps at TT, the corner of the limit (run 029: 52.5 ps) | run 034 sign-off, `clocks` |
@@ -86,8 +88,8 @@ figure is an estimate.
 | Skew at flops | at most 80 ps | 111.8 ps at SS, 98.4 ps at FF (run 029: 92.3 and 75.6 ps) | run 034, `make clock-report` |
 | Hold buffers | under 10% of cell area | 7.4% (24,850 buffers, 1,811.6 of 24,527.9 um2); run 029: 7.3% | run 034, `make targets` |
 | SLVT share | at most 25% of cells | 5.7% (10,295 of 180,573); run 029: 5.3% | run 034, `make targets` |
-| Outline | 1.5 times as tall as wide, 54% start | **misses** at the head: 56.63% on the frozen core 219.78 x 329.67 um (`88c3276`: 56.53%); run 034 (before the freeze was built in): core 219.67 x 329.40 um, 54.01% | run 039 floorplan log; run 034, `make targets` |
-| Cells as placed | about 50,000 (locked bar 100,000) | 180,573 standard cells (3.61 times) on run 034; the head synthesizes to 166,090 (run 034's RTL: 148,920) | run 034, `make targets`; run 039 |
+| Outline | 1.5 times as tall as wide, 54% start | **misses** at the head: 56.60% on the frozen core 219.78 x 329.67 um (`a904533`: 56.63%, `88c3276`: 56.53%); run 034 (before the freeze was built in): core 219.67 x 329.40 um, 54.01% | run 040 floorplan log; run 034, `make targets` |
+| Cells as placed | about 50,000 (locked bar 100,000) | 180,573 standard cells (3.61 times) on run 034; the head synthesizes to 165,804 (run 034's RTL: 148,920) | run 034, `make targets`; run 040 |
 | Macros | 18 | 18 | run 034 |
 | Scan | 16 chains within 10% | 16 chains of 1,655 to 1,656 flops; every chain shifts in `make scan-sim` | run 034 |
 | Routed setup and hold, the flow's own extraction | slack at least 0 | +15.6 ps at SS, +1.5 ps of hold at FF (`finish` stage) | run 034 |
@@ -100,9 +102,9 @@ figure is an estimate.
 
 ## What is closed and what is open
 
-Closed on the head's RTL (`a904533`):
+Closed on the head's RTL (`01a3c6b`):
 
-- The eleven port faults, each with its case in an existing bench run
+- The twelve port faults, each with its case in an existing bench run
   (the sign-off's bench takes at most 12 runs), failing before and passing
   after (`runs/038-protocol-repairs.rst` names each case and its failing
   line): `lnk_ready` is held until the flits chosen before its fall have
@@ -117,18 +119,23 @@ Closed on the head's RTL (`a904533`):
   restart epoch (register `EPOCH`, kept by the ring side and written
   forward by the firmware after a ring reset) starts the sequence counter
   and tags the RESYNC request number; received prepares are taken at full
-  rate; the counter takes the RESYNC answer only where it lies above it,
-  and the resolver decides numbers exactly 2^31 apart by node ID; the send
-  and replay picks made in a bulk cycle are dropped
-  (`runs/039-counter-and-order.rst`).
-- `make test` (lock, design, bench, coverage and mutants): passes at `a904533`, the head's
+  rate; the resolver decides numbers exactly 2^31 apart by node ID; the
+  send and replay picks made in a bulk cycle are dropped
+  (`runs/039-counter-and-order.rst`); each counter takes the numbers of
+  the RESYNC requests and answers it receives, and of two numbers exactly
+  2^31 apart the one with bit 31 set, so the exchange leaves both counters
+  equal, and `EPOCH` follows the counter's top byte across a step of 2^31
+  (`runs/040-counter-exchange.rst`).
+- `make test` (lock, design, bench, coverage and mutants): passes at `858465c`, the head's
   RTL and bench: lock, design, bench (the 4 KB update in 257 cycles, a
   prepare answered in 9), coverage (99.7% of lines, 99.0% of branches) and
   mutants, with the four survivors listed under weaknesses.
 - `make proofs`, `make differences` and `make model` on the head's RTL
-  (`a904533`): every proof passes and every bad case fails, both searches
-  find their counterexample (steps 5 and 12), and the three Murphi runs
-  find no error.
+  (`01a3c6b`): every proof passes and every bad case fails (drain at step
+  19, delta CRC at 9, forwarding at 11, link at 2), both searches find
+  their counterexample (steps 5 and 12), and the three Murphi runs find no
+  error (message model 3,590,516 states, two stripes 1,761,638, table
+  pipeline 12,883,733).
 - The floorplan on the frozen outline, and `make check-floorplan`'s
   comparison of the placed die with the locked goals (its bad case widens
   the die by a site and fails on it, run 038's record).
@@ -163,37 +170,25 @@ one whole run of the sign-off command with the bench of `345fa98`:
 
 Open (each with its figure in `signoff/pending`):
 
-- The head's layout and whole sign-off: run 039 (`make signoff` of
-  `a904533`) routed with no violation but stopped in the hold stage's
-  first setup repair on GRT-0703 from the incremental global routing that
-  `repair_timing` keeps, which the same script did not meet on run 034's
-  layout; the move that leaves a net's route short of its pin is not
-  known yet (a trial with `-verbose` met the error with no buffer removed;
-  one with `-skip_buffer_removal` ran through, which changes the repair's
-  path without showing the cause, so the flow is unchanged). Even without the stop, `make signoff` of this design, about
-  10 hours at 8 threads (an estimate from run 039's stages up to detailed
-  routing and run 034's later ones), does not fit in one session of the
-  machine that builds it: detailed routing alone took 3 hours 50 minutes
-  with the router partly in swap. Run 038 (the RTL
-  of `88c3276`, before the path changes of `8f326f6` and the repairs of
-  `a904533`) read -24.3 ps of setup at SS at global route after both of
-  the route stage's repair passes and ended with its session in detailed
-  routing. Nothing of the head has been routed, so every layout figure
-  below is run 034's, of the earlier RTL.
-- Placement of the head's RTL: in CI's `make place` (8 threads) the second
-  timing-driven pass of global placement raised the target density to
-  0.627 and then spread the cells until the wire length had doubled (1.49 to
-  3.19 million um at iteration 490), and the placed design read WNS
-  -1,108.2 ps and TNS -730.7 ns, with paths made of wire buffers across the
-  die. Run 038's placement of `88c3276` did not spread (1.69 million um).
-  A placement of the same RTL at 4 threads in a clone did the same, with
-  the same wire length at every iteration, so the spread follows from the
-  netlist and the place stage's settings, not from the thread count.
-  With the placer's target density raised from 0.60 to 0.65 the same RTL
-  placed without the spread (1.49 million um, WNS -179.6 ps at a scan
-  input, TNS -12.1 ns), and `flow/place.tcl` takes 0.65; no stage after
-  placement has run with it.
-- Outline: 56.63% starting utilization on the frozen core against 54%
+- The head's layout and whole sign-off: run 040 (`make signoff` of
+  `01a3c6b`) is under way, in global routing at this commit. A `make signoff` of this design,
+  about 10 hours at 8 threads (an estimate from run 039's stages up to
+  detailed routing and run 034's later ones), does not fit in one session
+  of the machine that builds it; detailed routing alone took 3 hours 50
+  minutes in run 039, with the router holding about 47 GB at 8 threads
+  and partly in swap. Run 039 (`a904533`) routed with no violation and
+  stopped in its hold stage's first setup repair on GRT-0703, which
+  `e1d1842` avoids by removing no buffers in the repairs on the routed
+  layout; no layout of the head has reached that stage with the change.
+  Nothing of the head has been routed, so every layout figure below is run
+  034's, of the earlier RTL.
+- Placement of the head's RTL: global placement of `01a3c6b` detected a
+  divergence and went back to its iteration 419 (1.50 million um, run
+  040), as the same settings did not for `a904533` (1.77 million um, run
+  039). With the placer's former target density of 0.60, placement of
+  `8f326f6` spread the cells until the wire length had doubled (WNS
+  -1,108.2 ps); `flow/place.tcl` takes 0.65 since.
+- Outline: 56.60% starting utilization on the frozen core against 54%
   (`make check-floorplan` prints the item as failing and ends OPEN, since
   the miss is listed; the outline target of `make targets` fails). What
   limits it is the peer staging in blocks: its link array, free-chain
@@ -220,15 +215,15 @@ Open (each with its figure in `signoff/pending`):
   of 16.
 - Surviving mutants on the head's RTL (`make test`): four, where earlier
   draws left them: the RESYNC answer term (`pce_commit.sv:269`), the delta
-  CRC's forwarded state (`pce_txn_table.sv:1923`), the drain flag term (line
-  2252) and the locator's client order (line 2472). Bit 2 of the answer
-  count (line 2035), which survived a draw on the last path changes, is
+  CRC's forwarded state (`pce_txn_table.sv:1922`), the drain flag term (line
+  2253) and the locator's client order (line 2473). Bit 2 of the answer
+  count (line 2034), which survived a draw on the last path changes, is
   caught by the errors run's answer backlog case, and the survivors that
   the repairs brought before (a peer record's replay pick, one record's
   lookup place, the late free of a chain, the ring search's lowest-bit
   pick) by the cases named in run 038's record. `make
   proofs` proves that three of them change nothing: the drain flag term
-  (`pce_txn_table.sv:2252`) and the delta CRC's forwarded state (line 1923)
+  (`pce_txn_table.sv:2253`) and the delta CRC's forwarded state (line 1922)
   by k-induction on the table with free SRAM outputs, and the commit unit's
   RESYNC answer term (`pce_commit.sv:269`) by PDR on a miter of the commit
   unit and the framer. The delta CRC proof now assumes that a prepare names
@@ -238,7 +233,7 @@ Open (each with its figure in `signoff/pending`):
   meet but no proof shows. The link proof's bad case fails at step 2 on a
   register that shifts while reset is held, so it does not show the bad
   mutant's effect after reset (so on the earlier RTL as well). `make
-  differences` shows that the locator's client order (line 2472) changes
+  differences` shows that the locator's client order (line 2473) changes
   when a client's record read issues; it moves only end cycles, and the
   specification states no latency that it breaks. The proof of the free
   peer record at RES (`formal/live.sby`) was removed: the repaired table
@@ -250,9 +245,18 @@ Open (each with its figure in `signoff/pending`):
   the staged mask on the invariant that staged records lie between the
   free pointer and the last record taken (checked in every bench cycle by a
   probe, not by proof). Keys are unique within one wrap of the 32-bit
-  sequence counter and rest on the firmware writing `EPOCH` forward after
-  every ring reset; the bench's ring-reset-alone steps of the resets run do
-  not write it back. The table can decode one received flit right behind a
+  sequence counter, counted in the numbers given and the steps at RESYNC
+  exchanges and restarts, and rest on the firmware writing `EPOCH` forward
+  after every ring reset; the bench's ring-reset-alone steps of the resets
+  run do not write it back. Two RESYNC exchanges in quick succession, each
+  after a restart that the firmware has written 127 epochs ahead (the
+  interface allows any later value), can carry the counter nearly 2^32
+  forward within a few updates, back to numbers given less than 2^25
+  numbers before; the bench sends no such pair. The epoch raise, which
+  takes a top byte 0 to 128 above `EPOCH`, sets `EPOCH` back to one above
+  the counter's top byte where the firmware has written it 127 or 128
+  epochs ahead of that byte while the core runs; the restart still lies
+  above every number used. The table can decode one received flit right behind a
   RESYNC request before its bulk pass, which a conforming peer never sends.
   A peer in the fatal state refuses every prepare as busy, and the engine
   then repeats the prepare once per answer until the firmware acts. The
@@ -260,12 +264,13 @@ Open (each with its figure in `signoff/pending`):
   record given last. `model/pce_ref.py` still builds 8-bit request numbers,
   and the Murphi message model still has the staging ring; neither models
   the epoch or the blocks, so `make model` judges the earlier rules, apart
-  from the counter's take of the RESYNC answer and the resolver's tie at
-  half the modulus, which the message model follows. The failover run's
-  check that every number after a core reset lies above the engine's
-  largest before it is stricter than the counter rule where an answer lies
-  nearly 2^31 above the restart: the counter then takes it and moves
-  forward by almost 2^31, and no bench case sends such an answer.
+  from the counter's take of RESYNC requests and answers, its choice at
+  half the modulus and the resolver's tie there, which the message model
+  follows. The bench's check that every number after a core reset lies
+  above the engine's largest before it is left out where the exchange
+  carried the counter 2^31 or more past that number; there the restart's
+  own check (above every number used) and the check against the counter
+  after the exchange stand.
 - A stage's hash covers its command line with the thread count, so a
   target run with another `FLOW_THREADS` than the build's runs synthesis
   and the floorplan again and sets every later stage up to run again
@@ -296,7 +301,7 @@ Open (each with its figure in `signoff/pending`):
 
 RTL freeze is declared at commit `8259282`. From there on an RTL change needs
 a reason from a report, a review or a failing test, named in its commit
-message and in `runs/`. Five changes have been made since. The first,
+message and in `runs/`. Six changes have been made since. The first,
 `069b658`, whose reason is the `rtl` check's report (runs 022 and 023); it stores no register
 that could only ever hold a 1 without a reset (the notice's peer record top
 bit in the table, the framer's notice banks and sent notices, the record
@@ -321,7 +326,12 @@ mends the sequence counter's take of the RESYNC answer, the resolver's
 compare of numbers exactly 2^31 apart and the send pick across a bulk
 action; its reason is the bench cases of `runs/039-counter-and-order.rst`,
 which failed on the RTL of `23e62c7`. The ports and registers are
-unchanged, and `make test`'s groups pass on it.
+unchanged, and `make test`'s groups pass on it. The sixth, `01a3c6b`, has
+each counter take the numbers of RESYNC requests as well as answers, with
+bit 31 choosing between two numbers exactly 2^31 apart, and the ring side
+raise `EPOCH` across a step of 2^31; its reason is the bench cases of
+`runs/040-counter-exchange.rst`, which failed on the RTL of `173b5be`. The
+ports and registers are unchanged, and `make test`'s groups pass on it.
 
 The frozen outline is the one that the RTL of `8259282` gave at 54%
 starting utilization with the synthesis of `2f44cfa`: die 224.100 x 333.990
@@ -330,7 +340,8 @@ builds that die and core whatever the netlist, and the locked limits hold
 the die as goals. Until the head, the floorplan followed the synthesized
 area, so runs 032 and 034 had other dies (224.370 x 334.530 um and 223.992
 x 333.720 um). On the frozen core the RTL of `5867014` starts at 53.94% and
-`88c3276` at 56.53% (run 038) and the head's at 56.63% (run 039).
+`88c3276` at 56.53% (run 038), `a904533` at 56.63% (run 039) and the
+head's at 56.60% (run 040).
 
 ## Using it
 
