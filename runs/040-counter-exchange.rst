@@ -118,3 +118,20 @@ estimated from the placement)::
    Hold buffers: 20997, 1530.7 um2
 
 Run 039 read +4.1 ps and +12.3 ps here, with 18,399 hold buffers.
+
+Global route
+------------
+
+Pin access took 11 minutes. Global routing ended with no overflow after 19
+extra iterations (run 039: 17) in 30 minutes, M3 at 60.26% and M2 at
+38.69% (run 039: 67.98% and 47.37%), 2,319,461 um of global wire (run 039:
+2,657,360 um)::
+
+   M2             1379065        533521           38.69%             0 /  0 /  0
+   M3             1902493       1146536           60.26%             0 /  0 /  0
+   Total          8883211       3358893           37.81%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2319461 um
+
+CI (``.ci/run`` in a fresh clone of ``202b668`` with an empty HOME) passed
+in 2,531 s beside it, with the same placed figures as run 040's (WNS -116.2
+ps, TNS -12,954.9 ps).

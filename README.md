@@ -39,7 +39,7 @@ FLOW_THREADS=8` from a clone of `01a3c6b`, began at 11:43 UTC: it placed
 at WNS -116.2 ps and TNS -13.0 ns with ideal clocks (1.50 million um; run
 039 of `a904533`: -172.1 ps, -58.4 ns, 1.77 million um) and read +9.0 ps of
 setup at SS and +12.9 ps of hold at FF after the clock tree
-(`runs/040-counter-exchange.rst`). At this commit run 040 is in the route stage's global routing. The hold and close
+(`runs/040-counter-exchange.rst`). At this commit run 040 is in the route stage's repair passes, after global routing with no overflow (M3 at 60.26%, run 039: 67.98%). The hold and close
 stages' setup repairs remove no buffers since `e1d1842`: run 039's hold
 stage stopped in that repair on `[ERROR GRT-0703] No segment was found in
 the routing that connects to the pin position`, and the same repair with
@@ -161,17 +161,17 @@ one whole run of the sign-off command with the bench of `345fa98`:
   the outline of that time), hold-buffer area, SLVT share, scan chains, scan
   shift simulation, the four-state reset check, and clock insertion at FF.
 - `make signoff` from a clean checkout (runs 030 and 034).
-- CI (`.ci/run`) passed from a fresh clone of `47c71b3` (the head's RTL,
-  flow and bench) with an empty HOME, in 34.8 minutes beside run 039: `make
-  test` passed, the placement read WNS -172.1 ps and TNS -58.4 ns as run
-  039's did, `make check-floorplan` ended OPEN on the listed utilization
-  miss (56.63%), and both reset checks did as they should. From `23e62c7`
-  it passed in 43.5 minutes (placement WNS -179.6 ps, TNS -12.1 ns).
+- CI (`.ci/run`) passed from a fresh clone of `202b668` (the head's RTL
+  and flow; the bench before `858465c` gathered its both-resets steps) with
+  an empty HOME, in 42.2 minutes beside run 040's global routing: `make
+  test` passed, the placement read WNS -116.2 ps and TNS -12.95 ns as run
+  040's did, `make check-floorplan` ended OPEN on the listed utilization
+  miss (56.60%), and both reset checks did as they should.
 
 Open (each with its figure in `signoff/pending`):
 
 - The head's layout and whole sign-off: run 040 (`make signoff` of
-  `01a3c6b`) is under way, in global routing at this commit. A `make signoff` of this design,
+  `01a3c6b`) is under way, in the route stage's repair passes at this commit. A `make signoff` of this design,
   about 10 hours at 8 threads (an estimate from run 039's stages up to
   detailed routing and run 034's later ones), does not fit in one session
   of the machine that builds it; detailed routing alone took 3 hours 50
