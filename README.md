@@ -31,7 +31,8 @@ outline, die 224.100 x 333.990 um and core 219.780 x 329.670 um. `make
 test` passes on the head (design, bench, coverage and mutants; lock beside
 the locked copy).
 
-The head's RTL synthesizes to 165,804 cells, 21,248.2 um2, a starting utilization of
+The head's RTL synthesizes to 165,804 cells, 21,248.2 um2, a starting
+utilization of
 56.60% on the frozen core against the 54% target, so the outline target
 misses (`signoff/pending`, `pce_outline_utilization`); most of the growth
 is the peer staging in blocks on a free list. Run 040, `make signoff
@@ -39,7 +40,9 @@ FLOW_THREADS=8` from a clone of `01a3c6b`, began at 11:43 UTC: it placed
 at WNS -116.2 ps and TNS -13.0 ns with ideal clocks (1.50 million um; run
 039 of `a904533`: -172.1 ps, -58.4 ns, 1.77 million um) and read +9.0 ps of
 setup at SS and +12.9 ps of hold at FF after the clock tree
-(`runs/040-counter-exchange.rst`). At this commit run 040 is in the route stage's repair passes, after global routing with no overflow (M3 at 60.26%, run 039: 67.98%). The hold and close
+(`runs/040-counter-exchange.rst`). At this commit run 040 is in the route
+stage's repair passes, after global routing with no overflow (M3 at 60.26%,
+run 039: 67.98%). The hold and close
 stages' setup repairs remove no buffers since `e1d1842`: run 039's hold
 stage stopped in that repair on `[ERROR GRT-0703] No segment was found in
 the routing that connects to the pin position`, and the same repair with
@@ -126,7 +129,8 @@ Closed on the head's RTL (`01a3c6b`):
   2^31 apart the one with bit 31 set, so the exchange leaves both counters
   equal, and `EPOCH` follows the counter's top byte across a step of 2^31
   (`runs/040-counter-exchange.rst`).
-- `make test` (lock, design, bench, coverage and mutants): passes at `858465c`, the head's
+- `make test` (lock, design, bench, coverage and mutants): passes at
+  `858465c`, the head's
   RTL and bench: lock, design, bench (the 4 KB update in 257 cycles, a
   prepare answered in 9), coverage (99.7% of lines, 99.0% of branches) and
   mutants, with the four survivors listed under weaknesses.
@@ -171,7 +175,8 @@ one whole run of the sign-off command with the bench of `345fa98`:
 Open (each with its figure in `signoff/pending`):
 
 - The head's layout and whole sign-off: run 040 (`make signoff` of
-  `01a3c6b`) is under way, in the route stage's repair passes at this commit. A `make signoff` of this design,
+  `01a3c6b`) is under way, in the route stage's repair passes at this
+  commit. A `make signoff` of this design,
   about 10 hours at 8 threads (an estimate from run 039's stages up to
   detailed routing and run 034's later ones), does not fit in one session
   of the machine that builds it; detailed routing alone took 3 hours 50
@@ -302,7 +307,8 @@ Open (each with its figure in `signoff/pending`):
 RTL freeze is declared at commit `8259282`. From there on an RTL change needs
 a reason from a report, a review or a failing test, named in its commit
 message and in `runs/`. Six changes have been made since. The first,
-`069b658`, whose reason is the `rtl` check's report (runs 022 and 023); it stores no register
+`069b658`, whose reason is the `rtl` check's report (runs 022 and 023); it
+stores no register
 that could only ever hold a 1 without a reset (the notice's peer record top
 bit in the table, the framer's notice banks and sent notices, the record
 write's low-word enable); no port changes, and the bench passes (run 022).
