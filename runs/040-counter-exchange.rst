@@ -135,3 +135,38 @@ extra iterations (run 039: 17) in 30 minutes, M3 at 60.26% and M2 at
 CI (``.ci/run`` in a fresh clone of ``202b668`` with an empty HOME) passed
 in 2,531 s beside it, with the same placed figures as run 040's (WNS -116.2
 ps, TNS -12,954.9 ps).
+
+The route stage's two repair passes (``route.log``): the first pass ended
+at -64.9 ps (estimated), and after legalizing and rerouting its cells the
+layout read -322.4 ps; the second pass ended at -84.2 ps::
+
+   After the first repair at global route, corner slow, setup
+   clk                                  -322.4
+   At global route, corner slow, setup
+   clk                                   -85.2
+   At global route, corner fast, hold
+   clk                                   -65.7
+   tns max -834.8
+
+Run 039 read -188.7 ps and -39.8 ps (TNS -118 ps) at these points. A
+session of its own on ``global_route.odb`` (slow corner, global-route
+parasitics) lists 50 failing endpoints: the deframer's ``free_blocks[3:7]``
+(-85.2 to -28.9 ps), the framer's stage (``stage_flit``, to -57.1 ps), the
+table's notice queue (``nq_peer_index``, -27.1 ps), answer count (-26.0 ps)
+and counter (``seq_plus_two``, ``seq_next_value``, ``last_seq``, to -15.5
+ps). On each of the five worst paths the launching flop's clock arrives
+later than the capturing flop's::
+
+   Endpoint                     Launch clock  Capture clock  Slack
+   free_blocks[7]               382.2 ps      301.1 ps       -85.2 ps
+   stage_flit[206]              360.5 ps      307.5 ps       -57.1 ps
+   nq_peer_index[5]             376.7 ps      294.4 ps       -27.1 ps
+   answer_count[3]              436.3 ps      302.3 ps       -26.0 ps
+   seq_plus_two[12]             436.3 ps      290.9 ps       -15.5 ps
+
+The worst path runs from the table's ``resync_pending`` through its
+``table_open`` and ``rx_ready`` into the deframer's head take and the
+free-block sum (``free_after``), 957 ps of data path with three wire
+buffers between the table and the deframer, and 81 ps of clock skew
+against it. The repair on the routed layout (stage ``hold``) changes no
+clock arrival, so these paths are left to its sizing and buffering.

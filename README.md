@@ -40,9 +40,12 @@ FLOW_THREADS=8` from a clone of `01a3c6b`, began at 11:43 UTC: it placed
 at WNS -116.2 ps and TNS -13.0 ns with ideal clocks (1.50 million um; run
 039 of `a904533`: -172.1 ps, -58.4 ns, 1.77 million um) and read +9.0 ps of
 setup at SS and +12.9 ps of hold at FF after the clock tree
-(`runs/040-counter-exchange.rst`). At this commit run 040 is in the route
-stage's repair passes, after global routing with no overflow (M3 at 60.26%,
-run 039: 67.98%). The hold and close
+(`runs/040-counter-exchange.rst`). Global routing ended with no overflow
+(M3 at 60.26%, run 039: 67.98%), and after the route stage's two repair
+passes the layout read -85.2 ps of setup at SS (TNS -0.83 ns; run 039:
+-39.8 ps), on paths whose launching flop's clock arrives 53 to 145 ps
+after the capturing flop's. At this commit run 040 is in detailed routing,
+begun at 14:29 UTC. The hold and close
 stages' setup repairs remove no buffers since `e1d1842`: run 039's hold
 stage stopped in that repair on `[ERROR GRT-0703] No segment was found in
 the routing that connects to the pin position`, and the same repair with
@@ -175,8 +178,8 @@ one whole run of the sign-off command with the bench of `345fa98`:
 Open (each with its figure in `signoff/pending`):
 
 - The head's layout and whole sign-off: run 040 (`make signoff` of
-  `01a3c6b`) is under way, in the route stage's repair passes at this
-  commit. A `make signoff` of this design,
+  `01a3c6b`) is under way, in detailed routing at this commit, after
+  reading -85.2 ps of setup at SS at global route. A `make signoff` of this design,
   about 10 hours at 8 threads (an estimate from run 039's stages up to
   detailed routing and run 034's later ones), does not fit in one session
   of the machine that builds it; detailed routing alone took 3 hours 50
