@@ -32,8 +32,7 @@ test` passes on the head (design, bench, coverage and mutants; lock beside
 the locked copy).
 
 The head's RTL synthesizes to 165,804 cells, 21,248.2 um2, a starting
-utilization of
-56.60% on the frozen core against the 54% target, so the outline target
+utilization of 56.60% on the frozen core against the 54% target, so the outline target
 misses (`signoff/pending`, `pce_outline_utilization`); most of the growth
 is the peer staging in blocks on a free list. Run 040, `make signoff
 FLOW_THREADS=8` from a clone of `01a3c6b`, began at 11:43 UTC: it placed
@@ -45,8 +44,8 @@ setup at SS and +12.9 ps of hold at FF after the clock tree
 passes the layout read -85.2 ps of setup at SS (TNS -0.83 ns; run 039:
 -39.8 ps), on paths whose launching flop's clock arrives 53 to 145 ps
 after the capturing flop's. At this commit run 040 is in detailed routing,
-begun at 14:29 UTC. The hold and close
-stages' setup repairs remove no buffers since `e1d1842`: run 039's hold
+begun at 14:29 UTC. The hold and close stages' setup repairs remove no
+buffers since `e1d1842`: run 039's hold
 stage stopped in that repair on `[ERROR GRT-0703] No segment was found in
 the routing that connects to the pin position`, and the same repair with
 `-skip_buffer_removal` ran through on its layout. Run 040's clone was moved
@@ -54,7 +53,9 @@ forward to `202b668` before its hold stage, with every input of the stages
 up to detailed routing unchanged. The head's layout and sign-off are open:
 `make signoff` of this design takes longer than one session of the machine
 that builds it (about 10 hours at 8 threads, an estimate from runs 039 and
-034), and each stage is kept once it has ended.
+034), and each stage is kept once it has ended; the route stage holds
+both global and detailed routing, so an interrupted detailed routing runs
+global routing again.
 
 The last finished layout, run 034, is of the RTL before the repairs
 (`32f95ec`); the figures in the table below are that RTL's where the row
