@@ -170,3 +170,40 @@ free-block sum (``free_after``), 957 ps of data path with three wire
 buffers between the table and the deframer, and 81 ps of clock skew
 against it. The repair on the routed layout (stage ``hold``) changes no
 clock arrival, so these paths are left to its sizing and buffering.
+
+Detailed routing
+----------------
+
+Detailed routing began at 14:29 UTC and ended at 16:19 UTC after 1 hour 50
+minutes (run 039: 3 hours 50 minutes), at its 25th iteration, with the
+router holding up to 47.8 GB and up to 10 GB in swap, with little paging
+(``droute.log``)::
+
+   [INFO DRT-0199]   Number of violations = 70046.   (iteration 0, 34 minutes)
+   [INFO DRT-0199]   Number of violations = 9567.    (iteration 1, 40 minutes)
+   [INFO DRT-0199]   Number of violations = 7455.    (iteration 2, 23 minutes)
+
+then 231 and 5 after the third and fourth iterations, one marker from the
+fifth to the 24th and none at the 25th. No antenna violation::
+
+   Total wire length = 1943736 um.
+   Total number of vias = 2211950.
+   [INFO ANT-0002] Found 0 net violations.
+
+Run 039 routed 2,273,033 um and run 034 1,746,064 um.
+
+Repair on the routed layout
+---------------------------
+
+The hold stage began at 16:19 UTC. Its typical-corner session found one
+clock pin over 54 ps (57.8 ps, limit 60 ps), on a clock gate clone of the
+framer's stage. Routed and extracted, before the repair
+(``hold_eco.log``)::
+
+   Routed, before the repair, corner slow, setup
+   clk                                   -93.2
+   Routed, before the repair, corner fast, hold
+   clk                                   -76.1
+   tns max -4951.9
+
+Run 039 read -139.1 ps (TNS -17.4 ns) and -96.6 ps here.

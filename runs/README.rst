@@ -49,7 +49,7 @@ Run   Record                          Stage        WNS (ps)  TNS (ns)   Hold (ps
 037   `036-tree-split.rst`_           routed       -24.8     n/a        n/a          0         0     n/a
 038   `038-protocol-repairs.rst`_     placement    -165.0    -58.76     9.4          not run   n/a   40,955
 039   `039-counter-and-order.rst`_    routed       -139.1    -17.41     -96.6        0         0     41,033
-040   `040-counter-exchange.rst`_     global route -85.2     -0.83      -65.7        0         n/a   41,007
+040   `040-counter-exchange.rst`_     routed       -93.2     -4.95      -76.1        0         0     41,007
 ===== =============================== ============ ========= ========== ============ ========= ===== =============
 
 From run 012 on, WNS, TNS and hold are those after the clock tree stage's
@@ -94,10 +94,10 @@ and extracted setup at SS and hold at FF before the hold stage's repair,
 where it stopped, and the router's markers (it placed at -172.1 ps, TNS
 -58.44 ns, and read -39.8 ps at global route), with the synthesized area as
 run 038's. Run 040, on the RTL of ``01a3c6b``, gives the figures after the
-route stage's two repair passes at global route, as run 023 does (it
-placed at -116.2 ps, TNS -12.95 ns, and read +9.0 ps of setup and +12.9 ps
-of hold after the clock tree), with the synthesized area as run 038's;
-detailed routing had begun at the time of this row.
+routed and extracted setup at SS and hold at FF before the hold stage's
+repair, as run 039 does, and the router's markers (it placed at -116.2 ps,
+TNS -12.95 ns, and read -85.2 ps at global route), with the synthesized
+area as run 038's; the hold stage was running at the time of this row.
 
 Area is cells and macros. Runs 001 and 004 give the synthesized Liberty
 area, runs 002, 003, 005, 006, 008 and 010 the placed cell area (no taps)

@@ -32,7 +32,8 @@ test` passes on the head (design, bench, coverage and mutants; lock beside
 the locked copy).
 
 The head's RTL synthesizes to 165,804 cells, 21,248.2 um2, a starting
-utilization of 56.60% on the frozen core against the 54% target, so the outline target
+utilization of 56.60% on the frozen core against the 54% target, so the
+outline target
 misses (`signoff/pending`, `pce_outline_utilization`); most of the growth
 is the peer staging in blocks on a free list. Run 040, `make signoff
 FLOW_THREADS=8` from a clone of `01a3c6b`, began at 11:43 UTC: it placed
@@ -43,8 +44,13 @@ setup at SS and +12.9 ps of hold at FF after the clock tree
 (M3 at 60.26%, run 039: 67.98%), and after the route stage's two repair
 passes the layout read -85.2 ps of setup at SS (TNS -0.83 ns; run 039:
 -39.8 ps), on paths whose launching flop's clock arrives 53 to 145 ps
-after the capturing flop's. At this commit run 040 is in detailed routing,
-begun at 14:29 UTC. The hold and close stages' setup repairs remove no
+after the capturing flop's. Detailed routing took 1 hour 50 minutes (run
+039: 3 hours 50 minutes) and ended with no violation and no antenna
+violation at 1,943,736 um. Routed and extracted, before any repair, the
+layout read -93.2 ps of setup at SS (TNS -4.95 ns; run 039: -139.1 ps,
+-17.4 ns) and -76.1 ps of hold at FF. At this commit run 040 is in its hold
+stage, the repair on the routed layout. The hold and close stages' setup
+repairs remove no
 buffers since `e1d1842`: run 039's hold
 stage stopped in that repair on `[ERROR GRT-0703] No segment was found in
 the routing that connects to the pin position`, and the same repair with
@@ -179,8 +185,9 @@ one whole run of the sign-off command with the bench of `345fa98`:
 Open (each with its figure in `signoff/pending`):
 
 - The head's layout and whole sign-off: run 040 (`make signoff` of
-  `01a3c6b`) is under way, in detailed routing at this commit, after
-  reading -85.2 ps of setup at SS at global route. A `make signoff` of this design,
+  `01a3c6b`) is under way, in its hold stage at this commit: routed with
+  no violation, it read -93.2 ps of setup at SS and -76.1 ps of hold at FF
+  before the repair on the routed layout. A `make signoff` of this design,
   about 10 hours at 8 threads (an estimate from run 039's stages up to
   detailed routing and run 034's later ones), does not fit in one session
   of the machine that builds it; detailed routing alone took 3 hours 50
