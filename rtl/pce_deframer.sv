@@ -416,15 +416,30 @@ module pce_deframer
   end
 
   // Count the free blocks, with freed chains at once
+  // The take and the give-back follow the head take, which waits on the table's rx_ready, so the four sums are
+  // formed from registered terms and the two late selects pick one at the end (run 040 read -91.4 ps of setup
+  // at SS on free_blocks after the repair on the routed layout, with the selects ahead of the adders).
   logic [7:0] freed_blocks;
+  logic [7:0] free_base;
+  logic [7:0] free_if_take;
+  logic [7:0] free_if_give;
+  logic [7:0] free_if_both;
   logic [7:0] free_after;
 
   always_comb begin
     freed_blocks = (release_valid[0] ? {3'd0, chain_size[release_rec[0]]} + 8'd1 : 8'd0)
                  + (release_valid[1] ? {3'd0, chain_size[release_rec[1]]} + 8'd1 : 8'd0)
                  + (release_valid[2] ? {3'd0, chain_size[release_rec[2]]} + 8'd1 : 8'd0);
-    free_after = free_blocks - (block_take ? {2'd0, needed} : 8'd0) + (give_back ? {2'd0, cur_blocks} : 8'd0)
-               + freed_blocks;
+    free_base = free_blocks + freed_blocks;
+    free_if_take = free_base - {2'd0, needed};
+    free_if_give = free_base + {2'd0, cur_blocks};
+    free_if_both = free_if_take + {2'd0, cur_blocks};
+    case ({block_take, give_back})
+      2'b10:   free_after = free_if_take;
+      2'b01:   free_after = free_if_give;
+      2'b11:   free_after = free_if_both;
+      default: free_after = free_base;
+    endcase
   end
 
   // Find the block that the next take gets

@@ -207,3 +207,37 @@ framer's stage. Routed and extracted, before the repair
    tns max -4951.9
 
 Run 039 read -139.1 ps (TNS -17.4 ns) and -96.6 ps here.
+
+The first round's setup repair (``-skip_buffer_removal``, 5 ps margin) ran
+through, without GRT-0703, and left seven endpoints failing, all on the
+deframer's free-block count::
+
+   0* | ... |  -94.545 |    -5212.5 |    -4926.2 |    251 | u_deframer.free_blocks\[7\]$_SDFF_PP1_/D
+   final | 0 | 307 | 28 | 0 | 45 | +0.0% | -91.409 | -2827.8 | -441.7 | 7 | u_deframer.free_blocks\[7\]$_SDFF_PP1_/D
+   Setup after repair
+   clk                                   -91.4
+
+Its hold repair added 1,673 buffers and read +10.0 ps at FF (estimated
+for the new cells). No repair that keeps the logic reaches the
+free-block sum: the take and the give-back of a prepare's blocks come from
+the deframer's head take, which waits on the table's ``rx_ready`` (through
+``table_open`` and ``resync_pending``), and they selected their terms ahead
+of an 8-bit sum of four terms, so the late selects passed through every
+adder.
+
+Free-block sum with late selects
+--------------------------------
+
+``pce_deframer.sv`` now forms the four sums (no take and no give-back, the
+take, the give-back, both) from registered terms and selects one of them by
+the take and the give-back at the end. The change keeps every register and
+every value: a Yosys equivalence run of the deframer before and after the
+change (``read_slang --allow-use-before-declare`` of the packages, the
+clock gate and both versions, then ``proc``, ``memory``, ``equiv_make``,
+``equiv_simple -seq 2``, ``equiv_induct -seq 2``, ``equiv_status
+-assert``) proved all 16,755 ``$equiv`` cells, and the same run with the
+take's sum swapped for the give-back's in the new version left 8 cells
+unproven and failed. All twelve bench runs pass on the changed RTL. Run 040
+goes on with the RTL of ``01a3c6b``, whose free-block sum keeps the early
+selects, so its sign-off cannot judge the change; a layout of the changed
+RTL is the next run.
