@@ -13,7 +13,9 @@ OpenROAD-flow-scripts synthesis followed by the project's own Tcl stages.
 ![Routed layout of run 034, on the RTL before the protocol repairs (M7 and M9 shown): the staging SRAM pairs and the table's SRAM column](runs/034-routed.png)
 
 The block is **not signed off**, and the head's RTL has no finished layout.
-The head's RTL (`01a3c6b`) mends twelve faults at the block's ports that
+The head's RTL (`5b50703`, the port repairs of `01a3c6b` with the
+deframer's free-block sum restructured for timing) mends twelve faults at
+the block's ports that
 bench cases written from the documents showed: flits on the link after
 `lnk_ready` fell, a `pu_tag` origin taken at drain time, a commit notice
 after a RESYNC answer, NACK (no space) to a conforming peer, a write path
@@ -28,8 +30,10 @@ case failed on the RTL before its repair and passes on the head
 (`runs/038-protocol-repairs.rst`, `runs/039-counter-and-order.rst`,
 `runs/040-counter-exchange.rst`). The floorplan is built on the frozen
 outline, die 224.100 x 333.990 um and core 219.780 x 329.670 um. `make
-test` passes on the head (design, bench, coverage and mutants; lock beside
-the locked copy).
+test` passes at `858465c` (RTL of `01a3c6b`: design, bench, coverage and
+mutants; lock beside the locked copy); on the head's RTL all twelve bench
+runs pass and an equivalence run proves the changed deframer equal to the
+one before, and `make test` had not ended at this commit.
 
 The head's RTL synthesizes to 165,804 cells, 21,248.2 um2, a starting
 utilization of 56.60% on the frozen core against the 54% target, so the
@@ -48,8 +52,11 @@ after the capturing flop's. Detailed routing took 1 hour 50 minutes (run
 039: 3 hours 50 minutes) and ended with no violation and no antenna
 violation at 1,943,736 um. Routed and extracted, before any repair, the
 layout read -93.2 ps of setup at SS (TNS -4.95 ns; run 039: -139.1 ps,
--17.4 ns) and -76.1 ps of hold at FF. At this commit run 040 is in its hold
-stage, the repair on the routed layout. The hold and close stages' setup
+-17.4 ns) and -76.1 ps of hold at FF. The hold stage's first setup
+repair ran through (no GRT-0703) and left seven endpoints, all on the
+deframer's free-block count, at -91.4 ps; the head's restructured sum is
+meant for them, and its layout is the next run. At this commit run 040 goes
+on in its hold stage with the RTL of `01a3c6b`. The hold and close stages' setup
 repairs remove no
 buffers since `e1d1842`: run 039's hold
 stage stopped in that repair on `[ERROR GRT-0703] No segment was found in
@@ -115,7 +122,7 @@ figure is an estimate.
 
 ## What is closed and what is open
 
-Closed on the head's RTL (`01a3c6b`):
+Closed on the head's RTL (`01a3c6b`, and `5b50703` where it says so):
 
 - The twelve port faults, each with its case in an existing bench run
   (the sign-off's bench takes at most 12 runs), failing before and passing
@@ -317,7 +324,7 @@ Open (each with its figure in `signoff/pending`):
 
 RTL freeze is declared at commit `8259282`. From there on an RTL change needs
 a reason from a report, a review or a failing test, named in its commit
-message and in `runs/`. Six changes have been made since. The first,
+message and in `runs/`. Seven changes have been made since. The first,
 `069b658`, whose reason is the `rtl` check's report (runs 022 and 023); it
 stores no register
 that could only ever hold a 1 without a reset (the notice's peer record top
@@ -348,7 +355,12 @@ each counter take the numbers of RESYNC requests as well as answers, with
 bit 31 choosing between two numbers exactly 2^31 apart, and the ring side
 raise `EPOCH` across a step of 2^31; its reason is the bench cases of
 `runs/040-counter-exchange.rst`, which failed on the RTL of `173b5be`. The
-ports and registers are unchanged, and `make test`'s groups pass on it.
+ports and registers are unchanged, and `make test`'s groups pass on it. The
+seventh, `5b50703`, selects the deframer's take and give-back of blocks at
+the end of the free-block sum; its reason is run 040's repair on the
+routed layout, which left -91.4 ps of setup at SS on `free_blocks`. A Yosys
+equivalence run proves the deframer unchanged in value, and all twelve
+bench runs pass.
 
 The frozen outline is the one that the RTL of `8259282` gave at 54%
 starting utilization with the synthesis of `2f44cfa`: die 224.100 x 333.990
