@@ -191,20 +191,22 @@ one whole run of the sign-off command with the bench of `345fa98`:
 
 Open (each with its figure in `signoff/pending`):
 
-- The head's layout and whole sign-off: run 040 (`make signoff` of
-  `01a3c6b`) is under way, in its hold stage at this commit: routed with
-  no violation, it read -93.2 ps of setup at SS and -76.1 ps of hold at FF
-  before the repair on the routed layout. A `make signoff` of this design,
-  about 10 hours at 8 threads (an estimate from run 039's stages up to
-  detailed routing and run 034's later ones), does not fit in one session
-  of the machine that builds it; detailed routing alone took 3 hours 50
-  minutes in run 039, with the router holding about 47 GB at 8 threads
-  and partly in swap. Run 039 (`a904533`) routed with no violation and
-  stopped in its hold stage's first setup repair on GRT-0703, which
-  `e1d1842` avoids by removing no buffers in the repairs on the routed
-  layout; no layout of the head has reached that stage with the change.
-  Nothing of the head has been routed, so every layout figure below is run
-  034's, of the earlier RTL.
+- The head's layout and whole sign-off. Run 040 (`make signoff` of
+  `01a3c6b`, the RTL before the restructured free-block sum) routed with
+  no violation in 1 hour 50 minutes and read -93.2 ps of setup at SS and
+  -76.1 ps of hold at FF before the repair on the routed layout; the hold
+  stage's first setup repair, which removes no buffers since `e1d1842`,
+  ran through (run 039 had stopped there on GRT-0703) and left seven
+  endpoints of the deframer's free-block count at -91.4 ps, which no
+  sizing or buffering reaches. Its sign-off can therefore not pass on
+  setup. The head's free-block sum (`5b50703`) takes the late selects at
+  the end; it has no layout yet. A `make signoff` of this design, about 8
+  hours at 8 threads (run 040's stages up to the repair on the routed
+  layout and run 034's later ones; an estimate), does not fit in one
+  session of the machine that builds it, and the route stage (global and
+  detailed routing, 3 hours 40 minutes in run 040) is kept only once it
+  has ended. Every figure of a finished layout below is run 034's, of the
+  earlier RTL.
 - Placement of the head's RTL: global placement of `01a3c6b` detected a
   divergence and went back to its iteration 419 (1.50 million um, run
   040), as the same settings did not for `a904533` (1.77 million um, run
