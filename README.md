@@ -56,19 +56,18 @@ layout read -93.2 ps of setup at SS (TNS -4.95 ns; run 039: -139.1 ps,
 repair ran through (no GRT-0703) and left seven endpoints, all on the
 deframer's free-block count, at -91.4 ps; the head's restructured sum is
 meant for them, and its layout is the next run. At this commit run 040 goes
-on in its hold stage with the RTL of `01a3c6b`. The hold and close stages' setup
-repairs remove no
-buffers since `e1d1842`: run 039's hold
-stage stopped in that repair on `[ERROR GRT-0703] No segment was found in
-the routing that connects to the pin position`, and the same repair with
-`-skip_buffer_removal` ran through on its layout. Run 040's clone was moved
-forward to `202b668` before its hold stage, with every input of the stages
-up to detailed routing unchanged. The head's layout and sign-off are open:
-`make signoff` of this design takes longer than one session of the machine
-that builds it (about 10 hours at 8 threads, an estimate from runs 039 and
-034), and each stage is kept once it has ended; the route stage holds
-both global and detailed routing, so an interrupted detailed routing runs
-global routing again.
+on in its hold stage with the RTL of `01a3c6b`. The hold and close stages'
+setup repairs remove no buffers since `e1d1842`: run 039's hold stage
+stopped in that repair on `[ERROR GRT-0703] No segment was found in the
+routing that connects to the pin position`, and the same repair with
+`-skip_buffer_removal` ran through on its layout and on run 040's. Run
+040's clone was moved forward to `202b668` before its hold stage, with
+every input of the stages up to detailed routing unchanged. The head's
+layout and sign-off are open: `make signoff` of this design takes longer
+than one session of the machine that builds it (about 9 hours at 8
+threads, an estimate from runs 040 and 034), and each stage is kept once
+it has ended; the route stage holds both global and detailed routing, so
+an interrupted detailed routing runs global routing again.
 
 The last finished layout, run 034, is of the RTL before the repairs
 (`32f95ec`); the figures in the table below are that RTL's where the row
@@ -200,12 +199,12 @@ Open (each with its figure in `signoff/pending`):
   endpoints of the deframer's free-block count at -91.4 ps, which no
   sizing or buffering reaches. Its sign-off can therefore not pass on
   setup. The head's free-block sum (`5b50703`) takes the late selects at
-  the end; it has no layout yet. A `make signoff` of this design, about 8
+  the end; it has no layout yet. A `make signoff` of this design, about 9
   hours at 8 threads (run 040's stages up to the repair on the routed
-  layout and run 034's later ones; an estimate), does not fit in one
-  session of the machine that builds it, and the route stage (global and
-  detailed routing, 3 hours 40 minutes in run 040) is kept only once it
-  has ended. Every figure of a finished layout below is run 034's, of the
+  layout, 4 hours 36 minutes, and run 034's later ones and sign-off; an
+  estimate), does not fit in one session of the machine that builds it,
+  and the route stage (global and detailed routing, 3 hours 57 minutes in
+  run 040) is kept only once it has ended. Every figure of a finished layout below is run 034's, of the
   earlier RTL.
 - Placement of the head's RTL: global placement of `01a3c6b` detected a
   divergence and went back to its iteration 419 (1.50 million um, run
