@@ -241,3 +241,14 @@ unproven and failed. All twelve bench runs pass on the changed RTL. Run 040
 goes on with the RTL of ``01a3c6b``, whose free-block sum keeps the early
 selects, so its sign-off cannot judge the change; a layout of the changed
 RTL is the next run.
+
+The stop
+--------
+
+Run 040 was stopped at 17:18 UTC in the hold stage's first detailed
+routing of the changed nets (70% of its first iteration, 6,905 markers),
+since its RTL's free-block sum keeps its sign-off from passing on setup;
+run 041, ``make signoff FLOW_THREADS=8`` in a clone of ``98f1c88`` (the
+RTL of ``5b50703``), began at 17:18 UTC. Run 040's stages from synthesis
+to the route stage, and its routed and repaired databases, stay in its
+clone's build folder.

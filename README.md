@@ -55,8 +55,9 @@ layout read -93.2 ps of setup at SS (TNS -4.95 ns; run 039: -139.1 ps,
 -17.4 ns) and -76.1 ps of hold at FF. The hold stage's first setup
 repair ran through (no GRT-0703) and left seven endpoints, all on the
 deframer's free-block count, at -91.4 ps; the head's restructured sum is
-meant for them, and its layout is the next run. At this commit run 040 goes
-on in its hold stage with the RTL of `01a3c6b`. The hold and close stages'
+meant for them. Run 040 was then stopped in its hold stage, and run 041,
+`make signoff FLOW_THREADS=8` from a clone of `98f1c88` (the head's RTL),
+began at 17:18 UTC. The hold and close stages'
 setup repairs remove no buffers since `e1d1842`: run 039's hold stage
 stopped in that repair on `[ERROR GRT-0703] No segment was found in the
 routing that connects to the pin position`, and the same repair with
@@ -198,8 +199,9 @@ Open (each with its figure in `signoff/pending`):
   ran through (run 039 had stopped there on GRT-0703) and left seven
   endpoints of the deframer's free-block count at -91.4 ps, which no
   sizing or buffering reaches. Its sign-off can therefore not pass on
-  setup. The head's free-block sum (`5b50703`) takes the late selects at
-  the end; it has no layout yet. A `make signoff` of this design, about 9
+  setup, and it was stopped in that stage. The head's free-block sum
+  (`5b50703`) takes the late selects at the end; run 041 lays it out and
+  had not reached global routing at this commit. A `make signoff` of this design, about 9
   hours at 8 threads (run 040's stages up to the repair on the routed
   layout, 4 hours 36 minutes, and run 034's later ones and sign-off; an
   estimate), does not fit in one session of the machine that builds it,
