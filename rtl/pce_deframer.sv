@@ -416,14 +416,14 @@ module pce_deframer
   end
 
   // Count the free blocks, with freed chains at once
-  // The take and the give-back follow the head take, which waits on the table's rx_ready, so the four sums are
+  // The take and the give-back follow the head take, which waits on the table's rx_ready, so the three sums are
   // formed from registered terms and the two late selects pick one at the end (run 040 read -91.4 ps of setup
-  // at SS on free_blocks after the repair on the routed layout, with the selects ahead of the adders).
+  // at SS on free_blocks after the repair on the routed layout, with the selects ahead of the adders). A take
+  // needs a header, outside a prepare, and a give-back the end of a prepare, so the two never meet.
   logic [7:0] freed_blocks;
   logic [7:0] free_base;
   logic [7:0] free_if_take;
   logic [7:0] free_if_give;
-  logic [7:0] free_if_both;
   logic [7:0] free_after;
 
   always_comb begin
@@ -433,13 +433,7 @@ module pce_deframer
     free_base = free_blocks + freed_blocks;
     free_if_take = free_base - {2'd0, needed};
     free_if_give = free_base + {2'd0, cur_blocks};
-    free_if_both = free_if_take + {2'd0, cur_blocks};
-    case ({block_take, give_back})
-      2'b10:   free_after = free_if_take;
-      2'b01:   free_after = free_if_give;
-      2'b11:   free_after = free_if_both;
-      default: free_after = free_base;
-    endcase
+    free_after = block_take ? free_if_take : give_back ? free_if_give : free_base;
   end
 
   // Find the block that the next take gets

@@ -228,16 +228,22 @@ adder.
 Free-block sum with late selects
 --------------------------------
 
-``pce_deframer.sv`` now forms the four sums (no take and no give-back, the
-take, the give-back, both) from registered terms and selects one of them by
-the take and the give-back at the end. The change keeps every register and
-every value: a Yosys equivalence run of the deframer before and after the
-change (``read_slang --allow-use-before-declare`` of the packages, the
-clock gate and both versions, then ``proc``, ``memory``, ``equiv_make``,
+``pce_deframer.sv`` now forms the three sums (no take and no give-back,
+the take, the give-back) from registered terms and selects one of them by
+the take and the give-back at the end; a take needs a header, outside a
+prepare, and a give-back the end of a prepare, so the two never meet
+(``5b50703`` had a fourth sum for both, which the bench never reached, and
+``fa9e0c3`` removes it). The change keeps every register and every value: a
+Yosys equivalence run of the deframer of ``01a3c6b`` against the changed one
+(``read_slang --allow-use-before-declare`` of the packages, the clock gate
+and both versions, then ``proc``, ``memory``, ``equiv_make``,
 ``equiv_simple -seq 2``, ``equiv_induct -seq 2``, ``equiv_status
 -assert``) proved all 16,755 ``$equiv`` cells, and the same run with the
-take's sum swapped for the give-back's in the new version left 8 cells
-unproven and failed. All twelve bench runs pass on the changed RTL. Run 040
+give-back's sum in place of the take's left 8 cells unproven and failed.
+All twelve bench runs pass on the changed RTL, and ``make test`` passed on
+``5b50703`` (coverage 99.6% of lines and 98.9% of branches; three mutants
+survived that draw, at ``pce_commit.sv:269`` and ``pce_txn_table.sv`` 1922
+and 2473). Run 040
 goes on with the RTL of ``01a3c6b``, whose free-block sum keeps the early
 selects, so its sign-off cannot judge the change; a layout of the changed
 RTL is the next run.
