@@ -233,7 +233,7 @@ the take, the give-back) from registered terms and selects one of them by
 the take and the give-back at the end; a take needs a header, outside a
 prepare, and a give-back the end of a prepare, so the two never meet
 (``5b50703`` had a fourth sum for both, which the bench never reached, and
-``fa9e0c3`` removes it). The change keeps every register and every value: a
+``50403be`` removes it). The change keeps every register and every value: a
 Yosys equivalence run of the deframer of ``01a3c6b`` against the changed one
 (``read_slang --allow-use-before-declare`` of the packages, the clock gate
 and both versions, then ``proc``, ``memory``, ``equiv_make``,
@@ -253,8 +253,9 @@ The stop
 
 Run 040 was stopped at 17:18 UTC in the hold stage's first detailed
 routing of the changed nets (70% of its first iteration, 6,905 markers),
-since its RTL's free-block sum keeps its sign-off from passing on setup;
-run 041, ``make signoff FLOW_THREADS=8`` in a clone of ``98f1c88`` (the
-RTL of ``5b50703``), began at 17:18 UTC. Run 040's stages from synthesis
+since its RTL's free-block sum keeps its sign-off from passing on setup.
+Run 041, ``make signoff FLOW_THREADS=8`` in a clone of the head's RTL,
+followed; a first start at 17:18 UTC on ``98f1c88`` (RTL of ``5b50703``) was
+stopped in synthesis when ``50403be`` removed the fourth sum. Run 040's stages from synthesis
 to the route stage, and its routed and repaired databases, stay in its
 clone's build folder.

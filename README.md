@@ -13,7 +13,7 @@ OpenROAD-flow-scripts synthesis followed by the project's own Tcl stages.
 ![Routed layout of run 034, on the RTL before the protocol repairs (M7 and M9 shown): the staging SRAM pairs and the table's SRAM column](runs/034-routed.png)
 
 The block is **not signed off**, and the head's RTL has no finished layout.
-The head's RTL (`5b50703`, the port repairs of `01a3c6b` with the
+The head's RTL (`50403be`, the port repairs of `01a3c6b` with the
 deframer's free-block sum restructured for timing) mends twelve faults at
 the block's ports that
 bench cases written from the documents showed: flits on the link after
@@ -30,10 +30,11 @@ case failed on the RTL before its repair and passes on the head
 (`runs/038-protocol-repairs.rst`, `runs/039-counter-and-order.rst`,
 `runs/040-counter-exchange.rst`). The floorplan is built on the frozen
 outline, die 224.100 x 333.990 um and core 219.780 x 329.670 um. `make
-test` passes at `858465c` (RTL of `01a3c6b`: design, bench, coverage and
-mutants; lock beside the locked copy); on the head's RTL all twelve bench
-runs pass and an equivalence run proves the changed deframer equal to the
-one before, and `make test` had not ended at this commit.
+test` passes at `858465c` (RTL of `01a3c6b`) and at `115e8c5` (RTL of
+`5b50703`: design, bench, coverage and mutants; lock beside the locked
+copy); on the head's RTL all twelve bench runs pass, an equivalence run
+proves its deframer equal to that of `01a3c6b`, and `make test` had not
+ended at this commit.
 
 The head's RTL synthesizes to 165,804 cells, 21,248.2 um2, a starting
 utilization of 56.60% on the frozen core against the 54% target, so the
@@ -56,8 +57,8 @@ layout read -93.2 ps of setup at SS (TNS -4.95 ns; run 039: -139.1 ps,
 repair ran through (no GRT-0703) and left seven endpoints, all on the
 deframer's free-block count, at -91.4 ps; the head's restructured sum is
 meant for them. Run 040 was then stopped in its hold stage, and run 041,
-`make signoff FLOW_THREADS=8` from a clone of `98f1c88` (the head's RTL),
-began at 17:18 UTC. The hold and close stages'
+`make signoff FLOW_THREADS=8` from a clone of the head, lays out the
+head's RTL. The hold and close stages'
 setup repairs remove no buffers since `e1d1842`: run 039's hold stage
 stopped in that repair on `[ERROR GRT-0703] No segment was found in the
 routing that connects to the pin position`, and the same repair with
@@ -122,7 +123,7 @@ figure is an estimate.
 
 ## What is closed and what is open
 
-Closed on the head's RTL (`01a3c6b`, and `5b50703` where it says so):
+Closed on the head's RTL (`01a3c6b`, and `50403be` where it says so):
 
 - The twelve port faults, each with its case in an existing bench run
   (the sign-off's bench takes at most 12 runs), failing before and passing
@@ -200,7 +201,7 @@ Open (each with its figure in `signoff/pending`):
   endpoints of the deframer's free-block count at -91.4 ps, which no
   sizing or buffering reaches. Its sign-off can therefore not pass on
   setup, and it was stopped in that stage. The head's free-block sum
-  (`5b50703`) takes the late selects at the end; run 041 lays it out and
+  (`50403be`) takes the late selects at the end; run 041 lays it out and
   had not reached global routing at this commit. A `make signoff` of this design, about 9
   hours at 8 threads (run 040's stages up to the repair on the routed
   layout, 4 hours 36 minutes, and run 034's later ones and sign-off; an
@@ -359,8 +360,8 @@ bit 31 choosing between two numbers exactly 2^31 apart, and the ring side
 raise `EPOCH` across a step of 2^31; its reason is the bench cases of
 `runs/040-counter-exchange.rst`, which failed on the RTL of `173b5be`. The
 ports and registers are unchanged, and `make test`'s groups pass on it. The
-seventh, `5b50703`, selects the deframer's take and give-back of blocks at
-the end of the free-block sum; its reason is run 040's repair on the
+seventh, `5b50703` with `50403be`, selects the deframer's take and
+give-back of blocks at the end of the free-block sum; its reason is run 040's repair on the
 routed layout, which left -91.4 ps of setup at SS on `free_blocks`. A Yosys
 equivalence run proves the deframer unchanged in value, and all twelve
 bench runs pass.
