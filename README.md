@@ -30,14 +30,13 @@ case failed on the RTL before its repair and passes on the head
 (`runs/038-protocol-repairs.rst`, `runs/039-counter-and-order.rst`,
 `runs/040-counter-exchange.rst`). The floorplan is built on the frozen
 outline, die 224.100 x 333.990 um and core 219.780 x 329.670 um. `make
-test` passes at `858465c` (RTL of `01a3c6b`) and at `115e8c5` (RTL of
-`5b50703`: design, bench, coverage and mutants; lock beside the locked
-copy); on the head's RTL all twelve bench runs pass, an equivalence run
-proves its deframer equal to that of `01a3c6b`, and `make test` had not
-ended at this commit.
+test` passes on the head (`a35f394`: design, bench, coverage and
+mutants; lock beside the locked copy), and an equivalence run proves the
+head's deframer equal to that of `01a3c6b`.
 
-The head's RTL synthesizes to 165,804 cells, 21,248.2 um2, a starting
-utilization of 56.60% on the frozen core against the 54% target, so the
+The head's RTL synthesizes to 166,004 cells, 21,264.8 um2, a starting
+utilization of 56.62% on the frozen core against the 54% target (run 041;
+`01a3c6b`: 165,804 cells, 56.60%, run 040), so the
 outline target
 misses (`signoff/pending`, `pce_outline_utilization`); most of the growth
 is the peer staging in blocks on a free list. Run 040, `make signoff
@@ -109,8 +108,8 @@ figure is an estimate.
 | Skew at flops | at most 80 ps | 111.8 ps at SS, 98.4 ps at FF (run 029: 92.3 and 75.6 ps) | run 034, `make clock-report` |
 | Hold buffers | under 10% of cell area | 7.4% (24,850 buffers, 1,811.6 of 24,527.9 um2); run 029: 7.3% | run 034, `make targets` |
 | SLVT share | at most 25% of cells | 5.7% (10,295 of 180,573); run 029: 5.3% | run 034, `make targets` |
-| Outline | 1.5 times as tall as wide, 54% start | **misses** at the head: 56.60% on the frozen core 219.78 x 329.67 um (`a904533`: 56.63%, `88c3276`: 56.53%); run 034 (before the freeze was built in): core 219.67 x 329.40 um, 54.01% | run 040 floorplan log; run 034, `make targets` |
-| Cells as placed | about 50,000 (locked bar 100,000) | 180,573 standard cells (3.61 times) on run 034; the head synthesizes to 165,804 (run 034's RTL: 148,920) | run 034, `make targets`; run 040 |
+| Outline | 1.5 times as tall as wide, 54% start | **misses** at the head: 56.62% on the frozen core 219.78 x 329.67 um (run 041; `01a3c6b`: 56.60%, `a904533`: 56.63%, `88c3276`: 56.53%); run 034 (before the freeze was built in): core 219.67 x 329.40 um, 54.01% | run 040 floorplan log; run 034, `make targets` |
+| Cells as placed | about 50,000 (locked bar 100,000) | 180,573 standard cells (3.61 times) on run 034; the head synthesizes to 166,004 (run 041; run 034's RTL: 148,920) | run 034, `make targets`; run 041 |
 | Macros | 18 | 18 | run 034 |
 | Scan | 16 chains within 10% | 16 chains of 1,655 to 1,656 flops; every chain shifts in `make scan-sim` | run 034 |
 | Routed setup and hold, the flow's own extraction | slack at least 0 | +15.6 ps at SS, +1.5 ps of hold at FF (`finish` stage) | run 034 |
@@ -148,12 +147,13 @@ Closed on the head's RTL (`01a3c6b`, and `50403be` where it says so):
   equal, and `EPOCH` follows the counter's top byte across a step of 2^31
   (`runs/040-counter-exchange.rst`).
 - `make test` (lock, design, bench, coverage and mutants): passes at
-  `858465c`, the head's
+  `a35f394` (RTL of `50403be`), the head's
   RTL and bench: lock, design, bench (the 4 KB update in 257 cycles, a
   prepare answered in 9), coverage (99.7% of lines, 99.0% of branches) and
   mutants, with the four survivors listed under weaknesses.
-- `make proofs`, `make differences` and `make model` on the head's RTL
-  (`01a3c6b`): every proof passes and every bad case fails (drain at step
+- `make proofs`, `make differences` and `make model` on the RTL of
+  `01a3c6b` (none of their models holds the deframer, the one unit that
+  `50403be` changes): every proof passes and every bad case fails (drain at step
   19, delta CRC at 9, forwarding at 11, link at 2), both searches find
   their counterexample (steps 5 and 12), and the three Murphi runs find no
   error (message model 3,590,516 states, two stripes 1,761,638, table
@@ -215,7 +215,7 @@ Open (each with its figure in `signoff/pending`):
   039). With the placer's former target density of 0.60, placement of
   `8f326f6` spread the cells until the wire length had doubled (WNS
   -1,108.2 ps); `flow/place.tcl` takes 0.65 since.
-- Outline: 56.60% starting utilization on the frozen core against 54%
+- Outline: 56.62% starting utilization on the frozen core against 54%
   (`make check-floorplan` prints the item as failing and ends OPEN, since
   the miss is listed; the outline target of `make targets` fails). What
   limits it is the peer staging in blocks: its link array, free-chain
@@ -373,8 +373,8 @@ builds that die and core whatever the netlist, and the locked limits hold
 the die as goals. Until the head, the floorplan followed the synthesized
 area, so runs 032 and 034 had other dies (224.370 x 334.530 um and 223.992
 x 333.720 um). On the frozen core the RTL of `5867014` starts at 53.94% and
-`88c3276` at 56.53% (run 038), `a904533` at 56.63% (run 039) and the
-head's at 56.60% (run 040).
+`88c3276` at 56.53% (run 038), `a904533` at 56.63% (run 039), `01a3c6b` at
+56.60% (run 040) and the head's at 56.62% (run 041).
 
 ## Using it
 
