@@ -99,7 +99,7 @@ figure is an estimate.
 | Peer prepare to ACK or NACK | at most 11 cycles | 9 at the head (run 034: 9); 9 cycles for one-beat prepares every 3 cycles | `make test` at the head, `bench` |
 | Peer RESYNC request to its answer, no peer transaction held | at most 11 cycles (specification) | within 11 in all 33 cases of the sweeps at the head's RTL (run 031); 12 to 15 cycles in 10 of them with run 029's RTL | run 031, bench run `resync` |
 | Both directions at full load | stated | 258.4 local, 257.9 peer at the head (run 034 the same) | `make test` at the head, `bench` |
-| Placed setup at SS (trial goal) | WNS no worse than -50 ps | **misses** at the head: -116.2 ps, TNS -13.0 ns with ideal clocks (run 040); `a904533` -172.1 ps (the framer's `stage_flit[2]`), TNS -58.4 ns (run 039); `8f326f6` -179.6 ps, TNS -12.1 ns (`make place` at 4 threads in a clone), and at the placer's former density of 0.60 -1,108.2 ps, TNS -730.7 ns (CI); `88c3276` -165.0 ps, TNS -58.8 ns (run 038); run 025, the RTL of run 034: -163.8 ps, TNS -513.9 ps | run 040's, run 039's and run 038's records |
+| Placed setup at SS (trial goal) | WNS no worse than -50 ps | **misses** at the head: -218.9 ps (a scan input; the table's `ack_write[7]` at -203.3 ps), TNS -29.6 ns with ideal clocks (run 041); `01a3c6b` -116.2 ps, TNS -13.0 ns (run 040); `a904533` -172.1 ps (the framer's `stage_flit[2]`), TNS -58.4 ns (run 039); `8f326f6` -179.6 ps, TNS -12.1 ns (`make place` at 4 threads in a clone), and at the placer's former density of 0.60 -1,108.2 ps, TNS -730.7 ns (CI); `88c3276` -165.0 ps, TNS -58.8 ns (run 038); run 025, the RTL of run 034: -163.8 ps, TNS -513.9 ps | run 041's, run 040's, run 039's and run 038's records |
 | Routed setup, 1.0 GHz | slack at least 0 | +15.6 ps at SS in `func` (`u_txn_table.s3[112]` to `u_txn_table.new_seq4`); TT, FF and `shift` pass (run 029: +5.0 ps) | run 034 sign-off, `slack` |
 | Routed hold, every corner and mode | slack at least 0 | passes; worst +6.0 ps at FF (`u_ingress.port_old[30]` to `u_ingress.tail[87]`; run 029: +0.7 ps) | run 034 sign-off, `slack` |
 | Clock slew | at most 60 ps | 51.4 ps at TT, the corner of the limit (run 029: 52.5 ps) | run 034 sign-off, `clocks` |
@@ -201,8 +201,12 @@ Open (each with its figure in `signoff/pending`):
   endpoints of the deframer's free-block count at -91.4 ps, which no
   sizing or buffering reaches. Its sign-off can therefore not pass on
   setup, and it was stopped in that stage. The head's free-block sum
-  (`50403be`) takes the late selects at the end; run 041 lays it out and
-  had not reached global routing at this commit. A `make signoff` of this design, about 9
+  (`50403be`) takes the late selects at the end; run 041 lays it out:
+  it placed at WNS -218.9 ps and TNS -29.6 ns with ideal clocks, worst on
+  a scan input and, among functional endpoints, on the table's
+  `ack_write` (-203.3 ps) behind the walk pointer and two long wires, and
+  had not reached global routing at this commit
+  (`runs/041-free-block-sum.rst`). A `make signoff` of this design, about 9
   hours at 8 threads (run 040's stages up to the repair on the routed
   layout, 4 hours 36 minutes, and run 034's later ones and sign-off; an
   estimate), does not fit in one session of the machine that builds it,
