@@ -15,8 +15,8 @@ OpenROAD-flow-scripts synthesis followed by the project's own Tcl stages.
 The block is **not signed off**, and the head's RTL has no finished layout.
 The head's RTL (`50403be`, the port repairs of `01a3c6b` with the
 deframer's free-block sum restructured for timing) mends twelve faults at
-the block's ports that
-bench cases written from the documents showed: flits on the link after
+the block's ports that bench cases written from the documents showed: flits
+on the link after
 `lnk_ready` fell, a `pu_tag` origin taken at drain time, a commit notice
 after a RESYNC answer, NACK (no space) to a conforming peer, a write path
 stopped by one slow `pu_done`, a prepare refused as busy that waited for a
@@ -30,14 +30,14 @@ case failed on the RTL before its repair and passes on the head
 (`runs/038-protocol-repairs.rst`, `runs/039-counter-and-order.rst`,
 `runs/040-counter-exchange.rst`). The floorplan is built on the frozen
 outline, die 224.100 x 333.990 um and core 219.780 x 329.670 um. `make
-test` passes on the head (`a35f394`: design, bench, coverage and
-mutants; lock beside the locked copy), and an equivalence run proves the
+test` passes at `a35f394`, whose RTL and bench the head keeps (design,
+bench, coverage and mutants; lock beside the locked copy), and an
+equivalence run proves the
 head's deframer equal to that of `01a3c6b`.
 
 The head's RTL synthesizes to 166,004 cells, 21,264.8 um2, a starting
 utilization of 56.62% on the frozen core against the 54% target (run 041;
-`01a3c6b`: 165,804 cells, 56.60%, run 040), so the
-outline target
+`01a3c6b`: 165,804 cells, 56.60%, run 040), so the outline target
 misses (`signoff/pending`, `pce_outline_utilization`); most of the growth
 is the peer staging in blocks on a free list. Run 040, `make signoff
 FLOW_THREADS=8` from a clone of `01a3c6b`, began at 11:43 UTC: it placed
@@ -57,7 +57,8 @@ repair ran through (no GRT-0703) and left seven endpoints, all on the
 deframer's free-block count, at -91.4 ps; the head's restructured sum is
 meant for them. Run 040 was then stopped in its hold stage, and run 041,
 `make signoff FLOW_THREADS=8` from a clone of the head, lays out the
-head's RTL. The hold and close stages'
+head's RTL: it placed at WNS -218.9 ps and TNS -29.6 ns with ideal clocks
+(`runs/041-free-block-sum.rst`). The hold and close stages'
 setup repairs remove no buffers since `e1d1842`: run 039's hold stage
 stopped in that repair on `[ERROR GRT-0703] No segment was found in the
 routing that connects to the pin position`, and the same repair with
@@ -211,7 +212,8 @@ Open (each with its figure in `signoff/pending`):
   layout, 4 hours 36 minutes, and run 034's later ones and sign-off; an
   estimate), does not fit in one session of the machine that builds it,
   and the route stage (global and detailed routing, 3 hours 57 minutes in
-  run 040) is kept only once it has ended. Every figure of a finished layout below is run 034's, of the
+  run 040) is kept only once it has ended. Every figure of a finished layout
+  below is run 034's, of the
   earlier RTL.
 - Placement of the head's RTL: global placement of `01a3c6b` detected a
   divergence and went back to its iteration 419 (1.50 million um, run
@@ -365,7 +367,8 @@ raise `EPOCH` across a step of 2^31; its reason is the bench cases of
 `runs/040-counter-exchange.rst`, which failed on the RTL of `173b5be`. The
 ports and registers are unchanged, and `make test`'s groups pass on it. The
 seventh, `5b50703` with `50403be`, selects the deframer's take and
-give-back of blocks at the end of the free-block sum; its reason is run 040's repair on the
+give-back of blocks at the end of the free-block sum; its reason is run
+040's repair on the
 routed layout, which left -91.4 ps of setup at SS on `free_blocks`. A Yosys
 equivalence run proves the deframer unchanged in value, and all twelve
 bench runs pass.
