@@ -37,3 +37,25 @@ shortens is the part of the path behind the head take, which run 040 lost
 to the clock skew and the wires of global routing. The placed picture is
 ``runs/041-placed.png`` (M4 and M9 with the cell outlines); the cells
 spread more evenly over the core than in run 040's.
+
+Clock tree
+----------
+
+After the clock tree stage's repair (propagated clocks, wires estimated
+from the placement)::
+
+   After the tree, corner slow, setup
+   clk                                   -67.0
+   After the tree, corner fast, hold
+   clk                                    12.4
+   tns max -245.5
+   Hold buffers: 19536, 1424.2 um2
+
+The stage's setup repair ended at -65.3 ps with nine endpoints failing,
+worst the table's ``ack_write[7]``; run 040 read +9.0 ps here. Run 041 was
+in the route stage's pin access at 18:26 UTC.
+
+CI (``.ci/run`` in a fresh clone of ``fcebf88`` with an empty HOME) passed
+in 1,582 s beside it: ``make test``, the placement with the same figures as
+run 041's (WNS -218.9 ps, TNS -29,646.1 ps), ``make check-floorplan`` (OPEN
+on the listed utilization miss) and both reset checks.

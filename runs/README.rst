@@ -50,7 +50,7 @@ Run   Record                          Stage        WNS (ps)  TNS (ns)   Hold (ps
 038   `038-protocol-repairs.rst`_     placement    -165.0    -58.76     9.4          not run   n/a   40,955
 039   `039-counter-and-order.rst`_    routed       -139.1    -17.41     -96.6        0         0     41,033
 040   `040-counter-exchange.rst`_     routed       -93.2     -4.95      -76.1        0         0     41,007
-041   `041-free-block-sum.rst`_       placement    -218.9    -29.65     9.3          not run   n/a   41,023
+041   `041-free-block-sum.rst`_       clock tree   -67.0     -0.25      12.4         not run   n/a   41,023
 ===== =============================== ============ ========= ========== ============ ========= ===== =============
 
 From run 012 on, WNS, TNS and hold are those after the clock tree stage's
@@ -99,7 +99,9 @@ routed and extracted setup at SS and hold at FF before the hold stage's
 repair, as run 039 does, and the router's markers (it placed at -116.2 ps,
 TNS -12.95 ns, and read -85.2 ps at global route), with the synthesized
 area as run 038's; it was stopped in its hold stage. Run 041, on the RTL of
-``50403be``, gives placed figures as run 038 does.
+``50403be``, gives the figures after the clock tree stage's repair (it
+placed at -218.9 ps, TNS -29.65 ns, a scan input, and -203.3 ps on the
+table's ``ack_write``).
 
 Area is cells and macros. Runs 001 and 004 give the synthesized Liberty
 area, runs 002, 003, 005, 006, 008 and 010 the placed cell area (no taps)

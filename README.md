@@ -58,6 +58,8 @@ deframer's free-block count, at -91.4 ps; the head's restructured sum is
 meant for them. Run 040 was then stopped in its hold stage, and run 041,
 `make signoff FLOW_THREADS=8` from a clone of the head, lays out the
 head's RTL: it placed at WNS -218.9 ps and TNS -29.6 ns with ideal clocks
+and read -67.0 ps of setup at SS after the clock tree (run 040: +9.0 ps),
+worst on the table's `ack_write` behind its walk pointer
 (`runs/041-free-block-sum.rst`). The hold and close stages'
 setup repairs remove no buffers since `e1d1842`: run 039's hold stage
 stopped in that repair on `[ERROR GRT-0703] No segment was found in the
@@ -184,12 +186,12 @@ one whole run of the sign-off command with the bench of `345fa98`:
   the outline of that time), hold-buffer area, SLVT share, scan chains, scan
   shift simulation, the four-state reset check, and clock insertion at FF.
 - `make signoff` from a clean checkout (runs 030 and 034).
-- CI (`.ci/run`) passed from a fresh clone of `202b668` (the head's RTL
-  and flow; the bench before `858465c` gathered its both-resets steps) with
-  an empty HOME, in 42.2 minutes beside run 040's global routing: `make
-  test` passed, the placement read WNS -116.2 ps and TNS -12.95 ns as run
-  040's did, `make check-floorplan` ended OPEN on the listed utilization
-  miss (56.60%), and both reset checks did as they should.
+- CI (`.ci/run`) passed from a fresh clone of `fcebf88` (the head's RTL,
+  flow and bench) with an empty HOME, in 26.4 minutes beside run 041:
+  `make test` passed, the placement read WNS -218.9 ps and TNS -29.6 ns as
+  run 041's did, `make check-floorplan` ended OPEN on the listed
+  utilization miss (56.62%), and both reset checks did as they should.
+  From `202b668` (RTL of `01a3c6b`) it passed in 42.2 minutes.
 
 Open (each with its figure in `signoff/pending`):
 
@@ -205,9 +207,12 @@ Open (each with its figure in `signoff/pending`):
   (`50403be`) takes the late selects at the end; run 041 lays it out:
   it placed at WNS -218.9 ps and TNS -29.6 ns with ideal clocks, worst on
   a scan input and, among functional endpoints, on the table's
-  `ack_write` (-203.3 ps) behind the walk pointer and two long wires, and
-  had not reached global routing at this commit
-  (`runs/041-free-block-sum.rst`). A `make signoff` of this design, about 9
+  `ack_write` (-203.3 ps) behind the walk pointer and two long wires, read
+  -67.0 ps of setup at SS after the clock tree, and was in the route
+  stage at this commit (`runs/041-free-block-sum.rst`). Placement moves
+  the worst paths from run to run on this RTL: run 040's tree read +9.0
+  ps, with the free-block count the limit only after routing. A `make
+  signoff` of this design, about 9
   hours at 8 threads (run 040's stages up to the repair on the routed
   layout, 4 hours 36 minutes, and run 034's later ones and sign-off; an
   estimate), does not fit in one session of the machine that builds it,
