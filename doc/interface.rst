@@ -198,8 +198,10 @@ For beat k the engine forms, in each byte lane i (bits 8i+7 to 8i):
 
 The update takes 2b flits of local staging in the order P0, Q0, P1, Q1 and so
 on. ``wr_ready`` is 0 while the core is in reset, clearing its tables or
-waiting for the RESYNC exchange, while local staging is full, and while no
-local record can be taken (see Transactions). At the
+waiting for the RESYNC exchange, while local staging is full and two beats
+wait for it in the ingress unit's buffer, and while no local record can be
+taken (see Transactions). So of the beats offered after local staging fills,
+at most two are taken before space is freed. At the
 sustained rate it is 1 in about every second cycle, because the link carries
 one flit a cycle.
 

@@ -43,8 +43,9 @@ Units
      - Work
    * - Ingress
      - ``pce_ingress``
-     - West port registers, P delta (XOR) and Q delta (GF(2^8) multiply by
-       ``wr_coef``) in ``Q_LANES`` byte lanes, delta CRC-32, staging writes
+     - West port registers, a buffer of two beats, P delta (XOR) and Q delta
+       (GF(2^8) multiply by ``wr_coef``) in ``Q_LANES`` byte lanes, delta
+       CRC-32, staging writes
    * - Delta staging
      - ``pce_staging``
      - Local staging (8 macros) and peer staging (4 macros), bank rotation,
@@ -1056,7 +1057,11 @@ require, and the self-checking testbench compares against it.
        Then 300 one-beat peer prepares at one every 3 cycles, with five local
        updates among them, the first on the stripe of a held peer transaction:
        every answer within 11 cycles, no flit waiting for a receive credit,
-       and every local prepare sent while the stream runs
+       and every local prepare sent while the stream runs. Then one-beat
+       updates through every record up to record 63 and four 4 KB updates at
+       records 64 to 67, after which local staging holds exactly 1,024
+       flits: four unanswered 4 KB updates arrive whole and at most two
+       beats of an 8-beat update behind them are taken
    * - crossing
      - Crossed prepares to one stripe: lower and equal sequence numbers,
        wrap, the winner's CRC failing, the loser's retry. A local prepare

@@ -3356,7 +3356,83 @@ module pce_tb;
     wait_quiet(4000, "updates after local staging was full");
     held_done_case();
     one_beat_phase();
+    free_pointer_lengths();
     check_counters("both ways");
+  endtask
+
+  // Local staging freed by the length of each freed update
+  // One-beat updates go through every record, ending at record 63. Four 4 KB updates then take records 64
+  // to 67 and drain, while records 32 and 33 hold one-beat updates. Local staging must then hold exactly
+  // 1,024 flits again: four unanswered 4 KB updates arrive whole, and of an 8-beat update behind them
+  // only the two beats that the ingress buffer holds are taken. A free pointer that steps by another record's length, such as 2 flits for a 4 KB update,
+  // is off by a nonzero count unless its errors cancel, and then one of the two checks fails.
+  task automatic free_pointer_lengths();
+    int next;
+    int fill;
+    int first;
+    int last;
+    int errors_before;
+    errors_before = errors;
+    wait_quiet(4000, "updates before the free pointer case");
+    if (local_count + 264 > MAX_UPDATES) begin
+      fail($sformatf("free pointer case: %0d local updates leave no room for 264 more", local_count));
+      return;
+    end
+    next = (int'(lu_record[arrival[arrival.size() - 1]][6:0]) + 1) % 128;
+    fill = 128 + (64 - next + 128) % 128;
+    first = local_count;
+    for (int u = 0; u < fill; u++) begin
+      void'(add_built_local(32'(random_word()), 1));
+    end
+    for (int u = first; u < local_count; u++) begin
+      write_local(u);
+    end
+    wait_quiet(40 * fill + 3000, "one-beat updates through every record");
+    if (lu_record[local_count - 1] != 8'd63) begin
+      fail($sformatf("free pointer case: the last of %0d one-beat updates took record %0d, ring order gives 63",
+                     fill, lu_record[local_count - 1]));
+    end
+    note($sformatf("free pointer case: %0d one-beat updates through every record, the last at record %0d", fill,
+                   lu_record[local_count - 1]));
+
+    first = local_count;
+    for (int u = 0; u < 4; u++) begin
+      void'(add_built_local(stripe_in_set(8'(70 + u)), 128));
+    end
+    for (int u = first; u < local_count; u++) begin
+      write_local(u);
+    end
+    wait_quiet(6000, "four 4 KB updates after the one-beat ones");
+    if (lu_record[first] != 8'd64 || lu_record[first + 3] != 8'd67) begin
+      fail($sformatf("free pointer case: the 4 KB updates took records %0d to %0d, ring order gives 64 to 67",
+                     lu_record[first], lu_record[first + 3]));
+    end
+
+    first = local_count;
+    for (int u = 0; u < 4; u++) begin
+      void'(add_built_local(stripe_in_set(8'(74 + u)), 128));
+      lu_hold_answer[first + u] = 1'b1;
+      write_local(first + u);
+    end
+    last = add_built_local(stripe_in_set(8'd78), 8);
+    write_local(last);
+    `PCE_WAIT(lu_state[first + 3] == L_RECEIVED, 3000,
+              "free pointer case: four unanswered 4 KB updates in the 1,024 flits of local staging")
+    tick(200);
+    if (lu_state[last] >= L_QUEUED || (west_u == last && west_beat > 2)) begin
+      fail($sformatf("free pointer case: %0d beats of the 8-beat local update %0d taken while four unanswered 4 KB updates fill the 1,024 flits of local staging, the ingress buffer holds 2",
+                     west_u == last ? west_beat : 8, last));
+    end else if (west_u == last) begin
+      note($sformatf("free pointer case: %0d beats of local update %0d taken behind full local staging", west_beat,
+                     last));
+    end
+    for (int u = first; u < first + 4; u++) begin
+      lu_hold_answer[u] = 1'b0;
+    end
+    wait_quiet(6000, "free pointer case: updates after local staging was full");
+    if (errors == errors_before) begin
+      note("free pointer case: 1,024 flits of local staging after 4 KB updates beside one-beat records");
+    end
   endtask
 
   // Run crossing: crossed prepares to one stripe
