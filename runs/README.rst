@@ -52,6 +52,7 @@ Run   Record                          Stage        WNS (ps)  TNS (ns)   Hold (ps
 040   `040-counter-exchange.rst`_     routed       -93.2     -4.95      -76.1        0         0     41,007
 041   `041-free-block-sum.rst`_       clock tree   -67.0     -0.25      12.4         not run   n/a   41,023
 042   `042-restart-epoch.rst`_        routed       -85.6     -8.77      -109.7       0         0     40,997
+043   `043-free-pointer-case.rst`_    RTL          n/a       n/a        n/a          n/a       n/a   n/a
 ===== =============================== ============ ========= ========== ============ ========= ===== =============
 
 From run 012 on, WNS, TNS and hold are those after the clock tree stage's
@@ -153,3 +154,4 @@ plus 19,758 um2 of macros.
 .. _040-counter-exchange.rst: 040-counter-exchange.rst
 .. _041-free-block-sum.rst: 041-free-block-sum.rst
 .. _042-restart-epoch.rst: 042-restart-epoch.rst
+.. _043-free-pointer-case.rst: 043-free-pointer-case.rst

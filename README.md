@@ -21,7 +21,7 @@ the counter's top byte, a core reset steps it to the next odd value, and the
 firmware writes back a copy of it as an even value, so no reset sequence that
 the interface allows steps the counter more than four epochs (plus two per
 unread ring reset) at a restart. Each case failed on the rules before its
-repair and passes on the head. `make test` passes at `890528c`, the head's RTL
+repair and passes on the head. `make test` passes at `2290352`, the head's RTL
 and bench, and `make model` checks the epoch rules in a model of their own.
 
 The floorplan is built on the frozen outline, die 224.100 x 333.990 um and
@@ -131,8 +131,17 @@ Closed on the head's RTL (`89f25d8`):
   on the head. `model/pce_epoch.m` finds no error in 26,425,055 states,
   and its variant with a lead of one and any later `EPOCH` repeats a key
   (`make model` at `890528c`).
+- Local staging counted by each freed record's length
+  (`runs/043-free-pointer-case.rst`): the both_ways run's free pointer
+  case fills local staging after 4 KB updates at records 64 to 67 beside
+  one-beat records, and expects exactly 1,024 flits. It fails with the
+  record locator's free request taken from `free_rec[6:1]`
+  (`pce_txn_table.sv:2451`) and with the free step two flits long at one
+  record, and passes on the head's RTL. The interface states the
+  ingress unit's two-beat buffer, which takes up to two beats after local
+  staging fills.
 - `make test` (lock, design, bench, coverage and mutants) passes at
-  `890528c`, the head's RTL and bench: bench (the 4 KB update in 257
+  `2290352`, the head's RTL and bench: bench (the 4 KB update in 257
   cycles, a prepare answered in 9), coverage (99.7% of lines, 99.0% of
   branches) and mutants (93.3%), with the three survivors listed under
   weaknesses.
@@ -229,7 +238,7 @@ Open (each with its figure in `signoff/pending`):
 - Size: 180,573 cells on run 034's layout and 165,505 synthesized cells on
   the head (run 042) against the planned 50,000, with `Q_LANES` at its lower bound
   of 16.
-- Surviving mutants on the head's RTL (`make test` at `890528c`): three,
+- Surviving mutants on the head's RTL (`make test` at `2290352`): three,
   where earlier draws left them: the RESYNC answer term
   (`pce_commit.sv:269`), the delta CRC's forwarded state
   (`pce_txn_table.sv:1922`) and the locator's client order (line 2473).
@@ -292,7 +301,9 @@ Open (each with its figure in `signoff/pending`):
   above the engine's largest before it is left out where the exchange
   carried the counter 2^31 or more past that number; there the restart's
   own check (above every number used) and the check against the counter
-  after the exchange stand.
+  after the exchange stand. The free pointer case runs on the both_ways
+  run's one seed and was run against two faults only
+  (`runs/043-free-pointer-case.rst`).
 - A stage's hash covers its command line with the thread count, so a
   target run with another `FLOW_THREADS` than the build's runs synthesis
   and the floorplan again and sets every later stage up to run again
