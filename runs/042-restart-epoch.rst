@@ -239,10 +239,9 @@ second iteration (1,082 violations)::
    [ERROR DRT-1231] Pin u_deframer.pw_flit\[11\]$_DFF_P_/SI does not have access point
 
 and the stage's retry took up the one net on that pin and began the
-detailed routing again at 04:59 UTC, which was running when this record
-was written. The stage's second round, the close stage, the finish and the
-whole sign-off lie beyond this session; the route stage and the databases
-before it stay in run 042's build.
+detailed routing again at 04:59 UTC. The run ended in that retry, before
+the stage's second round, the close stage, the finish and the whole
+sign-off, and its build was not kept.
 
 The routed picture before the repair is ``runs/042-routed.png`` (M7 and M9
 with the cell outlines, from ``routed.odb`` written out as DEF).

@@ -43,13 +43,12 @@ about 215 ps later than their capturing flops, whose nets the global router
 detoured in the congested table region. Detailed routing ended with no
 violation and no antenna violation at 1,871,841 um after 2 hours 4
 minutes. Routed and extracted, before any repair, the layout read -85.6 ps
-of setup at SS (TNS -8.8 ns) and -109.7 ps of hold at FF, and it was in
-the hold stage's first repair at this commit. A `make signoff` of this
-design takes about 9 hours at 8 threads (an estimate from runs 040, 042
-and 034), longer than one session of the machine that builds it, so run
-042's finish and sign-off lie beyond this session; each stage is kept
-once it has ended, and the route stage holds both global and detailed
-routing.
+of setup at SS (TNS -8.8 ns) and -109.7 ps of hold at FF. The run ended
+in the hold stage's first repair, and its build was not kept. A `make
+signoff` of this design takes about 9 hours at 8 threads (an estimate from
+runs 040, 042 and 034), longer than one session of the machine that builds
+it; each stage is kept once it has ended, and the route stage holds both
+global and detailed routing.
 
 The last finished layout, run 034, is of the RTL before the port repairs
 (`32f95ec`); the figures in the table below are that RTL's where the row
@@ -191,7 +190,7 @@ Open (each with its figure in `signoff/pending`):
 - The head's layout and whole sign-off: run 042 (`make signoff` of
   `89f25d8`) routed with no violation and read -85.6 ps of setup at SS
   and -109.7 ps of hold at FF before the repair on the routed layout; it
-  was in that repair's first round at this commit. At global route it read
+  ended in that repair's first round, and its build was not kept. At global route it read
   -63.8 ps on table paths launched from a clock branch about 215 ps later
   than their capturing flops, whose nets the global router detoured in
   the congested table region; no repair on the routed layout moves a clock
