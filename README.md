@@ -178,11 +178,10 @@ one whole run of the sign-off command with the bench of `345fa98`:
   the outline of that time), hold-buffer area, SLVT share, scan chains, scan
   shift simulation, the four-state reset check, and clock insertion at FF.
 - `make signoff` from a clean checkout (runs 030 and 034).
-- CI (`.ci/run`) passed from a fresh clone of `4847bc0` (the head's RTL,
-  flow and bench) with an empty HOME, in 45.5 minutes beside run 042's
-  hold stage (from `dd9910f`, with the same RTL, in 33.4 minutes):
-  `make test` passed, the placement read WNS -221.4 ps and TNS -5.8 ns as
-  run 042's did, `make check-floorplan` ended OPEN on the listed
+- CI (`.ci/run`) passed from a fresh clone of `2290352` (the head's RTL,
+  flow and bench) with an empty HOME, in 44.7 minutes (from `dd9910f`,
+  with the same RTL, in 33.4 minutes): `make test` passed, the placement
+  read WNS -221.4 ps and TNS -5.8 ns as run 042's did, `make check-floorplan` ended OPEN on the listed
   utilization miss (56.58%), and both reset checks did as they should.
 
 Open (each with its figure in `signoff/pending`):
