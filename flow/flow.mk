@@ -27,10 +27,13 @@ FLOW_PLACE_INPUTS = $(FLOW_BUILD)/floorplan.hash flow/load.tcl flow/place.tcl fl
 
 FLOW_CTS_INPUTS = $(FLOW_BUILD)/place.hash flow/load.tcl flow/cts.tcl flow/shift_hold.tcl \
 	constraints/pce_func.sdc constraints/pce_shift.sdc
-FLOW_ROUTE_INPUTS = $(FLOW_BUILD)/cts.hash flow/load.tcl flow/route.tcl flow/droute.tcl constraints/pce_func.sdc
-FLOW_HOLD_INPUTS = $(FLOW_BUILD)/route.hash flow/load.tcl flow/clock_slew.tcl flow/hold_eco.tcl flow/droute.tcl \
+FLOW_ROUTE_INPUTS = $(FLOW_BUILD)/cts.hash flow/load.tcl flow/route.tcl constraints/pce_func.sdc
+FLOW_DROUTE_INPUTS = $(FLOW_BUILD)/route.hash flow/load.tcl flow/droute.tcl
+FLOW_HOLD_INPUTS = $(FLOW_BUILD)/droute.hash flow/load.tcl flow/clock_slew.tcl flow/hold_eco.tcl flow/droute.tcl \
 	flow/unroute_pins.tcl constraints/pce_func.sdc
-FLOW_CLOSE_INPUTS = $(FLOW_BUILD)/hold.hash flow/load.tcl flow/clock_slew.tcl flow/close_eco.tcl flow/droute.tcl \
+FLOW_HOLD_2_INPUTS = $(FLOW_BUILD)/hold.hash flow/load.tcl flow/clock_slew.tcl flow/hold_eco.tcl flow/droute.tcl \
+	flow/unroute_pins.tcl constraints/pce_func.sdc
+FLOW_CLOSE_INPUTS = $(FLOW_BUILD)/hold_2.hash flow/load.tcl flow/clock_slew.tcl flow/close_eco.tcl flow/droute.tcl \
 	flow/unroute_pins.tcl constraints/pce_func.sdc
 FLOW_FINISH_INPUTS = $(FLOW_BUILD)/close.hash flow/load.tcl flow/eco.tcl flow/vt_pick.tcl flow/vt_apply.tcl \
 	tests/cases/vt_swap_bad.tcl flow/finish.tcl flow/views.tcl \
@@ -50,7 +53,7 @@ define flow_stage
 	test -f $(FLOW_BUILD)/$(1).hash
 endef
 
-.PHONY: synth floorplan place cts route hold close finish
+.PHONY: synth floorplan place cts route droute hold hold_2 close finish
 
 synth:
 	$(call flow_stage,synth,$(FLOW_SYNTH_INPUTS), \
@@ -75,10 +78,13 @@ cts: place
 	  $(call flow_openroad,cts,cts,FLOW_CORNERS=both) && \
 	  $(call flow_openroad,shift_hold,shift_hold,FLOW_CORNERS=both))
 
-# Global and detailed routing
+# Global routing with its repair passes, then detailed routing, each a stage of its own
 route: cts
 	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS), \
-	  $(call flow_openroad,route,route,FLOW_CORNERS=both) && \
+	  $(call flow_openroad,route,route,FLOW_CORNERS=both))
+
+droute: route
+	$(call flow_stage,droute,$(FLOW_DROUTE_INPUTS), \
 	  $(call flow_openroad,droute,droute))
 
 # Repair on the routed layout's extracted parasitics, then detailed routing of the changed nets, in two rounds
@@ -113,15 +119,19 @@ flow_route_changed = \
 	      last_log=$(FLOW_BUILD)/logs/$(3)_retry_$$try.log; pin_logs="$$pin_logs $$last_log"; \
 	    done; test -z "$$last_log"; }; }
 
-hold: route
+# Each round is a stage of its own, so that a stop in the second round keeps the first one's routed database
+hold: droute
 	$(call flow_stage,hold,$(FLOW_HOLD_INPUTS), \
-	  $(call flow_repair_round,routed,hold_eco,rerouted,) && \
+	  $(call flow_repair_round,routed,hold_eco,rerouted,))
+
+hold_2: hold
+	$(call flow_stage,hold_2,$(FLOW_HOLD_2_INPUTS), \
 	  $(call flow_repair_round,rerouted,hold_eco_2,rerouted_2,_2))
 
 # Last setup repair on the second round's routed layout, with a margin for what rerouting takes
 # (flow/close_eco.tcl): extraction and the typical corner's clock slew, the repair at both corners, then
 # detailed routing of the changed nets into closed.odb
-close: hold
+close: hold_2
 	$(call flow_stage,close,$(FLOW_CLOSE_INPUTS), \
 	  $(call flow_openroad,clock_slew,clock_slew_close,FLOW_CORNERS=typical FLOW_REPAIR_FROM=rerouted_2) && \
 	  $(call flow_openroad,close_eco,close_eco,FLOW_CORNERS=both FLOW_REPAIR_FROM=rerouted_2 FLOW_REPAIR_TO=close_eco) && \

@@ -156,11 +156,12 @@ module pce_regs (
 
   // Keep the restart epoch two ahead of the core's sequence numbers
   // The epoch is the top byte of the number that the core restarts from, and it lives on the ring side, so that it
-  // survives a core reset. A core reset steps it to the next odd value, and it stays at least two above the top byte
-  // of the core's counter, so that a copy read up to 2^24 numbers before a reset of both domains, written back,
-  // still restarts the counter above every number used. The firmware writes even values, so a restart after a core
-  // reset alone never shares its request number with the next one that the firmware writes. A RESYNC exchange can move the counter by up to 2^31 and its top
-  // byte by up to 128, so a top byte from one below the epoch to 128 above it raises it.
+  // survives a core reset. A core reset raises it by two, or by three if it is even, to an odd value, and it stays at
+  // least two above the top byte of the core's counter, so that a copy read up to 2^24 numbers before a reset of both
+  // domains, written back, still restarts the counter above every number used. The firmware writes even values, so a
+  // restart after a core reset alone never shares its request number with the next one that the firmware writes. A
+  // RESYNC exchange can move the counter by up to 2^31 and its top byte by up to 128, so a top byte from one below the
+  // epoch to 128 above it raises it.
   assign epoch_raise = status_ring_counter_top + 8'd2;
   assign epoch_ahead = epoch_raise - epoch;
 
