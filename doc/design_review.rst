@@ -103,8 +103,9 @@ models found on the plan as reviewed. The runs are those of the testbench, the M
      - High
      - ``lnk_ready`` restarts credits, RESYNC treats the old transactions as
        a failover, the counter restarts above the engine's own numbers and
-       at most four epochs past them (``EPOCH`` leads the counter by two, and
-       the firmware writes back its copy), both
+       at most five epochs past them (``EPOCH`` leads the counter by two, a
+       core reset raises it by two, or by three if it is even, and the
+       firmware writes back its copy), both
        counters take the larger of the request's and the answer's numbers
        (of two exactly 2^31 apart, the one with bit 31 set), so they end
        equal, and the resolver decides numbers exactly 2^31 apart by node ID.

@@ -592,14 +592,14 @@ non-zero node ID and an empty receive buffer. While the peer's node ID equals
 its own, it sends no prepare, answers every prepare with NACK (busy) and sets
 the node ID conflict status.
 
-The ``EPOCH`` register outlives a core reset. A core reset steps it to the
-next odd value, and it is kept at least two above bits 31:24 of the engine's
-sequence counter: whenever those bits lie from one below it to 128 above it on
-8 bits, it is raised to two above them (a RESYNC exchange can carry the
-counter 2^31 forward). The core takes its value once after each core reset,
-with the first non-zero node ID (or the failover command), and restarts its
-sequence counter at ``EPOCH`` times 2^24. The counter then takes the RESYNC
-answer's number as given in Transactions.
+The ``EPOCH`` register outlives a core reset. A core reset raises it by two,
+or by three if it is even, to an odd value, and it is kept at least two above
+bits 31:24 of the engine's sequence counter: whenever those bits lie from one
+below it to 128 above it on 8 bits, it is raised to two above them (a RESYNC
+exchange can carry the counter 2^31 forward). The core takes its value once
+after each core reset, with the first non-zero node ID (or the failover
+command), and restarts its sequence counter at ``EPOCH`` times 2^24. The
+counter then takes the RESYNC answer's number as given in Transactions.
 
 The firmware must keep a copy of ``EPOCH`` in non-volatile memory. It reads
 ``EPOCH`` at least every 8 ms and whenever the engine becomes ready, and it
@@ -619,7 +619,7 @@ when both engines are reset together each counter takes the other's restart. The
 reset alone steps to an odd one, so a restart that the firmware has not read
 never shares its request number with the next one that it writes, and the two
 added after each write keep the firmware's own restarts apart when the engine
-is reset again before it becomes ready. A restart thus lies at most four epochs
+is reset again before it becomes ready. A restart thus lies at most five epochs
 above the top byte of the counter before it, plus two for each ring reset since
 the copy last took a value read. Without this duty, sequence numbers and
 request numbers can repeat after a reset of both kinds.

@@ -372,10 +372,11 @@ far apart a long solo mode has carried them; when both cores are reset
 together, each takes the other's restarted counter. Between exchanges each
 counter stays within the numbers that the two engines have given and not yet
 seen from each other, and moves forward only by numbers given. A larger step
-comes only at a restart, which lies at most four epochs above the counter's top
-byte before it, plus two for each ring reset since the firmware's copy of
-``EPOCH`` last took a value read, or at the exchange after it, which carries
-the counter to the other engine's. A restart whose firmware keeps its duty
+comes only at a restart, which lies at most five epochs above the counter's top
+byte before it (a core reset raises ``EPOCH`` by two, or by three if it is
+even), plus two for each ring reset since the firmware's copy of ``EPOCH``
+last took a value read, or at the exchange after it, which carries the
+counter to the other engine's. A restart whose firmware keeps its duty
 steps the counter no further, so an (origin, sequence number) key recurs only
 after the numbers given since it, with those steps, have carried the counter
 through all 2^32 numbers. The resolver counts numbers exactly 2^31

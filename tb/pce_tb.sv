@@ -1357,12 +1357,13 @@ module pce_tb;
       fail("engine sent a new RESYNC request before its answer to the peer's request");
     end
     if (engine_request_seen && !ring_reset_since_request) begin
-      // Each core reset steps the restart epoch to the next odd value, and the ring side may raise it further
+      // Each core reset raises the restart epoch by two, or by three from an even value, to an odd value, and the
+      // ring side may raise it further
       epoch_step = flit[178:171] - engine_request_number[11:4];
-      // A RESYNC exchange that carried the counter 2^31 on carries the epoch up to 132 on: 128 for the step, two for
-      // the lead over the counter and up to two for the core reset's step to an odd value
+      // A RESYNC exchange that carried the counter 2^31 on carries the epoch up to 133 on: 128 for the step, two for
+      // the lead over the counter and up to three for the core reset's step to an odd value
       if (core_resets_since_request > 0 &&
-          (flit[170:167] != 4'd0 || (epoch_step[7] && !(own_far_step && epoch_step <= 8'd132)) ||
+          (flit[170:167] != 4'd0 || (epoch_step[7] && !(own_far_step && epoch_step <= 8'd133)) ||
            epoch_step < 8'(core_resets_since_request))) begin
         fail($sformatf("RESYNC request number %03h after %0d core resets, the last was %03h", flit[178:167],
                        core_resets_since_request, engine_request_number));

@@ -17,10 +17,10 @@ The head's RTL (that of `89f25d8`) mends twelve faults at the block's ports that
 bench cases written from the documents showed (`runs/038-protocol-repairs.rst`,
 `runs/039-counter-and-order.rst`, `runs/040-counter-exchange.rst`), and the
 restart epoch's rules (`runs/042-restart-epoch.rst`): `EPOCH` stays two above
-the counter's top byte, a core reset steps it to the next odd value, and the
-firmware writes back a copy of it as an even value, so no reset sequence that
-the interface allows steps the counter more than four epochs (plus two per
-unread ring reset) at a restart. Each case failed on the rules before its
+the counter's top byte, a core reset raises it by two, or by three if it is
+even, to an odd value, and the firmware writes back a copy of it as an even
+value, so no reset sequence that the interface allows steps the counter more
+than five epochs (plus two per unread ring reset) at a restart. Each case failed on the rules before its
 repair and passes on the head. `make test` passes at `2290352`, the head's RTL
 and bench, and `make model` checks the epoch rules in a model of their own.
 
@@ -121,10 +121,10 @@ Closed on the head's RTL (`89f25d8`):
   2^31 apart the one with bit 31 set, so the exchange leaves both counters
   equal (`runs/040-counter-exchange.rst`).
 - The restart epoch's rules (`runs/042-restart-epoch.rst`): `EPOCH` stays
-  two above the counter's top byte, a core reset steps it to the next odd
-  value, and the firmware writes back its copy as an even value and keeps
-  two more, so a restart lies above every number given and at most four
-  epochs past the counter's top byte, plus two per ring reset since the
+  two above the counter's top byte, a core reset raises it by two, or by
+  three if it is even, to an odd value, and the firmware writes back its
+  copy as an even value and keeps two more, so a restart lies above every
+  number given and at most five epochs past the counter's top byte, plus two per ring reset since the
   copy was read. The resets run's `stale_copies` case fails on the RTL of
   `50403be` and `unseen_core_reset` on the rules of `c066bb6`; both pass
   on the head. `model/pce_epoch.m` finds no error in 26,425,055 states,
@@ -271,9 +271,10 @@ Open (each with its figure in `signoff/pending`):
   free pointer and the last record taken (checked in every bench cycle by a
   probe, not by proof). Keys are unique until the counter has passed
   through all 2^32 numbers, counted in the numbers given and the steps of
-  restarts, each at most four epochs above the counter's top byte plus two
+  restarts, each at most five epochs above the counter's top byte plus two
   for each ring reset since the firmware last read `EPOCH`, so it takes
-  at least 64 resets with no update between to carry it round, as it takes
+  at least 52 resets with no update between to carry it round (256 epochs
+  at five a reset), as it takes
   2^32 numbers given. This rests on the firmware keeping its copy of
   `EPOCH` as `doc/interface.rst` states; the bench's ring-reset-alone steps
   of the resets run do not write it back. Where the peer restarts, the
@@ -371,8 +372,8 @@ give-back of blocks at the end of the free-block sum; its reason is run
 routed layout, which left -91.4 ps of setup at SS on `free_blocks`. A Yosys
 equivalence run proves the deframer unchanged in value, and all twelve
 bench runs pass. The eighth, `c066bb6` with `89f25d8`, keeps `EPOCH` two
-above the counter's top byte and steps it to the next odd value at a core
-reset, and the firmware's duty becomes a copy of `EPOCH` written back as an
+above the counter's top byte and raises it by two, or by three if it is
+even, to an odd value at a core reset, and the firmware's duty becomes a copy of `EPOCH` written back as an
 even value; its reason is a reset sequence that the earlier duty allowed,
 three restarts 127 epochs ahead, after which keys repeated, and the bench
 case `stale_copies`, which fails on the RTL of `50403be`
@@ -400,7 +401,7 @@ Verilator, Icarus Verilog and KLayout; `rumur` (Debian package) for
 |---|---|
 | `make test` | The test command: `signoff run signoff/pce.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | Synthesis, floorplan, placement and placed timing in `build/flow/` |
-| `make finish` | The rest of the flow: clock tree, hold repair, routing, the repair on the routed layout (stage `hold`, two rounds: clock slew at the typical corner, tie cells, wide nets, design rules, setup and hold on extracted parasitics, detailed routing of the changed nets into `rerouted.odb` and `rerouted_2.odb`), the last setup repair with a 15 ps margin (stage `close`, into `closed.odb`), threshold-voltage swaps on the finished routing (`flow/vt_pick.tcl`, `flow/vt_apply.tcl`, after `tests/cases/vt_swap_bad.tcl` fails), fill, GDS and the hand-off views (see `doc/integration.rst`) |
+| `make finish` | The rest of the flow: clock tree, hold repair, global routing (stage `route`), detailed routing (stage `droute`), the repair on the routed layout (stages `hold` and `hold_2`, one round each: clock slew at the typical corner, tie cells, wide nets, design rules, setup and hold on extracted parasitics, detailed routing of the changed nets into `rerouted.odb` and `rerouted_2.odb`), the last setup repair with a 15 ps margin (stage `close`, into `closed.odb`), threshold-voltage swaps on the finished routing (`flow/vt_pick.tcl`, `flow/vt_apply.tcl`, after `tests/cases/vt_swap_bad.tcl` fails), fill, GDS and the hand-off views (see `doc/integration.rst`) |
 | `make signoff` | Everything from a clean checkout, then `signoff run signoff/pce.toml` and the own target scripts below; it fails if any of them fails |
 | `make targets` | Outline, hold-buffer area, SLVT share, scan chains and cell count on `build/flow/final.odb`, each after its bad case fails |
 | `make scan-sim` | Shifts a pattern through all 16 chains of the final netlist in Icarus, after a netlist with a broken chain fails |
