@@ -53,6 +53,7 @@ Run   Record                          Stage        WNS (ps)  TNS (ns)   Hold (ps
 041   `041-free-block-sum.rst`_       clock tree   -67.0     -0.25      12.4         not run   n/a   41,023
 042   `042-restart-epoch.rst`_        routed       -85.6     -8.77      -109.7       0         0     40,997
 043   `043-free-pointer-case.rst`_    RTL          n/a       n/a        n/a          n/a       n/a   n/a
+044   `044-layout-of-the-mends.rst`_  global route -63.8     -1.82      -109.1       0         n/a   40,997
 ===== =============================== ============ ========= ========== ============ ========= ===== =============
 
 From run 012 on, WNS, TNS and hold are those after the clock tree stage's
@@ -107,7 +108,10 @@ table's ``ack_write``). Run 042, on the RTL of ``89f25d8``, gives the routed
 and extracted setup at SS and hold at FF before the hold stage's repair, as
 run 039 does, and the router's markers (it placed at -221.4 ps, TNS -5.78
 ns, a scan input, read +10.2 ps after the clock tree and -63.8 ps at global
-route), with the synthesized area as run 038's.
+route), with the synthesized area as run 038's. Run 044, on the same RTL
+(``defb8b8``), gives the figures after the route stage's two repair passes
+(setup at SS, hold at FF), as run 032 does, with the synthesized area as
+run 038's; its placement, tree and global route repeat run 042's figures.
 
 Area is cells and macros. Runs 001 and 004 give the synthesized Liberty
 area, runs 002, 003, 005, 006, 008 and 010 the placed cell area (no taps)
@@ -155,3 +159,4 @@ plus 19,758 um2 of macros.
 .. _041-free-block-sum.rst: 041-free-block-sum.rst
 .. _042-restart-epoch.rst: 042-restart-epoch.rst
 .. _043-free-pointer-case.rst: 043-free-pointer-case.rst
+.. _044-layout-of-the-mends.rst: 044-layout-of-the-mends.rst

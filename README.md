@@ -21,8 +21,9 @@ the counter's top byte, a core reset raises it by two, or by three if it is
 even, to an odd value, and the firmware writes back a copy of it as an even
 value, so no reset sequence that the interface allows steps the counter more
 than five epochs (plus two per unread ring reset) at a restart. Each case failed on the rules before its
-repair and passes on the head. `make test` passes at `2290352`, the head's RTL
-and bench, and `make model` checks the epoch rules in a model of their own.
+repair and passes on the head. `make test` passes at `ed30b0f`, the head's
+RTL and bench, and `make model` checks the epoch rules in a model of their
+own.
 
 The floorplan is built on the frozen outline, die 224.100 x 333.990 um and
 core 219.780 x 329.670 um. The head's RTL synthesizes to 165,505 cells and
@@ -31,24 +32,29 @@ against the 54% target, so the outline target misses (`signoff/pending`,
 `pce_outline_utilization`); most of the growth is the peer staging in
 blocks on a free list.
 
-Run 042, `make signoff FLOW_THREADS=8` from a clone of `89f25d8`, lays out
-the head's RTL on the frozen outline; it began at 23:12 UTC on 2026-12-27
-and placed at WNS -221.4 ps on a scan input and TNS -5.8 ns with ideal
-clocks, worst functional endpoint the table's `ack_write[5]` at -64.8 ps
-(`runs/042-restart-epoch.rst`). After the clock tree it read +10.2 ps of
-setup at SS and +10.5 ps of hold at FF. Global routing ended with no
-overflow, and after the route stage's repairs the layout read -63.8 ps of
-setup at SS (TNS -1.8 ns) on table paths launched from a clock branch
-about 215 ps later than their capturing flops, whose nets the global router
-detoured in the congested table region. Detailed routing ended with no
-violation and no antenna violation at 1,871,841 um after 2 hours 4
-minutes. Routed and extracted, before any repair, the layout read -85.6 ps
-of setup at SS (TNS -8.8 ns) and -109.7 ps of hold at FF. The run ended
-in the hold stage's first repair, and its build was not kept. A `make
-signoff` of this design takes about 9 hours at 8 threads (an estimate from
-runs 040, 042 and 034), longer than one session of the machine that builds
-it; each stage is kept once it has ended, and the route stage holds both
-global and detailed routing.
+Run 044 lays out the RTL with every mend once on the frozen outline: `make
+signoff FLOW_THREADS=8` in a fresh clone of `defb8b8` (the RTL of `89f25d8`
+with one comment changed), begun at 17:04 UTC on 2026-12-28
+(`runs/044-layout-of-the-mends.rst`). At the commit of this text it has not
+finished, so the block is **not signed off**, and the last finished layout
+is run 034's, of `32f95ec`. Run 044 placed at WNS -221.4 ps on a scan input
+and TNS -5.8 ns with ideal clocks, read +10.2 ps of setup at SS and +10.5 ps
+of hold at FF after the clock tree, and after the route stage's repairs
+-63.8 ps of setup at SS (TNS -1.8 ns) with no overflow: run 042's figures to
+the digit, since the netlist and thread count are the same. The worst paths
+are table paths launched from a clock branch about 215 ps later than their
+capturing flops, whose nets the global router detours in the congested table
+region; no stage after the clock tree moves a clock arrival, so the repair
+on the routed layout has these paths to mend by sizing and buffering alone.
+Detailed routing ended at 22:29 UTC with no violation and no antenna
+violation at 1,871,841 um, as run 042's did, and at the commit of this text
+the hold stage's first round of repair is running. A `make signoff` of this
+design takes about 9 to 11 hours at 8 threads (run 044's stages so far, run
+042's hold stage and run 034's later stages and sign-off; an estimate),
+longer than one session of the machine that builds it, so each routing and
+repair stage (`route`, `droute`, `hold`, `hold_2`, `close`, `finish`) is
+kept once it has ended and `make signoff` goes on from the first one that
+has not.
 
 The last finished layout, run 034, is of the RTL before the port repairs
 (`32f95ec`); the figures in the table below are that RTL's where the row
@@ -75,7 +81,7 @@ figure is an estimate.
 | Peer prepare to ACK or NACK | at most 11 cycles | 9 at the head (run 034: 9); 9 cycles for one-beat prepares every 3 cycles | `make test` at the head, `bench` |
 | Peer RESYNC request to its answer, no peer transaction held | at most 11 cycles (specification) | within 11 in all 33 cases of the sweeps at the head's RTL (run 031); 12 to 15 cycles in 10 of them with run 029's RTL | run 031, bench run `resync` |
 | Both directions at full load | stated | 258.4 local, 257.9 peer at the head (run 034 the same) | `make test` at the head, `bench` |
-| Placed setup at SS (trial goal) | WNS no worse than -50 ps | **misses** at the head: -221.4 ps (a scan input; the table's `ack_write[5]` at -64.8 ps), TNS -5.8 ns with ideal clocks (run 042); `50403be` -218.9 ps, TNS -29.6 ns (run 041); `01a3c6b` -116.2 ps, TNS -13.0 ns (run 040); `a904533` -172.1 ps (the framer's `stage_flit[2]`), TNS -58.4 ns (run 039); `8f326f6` -179.6 ps, TNS -12.1 ns (`make place` at 4 threads in a clone), and at the placer's former density of 0.60 -1,108.2 ps, TNS -730.7 ns (CI); `88c3276` -165.0 ps, TNS -58.8 ns (run 038); run 025, the RTL of run 034: -163.8 ps, TNS -513.9 ps | run 042's, run 041's, run 040's, run 039's and run 038's records |
+| Placed setup at SS (trial goal) | WNS no worse than -50 ps | **misses** at the head: -221.4 ps (a scan input; the table's `ack_write[5]` at -64.8 ps), TNS -5.8 ns with ideal clocks (runs 042 and 044); `50403be` -218.9 ps, TNS -29.6 ns (run 041); `01a3c6b` -116.2 ps, TNS -13.0 ns (run 040); `a904533` -172.1 ps (the framer's `stage_flit[2]`), TNS -58.4 ns (run 039); `8f326f6` -179.6 ps, TNS -12.1 ns (`make place` at 4 threads in a clone), and at the placer's former density of 0.60 -1,108.2 ps, TNS -730.7 ns (CI); `88c3276` -165.0 ps, TNS -58.8 ns (run 038); run 025, the RTL of run 034: -163.8 ps, TNS -513.9 ps | run 042's, run 041's, run 040's, run 039's and run 038's records |
 | Routed setup, 1.0 GHz | slack at least 0 | +15.6 ps at SS in `func` (`u_txn_table.s3[112]` to `u_txn_table.new_seq4`); TT, FF and `shift` pass (run 029: +5.0 ps) | run 034 sign-off, `slack` |
 | Routed hold, every corner and mode | slack at least 0 | passes; worst +6.0 ps at FF (`u_ingress.port_old[30]` to `u_ingress.tail[87]`; run 029: +0.7 ps) | run 034 sign-off, `slack` |
 | Clock slew | at most 60 ps | 51.4 ps at TT, the corner of the limit (run 029: 52.5 ps) | run 034 sign-off, `clocks` |
@@ -84,7 +90,7 @@ figure is an estimate.
 | Skew at flops | at most 80 ps | 111.8 ps at SS, 98.4 ps at FF (run 029: 92.3 and 75.6 ps) | run 034, `make clock-report` |
 | Hold buffers | under 10% of cell area | 7.4% (24,850 buffers, 1,811.6 of 24,527.9 um2); run 029: 7.3% | run 034, `make targets` |
 | SLVT share | at most 25% of cells | 5.7% (10,295 of 180,573); run 029: 5.3% | run 034, `make targets` |
-| Outline | 1.5 times as tall as wide, 54% start | **misses** at the head: 56.58% on the frozen core 219.78 x 329.67 um (run 042; `50403be`: 56.62%, `01a3c6b`: 56.60%, `a904533`: 56.63%, `88c3276`: 56.53%); run 034 (before the freeze was built in): core 219.67 x 329.40 um, 54.01% | run 042 floorplan log; run 034, `make targets` |
+| Outline | 1.5 times as tall as wide, 54% start | **misses** at the head: 56.58% on the frozen core 219.78 x 329.67 um (runs 042 and 044; `50403be`: 56.62%, `01a3c6b`: 56.60%, `a904533`: 56.63%, `88c3276`: 56.53%); run 034 (before the freeze was built in): core 219.67 x 329.40 um, 54.01% | run 042 floorplan log; run 034, `make targets` |
 | Cells as placed | about 50,000 (locked bar 100,000) | 180,573 standard cells (3.61 times) on run 034; the head synthesizes to 165,505 (run 042; run 034's RTL: 148,920) | run 034, `make targets`; run 042 |
 | Macros | 18 | 18 | run 034 |
 | Scan | 16 chains within 10% | 16 chains of 1,655 to 1,656 flops; every chain shifts in `make scan-sim` | run 034 |
@@ -140,7 +146,7 @@ Closed on the head's RTL (`89f25d8`):
   ingress unit's two-beat buffer, which takes up to two beats after local
   staging fills.
 - `make test` (lock, design, bench, coverage and mutants) passes at
-  `2290352`, the head's RTL and bench: bench (the 4 KB update in 257
+  `ed30b0f`, the head's RTL and bench: bench (the 4 KB update in 257
   cycles, a prepare answered in 9), coverage (99.7% of lines, 99.0% of
   branches) and mutants (93.3%), with the three survivors listed under
   weaknesses.
@@ -179,32 +185,25 @@ one whole run of the sign-off command with the bench of `345fa98`:
   shift simulation, the four-state reset check, and clock insertion at FF.
 - `make signoff` from a clean checkout (runs 030 and 034).
 - CI (`.ci/run`) passed from a fresh clone of `2290352` (the head's RTL,
-  flow and bench) with an empty HOME, in 44.7 minutes (from `dd9910f`,
+  with the flow and bench before `defb8b8`) with an empty HOME, in 44.7 minutes (from `dd9910f`,
   with the same RTL, in 33.4 minutes): `make test` passed, the placement
   read WNS -221.4 ps and TNS -5.8 ns as run 042's did, `make check-floorplan` ended OPEN on the listed
   utilization miss (56.58%), and both reset checks did as they should.
 
 Open (each with its figure in `signoff/pending`):
 
-- The head's layout and whole sign-off: run 042 (`make signoff` of
-  `89f25d8`) routed with no violation and read -85.6 ps of setup at SS
-  and -109.7 ps of hold at FF before the repair on the routed layout; it
-  ended in that repair's first round, and its build was not kept. At global route it read
-  -63.8 ps on table paths launched from a clock branch about 215 ps later
-  than their capturing flops, whose nets the global router detoured in
-  the congested table region; no repair on the routed layout moves a clock
-  arrival, so the tree or its routing must change for setup to close. No layout of the
-  RTL with the port repairs has finished. Runs 039 (`a904533`) and 040
-  (`01a3c6b`) routed with no violation and stopped in their hold stages,
-  run 040 with seven endpoints of the deframer's free-block count at -91.4
-  ps after the first setup repair on the routed layout; `50403be`
-  restructured that sum, and run 041 of it stopped in its route stage
-  (`runs/040-counter-exchange.rst`, `runs/041-free-block-sum.rst`). A
-  `make signoff` of this design, about 9 hours at 8 threads (run 040's
-  stages up to the repair on the routed layout, 4 hours 36 minutes, and run
-  034's later ones and sign-off; an estimate), does not fit in one session
-  of the machine that builds it. Every figure of a finished layout below is
-  run 034's, of the earlier RTL.
+- The head's layout and whole sign-off: run 044 (`make signoff` of
+  `defb8b8`, the RTL of `89f25d8`) has not finished at this commit
+  (`runs/044-layout-of-the-mends.rst`), and no layout of the RTL with the
+  port repairs has finished; the last finished layout is run 034's, of
+  `32f95ec`, and every figure of a finished layout below is its. At global
+  route run 044 read -63.8 ps on table paths launched from a clock branch
+  about 215 ps later than their capturing flops, whose nets the global
+  router detoured in the congested table region; no repair on the routed
+  layout moves a clock arrival, so the tree or its routing must change for
+  setup to close. Runs 039 (`a904533`), 040 (`01a3c6b`) and 042
+  (`89f25d8`) routed with no violation and stopped in their hold stages,
+  and run 041 (`50403be`) in its route stage (their records in `runs/`).
 - Placement of the head's RTL: run 042's global placement ended without a
   divergence at 1.49 million um; that of `01a3c6b` had detected one and
   gone back to its iteration 419 (1.50 million um, run 040). With the
@@ -236,7 +235,7 @@ Open (each with its figure in `signoff/pending`):
 - Size: 180,573 cells on run 034's layout and 165,505 synthesized cells on
   the head (run 042) against the planned 50,000, with `Q_LANES` at its lower bound
   of 16.
-- Surviving mutants on the head's RTL (`make test` at `2290352`): three,
+- Surviving mutants on the head's RTL (`make test` at `ed30b0f`): three,
   where earlier draws left them: the RESYNC answer term
   (`pce_commit.sv:269`), the delta CRC's forwarded state
   (`pce_txn_table.sv:1922`) and the locator's client order (line 2473).
