@@ -84,6 +84,16 @@ minutes longer.
 Repair on the routed layout
 ---------------------------
 
-The hold stage began at 22:29 UTC. At the commit of this text it is
-running, and the stages after it (``hold_2``, ``close``, ``finish``) and the
-whole sign-off have not begun.
+The hold stage began at 22:29 UTC. Routed and extracted, before the repair
+(``hold_eco.log``)::
+
+   Routed, before the repair, corner slow, setup
+   clk                                   -85.6
+   Routed, before the repair, corner fast, hold
+   clk                                  -109.7
+
+run 042's figures. The round's detailed routing of the changed nets
+(``droute_hold.log``) read 15,994 violations after its first iteration, and
+at the commit of this text it is running; the stages after it (``hold_2``,
+``close``, ``finish``) and the whole sign-off have not begun. CI ran from a
+clone of ``ed30b0f`` beside this stage and passed in 46.0 minutes.

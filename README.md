@@ -47,8 +47,10 @@ capturing flops, whose nets the global router detours in the congested table
 region; no stage after the clock tree moves a clock arrival, so the repair
 on the routed layout has these paths to mend by sizing and buffering alone.
 Detailed routing ended at 22:29 UTC with no violation and no antenna
-violation at 1,871,841 um, as run 042's did, and at the commit of this text
-the hold stage's first round of repair is running. A `make signoff` of this
+violation at 1,871,841 um, as run 042's did. Routed and extracted, before
+any repair, it read -85.6 ps of setup at SS and -109.7 ps of hold at FF, and
+at the commit of this text the hold stage's first round is in its detailed
+routing of the changed nets. A `make signoff` of this
 design takes about 9 to 11 hours at 8 threads (run 044's stages so far, run
 042's hold stage and run 034's later stages and sign-off; an estimate),
 longer than one session of the machine that builds it, so each routing and
@@ -184,11 +186,12 @@ one whole run of the sign-off command with the bench of `345fa98`:
   the outline of that time), hold-buffer area, SLVT share, scan chains, scan
   shift simulation, the four-state reset check, and clock insertion at FF.
 - `make signoff` from a clean checkout (runs 030 and 034).
-- CI (`.ci/run`) passed from a fresh clone of `2290352` (the head's RTL,
-  with the flow and bench before `defb8b8`) with an empty HOME, in 44.7 minutes (from `dd9910f`,
-  with the same RTL, in 33.4 minutes): `make test` passed, the placement
-  read WNS -221.4 ps and TNS -5.8 ns as run 042's did, `make check-floorplan` ended OPEN on the listed
-  utilization miss (56.58%), and both reset checks did as they should.
+- CI (`.ci/run`) passed from a fresh clone of `ed30b0f` (the head's RTL,
+  flow and bench) with an empty HOME, in 46.0 minutes beside run 044's
+  hold stage: `make test` passed, the placement read WNS -221.4 ps and TNS
+  -5.8 ns as runs 042 and 044 did, `make check-floorplan` ended OPEN on the
+  listed utilization miss (56.58%) after its bad case failed, and both
+  reset checks did as they should.
 
 Open (each with its figure in `signoff/pending`):
 
